@@ -1,0 +1,193 @@
+=========================
+Design review of the plan
+=========================
+
+The plan of the block was reviewed before design work by reviewers who had no
+part in it and who had only the requirements and the plan. They worked concrete
+cases through it step by step, recomputed its budgets, and reported only faults
+they could show with a failing case. Each finding in the table was accepted,
+and the Specification and the Interface carry its fix. Rows R14 to R16 were
+found later, while the interfaces between the parts of the design were fixed,
+and are given with their failing case and fix in the same form.
+
+The review found these parts sound: the host stream bandwidth (24 words needed
+and 45 write slots free per 48 cycles), the register-file bandwidth (about 80
+of 96 reads and 40 of 48 writes per iteration), the issue-to-use distance of 6,
+the column skew of the reduction, SRAM read timing, the tile area and outline,
+and the pin counts on the tile edge and on the top's west and east edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With 48 write-backs in 48 cycles, operations issued in cycles 43 to 47 of
+       the body write back in cycles 0 to 4 of the next iteration. A bubble at
+       the loop head that took its write enable from the all-zero word would
+       drop the result of cycle 43 or put a later one into its register.
+     - serious
+     - Each operation carries its write-back address and enable, and its
+       accumulator update, down its own pipeline from the word that issued it.
+     - Host stream with random gaps of 1 to 100 cycles, every result word
+       compared with the model.
+   * - R2
+     - Records were assigned before their pass's count was known. Pass B of 3
+       records waits behind a long pass A, the host streams B and then C, and
+       C's first records fill B's last round, where null records belong.
+     - serious
+     - A two-entry pass queue in the clk domain holds each started descriptor.
+       The distributor fills and pads from the descriptor of the pass it
+       fills and starts each pass at tile 0. ``host_ready`` is low while no
+       queued pass lacks records.
+     - Back-to-back passes of 2,000, 12 and 100 records and of 336, 3 and 16,
+       with a gapless host and AHB writes right after each start.
+   * - R3
+     - Records were checked only at the loop head, but a software-pipelined
+       prologue reads rounds 0 and 1 before that. A pass of 8 records, one
+       round, gives a loop count of -1.
+     - serious
+     - Every j-read and accumulator update is in the body. The sequencer
+       checks before each iteration, the first too, and the pipeline fills
+       and drains on null rounds.
+     - A pass whose first host word comes 200 cycles after the start, and
+       passes of 1 and 8 records.
+   * - R4
+     - ``hresetn`` during a microcode write cleared the crossing's address and
+       data while the clk side still sampled them, so word 0 was written or a
+       torn word landed. ``rst_n`` during a status read gave OKAY with data 0
+       instead of ERROR.
+     - serious
+     - The crossing's address and data registers have no reset. The hclk side
+       synchronizes ``rst_n`` itself and ends a pending request with ERROR.
+       After ``hresetn`` it raises no request until the acknowledge is low.
+     - Each reset alone, swept over eight phases of a microcode write and of a
+       status read, checking word 0 and each response.
+   * - R5
+     - ``rst_n`` falls after word 0 of a record. The registered ``host_ready``
+       still takes word 1, which is lost, the host resumes with word 2, and
+       every later record is shifted by one word.
+     - serious
+     - ``host_ready`` is forced low as soon as ``rst_n`` asserts and stays low
+       until a pass is queued. ``RESET_SEEN`` tells software that the clk
+       domain was reset.
+     - ``rst_n`` alone after word 0 of a record in mid-pass, then a host
+       transfer and a status read in the first cycle after the release.
+   * - R6
+     - A model that runs the microcode image agrees bit for bit with RTL that
+       runs a wrongly scheduled kernel, for example a read at distance 5 that
+       returns the previous interaction's value.
+     - serious
+     - The model computes each interaction from the equations in the specified
+       FP32 order. The assembler rejects reads closer than the issue-to-use
+       distance and schedules that break the bubble rules.
+     - A schedule mutant with one read a cycle early fails the bench, and the
+       assembler rejects it.
+   * - R7
+     - A 2:1 top with tiles of height H leaves a spine of H + 18 um, but an
+       upright buffer with its halos needs 88 um. Any tile under 70 um tall,
+       such as a one-lane tile of 82 x 55 um, breaks the floorplan.
+     - serious
+     - The spine is at least 93 um. A shorter tile widens the top instead, and
+       the extra width becomes a west-end section.
+     - The floorplan check in CI on the floorplan built from the first
+       synthesized tile.
+   * - R8
+     - The IR shares were taken of 0.7 V at the typical corner, 21.0 mV in
+       all, while the limit of 3% applies at SS and 0.63 V, which is 18.9 mV.
+     - serious
+     - Static drop is analysed at SS at both levels and split into 0.75%
+       (4.7 mV) for the tile and 2.25% (14.2 mV) for the top.
+     - Static IR runs of the tile and the top at SS, summed per rail against
+       18.9 mV.
+   * - R9
+     - Tiles 0 and 4 both saturate lane 0's x acceleration. The column adds
+       1 + 1, and the flag word shows bit 1 instead of bit 0.
+     - moderate
+     - The control word selects sum, minimum or OR for each drained word.
+     - A directed case that saturates one accumulator in both tiles of a
+       column.
+   * - R10
+     - The slope of two passes cancels about 126 cycles of overhead per pass,
+       so a pass of 336 records runs at about 251 million interactions per
+       second while the figure still says 48 cycles.
+     - moderate
+     - The limit stays on the kernel rate, as the requirements state it. The
+       sustained workload also runs back-to-back passes of 336 records and
+       reports the sustained rate and the overhead per pass. The next
+       descriptor is queued early, so its i-load and fill overlap the running
+       pass.
+     - The sustained workload run, with both figures in the README.
+   * - R11
+     - With capture in ``func`` (``test_mode`` = 0), every top register takes
+       its reset from the unscanned synchronizer flops, so ATPG can neither set
+       nor observe the reset terms.
+     - moderate
+     - ``test_mode`` stays 1 for the whole scan test. The ``shift`` mode leaves
+       ``scan_en`` free, so its 100 MHz timing covers shift and capture.
+     - A four-state Icarus run of one capture cycle with the synchronizer flops
+       at X, in which no top register captures X.
+   * - R12
+     - A spine register that feeds a tile input register over a short wire
+       misses hold at FF by about 45 ps behind a 90 ps tile tree, on every
+       ``ucode``, ``jword`` and ``rst_n`` bit.
+     - moderate
+     - The tile's views carry its insertion delay, the top's tree balances the
+       spine registers against it, and the tile's port budgets are derived on
+       that basis.
+     - FF hold at the tile input pins after the top's clock tree, and the flat
+       timing script across the hierarchy.
+   * - R13
+     - The SRAM hold is a flat 50 ps at every corner, and an RVT scan flop that
+       drives the pin directly misses it at FF by 8 to 16 ps on all 1,178 SRAM
+       inputs.
+     - moderate
+     - Each SRAM is clocked from an earlier tap than its input registers, by
+       about 60 ps at FF. Hold buffers cover only the rest and are counted in
+       the top's size.
+     - The top's FF hold report after clock tree synthesis, filtered to the
+       SRAM pins.
+   * - R14
+     - The plan lists the multiplier and adder result registers as operand
+       sources. With the two read ports, the front end, four staged fields,
+       three i-velocities and ``eps2`` that leaves three of the 16 source codes
+       for constants, but the kernel needs five (0.5, 1.5, 3.0, -0.0 for exact
+       moves on the adder and 1.0 for moves on the multiplier).
+     - moderate
+     - The result registers are dropped as sources. All values reach the
+       operands through the register file at the issue-to-use distance of 6,
+       which the schedule keeps anyway, and the freed codes carry -0.0, 1.0 and
+       3.0.
+     - The assembler's check of read distances, and the comparison of all
+       result words with the model.
+   * - R15
+     - The j-staging register holds one record at a time, but with about three
+       interactions in flight a record's mass, index and skip flag are needed
+       up to three iterations after it was loaded. A self record followed by an
+       ordinary one would be counted with the wrong skip flag, and mr would use
+       a later record's mass.
+     - serious
+     - A four-entry record history keeps the skip flag and index of each
+       record, and accumulator and nearest-neighbour updates name their record
+       by age. The kernel moves the mass into the register file while the
+       record is staged.
+     - Passes with self and null records at each position of a round and a
+       different mass for each record, compared with the model. The assembler
+       rejects an age that does not match the schedule.
+   * - R16
+     - The plan has the host fill one half of a buffer while the tile reads the
+       other, but does not say where a pass begins when the previous one ended
+       inside a half. Pass A of 100 records fills 13 rounds of half 0. If pass
+       B continues in half 0, the host may not write there while the tile reads
+       it, and B's first round never arrives. If B starts a fresh half instead,
+       every short pass takes a whole half.
+     - serious
+     - The buffers are a ring of 84 record slots with round credit. Rounds are
+       written in order across passes and released when read, which keeps the
+       two halves of the plan and lets a pass start anywhere in either half.
+     - Back-to-back passes of 100 and 12 records and the sequences of R2 with a
+       gapless host, and the sustained workload run.

@@ -1,0 +1,415 @@
+=====================================================
+Interface of the Hermite gravity pipeline block
+=====================================================
+
+The top (module ``forcepipe``) has three partners. An AHB-Lite master on
+``hclk`` loads the microcode, stages each pass and starts it. A host streams the
+j-records of the started passes into the block on ``clk``, and a consumer takes
+the 64-bit result words on ``clk``. The function behind the ports is described
+in the Specification. This document gives what a testbench sees.
+
+A pass looks like this from the ports:
+
+1. After both resets, the master writes the microcode through the ``UCODE``
+   window, once, while no pass is queued.
+2. The master writes ``PROG``, ``COUNT``, ``EPS2``, ``SCALE``, ``I0`` and ``I1``
+   and then ``CTRL`` with ``START`` set. The transfer completes when the pass is
+   queued.
+3. ``host_ready`` rises, and the host sends 3 x ``COUNT`` words, the records of
+   that pass in order.
+4. The block sends 8 x ``LANES`` + 1 result words, the last with ``res_last``
+   set, and ``PASSES_DONE`` in ``STATUS`` counts up.
+
+The next pass may be staged and started while one runs, and its records may
+follow the previous pass's records without a gap.
+
+
+Ports of the top
+================
+
+Budgets are the part of the cycle used outside the block, counted from the mean
+clock arrival at the port registers. Inputs are driven by
+``BUFx2_ASAP7_75t_R`` and outputs load 5 fF. The Specification, section
+Port budgets of the top, derives what is left inside.
+
+=================  ====  =====  =====  ====  ==============================
+Port               Dir   Width  Clock  Edge  Budget outside
+=================  ====  =====  =====  ====  ==============================
+``clk``            in    1             west  period 1.25 ns
+``hclk``           in    1             west  period 2.5 ns
+``rst_n``          in    1      async  west  asynchronous, active low
+``hresetn``        in    1      async  west  asynchronous, active low
+``host_valid``     in    1      clk    west  560 ps
+``host_data``      in    128    clk    west  560 ps
+``host_ready``     out   1      clk    west  500 ps
+``res_valid``      out   1      clk    east  500 ps
+``res_last``       out   1      clk    east  500 ps
+``res_data``       out   64     clk    east  500 ps
+``res_ready``      in    1      clk    east  560 ps
+``ahb_hsel``       in    1      hclk   west  1,000 ps
+``ahb_haddr``      in    16     hclk   west  1,000 ps
+``ahb_htrans``     in    2      hclk   west  1,000 ps
+``ahb_hwrite``     in    1      hclk   west  1,000 ps
+``ahb_hsize``      in    3      hclk   west  1,000 ps
+``ahb_hwdata``     in    32     hclk   west  1,000 ps
+``ahb_hready``     in    1      hclk   west  1,000 ps
+``ahb_hreadyout``  out   1      hclk   west  1,000 ps
+``ahb_hresp``      out   1      hclk   west  1,000 ps
+``ahb_hrdata``     out   32     hclk   west  1,000 ps
+``test_mode``      in    1      none   west  static, 0 in ``func``, 1 in ``shift``
+``scan_en``        in    1      both   west  0 in ``func``, 5,000 ps in ``shift``
+``scan_in``        in    4      both   west  5,000 ps in ``shift``
+``scan_out``       out   4      both   east  5,000 ps in ``shift``
+=================  ====  =====  =====  ====  ==============================
+
+In ``func`` the bench ties ``test_mode`` and ``scan_en`` to 0 and leaves
+``scan_in`` at 0. ``host_ready``, ``res_valid``, ``res_last``,
+``ahb_hreadyout`` and ``ahb_hresp`` come from registers (gated low by
+``rst_n`` where noted below) and never depend in the same cycle on an input of
+their interface.
+
+
+Ports of the tile
+=================
+
+All tile pins are on the north edge of the tile, on M5. The upper row is placed
+mirrored, so the pins of all tiles face the spine. Budgets count from the mean
+clock arrival at the tile's registers, as derived in the Specification,
+section Tile boundary, and are estimates until the first routed run.
+
+==============  ====  =====  =====  =====================================
+Port            Dir   Width  Clock  Budget outside, max at SS / min at FF
+==============  ====  =====  =====  =====================================
+``clk``         in    1             clock, from the top's tree
+``rst_n``       in    1      clk    300 ps / 30 ps
+``ucode``       in    64     clk    300 ps / 30 ps
+``jword``       in    128    clk    300 ps / 30 ps
+``psum``        out   64     clk    700 ps / 0 ps
+``scan_en``     in    1      clk    5,000 ps in ``shift``
+``test_mode``   in    1      none   static
+``scan_in``     in    4      clk    5,000 ps in ``shift``
+``scan_out``    out   4      clk    5,000 ps in ``shift``
+==============  ====  =====  =====  =====================================
+
+``rst_n`` is synchronous and active low, already synchronized and registered by
+the top. ``ucode`` takes one control word per cycle, and ``jword`` carries the
+record, i-record or parameter word that the same cycle's control word loads.
+Their format and the cycle rules of the tile are in the Specification,
+sections Control word and Timing inside the tile. A drain word at ``ucode`` in
+cycle T puts its word on ``psum`` in cycle T + 3, from a register. In other
+cycles ``psum`` carries no meaning. The tile drives ``scan_out`` low until its
+chains are stitched after placement.
+
+The tile's flag word (drained with ``drain`` = 3) has bit l x 8 + a set when
+the sticky flag of accumulator a (0 to 6) of lane l is set. Its other bits are
+0. After ``rst_n`` the tile has no operation in flight. A bench must not rely on
+the reset value of the register file, the accumulators, the flags or the
+nearest-neighbour word, because the prologue of each pass clears them.
+
+
+Host stream
+===========
+
+A word moves on each rising edge of ``clk`` at which ``host_valid`` and
+``host_ready`` are both high. The host may lower ``host_valid`` between any two
+words, inside a record too, and it may change ``host_data`` while
+``host_valid`` is low. The block needs nothing else, so a host that holds its
+word until it is taken also works.
+
+The host sends the records of each started pass in order, three words per
+record, and the passes in the order of their ``START``. Exactly
+3 x ``COUNT`` words belong to a pass. The host sends no padding and nothing
+between passes. A pass with ``COUNT`` = 0 takes no words and still produces its
+result words.
+
+``host_ready`` is low in these cases, and the block takes no word then:
+
+* no queued pass still lacks records, which includes the time before the
+  first ``START`` and after the last queued pass has all its records,
+* the record ring holds 84 rounds that are written and not yet released, or
+  the input FIFO is full,
+* ``rst_n`` is low, from the moment it falls,
+* after ``rst_n`` has risen, until a new pass is queued.
+
+j-records
+---------
+
+=====  ==========  =========  ===========================================
+Word   Bits        Field      Format
+=====  ==========  =========  ===========================================
+0      [63:0]      x          signed fixed point, 32 fraction bits
+0      [127:64]    y          signed fixed point, 32 fraction bits
+1      [63:0]      z          signed fixed point, 32 fraction bits
+1      [95:64]     vx         FP32
+1      [127:96]    vy         FP32
+2      [31:0]      vz         FP32
+2      [63:32]     m          FP32 mass
+2      [95:64]     index      unsigned, 32 bits
+2      [126:96]               zero, ignored by the block
+2      [127]       null       1 for a null record
+=====  ==========  =========  ===========================================
+
+Record r of a pass goes to tile r mod 8. A null record changes no accumulator,
+flag or nearest neighbour, and neither does a record whose index equals the
+i-index of a lane, in that lane. The other records are counted. The host may
+send null records itself, and they count in ``COUNT``.
+
+i-records and the parameter word
+--------------------------------
+
+The two i-particles and the pass parameters come from the AHB staging
+registers, not from the host. The sequencer puts each i-particle on the tiles'
+``jword`` port in the layout of a j-record, with ``m`` and ``null`` ignored.
+``X_LO`` and ``X_HI`` form x, and likewise for y and z, ``VX`` to ``VZ`` are
+the FP32 velocities and ``INDEX`` is the i-index. The parameter word holds ``EPS2`` in bits
+[31:0] and ``SCALE`` [23:0] in bits [55:32], that is ``scale_acc`` [39:32],
+``scale_jerk`` [47:40] and ``scale_pot`` [55:48], each a signed 8-bit scale.
+Its other bits are 0.
+
+
+Result port
+===========
+
+A word moves on each rising edge of ``clk`` at which ``res_valid`` and
+``res_ready`` are both high. Once ``res_valid`` is high, ``res_valid``,
+``res_last`` and ``res_data`` stay unchanged until the word is taken, unless
+``rst_n`` falls. The consumer may hold ``res_ready`` low for as long as it
+likes, and nothing is lost.
+
+Each pass produces 8 x ``LANES`` + 1 words, in the order of the passes'
+``START``. For ``LANES`` = 2:
+
+=====  ========================================  ==================  =========
+Word   Content                                   Scale               Across
+                                                                     tiles
+=====  ========================================  ==================  =========
+0      lane 0, acceleration x                    ``scale_acc``       sum
+1      lane 0, acceleration y                    ``scale_acc``       sum
+2      lane 0, acceleration z                    ``scale_acc``       sum
+3      lane 0, jerk x                            ``scale_jerk``      sum
+4      lane 0, jerk y                            ``scale_jerk``      sum
+5      lane 0, jerk z                            ``scale_jerk``      sum
+6      lane 0, sum of mj / r                     ``scale_pot``       sum
+7      lane 0, nearest neighbour                                     minimum
+8-15   lane 1, in the order of words 0 to 7
+16     flag word, with ``res_last`` = 1                              OR
+=====  ========================================  ==================  =========
+
+With ``LANES`` = 1 the flag word follows word 7. ``res_last`` is high only
+with the flag word.
+
+A sum word is a 64-bit two's complement value w standing for w x 2^-s, where s
+is its scale. It is the sum over the counted records of the converted products,
+accumulated with saturation in each tile, added exactly across the tiles and
+clamped to 64 bits at the east end. The potential is the negative of word 6.
+The conversion and the operation sequence are in the Specification, sections
+Number formats and The interaction.
+
+The nearest-neighbour word holds the FP32 bits of r2 (before softening) in
+[63:32] and the index in [31:0] of the counted record with the smallest r2,
+the lower index on a tie. It is all ones when no record was counted in that
+lane.
+
+==========  =====================================================================
+Flag bits   Meaning
+==========  =====================================================================
+[6:0]       lane 0, accumulator 0 to 6: the sticky flag was set in at least one
+            tile (a clamped conversion, an infinite or NaN product, or a
+            clamped accumulation)
+[7]         0
+[14:8]      lane 1, accumulator 0 to 6, as bits [6:0]
+[31:15]     0
+[38:32]     lane 0, accumulator 0 to 6: the sum across the tiles was clamped at
+            the east end
+[39]        0
+[46:40]     lane 1, accumulator 0 to 6, as bits [38:32]
+[63:47]     0
+==========  =====================================================================
+
+The flags cover one pass only.
+
+
+AHB-Lite slave
+==============
+
+The slave decodes ``ahb_haddr[15:0]``. A transfer is taken in an address phase
+with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high. NONSEQ and SEQ
+are treated alike, and IDLE and BUSY get a zero-wait OKAY. Only word accesses
+are served (``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0).
+
+Registers on the hclk side (``ID``, ``CTRL`` without ``START``, the staging
+registers) are served without the handshake. ``START`` and all accesses to
+``STATUS`` or ``UCODE`` cross to the clk domain by a four-phase handshake, and
+the slave holds ``ahb_hreadyout`` low until the clk domain has answered,
+typically four to eight hclk cycles. A bench must accept any number of wait
+states. ``ahb_hrdata`` is defined only in the last cycle of a read with an OKAY
+response.
+
+An ERROR response takes two cycles, with ``ahb_hresp`` high in both and
+``ahb_hreadyout`` low in the first. An access that gets ERROR changes nothing.
+The slave answers ERROR to:
+
+* a transfer with ``ahb_hsize`` other than 2 or with ``ahb_haddr[1:0]`` other
+  than 0,
+* an unmapped offset,
+* ``START``, ``STATUS`` or ``UCODE`` while the clk domain is in reset or the
+  hclk side has not yet seen its reset end,
+* ``START`` while two passes are queued, the running one included,
+* any ``UCODE`` access while a pass runs or is queued.
+
+Register map
+------------
+
+Bits not listed read as 0 and ignore writes.
+
+================  ==========  ======  =============  ==================================
+Offset            Name        Access  Reset          Content
+================  ==========  ======  =============  ==================================
+0x000             ID          RO      0x4650_0100    identification, writes ignored
+0x004             CTRL        WO      none           [0] ``START``, reads as 0
+0x008             STATUS      RW      0x0000_0008    see below, in the clk domain
+0x00C             PROG        RW      0              [7:0] ``loop_start``,
+                                                     [15:8] ``loop_end``,
+                                                     [23:16] ``prog_end``,
+                                                     [27:24] ``loop_extra``
+0x010             COUNT       RW      0              [23:0] records in the pass
+0x014             EPS2        RW      0              softening squared, FP32
+0x018             SCALE       RW      0              [7:0] ``scale_acc``,
+                                                     [15:8] ``scale_jerk``,
+                                                     [23:16] ``scale_pot``
+0x020 to 0x044    I0          RW      0              i-particle of lane 0
+0x060 to 0x084    I1          RW      0              i-particle of lane 1
+0x400 to 0xBFF    UCODE       RW      not reset      microcode, in the clk domain
+================  ==========  ======  =============  ==================================
+
+``PROG`` to ``I1`` are the staging registers. ``hresetn`` clears them and
+``rst_n`` leaves them alone. ``START`` copies them into the pass queue, and the
+``PROG`` value of a kernel comes with its microcode image from the assembler.
+Writing ``CTRL`` with bit 0 clear does nothing.
+
+``I0`` and ``I1`` have the same layout, at offsets from 0x020 and from 0x060:
+
+======  =======  ===============================
+Offset  Name     Content
+======  =======  ===============================
++0x00   X_LO     x [31:0]
++0x04   X_HI     x [63:32]
++0x08   Y_LO     y [31:0]
++0x0C   Y_HI     y [63:32]
++0x10   Z_LO     z [31:0]
++0x14   Z_HI     z [63:32]
++0x18   VX       vx, FP32
++0x1C   VY       vy, FP32
++0x20   VZ       vz, FP32
++0x24   INDEX    i-index of the lane
+======  =======  ===============================
+
+========  ============  ======  =====  ====================================================
+Bits      STATUS field  Access  Reset  Meaning
+========  ============  ======  =====  ====================================================
+[0]       BUSY          RO      0      a pass is running
+[2:1]     QUEUED        RO      0      passes in the queue, the running one included
+[3]       RESET_SEEN    W1C     1      set by every reset of the clk domain, cleared by
+                                       writing 1
+[15:8]    FIFO_LEVEL    RO      0      words in the result FIFO, 0 to 32
+[31:16]   PASSES_DONE   RO      0      passes completed, modulo 2^16
+========  ============  ======  =====  ====================================================
+
+A pass stops counting as running and queued, and ``PASSES_DONE`` counts it, in
+the cycle after the sequencer has issued the last word of its program. Its last
+result words may still be on the way to the FIFO, so a bench collects results
+from the result port and not by polling ``STATUS``. ``RESET_SEEN`` tells
+software that queued passes and streamed records were lost.
+
+Microcode word a (0 to 255) has its bits [31:0] at 0x400 + 8a and its bits
+[63:32] at 0x404 + 8a. A write of the low half is held in the slave. A write of
+the high half writes the high half and the held low half into word a, so
+software writes the low half first. The held value is the last accepted
+low-half write, whatever its address, and it is not reset. A read of either
+half reads the SRAM word and returns that half. Any ``UCODE`` access, a
+low-half write too, is decided in the clk domain and gets ERROR under the
+conditions above.
+
+
+Resets at the ports
+===================
+
+Each reset must stay low for at least four hclk cycles (10 ns) while both
+clocks run. Section Resets of the Specification gives the effect inside.
+
+==================  ================================  ==============================
+Port                While the reset is low            After the reset
+==================  ================================  ==============================
+``host_ready``      ``rst_n``: low from the moment    low until a pass is queued
+                    it falls
+``res_valid``       ``rst_n``: low from the moment    low until a pass has results
+                    it falls
+``res_last``        ``rst_n``: low                    high only with a flag word
+``ahb_hreadyout``   ``hresetn``: high                 as for any transfer
+``ahb_hresp``       ``hresetn``: low (OKAY)           as for any transfer
+==================  ================================  ==============================
+
+During ``hresetn`` the master must keep the bus idle, as AHB-Lite requires, and
+the slave ignores it. The slave's own reset ends two hclk edges after
+``hresetn`` rises. A transfer whose address phase falls in that time is held
+with wait states until the slave is out of reset and is then served normally,
+so a master may start in the first cycle after ``hresetn`` rises.
+
+After ``rst_n`` rises, the hclk side sees the end of the reset two or three
+hclk edges later. A ``START``, ``STATUS`` or ``UCODE`` access in the first
+three hclk cycles after ``rst_n`` rises may therefore still get ERROR, and one
+after that is served. A ``STATUS`` read then returns ``RESET_SEEN`` = 1.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Host write and j-read of one buffer
+     - They never meet. The distributor writes nothing in a cycle whose control
+       word reads the buffer, a round is read only after it is written in every
+       buffer, and a slot is written again only after its round was read. Nothing
+       of this shows at the ports except ``host_ready``.
+   * - ``UCODE`` access while a pass runs or is queued
+     - ERROR, and the microcode is unchanged. If the last pass leaves the queue
+       while the access is decided, the order is free, and the access gets ERROR
+       or is served. Software waits for ``QUEUED`` = 0.
+   * - Any access while the clk domain is in reset
+     - ``START``, ``STATUS`` and ``UCODE`` get ERROR, and hclk-side registers are
+       served. The host stream and the result port take and give nothing.
+   * - ``START`` with two passes queued
+     - ERROR, and nothing is queued. If the running pass ends while the ``START``
+       is decided, the order is free, and the ``START`` gets ERROR or queues the
+       pass.
+   * - Result FIFO full
+     - ``res_ready`` low holds the word at the port. A pass waits after its loop
+       until the FIFO has room for its 8 x ``LANES`` + 1 words, then drains, so no
+       word is lost. The next pass waits behind it, and ``host_ready`` falls when
+       the ring is full.
+   * - Staging write while a ``START`` is pending
+     - The ``START`` is held with wait states until the clk domain has copied the
+       descriptor. The next transfer waits in its address phase, so the write
+       lands after the copy and prepares the next pass.
+   * - ``hresetn`` during a crossing request
+     - The transfer ends on the bus without a response. The clk domain carries
+       the request out whole or not at all. A microcode write writes its word or
+       nothing, and a ``STATUS`` write clears ``RESET_SEEN`` or not. A ``START``
+       queues the pass or not, but a queued pass may carry a partly cleared
+       descriptor, because the same reset clears the staging registers. Software
+       reads ``STATUS`` after ``hresetn``, and a bench does not check the results
+       of such a pass.
+   * - ``rst_n`` during a crossing request
+     - The hclk side ends the request with ERROR as soon as it sees the reset. A
+       microcode write writes its whole word or nothing. A read gets ERROR, never
+       data. A ``START`` is lost with the queue.
+   * - ``rst_n`` during a host transfer or a result
+     - The word at the port is not taken. Words taken before are lost, and so are
+       results not yet taken. The host starts again with record 0 of a new pass.
+   * - ``STATUS`` read while a pass ends
+     - The order is free. The read shows the state at the moment the clk domain
+       samples it.

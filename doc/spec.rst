@@ -1,0 +1,787 @@
+==========================================================
+Specification of the Hermite gravity pipeline block
+==========================================================
+
+The forcepipe block computes what a fourth-order Hermite integrator needs for
+each particle: the softened gravitational acceleration and its time derivative
+(the jerk), the potential, and the nearest neighbour. It works on two
+i-particles at a time against a stream of j-particles. Sixteen of these blocks
+sit on the die, and each is built in ASAP7 for a compute clock of 800 MHz.
+
+Eight identical tiles (module ``tile``) do the arithmetic. Each tile has two
+lanes and each lane holds one of the two i-particles, so all tiles work on the
+same pair while each tile sees one eighth of the j-particles. A sequencer
+in the top (module ``forcepipe``) fetches one 64-bit control word per cycle
+from a microcode SRAM and sends it to all 16 lanes, which run one statically
+scheduled kernel in lock step. The top adds the eight partial results of each
+lane exactly in fixed point, takes the minimum for the nearest neighbour, and
+sends the results out on a 64-bit stream. Configuration, the i-particles and
+the microcode arrive over a 32-bit AHB-Lite port on a separate clock.
+
+A lane completes one interaction every 48 cycles. Sixteen lanes at 800 MHz
+therefore give 16 interactions per 48 cycles, about 267 million interactions
+per second. This kernel rate of at most 48 cycles per interaction per lane is
+the limit that the bench measures at the ports. Each pass also costs a fixed
+overhead, which is given in section Throughput of a pass.
+
+The RTL is not frozen yet. RTL freeze will be declared later together with the
+commit it applies to. No synthesis or layout has been run so far, so the sizes
+and delays in sections Floorplan, Clocking and timing, and Power are estimates
+from the cell library and will be replaced by the figures of the first runs.
+Figures that rest on the SRAM timing model, which exists for the typical corner
+only, are marked as estimates and stay so.
+
+
+Levels, clocks and modes
+========================
+
+=====  ==============  ============================  ==========================
+Level  Module          Instances                     Hardened
+=====  ==============  ============================  ==========================
+tile   ``tile``        ``u_tile_0`` to ``u_tile_7``  once, then placed eight times
+top    ``forcepipe``   one                           with the tiles as macros
+=====  ==============  ============================  ==========================
+
+The tile has one parameter, ``LANES`` (1 or 2, default 2). It is the sizing
+parameter of the requirements, and one lane halves the arithmetic of a tile and
+the throughput together. It is set once from the cell count of the first
+synthesis, and nothing else in the design is scaled.
+
+=========  ==================  ===================  ==================================
+Clock      Period in ``func``  Period in ``shift``  Logic
+=========  ==================  ===================  ==================================
+``clk``    1.25 ns (800 MHz)   10 ns                sequencer, feeders, SRAMs,
+                                                    reduction, result port, tiles
+``hclk``   2.5 ns (400 MHz)    10 ns                AHB-Lite slave and its registers
+=========  ==================  ===================  ==================================
+
+The two clocks are asynchronous. Everything that passes between them goes
+through the handshake of the AHB slave (section AHB-Lite slave).
+
+There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0 and the
+clocks run at full rate. In ``shift``, ``test_mode`` is 1 and both clocks run at
+100 MHz. ``test_mode`` stays at 1 for the whole scan test and only ``scan_en``
+changes between shift and capture, so the ``shift`` mode leaves ``scan_en`` free
+and its timing covers capture as well (Design review, R11).
+
+
+Resets
+======
+
+``rst_n`` resets the clk domain and ``hresetn`` the hclk domain. Both are
+asynchronous inputs, active low. Each passes through a two-flop synchronizer in
+its own domain (wrapper ``reset_sync``) that asserts asynchronously and releases
+on the second clock edge. All other registers have a synchronous reset taken
+from that output, because no ASAP7 scan flop has an asynchronous reset. The
+synchronizer flops are not scanned, and in test mode the synchronizer output
+follows the port, so ATPG controls the reset directly. The top registers its
+synchronized clk reset once more before the tiles' ``rst_n`` ports.
+
+A reset must stay low for at least four hclk cycles (10 ns), and both clocks
+must run while it is low, because the synchronous resets act on clock edges.
+
+A reset of the clk domain alone (``rst_n``) has these effects:
+
+* The running pass, the queued pass and the records streamed so far are lost.
+  The pass queue, the host FIFO, the record ring, the reduction and the result
+  FIFO are emptied.
+* ``host_ready`` and ``res_valid`` go low as soon as ``rst_n`` falls, without
+  waiting for a clock edge. After the release ``host_ready`` stays low until a
+  new pass is queued, so the host starts again at record 0 of a new pass
+  (Design review, R5).
+* ``RESET_SEEN`` in ``STATUS`` is set and stays set until software clears it.
+  The count of completed passes returns to 0.
+* The microcode SRAM is not reset and keeps its program. A word whose write was
+  cut by the reset is either written whole or not written.
+* The hclk domain keeps its staging registers. AHB accesses that need the clk
+  domain get an ERROR response until the hclk side has seen the reset end, and
+  a request that was pending when the reset came is ended with ERROR.
+
+A reset of the hclk domain alone (``hresetn``) returns the AHB slave to idle
+and clears the staging registers. A request that was crossing to the clk domain
+is carried out there whole or not at all, because the crossing's address and
+data registers have no reset (Design review, R4). After the release the slave
+raises no new request until the acknowledge from the last one is low. The clk
+domain keeps running, and queued passes, the host stream and the result port go
+on undisturbed.
+
+No port accepts a transfer while the logic behind it is in reset. The port
+values during and after each reset, and the outcome of an access in the first
+cycles after one, are given in the Interface, section Resets at the ports.
+
+
+Units
+=====
+
+Sequencer (top, clk)
+   It holds the program counter, the loop counter and the two-entry pass queue,
+   and reads the 256 x 64 microcode SRAM (``fakeram_256x64`` behind wrapper
+   ``ucode_ram``). Loop bounds come from the pass descriptor, so the next
+   address never depends on the SRAM output. The fetched word is registered and
+   enters the spine pipeline. Section Pass lifecycle gives the order of events.
+
+j-distributor and feeders (top, clk)
+   The host stream enters at the west end. The distributor assigns each record
+   to a tile and a ring slot, and the writes travel east along the spine with
+   the control word, one column per cycle, into the tile's 256 x 128 j-buffer
+   (``fakeram_256x128`` behind wrapper ``jbuf_ram``, instances ``u_jbuf_0`` to
+   ``u_jbuf_7``). The feeder of each buffer reads the record words that the
+   control word loads and puts them on the tile's ``jword`` port in the same
+   cycle as that word.
+
+Lane front end (tile)
+   A 64-bit subtractor forms the position difference of one axis per cycle and
+   a converter turns it into FP32. A table gives a reciprocal-square-root seed
+   of about 8 bits, which the kernel refines with two Newton steps.
+
+Lane arithmetic (tile)
+   One FP32 multiplier and one FP32 adder, each of which can start an operation
+   every cycle, sit beside a 32 x 32 register file with two read ports and one
+   write port. The register file is built from flops with a clock gate per row.
+   Each operation carries its write-back address and enable, and its
+   accumulator or nearest-neighbour update, down the pipeline from the word
+   that issued it, so operations in flight complete correctly while bubbles
+   pass (Design review, R1).
+
+Accumulators and nearest neighbour (tile)
+   Each lane has seven 64-bit fixed-point accumulators (three for acceleration,
+   three for jerk, one for the potential) with a sticky flag each, a
+   nearest-neighbour register, and a four-entry record history that remembers
+   the skip flag and index of the last four records loaded.
+
+Reduction and result port (top, clk)
+   In each column the partial words of the lower and the upper tile and the
+   running value from the column to the west are added or compared and
+   registered. A 32-word result FIFO at the east end feeds the result port.
+
+AHB-Lite slave (top, hclk)
+   It holds the identification, the staging registers of the next pass, status
+   and the microcode window. Requests that need the clk domain cross by a
+   four-phase request and acknowledge handshake with two-flop synchronizers.
+   The register map and the responses are specified in the interface document
+   (Interface, section AHB-Lite slave).
+
+
+Number formats
+==============
+
+FP32
+----
+
+Floating-point values are IEEE binary32 and all operations round to nearest
+even. The differences from IEEE are these:
+
+* A subnormal operand is read as a zero of its sign.
+* A result whose exact value, before rounding, is below 2^-126 in magnitude is
+  replaced by a zero of the sign of the exact result. Tininess is therefore
+  detected before rounding, and a value that would round up to 2^-126 is
+  flushed as well.
+* Every NaN result is the canonical NaN ``0x7FC00000``, whatever the operands
+  were. inf - inf and 0 x inf give it too.
+
+Overflow rounds to infinity as IEEE does (an exact magnitude of at least
+2^128 - 2^103). A sum x + (-x) of finite values is +0, (+0) + (-0) is +0 and
+(-0) + (-0) is -0. A product takes the exclusive OR of the operand signs, also
+when it is zero or flushed. The adder computes a - b as a plus b with its sign
+bit inverted.
+
+Positions and their conversion
+------------------------------
+
+Positions are 64-bit two's complement fixed point with 32 fraction bits, so a
+value X stands for X x 2^-32 length units. The front end forms
+d = (xj - xi) mod 2^64, read as a signed 64-bit integer, and converts it to the
+FP32 value nearest to d x 2^-32, rounding the exact integer to nearest even.
+The result has the sign of d and is +0 for d = 0. It is never subnormal, since
+the smallest nonzero magnitude is 2^-32. Particles more than 2^31 units apart
+wrap around, so the host must keep a pass within that range.
+
+Reciprocal-square-root seed
+---------------------------
+
+The seed takes the FP32 bits of r after the flush and gives:
+
+* the canonical NaN for a NaN, or for a negative value other than -0,
+* +inf (``0x7F800000``) for +0 or -0,
+* +0 for +inf,
+* otherwise ``{1'b0, SE[7:0], T[7:0], 15'b0}``.
+
+Here E = r[30:23] (1 to 254) and SE = 126 - floor((E - 127) / 2), with the
+floor taken toward minus infinity. T is an 8-bit table indexed by
+``{E[0], r[22:17]}``. With f = (r[22:17] + 0.5) / 64, the entry is
+m = 2 / sqrt(1 + f) for E[0] = 1 (even unbiased exponent) and
+m = sqrt(2) / sqrt(1 + f) otherwise, and T = min(255, round_half_even((m - 1)
+x 256)) computed in double precision. The model generates the table, and the
+RTL ROM is generated from the model.
+
+Products to fixed point
+-----------------------
+
+An accumulator adds v = round_half_even(p x 2^s) for a product p, where s is
+the signed 8-bit scale of that accumulator (``scale_acc`` for accumulators 0
+to 2, ``scale_jerk`` for 3 to 5, ``scale_pot`` for 6). A value of v outside
+[-2^63, 2^63 - 1] is clamped to the nearer bound and sets the accumulator's
+flag. An infinite product is clamped to the bound of its sign and sets the
+flag, a NaN product adds 0 and sets the flag, and a zero adds 0. The sum
+acc + v is clamped to 64 bits in the same way, and the flag is set when the
+clamp acts. Flags are sticky until the next clear. A result word therefore
+stands for the value word x 2^-s. For example, with ``scale_acc`` = 40 an
+acceleration product of 1.5 adds ``0x0000_0180_0000_0000``.
+
+Within a tile the records are processed in order of arrival and accumulated in
+that order. The top adds the words of the eight tiles exactly in 67 bits and
+clamps the sum to 64 bits only at the east end, where a clamp sets a separate
+flag in the flag word.
+
+The nearest-neighbour unit keeps the smallest r2 (before softening), compared as
+an unsigned 32-bit integer, which orders non-negative FP32 values correctly. A
+tie keeps the lower index. The unit holds the 64-bit word ``{r2, index}``,
+which is all ones after a clear, and the top takes the unsigned minimum of
+these words across tiles, which keeps the same order.
+
+Special values
+--------------
+
+Nothing is handled outside the rules above. The table lists what follows from
+them for the cases a testbench should cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - Zero distance, ``eps2`` > 0
+     - rx, ry, rz and r2 are +0 and r2e equals ``eps2``. The acceleration
+       products are zero, the jerk is mr3 times the velocity difference, and the
+       record becomes the nearest neighbour with r2 = 0 unless one with a lower
+       index already holds it.
+   * - Zero distance, ``eps2`` = 0
+     - r2e = +0, the seed is +inf and the first Newton step computes inf x 0, so
+       all products are NaN. All seven accumulators of the lane keep their value
+       and set their flags. The nearest-neighbour update still takes r2 = 0.
+   * - Infinity or NaN in a velocity, the mass or ``eps2``
+     - It propagates through the sequence. An infinite product saturates its
+       accumulator and a NaN product adds nothing, both with the flag set.
+   * - Subnormal velocity, mass or ``eps2``
+     - Read as zero of its sign. A subnormal result is flushed, so its product
+       adds 0.
+   * - Self-interaction
+     - A record whose index equals the lane's i-index is skipped in that lane. It
+       changes no accumulator, flag or nearest neighbour, whatever its values
+       produce.
+   * - Null record
+     - Bit 127 of word 2 set. It is skipped in both lanes like a self record. The
+       distributor uses null records to complete the last round of a pass, and the
+       feeder supplies them for iterations past the last round.
+
+
+The interaction
+===============
+
+This is the single definition of one interaction, which the NumPy model and the
+kernel both follow operation by operation. Each line is one FP32 operation with
+the rounding and flush rules above, in the operand order shown. The kernel may
+add exact moves (x + (-0.0), or x * 1.0 on values that are never subnormal) but
+no other operation, so the model
+can compute each interaction from these equations instead of running the
+microcode (Design review, R6).
+
+::
+
+   position differences (front end)
+     rx  = cvt_pos(xj - xi)      ry  = cvt_pos(yj - yi)      rz  = cvt_pos(zj - zi)
+
+   velocity differences (adder, subtract)
+     dvx = vxj - vxi             dvy = vyj - vyi             dvz = vzj - vzi
+
+   distance
+     x2  = rx * rx               y2  = ry * ry               z2  = rz * rz
+     s1  = x2 + y2               r2  = s1 + z2               (r2 -> nearest neighbour)
+     r2e = r2 + eps2             h   = r2e * 0.5
+
+   inverse distance (seed from the front end, two Newton steps)
+     y0  = seed(r2e)
+     t1  = y0 * y0     t2 = t1 * h     t3 = 1.5 - t2     y1   = y0 * t3
+     u1  = y1 * y1     u2 = u1 * h     u3 = 1.5 - u2     rinv = y1 * u3
+
+   acceleration and potential
+     rinv2 = rinv * rinv         mr  = mj * rinv             mr3 = mr * rinv2
+     ax  = mr3 * rx              ay  = mr3 * ry              az  = mr3 * rz
+                                 (ax, ay, az -> accumulators 0, 1, 2, mr -> accumulator 6)
+
+   jerk
+     p1  = rx * dvx              p2  = ry * dvy              p3  = rz * dvz
+     q1  = p1 + p2               rv  = q1 + p3
+     a1  = rv * rinv2            alpha = a1 * 3.0
+     bx  = alpha * rx            by  = alpha * ry            bz  = alpha * rz
+     cx  = dvx - bx              cy  = dvy - by              cz  = dvz - bz
+     jx  = mr3 * cx              jy  = mr3 * cy              jz  = mr3 * cz
+                                 (jx, jy, jz -> accumulators 3, 4, 5)
+
+That is 27 multiplications and 13 additions besides the four front-end
+operations. The potential accumulator sums +mj / r, so the potential is its
+negative.
+
+
+Control word
+============
+
+The sequencer sends one 64-bit word per cycle, and both lanes of all tiles
+execute it, each on its i-particle, registers and accumulators. An all-zero word
+does nothing.
+
+=======  ===========  =========================================================
+Bits     Field        Meaning
+=======  ===========  =========================================================
+[4:0]    ``ra``       register-file read address, port A
+[9:5]    ``rb``       register-file read address, port B
+[13:10]  ``mul_a``    source of multiplier operand A
+[17:14]  ``mul_b``    source of multiplier operand B
+[21:18]  ``add_a``    source of adder operand A
+[25:22]  ``add_b``    source of adder operand B
+[26]     ``add_sub``  the adder computes a - b
+[27]     ``mul_we``   write the product back
+[32:28]  ``mul_wa``   register for the product
+[33]     ``add_we``   write the sum back
+[38:34]  ``add_wa``   register for the sum
+[41:39]  ``acc``      0 none, 1 to 7 add the product into accumulator ``acc`` - 1
+[43:42]  ``acc_age``  record that the accumulation belongs to, 0 for the newest
+[44]     ``nn``       the sum is an r2 for the nearest-neighbour unit
+[46:45]  ``nn_age``   record that this r2 belongs to
+[49:47]  ``fe``       front end: 0 none, 1 to 3 convert the x, y or z difference
+                      between the staged record and the i-particle, 4 seed of
+                      the port A value, 5 to 7 none
+[53:50]  ``load``     word on ``jword``: 0 none, 1 to 3 j-record word 0 to 2 into
+                      the staging register, 4 to 6 i-record word 0 to 2 of lane
+                      0, 12 to 14 i-record word 0 to 2 of lane 1, 7 parameter
+                      word for both lanes, all other codes none
+[55:54]  ``drain``    0 none, 1 sum, 2 minimum, 3 OR: the tile drives a word on
+                      ``psum`` and the top reduces it with that function
+[59:56]  ``dsel``     drained item: [59] lane, [58:56] accumulator 0 to 6 or 7
+                      for the nearest-neighbour word. With ``drain`` = 3 the
+                      tile drives its flag word and ``dsel`` is ignored.
+[60]     ``clear``    clear accumulators and flags, set the nearest-neighbour
+                      word to all ones and mark all history entries as skip
+[61]     ``last``     the result word made by this drain is the last of its pass
+[63:62]  reserved     zero
+=======  ===========  =========================================================
+
+The operand fields select one of 16 sources.
+
+====  =====================  ====  ==================
+Code  Source                 Code  Source
+====  =====================  ====  ==================
+0     register file, port A  8     i-particle vy
+1     register file, port B  9     i-particle vz
+2     front-end result       10    ``eps2``
+3     staged vx              11    +0.5
+4     staged vy              12    +1.5
+5     staged vz              13    +3.0
+6     staged mass            14    -0.0
+7     i-particle vx          15    +1.0
+====  =====================  ====  ==================
+
+The result registers of the multiplier and adder are not operand sources. All
+values reach an operand through the register file, which frees codes for the
+constants that the kernel needs (Design review, R14). With ``LANES`` = 1 the
+lane 1 loads do nothing.
+
+Timing inside the tile
+----------------------
+
+Word n is the n-th word at the tile's ``ucode`` port, one per cycle, bubbles
+included. The RTL meets these rules and the assembler checks the kernel
+against them.
+
+* A write-back by word n is seen by reads of words n + 6 and later. Words n + 1
+  to n + 5 never read that register. No word sets both ``mul_we`` and
+  ``add_we``, because the register file has one write port.
+* A front-end result of word n can be read as source 2 from word n + 4 until the
+  next front-end result lands. The front end reads the staged position and the
+  i-position, or port A, in word n itself.
+* A load in word n is seen by words n + 1 and later.
+* Each load of j-record word 2 pushes the skip flag and index of that record
+  into the history. An operation of word n with age a uses the entry pushed by
+  the (a + 1)-th most recent word-2 load before word n. The entry is read at
+  issue and travels with the operation. The skip flag is set for a null record
+  and, per lane, for a record whose index equals the lane's i-index.
+* Accumulator and nearest-neighbour updates of word n are seen by drains of
+  words n + 8 and later.
+* A drain in word n appears on ``psum`` from a register 3 cycles after the word
+  was at the ``ucode`` port.
+* No operation is in flight across a ``clear``. Loads and operations after it
+  see the cleared state.
+
+The staging register holds one record at a time, but an interaction finishes up
+to three iterations after its record was loaded. The history keeps the skip flag
+and index of each record for that long, and the kernel moves the mass into the
+register file with an exact move while the record is staged (Design review,
+R15).
+
+
+Kernel schedule
+===============
+
+Inside a lane the kernel is software-pipelined with an initiation interval of 48
+cycles and about three interactions in flight. One iteration of the loop body
+holds 27 multiplications and 13 additions, three j-loads, and the exact moves
+the schedule needs. The register file offers 96 reads and 48 writes per
+iteration, of which the kernel uses about 80 and 40.
+
+Two rules make the kernel independent of the sequencer's stalls:
+
+* The issue-to-use distance is 6 for both units. An operation reads the
+  register file in its issue cycle, spends four cycles in the multiplier or
+  adder and writes back in the sixth, so the earliest reader is word n + 6.
+  This is why the multiplier gets no fifth stage.
+* Bubbles (all-zero words) appear only at the loop head, in any number.
+
+The rules in section Timing inside the tile count port words, and a bubble
+only adds words between a producer and its consumer. Together with the ban on
+reads at distances 1 to 5, any number of bubbles at the loop head gives the
+same results.
+
+The microcode image is built by a Python assembler from the kernel source. It
+rejects a read closer than 6 words to the write-back that feeds it, two
+write-backs in one word, a front-end read outside its window, a record age that
+does not match the schedule, and any schedule whose result would depend on the
+number of bubbles at the loop head. It also gives the ``PROG`` value of the
+kernel, including ``loop_extra``.
+
+
+Pass lifecycle
+==============
+
+A pass computes the interactions of two i-particles with ``COUNT`` j-records.
+
+Queue
+   Software writes the descriptor into the staging registers of the AHB slave
+   (``PROG``, ``COUNT``, ``EPS2``, ``SCALE``, ``I0``, ``I1``) and then sets
+   ``START``. The ``START`` transfer is held with wait states until the clk
+   domain has copied the descriptor into its two-entry pass queue, so later
+   writes prepare the next pass and never reach a queued one. The running pass
+   reads only its own entry.
+
+Distributor
+   Records arrive on the host stream, three words each. The distributor gives
+   them to the oldest queued pass that still lacks records and sends record r
+   of that pass to tile r mod 8. Eight records, one per tile, make a round.
+
+Ring
+   Each j-buffer is a ring of 84 record slots, slot s at word addresses 3s to
+   3s + 2. Rounds are written into slots 0, 1, ... 83, 0, ... in order, across
+   passes, so a pass starts at the slot after the previous pass's last round
+   and may begin anywhere in either half of the buffer (Design review, R16).
+   The distributor starts a round only while fewer than 84 rounds are written
+   and not yet released. In steady state the host fills one half while the
+   tiles read the other, as with ping-pong buffers, but the boundary moves
+   round by round instead of half by half.
+
+Padding
+   A pass whose ``COUNT`` is not a multiple of 8 has its last round completed
+   with null records, and the next pass begins at tile 0 (Design review, R2).
+
+Sequencer
+   The sequencer runs the pass at the head of the queue. It issues words 0 to
+   ``loop_start`` - 1 (clear, i-loads and the parameter word), then the body
+   ``loop_start`` to ``loop_end`` for rounds + ``loop_extra`` iterations, with
+   rounds = ceil(``COUNT`` / 8). Before every iteration k < rounds, the first
+   too, it issues all-zero words until round k is written in all buffers.
+   Iterations from k = rounds on read null records, which the feeder supplies
+   without reading the buffer. They fill and drain the software pipeline, so no
+   word outside the body touches a record (Design review, R3). A round is
+   released when the iteration that read it has issued its last word. The
+   i-loads put the running pass's descriptor words on ``jword`` in record
+   layout.
+
+Result credit
+   After the body, the sequencer issues all-zero words until the result FIFO
+   has room for 8 x ``LANES`` + 1 words, counting words still in flight. It
+   then runs words ``loop_end`` + 1 to ``prog_end``, which drain the results.
+   The pass leaves the queue and the next one starts.
+
+The distributor issues no buffer write in a cycle whose control word uses the
+``jword`` bus, because the single-port buffer is read in that cycle. Writes and
+reads move east together, so they cannot meet in any other column. With three
+j-loads per iteration, 45 of 48 cycles are free for writes, against the 24
+host words that a round needs.
+
+Results
+-------
+
+In each column the top adds the ``psum`` words of tiles c and c + 4 to the
+registered running value of column c - 1, or takes the unsigned minimum, or the
+bitwise OR, as the drain word selects (Design review, R9). Because the control
+word, the j-writes and the partial sums all move east one column per cycle,
+column c runs c cycles behind column 0 and one register per column lines the
+partial words up. The east end clamps sums to 64 bits, pushes the word into the
+result FIFO with the ``last`` bit of its drain, and records the clamp in the
+flag word. The shipped kernel drains lane 0 items 0 to 7, lane 1 items 0 to 7
+and then the flag word, 17 words for two lanes. The interface document gives
+the words and the port protocol (Interface, section Result port).
+
+Throughput of a pass
+--------------------
+
+A pass of ``COUNT`` records takes about
+
+   48 x (ceil(``COUNT`` / 8) + ``loop_extra``) + prologue + epilogue
+
+cycles when records and result credit are ready in time. The prologue is about
+10 words and the epilogue about 30 (eight cycles before the first drain, then
+17 drains and the east-end latency). With ``loop_extra`` of 2 or 3 the overhead
+is about 140 to 190 cycles per pass. A pass of 336 records then takes about
+2,150 to 2,200 cycles for 672 interactions, or 244 to 250 million interactions
+per second sustained, against 267 million for the kernel rate (Design review,
+R10). These figures are estimates until the kernel is written. The sustained
+workload runs back-to-back passes of 336 records, and the measured overhead per
+pass replaces them. The next pass's descriptor is queued while a pass runs, so
+its i-load comes from the queue and its records fill the ring in the
+background.
+
+
+Floorplan
+=========
+
+Tile outline
+------------
+
+We estimate the two-lane tile at 6,200 flops and 21,800 other cells. A scan flop
+(``SDFHx1``) takes 0.36 um², and the other cells average about 0.10 um².
+
+=====================================================  ==========
+Item                                                   Area
+=====================================================  ==========
+6,200 flops at 0.36 um²                                2,230 um²
+21,800 other cells at 0.10 um²                         2,180 um²
+cells after synthesis                                  4,410 um²
+after clock tree and repair (about 10% more)           4,850 um²
+at 58% utilization                                     8,360 um²
+=====================================================  ==========
+
+At 1.5:1 the width is sqrt(1.5 x 8,360) = 112 um and the height 74.6 um, so the
+tile is 112 x 75 um, rounded up to whole rows of 0.27 um. All pins stand on the
+north edge, which is a long edge. The 268 signal pins (``ucode``, ``jword``,
+``psum``, clock, reset and test) need one M5 track in nine of the 2,333 on that
+edge. The outline is set again from the first synthesis.
+
+Top outline and spine
+---------------------
+
+Eight tiles stand in two rows of four on a central spine. The upper row is
+mirrored about the x axis (MX), so all tile pins face the spine. The spine holds
+the SRAMs, the sequencer, the feeders and the reduction.
+
+::
+
+         north edge: backs of tiles 4 to 7 (MX, pins face south)
+    +----------+    +----------+    +----------+    +----------+
+    |  tile 4  |    |  tile 5  |    |  tile 6  |    |  tile 7  |
+    +----------+    +----------+    +----------+    +----------+
+  W  sequencer,      buffers 0, 4    buffers 1, 5    buffers 2, 6    buffers 3, 7     E
+     AHB slave,      reduction 0     reduction 1     reduction 2     reduction 3,
+     microcode,                                                      result FIFO
+     distributor
+    +----------+    +----------+    +----------+    +----------+
+    |  tile 0  |    |  tile 1  |    |  tile 2  |    |  tile 3  |
+    +----------+    +----------+    +----------+    +----------+
+         south edge: backs of tiles 0 to 3 (R0, pins face north)
+
+Four columns of 112 um with three channels of 12 um need 4 x 112 + 3 x 12 =
+484 um. In general, a tile of height H and width 1.5 H gives a width of
+6 H + 36 um, and a 2:1 outline is then 3 H + 18 um tall. Two tile rows take 2 H
+of it, which leaves a spine of H + 18 um.
+
+The spine must hold an upright j-buffer of 84 um with a 2 um halo above and
+below, 88 um in all. We keep a band of at least 5 um of standard-cell rows
+beside the buffers, where the feeder, reduction and control-word registers of
+one column reach the next on the layers that the buffers block (M1 to M4). The
+spine is therefore never less than 93 um, which the formula gives for
+H = 75 um. With the tile rounded to 112 x 75 um, a 2:1 outline would leave only
+92 um, so the floor sets the outline. The top is 2 x 75 + 93 = 243 um tall and
+486 um wide, and the 2 um of spare width go to the west end.
+
+If the first synthesis gives a tile shorter than 75 um, the spine stays at
+93 um and the top is widened instead (Design review, R7). The height is then
+2 H + 93 and the width 4 H + 186, which is 150 - 2 H more than the columns
+need. That extra width becomes a west-end section for the sequencer, the AHB
+slave and the microcode SRAM. A one-lane tile of 82 x 55 um, for example, gives
+a top of 406 x 203 um with a 42 um west section, which holds the 16.7 x 42 um
+microcode SRAM with its halos.
+
+The two 16.72 x 84 um buffers of a column stand upright in its spine section,
+one in R0 and one in MY, each with its pins toward its feeder. The
+microcode SRAM stands at the west end beside the sequencer and the AHB slave.
+Each macro keeps a 2 um halo and lies on the placement grid. The host stream
+and AHB pins are on the west edge and the result pins on the east edge, at the
+height of the spine, because the north and south edges are the backs of the
+tiles.
+
+The spine is sized by the buffers, not by the logic. At the tile's average of
+0.16 um² per cell the top's 16,000 cells need about 2,500 um², against
+about 29,700 um² of spine outside the macros and halos.
+
+Layers
+------
+
+Tiles route M1 to M6, with nothing above M6. Their signal pins are on M5 (M3
+if needed) and their supply pins on the M6 straps. The top routes signals on M2
+to M7. The chip reserves a third of the M7 tracks over the whole block for its
+own buses, and the top blocks them with a regular pattern of routing
+obstructions. The top's nets stay in the spine, where M7 serves mostly power
+vias. M8 and M9 carry power.
+
+
+Clocking and timing
+===================
+
+Stage budget
+------------
+
+At the slow corner (SS, 0.63 V, 100 C) a clk stage gets 1,250 ps. The setup
+uncertainty takes 40 ps and the 5% derate about 60 ps of a full-cycle path,
+which leaves about 1,150 ps. The RVT scan flop adds about 80 ps of
+clock-to-output and 35 ps of setup at SS, so about 1,030 ps remain for logic and
+wire in each stage. The multiplier and the adder have four stages each, and
+the issue-to-use distance of 6 allows no more. The RVT floor of the Vt mix
+falls on these paths.
+
+Port budgets of the top
+-----------------------
+
+Port budgets count from the mean clock arrival at the port registers, so the
+top's insertion delay does not reduce them. The requirements give the outside
+part. ``host_ready`` and ``res_ready`` are not given there, so each takes the
+budget of its interface's other direction. Inputs are driven by
+``BUFx2_ASAP7_75t_R`` and outputs load 5 fF.
+
+============================================  ========  ========  =====================================
+Ports                                         Outside   Inside    Left for wire and buffers at SS
+============================================  ========  ========  =====================================
+``host_valid``, ``host_data``                 560 ps    690 ps    about 580 ps to the input register
+                                                                  at the west pins
+``host_ready``                                500 ps    750 ps    about 590 ps from the output
+                                                                  register at the west pins
+``res_valid``, ``res_last``, ``res_data``     500 ps    750 ps    about 590 ps from the output
+                                                                  registers at the east pins
+``res_ready``                                 560 ps    690 ps    about 580 ps to the register at the
+                                                                  east pins
+AHB inputs                                    1,000 ps  1,500 ps  about 1,350 ps to the address-phase
+                                                                  registers
+AHB outputs                                   1,000 ps  1,500 ps  about 1,300 ps from the data-phase
+                                                                  registers
+============================================  ========  ========  =====================================
+
+The last column takes off the 40 ps uncertainty, the 5% derate, and the setup
+or clock-to-output of the port register. Each port path is a register at the
+pin and a short wire, so these budgets are generous.
+
+Tile boundary
+-------------
+
+Tile inputs go straight to registers and tile outputs come straight from
+registers. The registers sit behind the tile's clock tree, whose insertion
+delay we estimate at about 200 ps at SS and 90 ps at FF. If the top clocked its
+spine registers at the time the clock reaches the tile's pin, a spine register
+would launch a whole insertion delay early, and the short wire into a tile input
+register would miss hold at FF by about 45 ps on every ``ucode``, ``jword`` and
+``rst_n`` bit (Design review, R12).
+
+The tile's timing views therefore carry its insertion delay, and the top's clock
+tree balances the spine registers on both sides of the boundary against it, so
+that both ends of each boundary path are clocked together. The tile's port
+budgets count from the mean clock arrival at its registers, like the top's.
+On that basis the boundary paths get the budgets below. They are estimates to
+be replaced by the first routed run of each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 30 18
+
+   * - Tile ports
+     - Outside, max at SS
+     - Inside at SS
+     - Outside, min at FF
+   * - ``ucode``, ``jword``, ``rst_n`` (in)
+     - 300 ps for the spine register (about 80 ps) and up to one column of
+       wire
+     - about 850 ps for the pin-to-register path, which needs about 30 ps
+     - 30 ps
+   * - ``psum`` (out)
+     - 700 ps for the wire, the three-input 67-bit column adder and
+       setup
+     - about 450 ps for the register-to-pin path, which needs about 110 ps
+     - 0 ps
+
+At FF the spine register's clock-to-output alone is about 35 ps, which covers
+the 30 ps minimum. The balancing skew that remains is covered by hold buffers in
+the top.
+
+SRAM hold
+---------
+
+The SRAM models are characterized at the typical corner only, so their arcs
+carry a 10% derate in the slow and fast analysis, and every figure in this
+section is an estimate. The model gives a flat hold of 50 ps at every corner. An
+RVT scan flop that drives an SRAM pin directly arrives 44 to 52 ps after the
+clock at FF, which misses 50 ps plus the 10 ps hold uncertainty by 8 to
+16 ps on all 1,178 SRAM inputs (eight buffers of 138 inputs and the microcode
+SRAM with 74) (Design review, R13).
+
+Each SRAM is therefore clocked from an earlier tap of the tree than its input
+registers, by about 60 ps at FF and about 130 ps at SS. Its input paths run
+from registers placed beside the macro and need about 150 ps at SS (80 ps
+clock-to-output, 20 ps wire and 55 ps derated setup), so they can give up the
+130 ps. The read side gains the same amount, since the read data (218 ps from
+the clock in the typical model, 240 ps derated) leaves earlier. Hold buffers
+cover only what remains after the tap, and they are counted in the top's size.
+
+
+Power
+=====
+
+The tile grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on
+the M6 straps. The top has rails and M5 and M6 straps in the spine, and an M8
+and M9 mesh over the whole block. The mesh reaches the tiles' M6 pins and the
+spine straps through via stacks.
+
+Static IR drop is analysed at SS (0.63 V, 100 C), the corner of the
+requirements, at both levels. The drops of the two levels add, so the limit of
+3% per rail, 0.03 x 630 mV = 18.9 mV, is shared out between them (Design
+review, R8).
+
+=====  ======  =============  ===============================================
+Level  Share   Drop per rail  Measured from
+=====  ======  =============  ===============================================
+tile   0.75%   4.7 mV         its M6 supply pins to its cells
+top    2.25%   14.2 mV        the bumps to the tile pins and the spine cells
+sum    3%      18.9 mV
+=====  ======  =============  ===============================================
+
+The top is fed where a micro-bump array with a pitch of 40 um per rail lands on
+the M9 straps. VDD and VSS are staggered, the VSS array offset by 20 um in both
+directions. On a top of 486 x 243 um that is about 12 x 6 feed points per rail,
+and no cell is more than 28 um across from a bump of each rail. The bump pitch
+is an assumption about the chip's bump array. For the analysis each
+``fakeram_256x128`` counts 5 mW and the ``fakeram_256x64`` 3 mW, 43 mW in all.
+The mesh width is set from the first drop map.
+
+
+Vt mix, scan and clock gating
+=============================
+
+Flops and clock buffers are RVT, and synthesis and repair may use LVT and
+SLVT. A step after routing returns every cell with enough slack to RVT. The
+shares are counted on the final database of each level, against at most 35%
+SLVT and at least 30% RVT of the cells.
+
+Scan is inserted at both levels by a script of the project, which swaps flops
+for ``SDFHx1`` after the floorplan and stitches chains by placement after global
+placement. The tile has four chains of about 1,600 flops on ``scan_in[3:0]``
+and ``scan_out[3:0]``, and the top has four chains of its own. A chain never
+mixes clk and hclk flops, so no lockup latches are needed. How the top's ports
+reach the tiles' 32 chains is not fixed yet and will be set when the top is
+stitched. Clock gates come from a wrapper around ``ICGx1_ASAP7_75t_R``, whose
+SE pin takes ``scan_en``. SRAMs, clock gates and synchronizers each stand behind
+a wrapper module.

@@ -1,0 +1,181 @@
+import glob
+import os
+import re
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+from model import asm  # noqa: E402
+from model import schedule  # noqa: E402
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+KERNEL = os.path.join(ROOT, "microcode", "kernel.s")
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
+def read(path):
+    with open(path) as handle:
+        return handle.read()
+
+
+# shipped kernel
+
+def test_shipped_kernel_is_accepted():
+    program = asm.assemble(read(KERNEL))
+    assert len(program.body) == 48
+    assert program.loop_start == 8
+    assert program.loop_extra == 2
+    assert asm.register_count(program) <= asm.REGISTERS
+    body_loads = [w.load for w in program.body if w.load]
+    assert sorted(body_loads) == ["j0", "j1", "j2"]
+    muls = sum(1 for w in program.body if w.mul)
+    adds = sum(1 for w in program.body if w.add)
+    assert muls == 27
+    assert adds >= 13
+
+
+def test_kernel_source_is_what_the_scheduler_writes():
+    nodes, times, registers = schedule.find_schedule()
+    assert schedule.emit(nodes, times, registers) == read(KERNEL)
+
+
+def test_generated_images_are_current(tmp_path):
+    program = asm.assemble(read(KERNEL))
+    hex_path = tmp_path / "kernel.hex"
+    prog_path = tmp_path / "kernel.prog"
+    asm.write_outputs(program, "microcode/kernel.s", hex_path, prog_path)
+    assert hex_path.read_text() == read(os.path.join(ROOT, "microcode", "kernel.hex"))
+    assert prog_path.read_text() == read(os.path.join(ROOT, "microcode", "kernel.prog"))
+
+
+def test_image_format():
+    lines = read(os.path.join(ROOT, "microcode", "kernel.hex")).splitlines()
+    assert lines[0].startswith("//") and "model/asm.py" in lines[0]
+    assert len(lines) == 257
+    assert all(re.fullmatch(r"[0-9a-f]{16}", line) for line in lines[1:])
+    prog_lines = read(os.path.join(ROOT, "microcode", "kernel.prog")).splitlines()
+    assert prog_lines[0].startswith("//") and "model/asm.py" in prog_lines[0]
+    words = [line for line in prog_lines if not line.startswith("//")]
+    assert len(words) == 1 and re.fullmatch(r"[0-9a-f]{8}", words[0])
+    prog = int(words[0], 16)
+    program = asm.parse(read(KERNEL))
+    assert prog & 0xFF == program.loop_start
+    assert (prog >> 8) & 0xFF == program.loop_end
+    assert (prog >> 16) & 0xFF == len(program.words) - 1
+    assert (prog >> 24) & 0xF == program.loop_extra
+    assert prog >> 28 == 0
+    assert all(int(line, 16) == 0 for line in lines[1 + len(program.words):])
+
+
+def test_command_line(capsys):
+    assert asm.main(["--check", KERNEL]) == 0
+    assert asm.main(["--check", os.path.join(CASES, "bad_schedule_wrong_age.s")]) == 1
+    assert "rejected" in capsys.readouterr().err
+
+
+# bad schedules
+
+BAD = {
+    "read_5_words": r"reads r20 5 words after its write-back was issued \(needs 6\)",
+    "loop_head": r"iteration \d+ body word 1\): reads r19 5 words after its write-back",
+    "two_writebacks": r"two write-backs in one word",
+    "wrong_age": r"ax update has age 0, but its operands are of the record of age 1",
+    "front_end_window": r"reads the front-end result 3 words after the front-end op",
+    "clobber": r"ay receives ax instead of its own product",
+    "two_records": r"loads j-record word 0 2 times, it must read one record",
+    "early_drain": r"drain 2 words after an accumulator update \(needs 8\)",
+    "loop_extra": r"ax is updated 0 times \(loop_extra 1\)",
+    "read_ports": r"reads 4 registers, the file has two read ports",
+}
+
+
+def test_every_bad_case_has_an_expectation():
+    found = sorted(os.path.basename(p)[len("bad_schedule_"):-2]
+                   for p in glob.glob(os.path.join(CASES, "bad_schedule_*.s")))
+    assert found == sorted(BAD)
+
+
+@pytest.mark.parametrize("name", sorted(BAD))
+def test_bad_schedule_is_rejected(name):
+    text = read(os.path.join(CASES, f"bad_schedule_{name}.s"))
+    with pytest.raises(asm.AsmError) as error:
+        asm.assemble(text)
+    assert re.search(BAD[name], str(error.value)), str(error.value)
+
+
+# encoding
+
+def encode(text):
+    return asm.encode_word(asm.parse_word(text, 1))
+
+
+def test_encoding_of_fields():
+    assert encode("nop") == 0
+    assert encode("mul r5 = r3 * fe acc jx age 2") == (
+        3 | (2 << 14) | (1 << 27) | (5 << 28) | (4 << 39) | (2 << 42))
+    assert encode("add r31 = r7 - r9 nn age 3") == (
+        7 | (9 << 5) | (0 << 18) | (1 << 22) | (1 << 26) | (1 << 33) | (31 << 34) | (1 << 44) | (3 << 45))
+    assert encode("fe seed r12 ; mul r1 = r4 * r12") == (
+        12 | (4 << 5) | (1 << 10) | (0 << 14) | (1 << 27) | (1 << 28) | (4 << 47))
+    assert encode("add r2 = j.vz - i.vz") == (5 << 18) | (9 << 22) | (1 << 26) | (1 << 33) | (2 << 34)
+    assert encode("mul r0 = j.m * eps2") == (6 << 10) | (10 << 14) | (1 << 27)
+    assert encode("add r3 = 0.5 + 1.5 ; mul r0 * 3.0 acc pot age 0") == (
+        (11 << 18) | (12 << 22) | (1 << 33) | (3 << 34) | (0 << 10) | (13 << 14) | (7 << 39))
+    assert encode("add r3 = -0.0 + 1.0") == (14 << 18) | (15 << 22) | (1 << 33) | (3 << 34)
+    assert encode("fe x ; load j0") == (1 << 47) | (1 << 50)
+    assert encode("fe z ; load i1.2") == (3 << 47) | (14 << 50)
+    assert encode("load param ; clear") == (7 << 50) | (1 << 60)
+    assert encode("drain min 1.7") == (2 << 54) | (15 << 56)
+    assert encode("drain sum 0.3") == (1 << 54) | (3 << 56)
+    assert encode("drain or ; last") == (3 << 54) | (1 << 61)
+
+
+@pytest.mark.parametrize("text, message", [
+    ("mul r32 = r1 * r2", "bad register"),
+    ("mul r1 = r2 + r3", "needs '\\*'"),
+    ("add r1 = r2 * r3", "needs '\\+' or '-'"),
+    ("mul r1 * r2", "has no effect"),
+    ("mul r1 = r2 * r3 acc ax age 4", "beyond the record history"),
+    ("mul r1 = r2 * r3 acc vx age 0", "bad accumulate"),
+    ("load j3", "bad load"),
+    ("fe w", "bad front-end"),
+    ("fe seed", "seed needs one register"),
+    ("drain sum 2.0", "out of range"),
+    ("jump 5", "cannot parse"),
+    ("mul r1 = r2 * r3 ; mul r4 = r5 * r6", "two mul slots"),
+    ("mul r1 = r2 * r3 ; add r5 + -0.0 nn age 0", "reads 3 registers"),
+    ("fe seed r1 ; mul r2 = r3 * r4", "reads 3 registers"),
+])
+def test_bad_words_are_refused(text, message):
+    with pytest.raises(asm.AsmError, match=message):
+        asm.parse_word(text, 1)
+
+
+def test_seed_register_goes_to_port_a():
+    word = asm.parse_word("mul r1 = r4 * r9 ; fe seed r9", 1)
+    assert word.ports == ["r9", "r4"]
+    assert asm.encode_word(word) & 0x3FF == 9 | (4 << 5)
+
+
+def test_program_structure_is_checked():
+    body = "\n".join(["nop"] * 47)
+    with pytest.raises(asm.AsmError, match="has 47 words"):
+        asm.parse(f".loop_extra 0\n.loop\n{body}\n.end_loop\n")
+    with pytest.raises(asm.AsmError, match="no .loop"):
+        asm.parse(".loop_extra 0\nnop\n")
+    with pytest.raises(asm.AsmError, match="loop_extra"):
+        asm.parse(".loop\n" + "nop\n" * 48 + ".end_loop\n")
+
+
+def test_clear_with_an_op_in_flight_is_refused():
+    # clear first in the prologue and a one-word epilogue, so the next pass
+    # clears while the last accumulate of this one is still in flight
+    lines = read(KERNEL).splitlines()
+    lines.remove("clear")
+    lines.insert(lines.index("load i0.0"), "clear")
+    end = lines.index(".end_loop")
+    text = "\n".join(lines[:end + 1] + ["drain or ; last"]) + "\n"
+    with pytest.raises(asm.AsmError, match="clear while the op of line"):
+        asm.assemble(text)

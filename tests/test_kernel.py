@@ -1,0 +1,143 @@
+import os
+import random
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+from model import asm  # noqa: E402
+from model import fp32  # noqa: E402
+from model import forcepipe_model as fm  # noqa: E402
+from model import ucode_sim  # noqa: E402
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+F = fp32.from_float
+
+
+@pytest.fixture(scope="module")
+def kernel():
+    image = ucode_sim.read_hex(os.path.join(ROOT, "microcode", "kernel.hex"))
+    prog = ucode_sim.read_prog(os.path.join(ROOT, "microcode", "kernel.prog"))
+    return image, prog
+
+
+def unchecked_image(path):
+    """Encode a source without the schedule checks, as a broken tool flow would."""
+    with open(path) as handle:
+        program = asm.parse(handle.read())
+    image = [asm.encode_word(w) for w in program.words]
+    prog = {
+        "loop_start": program.loop_start,
+        "loop_end": program.loop_end,
+        "prog_end": len(program.words) - 1,
+        "loop_extra": program.loop_extra,
+    }
+    return image, prog
+
+
+def fixed(v):
+    return int(round(v * 2.0 ** 32))
+
+
+def particle(rng, index, spread=40.0):
+    return {
+        "x": fixed(rng.uniform(-spread, spread)),
+        "y": fixed(rng.uniform(-spread, spread)),
+        "z": fixed(rng.uniform(-spread, spread)),
+        "vx": F(rng.uniform(-2, 2)), "vy": F(rng.uniform(-2, 2)), "vz": F(rng.uniform(-2, 2)),
+        "m": F(rng.uniform(0.001, 1.0)), "index": index, "null": 0,
+    }
+
+
+def workload(rng, count, iparts):
+    """Random records with the special cases mixed in: self records, nulls and ties."""
+    records = [particle(rng, 100 + n) for n in range(count)]
+    for n, record in enumerate(records):
+        roll = rng.random()
+        if roll < 0.08:
+            record["null"] = 1
+        elif roll < 0.14:
+            lane = rng.randrange(2)
+            records[n] = dict(iparts[lane], m=F(0.3), index=iparts[lane]["index"])
+        elif roll < 0.2 and n > 0:
+            # the mirror image of an earlier record ties its r2
+            twin = records[n - 1]
+            ip = iparts[0]
+            records[n] = dict(twin, index=rng.randrange(50, 150),
+                              x=2 * ip["x"] - twin["x"], y=2 * ip["y"] - twin["y"],
+                              z=2 * ip["z"] - twin["z"])
+    return records
+
+
+@pytest.mark.parametrize("seed, count", [(1, 1), (2, 8), (3, 13), (4, 37), (5, 64)])
+def test_kernel_matches_model_with_bubbles(kernel, seed, count):
+    image, prog = kernel
+    rng = random.Random(seed)
+    iparts = [particle(rng, 7), particle(rng, 8)]
+    records = workload(rng, count, iparts)
+    eps2 = F(rng.choice([0.0001, 0.01, 1.0]))
+    scales = (rng.randint(28, 44), rng.randint(28, 44), rng.randint(28, 44))
+    expected = fm.run_pass(iparts, records, eps2, scales)
+    got = ucode_sim.run_pass(image, prog, iparts, records, eps2, scales,
+                             bubbles=ucode_sim.random_bubbles(rng))
+    assert got == expected
+
+
+def test_kernel_saturation_and_nan_flags(kernel):
+    image, prog = kernel
+    rng = random.Random(6)
+    iparts = [particle(rng, 1), particle(rng, 2)]
+    # records just beyond lane 0 in +x saturate its tiles and the east-end sum
+    records = []
+    for n in range(20):
+        record = particle(rng, 10 + n)
+        record["x"] = iparts[0]["x"] + fixed(rng.uniform(0.5, 1.0))
+        record["y"] = iparts[0]["y"] + fixed(rng.uniform(-0.1, 0.1))
+        record["z"] = iparts[0]["z"] + fixed(rng.uniform(-0.1, 0.1))
+        record["m"] = F(1.0)
+        records.append(record)
+    records.insert(5, dict(iparts[1], index=99, m=F(1.0)))
+    scales = (61, 58, 62)
+    expected = fm.run_pass(iparts, records, 0, scales)
+    assert expected[16] & 0x0001 and expected[16] & 0x7F00 and (expected[16] >> 32) & 1
+    got = ucode_sim.run_pass(image, prog, iparts, records, 0, scales,
+                             bubbles=ucode_sim.random_bubbles(rng, often=0.8))
+    assert got == expected
+
+
+def test_results_do_not_depend_on_bubbles(kernel):
+    image, prog = kernel
+    rng = random.Random(7)
+    iparts = [particle(rng, 3), particle(rng, 4)]
+    records = workload(rng, 29, iparts)
+    args = (iparts, records, F(0.01), (36, 36, 40))
+    quiet = ucode_sim.run_pass(image, prog, *args)
+    busy = ucode_sim.run_pass(image, prog, *args, bubbles=lambda: rng.randint(0, 60))
+    assert quiet == busy == fm.run_pass(*args)
+
+
+def test_back_to_back_passes(kernel):
+    image, prog = kernel
+    rng = random.Random(8)
+    tiles = [ucode_sim.Tile() for _ in range(fm.TILES)]
+    for count in (21, 3, 16):
+        iparts = [particle(rng, rng.randrange(1000)), particle(rng, rng.randrange(1000))]
+        records = workload(rng, count, iparts)
+        args = (iparts, records, F(0.05), (34, 33, 38))
+        got = ucode_sim.run_pass(image, prog, *args, tiles=tiles,
+                                 bubbles=ucode_sim.random_bubbles(rng))
+        assert got == fm.run_pass(*args)
+
+
+@pytest.mark.parametrize("name", ["read_5_words", "loop_head", "wrong_age", "clobber"])
+def test_refused_schedules_also_compute_wrong_results(name):
+    # The executor takes the encoded mutant as it is; the results must differ
+    # from the model, so the checks refuse only schedules that really break.
+    image, prog = unchecked_image(os.path.join(ROOT, "tests", "cases", f"bad_schedule_{name}.s"))
+    rng = random.Random(9)
+    iparts = [particle(rng, 5), particle(rng, 6)]
+    records = [particle(rng, 100 + n) for n in range(24)]
+    args = (iparts, records, F(0.01), (36, 36, 40))
+    got = ucode_sim.run_pass(image, prog, *args, bubbles=lambda: rng.randint(0, 3))
+    assert got != fm.run_pass(*args)
