@@ -1,26 +1,76 @@
 {
   "top": "forcepipe",
-  "files": ["rtl/*.sv"],
+  "files": [
+    "rtl/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "forcepipe_tb",
-    "files": ["tb/forcepipe_tb.sv"],
+    "files": [
+      "tb/forcepipe_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases", "microcode"],
+    "data": [
+      "tests/cases",
+      "microcode"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +hclk_phase_ps=370",
+      "+test=host_gaps +seed=2 +hclk_phase_ps=913",
+      "+test=back_to_back +hclk_phase_ps=1531",
+      "+test=reset_clk +seed=4 +hclk_phase_ps=1777",
+      "+test=reset_ahb +seed=5 +hclk_phase_ps=623",
+      "+test=backpressure +seed=6 +hclk_phase_ps=1163",
+      "+test=values +seed=7 +hclk_phase_ps=2341",
+      "+test=ahb_errors +seed=8 +hclk_phase_ps=1009",
+      "+test=mixed +seed=9 +hclk_ps=2511 +hclk_phase_ps=779"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/forcepipe_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "tile"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/forcepipe/config.mk", "sdc": ["flow/constraints/forcepipe.sdc"]},
-  "goal": {"figure": "bench_lane_cycles_per_interaction", "claimed": 48},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/forcepipe/config.mk",
+    "sdc": [
+      "flow/constraints/forcepipe.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_cycles_per_interaction",
+    "claimed": 48
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

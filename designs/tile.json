@@ -30,6 +30,19 @@
     "top": "forcepipe_tb",
     "files": [
       "rtl/forcepipe.sv",
+      "rtl/sequencer.sv",
+      "rtl/pass_queue.sv",
+      "rtl/host_distributor.sv",
+      "rtl/spine_column.sv",
+      "rtl/reduction_column.sv",
+      "rtl/result_port.sv",
+      "rtl/ahb_slave.sv",
+      "rtl/clk_crossing.sv",
+      "rtl/clk_registers.sv",
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/jbuf_ram.sv",
+      "rtl/ucode_ram.sv",
       "tb/forcepipe_tb.sv"
     ],
     "inc": [],
@@ -38,10 +51,18 @@
       "microcode"
     ],
     "seconds": 40,
-    "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +hclk_phase_ps=370",
+      "+test=host_gaps +seed=2 +hclk_phase_ps=913",
+      "+test=back_to_back +hclk_phase_ps=1531",
+      "+test=reset_clk +seed=4 +hclk_phase_ps=1777",
+      "+test=reset_ahb +seed=5 +hclk_phase_ps=623",
+      "+test=backpressure +seed=6 +hclk_phase_ps=1163",
+      "+test=values +seed=7 +hclk_phase_ps=2341",
+      "+test=ahb_errors +seed=8 +hclk_phase_ps=1009",
+      "+test=mixed +seed=9 +hclk_ps=2511 +hclk_phase_ps=779"
+    ],
+    "instance": "dut.u_tile_0"
   },
   "spec": "doc/spec.rst",
   "model": "model/forcepipe_model.py",

@@ -10,6 +10,15 @@ and the Specification and the Interface carry its fix. Rows R14 to R16 were
 found later, while the interfaces between the parts of the design were fixed,
 and are given with their failing case and fix in the same form.
 
+The plan had two lanes per tile. After the first synthesis the block was set
+to one lane (Specification, section Levels, clocks and modes), and the failing
+cases below keep the figures of the plan. Two of them now apply to the shipped
+block directly. The one-lane tile is 91.53 x 61.02 um, a tile under 70 um tall
+as in R7, so the top is widened by a west section of 28.30 um. For R10 the
+sustained workload measures 48.0 cycles per interaction per lane, 131.3 cycles
+of overhead per pass and 125 million interactions per second, against a kernel
+rate of 133 million. The change to one lane has not had a review of its own.
+
 The review found these parts sound: the host stream bandwidth (24 words needed
 and 45 write slots free per 48 cycles), the register-file bandwidth (about 80
 of 96 reads and 40 of 48 writes per iteration), the issue-to-use distance of 6,

@@ -12,13 +12,13 @@ A pass looks like this from the ports:
 
 1. After both resets, the master writes the microcode through the ``UCODE``
    window, once, while no pass is queued.
-2. The master writes ``PROG``, ``COUNT``, ``EPS2``, ``SCALE``, ``I0`` and ``I1``
-   and then ``CTRL`` with ``START`` set. The transfer completes when the pass is
+2. The master writes ``PROG``, ``COUNT``, ``EPS2``, ``SCALE`` and ``I0`` and
+   then ``CTRL`` with ``START`` set. The transfer completes when the pass is
    queued.
 3. ``host_ready`` rises, and the host sends 3 x ``COUNT`` words, the records of
    that pass in order.
-4. The block sends 8 x ``LANES`` + 1 result words, the last with ``res_last``
-   set, and ``PASSES_DONE`` in ``STATUS`` counts up.
+4. The block sends 9 result words, the last with ``res_last`` set, and
+   ``PASSES_DONE`` in ``STATUS`` counts up.
 
 The next pass may be staged and started while one runs, and its records may
 follow the previous pass's records without a gap.
@@ -58,15 +58,23 @@ Port               Dir   Width  Clock  Edge  Budget outside
 ``ahb_hrdata``     out   32     hclk   west  1,000 ps
 ``test_mode``      in    1      none   west  static, 0 in ``func``, 1 in ``shift``
 ``scan_en``        in    1      both   west  0 in ``func``, 5,000 ps in ``shift``
-``scan_in``        in    4      both   west  5,000 ps in ``shift``
-``scan_out``       out   4      both   east  5,000 ps in ``shift``
+``scan_in``        in    12     both   west  5,000 ps in ``shift``
+``scan_out``       out   12     both   east  5,000 ps in ``shift``
 =================  ====  =====  =====  ====  ==============================
 
 In ``func`` the bench ties ``test_mode`` and ``scan_en`` to 0 and leaves
 ``scan_in`` at 0. ``host_ready``, ``res_valid``, ``res_last``,
 ``ahb_hreadyout`` and ``ahb_hresp`` come from registers (gated low by
 ``rst_n`` where noted below) and never depend in the same cycle on an input of
-their interface.
+their interface. The one exception is ``ahb_hreadyout`` during ``hresetn``: it
+follows the inverted ``hresetn`` pin until the slave's synchronized reset has
+released, so it is high while the reset is asserted and low for the two hclk
+cycles after the release, and a transfer in those cycles is held rather than
+lost.
+
+Scan chains 0 to 3 hold the top's own flops. Chains 4 to 7 run through tiles
+0, 1, 2 and 3 in that order (tile chain c on top chain 4 + c), and chains 8 to
+11 through tiles 4, 5, 6 and 7.
 
 
 Ports of the tile
@@ -157,9 +165,12 @@ send null records itself, and they count in ``COUNT``.
 i-records and the parameter word
 --------------------------------
 
-The two i-particles and the pass parameters come from the AHB staging
-registers, not from the host. The sequencer puts each i-particle on the tiles'
-``jword`` port in the layout of a j-record, with ``m`` and ``null`` ignored.
+The i-particle and the pass parameters come from the AHB staging registers, not
+from the host. The sequencer puts the i-particle on the tiles' ``jword`` port
+in the layout of a j-record, with ``m`` and ``null`` ignored. The block is
+built with one lane (``LANES`` = 1), so only ``I0`` is used. ``I1`` reads and
+writes like the other staging registers and holds the i-particle of lane 1 in
+a two-lane build, which the shipped kernel never loads.
 ``X_LO`` and ``X_HI`` form x, and likewise for y and z, ``VX`` to ``VZ`` are
 the FP32 velocities and ``INDEX`` is the i-index. The parameter word holds ``EPS2`` in bits
 [31:0] and ``SCALE`` [23:0] in bits [55:32], that is ``scale_acc`` [39:32],
@@ -176,27 +187,26 @@ A word moves on each rising edge of ``clk`` at which ``res_valid`` and
 ``rst_n`` falls. The consumer may hold ``res_ready`` low for as long as it
 likes, and nothing is lost.
 
-Each pass produces 8 x ``LANES`` + 1 words, in the order of the passes'
-``START``. For ``LANES`` = 2:
+Each pass produces 8 x ``LANES`` + 1 words, 9 for the shipped block, in the
+order of the passes' ``START``:
 
 =====  ========================================  ==================  =========
 Word   Content                                   Scale               Across
                                                                      tiles
 =====  ========================================  ==================  =========
-0      lane 0, acceleration x                    ``scale_acc``       sum
-1      lane 0, acceleration y                    ``scale_acc``       sum
-2      lane 0, acceleration z                    ``scale_acc``       sum
-3      lane 0, jerk x                            ``scale_jerk``      sum
-4      lane 0, jerk y                            ``scale_jerk``      sum
-5      lane 0, jerk z                            ``scale_jerk``      sum
-6      lane 0, sum of mj / r                     ``scale_pot``       sum
-7      lane 0, nearest neighbour                                     minimum
-8-15   lane 1, in the order of words 0 to 7
-16     flag word, with ``res_last`` = 1                              OR
+0      acceleration x                            ``scale_acc``       sum
+1      acceleration y                            ``scale_acc``       sum
+2      acceleration z                            ``scale_acc``       sum
+3      jerk x                                    ``scale_jerk``      sum
+4      jerk y                                    ``scale_jerk``      sum
+5      jerk z                                    ``scale_jerk``      sum
+6      sum of mj / r                             ``scale_pot``       sum
+7      nearest neighbour                                             minimum
+8      flag word, with ``res_last`` = 1                              OR
 =====  ========================================  ==================  =========
 
-With ``LANES`` = 1 the flag word follows word 7. ``res_last`` is high only
-with the flag word.
+``res_last`` is high only with the flag word. A two-lane build sends the words
+of lane 1, in the order of words 0 to 7, before the flag word, 17 words in all.
 
 A sum word is a 64-bit two's complement value w standing for w x 2^-s, where s
 is its scale. It is the sum over the counted records of the converted products,
@@ -207,26 +217,22 @@ Number formats and The interaction.
 
 The nearest-neighbour word holds the FP32 bits of r2 (before softening) in
 [63:32] and the index in [31:0] of the counted record with the smallest r2,
-the lower index on a tie. It is all ones when no record was counted in that
-lane.
+the lower index on a tie. It is all ones when no record was counted.
 
 ==========  =====================================================================
 Flag bits   Meaning
 ==========  =====================================================================
-[6:0]       lane 0, accumulator 0 to 6: the sticky flag was set in at least one
-            tile (a clamped conversion, an infinite or NaN product, or a
-            clamped accumulation)
-[7]         0
-[14:8]      lane 1, accumulator 0 to 6, as bits [6:0]
-[31:15]     0
-[38:32]     lane 0, accumulator 0 to 6: the sum across the tiles was clamped at
-            the east end
-[39]        0
-[46:40]     lane 1, accumulator 0 to 6, as bits [38:32]
-[63:47]     0
+[6:0]       accumulator 0 to 6: the sticky flag was set in at least one tile
+            (a clamped conversion, an infinite or NaN product, or a clamped
+            accumulation)
+[31:7]      0
+[38:32]     accumulator 0 to 6: the sum across the tiles was clamped at the
+            east end
+[63:39]     0
 ==========  =====================================================================
 
-The flags cover one pass only.
+The flags cover one pass only. A two-lane build uses bits [14:8] and [46:40]
+for lane 1 in the same way.
 
 
 AHB-Lite slave
@@ -278,7 +284,8 @@ Offset            Name        Access  Reset          Content
                                                      [15:8] ``scale_jerk``,
                                                      [23:16] ``scale_pot``
 0x020 to 0x044    I0          RW      0              i-particle of lane 0
-0x060 to 0x084    I1          RW      0              i-particle of lane 1
+0x060 to 0x084    I1          RW      0              i-particle of lane 1,
+                                                     unused with one lane
 0x400 to 0xBFF    UCODE       RW      not reset      microcode, in the clk domain
 ================  ==========  ======  =============  ==================================
 
@@ -388,8 +395,8 @@ Where requests meet
        pass.
    * - Result FIFO full
      - ``res_ready`` low holds the word at the port. A pass waits after its loop
-       until the FIFO has room for its 8 x ``LANES`` + 1 words, then drains, so no
-       word is lost. The next pass waits behind it, and ``host_ready`` falls when
+       until the FIFO has room for its 9 words, then drains, so no word is lost.
+       The 32-word FIFO holds three whole passes, and a fourth waits. The next pass waits behind it, and ``host_ready`` falls when
        the ring is full.
    * - Staging write while a ``START`` is pending
      - The ``START`` is held with wait states until the clk domain has copied the

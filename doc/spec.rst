@@ -4,32 +4,34 @@ Specification of the Hermite gravity pipeline block
 
 The forcepipe block computes what a fourth-order Hermite integrator needs for
 each particle: the softened gravitational acceleration and its time derivative
-(the jerk), the potential, and the nearest neighbour. It works on two
-i-particles at a time against a stream of j-particles. Sixteen of these blocks
+(the jerk), the potential, and the nearest neighbour. It works on one
+i-particle at a time against a stream of j-particles. Sixteen of these blocks
 sit on the die, and each is built in ASAP7 for a compute clock of 800 MHz.
 
-Eight identical tiles (module ``tile``) do the arithmetic. Each tile has two
-lanes and each lane holds one of the two i-particles, so all tiles work on the
-same pair while each tile sees one eighth of the j-particles. A sequencer
+Eight identical tiles (module ``tile``) do the arithmetic. Each tile has one
+lane, which holds the i-particle of the pass, so all tiles work on the same
+i-particle while each tile sees one eighth of the j-particles. A sequencer
 in the top (module ``forcepipe``) fetches one 64-bit control word per cycle
-from a microcode SRAM and sends it to all 16 lanes, which run one statically
+from a microcode SRAM and sends it to all eight lanes, which run one statically
 scheduled kernel in lock step. The top adds the eight partial results of each
 lane exactly in fixed point, takes the minimum for the nearest neighbour, and
 sends the results out on a 64-bit stream. Configuration, the i-particles and
 the microcode arrive over a 32-bit AHB-Lite port on a separate clock.
 
-A lane completes one interaction every 48 cycles. Sixteen lanes at 800 MHz
-therefore give 16 interactions per 48 cycles, about 267 million interactions
-per second. This kernel rate of at most 48 cycles per interaction per lane is
-the limit that the bench measures at the ports. Each pass also costs a fixed
-overhead, which is given in section Throughput of a pass.
+A lane completes one interaction every 48 cycles. Eight lanes at 800 MHz
+therefore give 8 interactions per 48 cycles, about 133 million interactions
+per second, half the rate of the planned two-lane tile. This kernel rate of at
+most 48 cycles per interaction per lane is the limit that the bench measures at
+the ports. Each pass also costs a fixed overhead, which is given in section
+Throughput of a pass.
 
 The RTL is not frozen yet. RTL freeze will be declared later together with the
-commit it applies to. No synthesis or layout has been run so far, so the sizes
-and delays in sections Floorplan, Clocking and timing, and Power are estimates
-from the cell library and will be replaced by the figures of the first runs.
-Figures that rest on the SRAM timing model, which exists for the typical corner
-only, are marked as estimates and stay so.
+commit it applies to. The tile has been synthesized and floorplanned, and its
+outline in section Floorplan comes from that run. No layout of the top has been
+run so far, so the other sizes and the delays in sections Floorplan, Clocking
+and timing, and Power are estimates from the cell library and will be replaced
+by the figures of the first runs. Figures that rest on the SRAM timing model,
+which exists for the typical corner only, are marked as estimates and stay so.
 
 
 Levels, clocks and modes
@@ -42,10 +44,15 @@ tile   ``tile``        ``u_tile_0`` to ``u_tile_7``  once, then placed eight tim
 top    ``forcepipe``   one                           with the tiles as macros
 =====  ==============  ============================  ==========================
 
-The tile has one parameter, ``LANES`` (1 or 2, default 2). It is the sizing
+The tile has one parameter, ``LANES`` (1 or 2, default 1). It is the sizing
 parameter of the requirements, and one lane halves the arithmetic of a tile and
-the throughput together. It is set once from the cell count of the first
-synthesis, and nothing else in the design is scaled.
+the throughput together. Nothing else in the design is scaled.
+
+``LANES`` was set from the cell count of the first synthesis, to the value that
+comes nearest the 28,000 cells per tile of the requirements. That synthesis
+gave 38,649 cells (5,281 um²) for two lanes and 20,514 cells (2,820 um²) for
+one, so the block is built with ``LANES`` = 1. The RTL and the model still
+support both values, and the tile's unit bench runs both.
 
 =========  ==================  ===================  ==================================
 Clock      Period in ``func``  Period in ``shift``  Logic
@@ -271,7 +278,7 @@ them for the cases a testbench should cover.
        changes no accumulator, flag or nearest neighbour, whatever its values
        produce.
    * - Null record
-     - Bit 127 of word 2 set. It is skipped in both lanes like a self record. The
+     - Bit 127 of word 2 set. It is skipped in every lane like a self record. The
        distributor uses null records to complete the last round of a pass, and the
        feeder supplies them for iterations past the last round.
 
@@ -327,8 +334,8 @@ negative.
 Control word
 ============
 
-The sequencer sends one 64-bit word per cycle, and both lanes of all tiles
-execute it, each on its i-particle, registers and accumulators. An all-zero word
+The sequencer sends one 64-bit word per cycle, and every lane of all tiles
+executes it, each on its i-particle, registers and accumulators. An all-zero word
 does nothing.
 
 =======  ===========  =========================================================
@@ -355,7 +362,7 @@ Bits     Field        Meaning
 [53:50]  ``load``     word on ``jword``: 0 none, 1 to 3 j-record word 0 to 2 into
                       the staging register, 4 to 6 i-record word 0 to 2 of lane
                       0, 12 to 14 i-record word 0 to 2 of lane 1, 7 parameter
-                      word for both lanes, all other codes none
+                      word for every lane, all other codes none
 [55:54]  ``drain``    0 none, 1 sum, 2 minimum, 3 OR: the tile drives a word on
                       ``psum`` and the top reduces it with that function
 [59:56]  ``dsel``     drained item: [59] lane, [58:56] accumulator 0 to 6 or 7
@@ -453,7 +460,8 @@ kernel, including ``loop_extra``.
 Pass lifecycle
 ==============
 
-A pass computes the interactions of two i-particles with ``COUNT`` j-records.
+A pass computes the interactions of the i-particle of each lane with ``COUNT``
+j-records. With one lane that is the i-particle staged in ``I0``.
 
 Queue
    Software writes the descriptor into the staging registers of the AHB slave
@@ -517,9 +525,10 @@ word, the j-writes and the partial sums all move east one column per cycle,
 column c runs c cycles behind column 0 and one register per column lines the
 partial words up. The east end clamps sums to 64 bits, pushes the word into the
 result FIFO with the ``last`` bit of its drain, and records the clamp in the
-flag word. The shipped kernel drains lane 0 items 0 to 7, lane 1 items 0 to 7
-and then the flag word, 17 words for two lanes. The interface document gives
-the words and the port protocol (Interface, section Result port).
+flag word. The shipped kernel drains lane 0 items 0 to 7 and then the flag
+word, 9 words in all. A two-lane kernel drains lane 1 items 0 to 7 before the
+flag word, 17 words. The interface document gives the words and the port
+protocol (Interface, section Result port).
 
 Throughput of a pass
 --------------------
@@ -528,17 +537,17 @@ A pass of ``COUNT`` records takes about
 
    48 x (ceil(``COUNT`` / 8) + ``loop_extra``) + prologue + epilogue
 
-cycles when records and result credit are ready in time. The prologue is about
-10 words and the epilogue about 30 (eight cycles before the first drain, then
-17 drains and the east-end latency). With ``loop_extra`` of 2 or 3 the overhead
-is about 140 to 190 cycles per pass. A pass of 336 records then takes about
-2,150 to 2,200 cycles for 672 interactions, or 244 to 250 million interactions
-per second sustained, against 267 million for the kernel rate (Design review,
-R10). These figures are estimates until the kernel is written. The sustained
-workload runs back-to-back passes of 336 records, and the measured overhead per
-pass replaces them. The next pass's descriptor is queued while a pass runs, so
-its i-load comes from the queue and its records fill the ring in the
-background.
+cycles when records and result credit are ready in time. The shipped kernel
+has a prologue of 5 words (three i-loads, the parameter word and the clear), a
+``loop_extra`` of 2 and an epilogue of 15 words (six zero words before the
+first drain, then 9 drains), and the east end adds its latency. The sustained
+workload of the bench runs three back-to-back passes of 336 records and
+measures 131.3 cycles per pass beyond 48 cycles per round, of which the two
+extra iterations take 96. A pass of 336 records therefore takes about 2,147
+cycles for 336 interactions, or 125 million interactions per second sustained
+against 133 million for the kernel rate (Design review, R10). The next pass's
+descriptor is queued while a pass runs, so its i-load comes from the queue and
+its records fill the ring in the background.
 
 
 Floorplan
@@ -547,24 +556,36 @@ Floorplan
 Tile outline
 ------------
 
-We estimate the two-lane tile at 6,200 flops and 21,800 other cells. A scan flop
-(``SDFHx1``) takes 0.36 um², and the other cells average about 0.10 um².
+The one-lane tile synthesizes to 20,514 cells and 2,820 um², of which 3,939
+cells are flops. The outline is sized for the cells as global placement sees
+them, which differ from the synthesized ones in three ways. Every flop is
+replaced by its scan twin (``SDFHx1``), the buffers of synthesis are removed
+and one buffer is put on each port but the clock, and the tap and end cells are
+added.
 
-=====================================================  ==========
-Item                                                   Area
-=====================================================  ==========
-6,200 flops at 0.36 um²                                2,230 um²
-21,800 other cells at 0.10 um²                         2,180 um²
-cells after synthesis                                  4,410 um²
-after clock tree and repair (about 10% more)           4,850 um²
-at 58% utilization                                     8,360 um²
-=====================================================  ==========
+============================================  ==========
+Item                                          Area
+============================================  ==========
+cells after synthesis                         2,820 um²
+3,939 flops swapped for scan flops            +287 um²
+buffers of synthesis removed                  -109 um²
+buffers on 267 ports                          +20 um²
+tap and end cells                             +32 um²
+cells to place                                3,049 um²
+core at 58% utilization (3,049 / 0.58)        5,257 um²
+============================================  ==========
 
-At 1.5:1 the width is sqrt(1.5 x 8,360) = 112 um and the height 74.6 um, so the
-tile is 112 x 75 um, rounded up to whole rows of 0.27 um. All pins stand on the
-north edge, which is a long edge. The 268 signal pins (``ucode``, ``jword``,
-``psum``, clock, reset and test) need one M5 track in nine of the 2,333 on that
-edge. The outline is set again from the first synthesis.
+At 1.5:1 a core of 5,257 um² is sqrt(1.5 x 5,257) = 88.8 um wide and
+88.8 / 1.5 = 59.2 um tall. The flow applies the ratio to the die, which has a
+margin of 1.08 um on each side, and rounds the core to whole rows of 0.27 um
+and sites of 0.054 um. The core is therefore 89.37 x 58.86 um (218 rows) and
+the die 91.53 x 61.02 um, at 1.5:1 and 57.97% utilization. The clock tree and
+the repair buffers are placed in the rest of the core. For comparison, the
+two-lane tile (5,281 um² after synthesis) comes to a die of 123.55 x 82.35 um.
+
+All pins stand on the north edge, which is a long edge. The 268 signal pins
+(``ucode``, ``jword``, ``psum``, clock, reset and test) need one M5 track in
+seven of the 1,906 on that edge.
 
 Top outline and spine
 ---------------------
@@ -588,27 +609,32 @@ the SRAMs, the sequencer, the feeders and the reduction.
     +----------+    +----------+    +----------+    +----------+
          south edge: backs of tiles 0 to 3 (R0, pins face north)
 
-Four columns of 112 um with three channels of 12 um need 4 x 112 + 3 x 12 =
-484 um. In general, a tile of height H and width 1.5 H gives a width of
-6 H + 36 um, and a 2:1 outline is then 3 H + 18 um tall. Two tile rows take 2 H
-of it, which leaves a spine of H + 18 um.
+Four columns of tiles with three channels of at most 12 um between them set
+the width. A tile of height H and width 1.5 H gives a width of 6 H + 36 um, and
+a 2:1 outline is then 3 H + 18 um tall. Two tile rows take 2 H of it, which
+leaves a spine of H + 18 um.
 
 The spine must hold an upright j-buffer of 84 um with a 2 um halo above and
 below, 88 um in all. We keep a band of at least 5 um of standard-cell rows
 beside the buffers, where the feeder, reduction and control-word registers of
 one column reach the next on the layers that the buffers block (M1 to M4). The
 spine is therefore never less than 93 um, which the formula gives for
-H = 75 um. With the tile rounded to 112 x 75 um, a 2:1 outline would leave only
-92 um, so the floor sets the outline. The top is 2 x 75 + 93 = 243 um tall and
-486 um wide, and the 2 um of spare width go to the west end.
+H = 75 um. A tile under 70 um tall would leave too little spine for the
+upright buffers in a plain 2:1 outline, and the floor of 93 um acts for any
+tile under 75 um (Design review, R7). The spine then stays at 93 um and the
+top is widened instead. Its height is 2 H + 93 and its width 4 H + 186, which
+is 150 - 2 H more than the columns need. That extra width becomes a west-end
+section for the sequencer, the AHB slave and the microcode SRAM.
 
-If the first synthesis gives a tile shorter than 75 um, the spine stays at
-93 um and the top is widened instead (Design review, R7). The height is then
-2 H + 93 and the width 4 H + 186, which is 150 - 2 H more than the columns
-need. That extra width becomes a west-end section for the sequencer, the AHB
-slave and the microcode SRAM. A one-lane tile of 82 x 55 um, for example, gives
-a top of 406 x 203 um with a 42 um west section, which holds the 16.7 x 42 um
-microcode SRAM with its halos.
+The one-lane tile of 91.53 x 61.02 um is such a case. The column pitch, a tile
+and a 12 um channel rounded down to whole sites, is 103.52 um, so the columns
+take 3 x 103.52 + 91.53 = 402.08 um. A 2:1 outline over them would
+leave a spine of 402.08 / 2 - 2 x 61.02 = 79.0 um, so the floor sets the spine
+at 93.15 um (345 rows). The top is 2 x 61.02 + 93.15 = 215.19 um tall and
+430.38 um wide, and the west section is 430.38 - 402.08 = 28.30 um wide. It
+holds the 16.72 x 42 um microcode SRAM with its 2 um halos (20.72 um). This
+outline follows from the rules above, and the top has not yet been
+floorplanned with the one-lane tile.
 
 The two 16.72 x 84 um buffers of a column stand upright in its spine section,
 one in R0 and one in MY, each with its pins toward its feeder. The
@@ -619,8 +645,8 @@ height of the spine, because the north and south edges are the backs of the
 tiles.
 
 The spine is sized by the buffers, not by the logic. At the tile's average of
-0.16 um² per cell the top's 16,000 cells need about 2,500 um², against
-about 29,700 um² of spine outside the macros and halos.
+0.14 um² per cell the top's 16,000 cells need about 2,200 um², against
+about 24,500 um² of spine outside the macros and halos.
 
 Layers
 ------
@@ -761,7 +787,7 @@ sum    3%      18.9 mV
 
 The top is fed where a micro-bump array with a pitch of 40 um per rail lands on
 the M9 straps. VDD and VSS are staggered, the VSS array offset by 20 um in both
-directions. On a top of 486 x 243 um that is about 12 x 6 feed points per rail,
+directions. On a top of 430 x 215 um that is about 11 x 5 feed points per rail,
 and no cell is more than 28 um across from a bump of each rail. The bump pitch
 is an assumption about the chip's bump array. For the analysis each
 ``fakeram_256x128`` counts 5 mW and the ``fakeram_256x64`` 3 mW, 43 mW in all.
@@ -778,10 +804,11 @@ SLVT and at least 30% RVT of the cells.
 
 Scan is inserted at both levels by a script of the project, which swaps flops
 for ``SDFHx1`` after the floorplan and stitches chains by placement after global
-placement. The tile has four chains of about 1,600 flops on ``scan_in[3:0]``
+placement. The tile has four chains of about 1,000 flops on ``scan_in[3:0]``
 and ``scan_out[3:0]``, and the top has four chains of its own. A chain never
-mixes clk and hclk flops, so no lockup latches are needed. How the top's ports
-reach the tiles' 32 chains is not fixed yet and will be set when the top is
-stitched. Clock gates come from a wrapper around ``ICGx1_ASAP7_75t_R``, whose
-SE pin takes ``scan_en``. SRAMs, clock gates and synchronizers each stand behind
-a wrapper module.
+mixes clk and hclk flops, so no lockup latches are needed. The top has twelve
+scan ports on each side: chains 0 to 3 are its own, chain 4 + c runs through
+chain c of tiles 0 to 3 in turn, and chain 8 + c through tiles 4 to 7, so a tile
+chain is four tiles long (about 3,900 flops). Clock gates come from a wrapper
+around ``ICGx1_ASAP7_75t_R``, whose SE pin takes ``scan_en``. SRAMs, clock
+gates and synchronizers each stand behind a wrapper module.

@@ -5,9 +5,6 @@
 load i0.0
 load i0.1
 load i0.2
-load i1.0
-load i1.1
-load i1.2
 load param
 clear
 
@@ -78,12 +75,4 @@ drain sum 0.4
 drain sum 0.5
 drain sum 0.6
 drain min 0.7
-drain sum 1.0
-drain sum 1.1
-drain sum 1.2
-drain sum 1.3
-drain sum 1.4
-drain sum 1.5
-drain sum 1.6
-drain min 1.7
 drain or ; last

@@ -8,7 +8,7 @@ import sys
 BODY_WORDS = 48
 PROGRAM_WORDS = 256
 REGISTERS = 32
-LANES = 2
+LANES = 1
 HISTORY = 4
 
 # latencies of the tile, in words
@@ -548,7 +548,7 @@ class Checker:
                     return Value(exprs.make(name), frozenset([record]))
                 if name.startswith("i.") or name == "eps2":
                     needed = "param" if name == "eps2" else ("i0.1" if name != "i.vz" else "i0.2")
-                    lane1 = "param" if name == "eps2" else needed.replace("i0", "i1")
+                    lane1 = "param" if name == "eps2" or LANES == 1 else needed.replace("i0", "i1")
                     if needed not in loaded or lane1 not in loaded:
                         self.error(n, f"reads {name} before it is loaded")
                     return Value(exprs.make(name), frozenset())
@@ -586,7 +586,8 @@ class Checker:
                     field_word = "j1" if word.fe == "z" else "j0"
                     record = staging[field_word]
                     lane_word = "i0.1" if word.fe == "z" else "i0.0"
-                    if lane_word not in loaded or lane_word.replace("i0", "i1") not in loaded:
+                    other_lane = lane_word if LANES == 1 else lane_word.replace("i0", "i1")
+                    if lane_word not in loaded or other_lane not in loaded:
                         self.error(n, f"front end {word.fe} before the i-position is loaded")
                     if record is None:
                         value = UNDEFINED

@@ -6,6 +6,9 @@ except ImportError:
     import fp32
 
 TILES = 8
+
+# Lanes per tile, the tile's LANES parameter
+LANES = 1
 ITEMS = 8
 ACCUMULATORS = 7
 NN_INITIAL = (1 << 64) - 1
@@ -168,7 +171,7 @@ def scale_list(scales):
     return [s - 256 if s >= 128 else s for s in (v & 0xFF for v in scales)]
 
 
-def run_tiles(iparts, jrecs, eps2, scales, lanes=2):
+def run_tiles(iparts, jrecs, eps2, scales, lanes=LANES):
     """State of every tile lane after the pass, indexed [tile][lane]."""
     signed = scale_list(scales)
     state = [[TileLane() for _ in range(lanes)] for _ in range(TILES)]
@@ -180,7 +183,7 @@ def run_tiles(iparts, jrecs, eps2, scales, lanes=2):
     return state
 
 
-def reduce_tiles(state, lanes=2):
+def reduce_tiles(state, lanes=LANES):
     words = []
     flag_word = 0
     for lane in range(lanes):
@@ -197,7 +200,7 @@ def reduce_tiles(state, lanes=2):
     return words
 
 
-def run_pass(iparts, jrecs, eps2, scales, lanes=2):
+def run_pass(iparts, jrecs, eps2, scales, lanes=LANES):
     """Result words of a pass in the shipped order: 8 per lane, then the flag word."""
     state = run_tiles(iparts, jrecs, eps2, scales, lanes)
     return reduce_tiles(state, lanes)

@@ -470,7 +470,8 @@ def emit(nodes, times, registers):
         "",
         "# i-particles and parameters",
     ]
-    for load in ("i0.0", "i0.1", "i0.2", "i1.0", "i1.1", "i1.2", "param"):
+    lane_loads = [f"i{lane}.{word}" for lane in range(asm.LANES) for word in range(3)]
+    for load in lane_loads + ["param"]:
         lines.append(f"load {load}")
     lines.append("clear")
     lines.append("")

@@ -61,7 +61,7 @@ class Lane:
 
 
 class Tile:
-    def __init__(self, lanes=2):
+    def __init__(self, lanes=fm.LANES):
         self.lanes = [Lane() for _ in range(lanes)]
         self.staging = [0, 0, 0]
         self.param = 0
@@ -244,7 +244,7 @@ def sequence(image, prog, rounds, bubbles):
         yield image[a], None
 
 
-def run_pass(image, prog, iparts, jrecs, eps2, scales, lanes=2, bubbles=None, tiles=None):
+def run_pass(image, prog, iparts, jrecs, eps2, scales, lanes=fm.LANES, bubbles=None, tiles=None):
     """Result words of one pass, reduced across the tiles like the top does."""
     bubbles = bubbles or (lambda: 0)
     records = fm.pad_records(jrecs)

@@ -38,7 +38,7 @@ module forcepipe (
 );
 
   // This must match the tile's LANES default, because the result count follows from it.
-  localparam int Lanes = 2;
+  localparam int Lanes = 1;
   localparam int ResultWords = 8 * Lanes + 1;
 
   // Resets

@@ -4,7 +4,7 @@
 // end of the issue cycle, and a drain puts one item or the flag word on psum three cycles after
 // its word was at the port.
 module tile #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,

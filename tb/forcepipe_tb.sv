@@ -4,7 +4,11 @@ module forcepipe_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int RESULT_WORDS = 17;
+  // lanes per tile, as shipped
+  localparam int LANES = 1;
+  localparam int RESULT_WORDS = 8 * LANES + 1;
+  localparam int FIFO_DEPTH = 32;
+  localparam int PASSES_HELD = FIFO_DEPTH / RESULT_WORDS;
   localparam int PASS_WORDS = 24;
   localparam int VECTOR_DEPTH = 4096;
   localparam int RING = 1024;
@@ -47,7 +51,7 @@ module forcepipe_tb;
   logic hclk = 1'b0;
   logic rst_n = 1'b1;
   logic hresetn = 1'b1;
-  logic [3:0] scan_out;
+  logic [11:0] scan_out;
   logic host_valid = 1'b0;
   logic [127:0] host_data = '0;
   logic host_ready;
@@ -73,7 +77,7 @@ module forcepipe_tb;
     .hresetn(hresetn),
     .test_mode(1'b0),
     .scan_en(1'b0),
-    .scan_in(4'b0000),
+    .scan_in(12'h000),
     .scan_out(scan_out),
     .host_valid(host_valid),
     .host_data(host_data),
@@ -864,7 +868,7 @@ module forcepipe_tb;
     interactions = 0.0;
     for (int p = 2; p < pass_total; p++) begin
       /* verilator unroll_disable */
-      interactions = interactions + 2.0 * real'(pass_count(p));
+      interactions = interactions + real'(LANES * pass_count(p));
     end
     seconds = real'(last_result - first_word) * clk_period * 1.0e-9;
     $display("%0d back-to-back passes of %0d records: %0d cycles from the first host word to the last result",
@@ -1096,6 +1100,21 @@ module forcepipe_tb;
     finish_run(1'b0);
   endtask
 
+  // polls STATUS until fewer than two passes are queued
+  task automatic wait_queue_room();
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    status = 32'h0000_0004;
+    while (int'(status[2:1]) >= 2 && tries < 200) begin
+      clk_cycles(50);
+      read_reg(ADDR_STATUS, status);
+      tries = tries + 1;
+    end
+    if (int'(status[2:1]) >= 2)
+      fail("the pass queue stays full");
+  endtask
+
   // polls STATUS until the result FIFO holds level words
   task automatic wait_fifo_level(input int level);
     logic [31:0] status;
@@ -1307,24 +1326,27 @@ module forcepipe_tb;
   task automatic run_backpressure();
     load_microcode();
 
-    step = "pass 0 held in the FIFO, pass 1 waiting for room";
+    step = "passes held in the FIFO, the next one waiting for room";
     ready_mode = READY_HOLD;
     stage_pass(0);
-    host_post(0, GAP_NONE);
-    start_pass(0, 1'b1, 1);
-    host_post(1, GAP_NONE);
-    start_pass(1, 1'b1, -1);
-    wait_fifo_level(RESULT_WORDS);
+    for (int p = 0; p <= PASSES_HELD; p++) begin
+      /* verilator unroll_disable */
+      if (p >= 2)
+        wait_queue_room();
+      host_post(p, GAP_NONE);
+      start_pass(p, 1'b1, p < PASSES_HELD ? p + 1 : -1);
+    end
+    wait_fifo_level(PASSES_HELD * RESULT_WORDS);
     clk_cycles(600);
-    check_status(1'b1, 1, 1'b1, RESULT_WORDS);
+    check_status(1'b1, 1, 1'b1, PASSES_HELD * RESULT_WORDS);
     if (res_valid !== 1'b1)
-      fail("res_valid low with a whole pass in the result FIFO");
+      fail("res_valid low with whole passes in the result FIFO");
     ready_mode = READY_ALWAYS;
     wait_all_results();
 
     step = "long and random result stalls";
     ready_mode = READY_STALLS;
-    run_passes(2, pass_total - 1, GAP_NONE);
+    run_passes(PASSES_HELD + 1, pass_total - 1, GAP_NONE);
     finish_run(1'b1);
   endtask
 
@@ -1554,6 +1576,12 @@ module forcepipe_tb;
     if (vectors[0][127:96] !== 32'h4650_4331 || pass_total == 0 || pass_total > 64 || pool_records == 0
         || pool_base + 3 * pool_records > VECTOR_DEPTH) begin
       $display("error: tests/cases/%s.hex is missing or not a case file", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (int'(vectors[0][79:64]) != RESULT_WORDS) begin
+      $display("error: tests/cases/%s.hex has %0d result words per pass, the bench expects %0d", test_name,
+               int'(vectors[0][79:64]), RESULT_WORDS);
       $display("BENCH FAIL");
       $finish;
     end

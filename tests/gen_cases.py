@@ -14,7 +14,8 @@ from model import forcepipe_model as model  # noqa: E402
 
 MAGIC = 0x46504331
 PASS_WORDS = 24
-RESULT_WORDS = 17
+RESULT_WORDS = 8 * model.LANES + 1
+FIFO_DEPTH = 32
 MASK32 = 0xFFFFFFFF
 MASK64 = (1 << 64) - 1
 
@@ -91,7 +92,7 @@ class CaseFile:
     def words(self):
         if len(self.pool) == 0:
             raise ValueError(f"{self.name}: empty record pool")
-        header = len(self.passes) | (len(self.pool) << 32) | (MAGIC << 96)
+        header = len(self.passes) | (len(self.pool) << 32) | (RESULT_WORDS << 64) | (MAGIC << 96)
         words = [header]
         for entry in self.passes:
             first = entry["count"] | ((entry["offset"] % len(self.pool)) << 32)
@@ -174,11 +175,15 @@ def reset_ahb(rng):
 
 
 def backpressure(rng):
-    cases = CaseFile("backpressure", random_pool(rng, 128, 0x8000))
-    cases.add(24, 0, random_ipair(rng), f32(1e-3), random_scales(rng), "held in the result FIFO")
-    cases.add(24, 24, random_ipair(rng), f32(1e-3), random_scales(rng), "waits for FIFO credit")
-    for count, offset in ((8, 48), (33, 56), (5, 89), (1, 94), (12, 95)):
+    cases = CaseFile("backpressure", random_pool(rng, 160, 0x8000))
+    held = FIFO_DEPTH // RESULT_WORDS
+    for n in range(held):
+        cases.add(24, 24 * n, random_ipair(rng), f32(1e-3), random_scales(rng), "held in the result FIFO")
+    cases.add(24, 24 * held, random_ipair(rng), f32(1e-3), random_scales(rng), "waits for FIFO credit")
+    offset = 24 * (held + 1)
+    for count in (8, 33, 5, 1, 12):
         cases.add(count, offset, random_ipair(rng), f32(1e-3), random_scales(rng), "random result stalls")
+        offset += count
     return cases
 
 
@@ -192,7 +197,7 @@ def saturate(rng, cases):
     blank = model.null_record()
     block = cases.extend
 
-    # tiles 0 and 4 both saturate ax of lane 0; lane 1 skips record 0 by index
+    # tiles 0 and 4 both saturate ax of i0, and i1 skips record 0 by index
     near = along_x(i0, 1 << 30, 0x10100)
     far = along_x(i0, 3 << 30, 0x20004)
     both = block([near, blank, blank, blank, far, blank, blank, blank])
@@ -206,7 +211,7 @@ def saturate(rng, cases):
              along_x(i0, 1 << 31, 0x40008)]
     inside = block(twice)
 
-    # potential of tiles 3 and 7, negative ax of lane 1 in tiles 1 and 5
+    # potential of tiles 3 and 7, negative ax in tiles 1 and 5
     column = [blank, along_x(i0, -(1 << 30), 0x50001), blank, along_x(i0, 1 << 29, 0x50003, f32(4.0)),
               blank, along_x(i0, -(1 << 30), 0x50005), blank, along_x(i0, 1 << 29, 0x50007, f32(4.0))]
     last_column = block(column)
@@ -216,9 +221,10 @@ def saturate(rng, cases):
     ax = model.interaction(i0, each[0], eps2)["products"][0]
     east_scale = 61 - (((ax >> 23) & 0xFF) - 127)
     cases.add(8, both, [i0, i1], eps2, (127, 20, 20), "tiles 0 and 4 saturate ax")
+    cases.add(8, both, [i1, i0], eps2, (127, 20, 20), "tile 0 skipped by index, tile 4 saturates ax")
     cases.add(8, east, [i0, i1], eps2, (east_scale, 20, 20), "east-end clamp only")
     cases.add(9, inside, [i0, i1], eps2, (east_scale + 1, 20, 20), "accumulation saturates a tile")
-    cases.add(8, last_column, [i0, i1], eps2, (127, 20, 127), "column 3 potential, lane 1 negative")
+    cases.add(8, last_column, [i0, i1], eps2, (127, 20, 127), "column 3 potential, negative ax")
     cases.add(20, plain, [i0, i1], eps2, (30, 30, 30), "no flags after saturation")
     cases.add(8, both, [i0, i1], eps2, (-128, -128, -128), "smallest scales")
 
@@ -291,9 +297,16 @@ def special(rng, cases):
     cases.add(8, tiny, [i0, i1], 0x00000003, (60, 60, 60), "subnormals and flushed results")
     cases.add(12, skips, [i0, i1], eps, (36, 36, 36), "self-interaction, null records, ties")
     cases.add(8, edge, edge_i, eps, (90, 90, 50), "wrapped positions")
-    cases.add(8, infinite, [i0, dict(i1, vx=POS_INF)], eps, (36, 36, 36), "infinite i-velocity")
+    cases.add(8, infinite, [dict(i0, vx=POS_INF), i1], eps, (36, 36, 36), "infinite i-velocity")
     cases.add(8, tiny, [i0, i1], f32(-1e-3), (-30, 36, -128), "negative softening, odd scales")
     cases.add(8, infinite, [i0, i1], POS_INF, (36, 36, 36), "infinite softening")
+
+    # The records near i1 were placed for a second lane, so we run those passes
+    # again with the i-particles swapped. This also gives lane 0 the subnormal vy of i1.
+    cases.add(8, zero, [i1, i0], 0x00000000, (36, 36, 36), "zero distance, eps2 0, i-particles swapped")
+    cases.add(8, tiny, [i1, i0], 0x00000003, (60, 60, 60), "subnormals, i-particles swapped")
+    cases.add(12, skips, [i1, i0], eps, (36, 36, 36), "self-interaction, i-particles swapped")
+    cases.add(8, edge, edge_i[::-1], eps, (90, 90, 50), "wrapped positions, i-particles swapped")
 
     # velocity differences whose exact value underflows or overflows
     e0 = dict(i0, vx=0x00800000, vy=0xFF7FFFFF, vz=0x80800000)
@@ -305,10 +318,11 @@ def special(rng, cases):
                   near(i0, 1 << 27, 1 << 27, 1 << 27, 0xF05), near(i1, 1 << 27, -(1 << 27), 1 << 27, 0xF06),
                   near(i0, 1 << 31, 0, -(1 << 31), 0xF07, vx=0x00800002), near(i1, -(1 << 31), 0, 0, 0xF08)])
     cases.add(8, sums, [e0, e1], eps, (36, 36, 36), "sums that underflow or overflow")
+    cases.add(8, sums, [e1, e0], eps, (36, 36, 36), "sums, i-particles swapped")
 
 
 def tile_flags(rng, cases):
-    """Eight passes in which each tile alone raises each of its fourteen accumulator flags once."""
+    """Eight passes in which each tile alone raises each of its accumulator flags once."""
     i0 = particle(-(3 << 33), 1 << 34, 7 << 31, 0, 0, 0, 0, 0x70001)
     i1 = dict(i0, index=0x70002)
     blank = model.null_record()

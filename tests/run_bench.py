@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Builds the testbench of tb/bench.json with Verilator and runs each of its plusargs entries."""
+"""Builds the testbench that design.json names with Verilator and runs each of its plusargs entries."""
 
 import argparse
 import glob
@@ -93,14 +93,14 @@ def verdict(output, code):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--bench", type=Path, default=ROOT / "tb" / "bench.json")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "tb")
     parser.add_argument("--jobs", type=int, default=4, help="compile jobs")
     parser.add_argument("--only", help="run only the entries whose plusargs contain this text")
     parser.add_argument("--minutes", type=float, default=5.0, help="time-out of one run")
     args = parser.parse_args()
 
-    bench = json.loads(args.bench.read_text())
+    bench = json.loads(args.design.read_text())["bench"]
     runs = [entry for entry in bench["plusargs"] if not args.only or args.only in entry]
     if not runs:
         print("no run selected")

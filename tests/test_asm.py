@@ -25,7 +25,9 @@ def read(path):
 def test_shipped_kernel_is_accepted():
     program = asm.assemble(read(KERNEL))
     assert len(program.body) == 48
-    assert program.loop_start == 8
+    # clear, three i-loads per lane and the parameter word
+    assert program.loop_start == 3 * asm.LANES + 2
+    assert sum(1 for w in program.epilogue if w.drain) == 8 * asm.LANES + 1
     assert program.loop_extra == 2
     assert asm.register_count(program) <= asm.REGISTERS
     body_loads = [w.load for w in program.body if w.load]
@@ -111,7 +113,7 @@ def encode(text):
     return asm.encode_word(asm.parse_word(text, 1))
 
 
-def test_encoding_of_fields():
+def test_encoding_of_fields(monkeypatch):
     assert encode("nop") == 0
     assert encode("mul r5 = r3 * fe acc jx age 2") == (
         3 | (2 << 14) | (1 << 27) | (5 << 28) | (4 << 39) | (2 << 42))
@@ -127,9 +129,15 @@ def test_encoding_of_fields():
     assert encode("fe x ; load j0") == (1 << 47) | (1 << 50)
     assert encode("fe z ; load i1.2") == (3 << 47) | (14 << 50)
     assert encode("load param ; clear") == (7 << 50) | (1 << 60)
-    assert encode("drain min 1.7") == (2 << 54) | (15 << 56)
     assert encode("drain sum 0.3") == (1 << 54) | (3 << 56)
     assert encode("drain or ; last") == (3 << 54) | (1 << 61)
+
+    # lane 1 items exist in the control word but only in a two-lane build
+    monkeypatch.setattr(asm, "LANES", 1)
+    with pytest.raises(asm.AsmError, match="out of range"):
+        encode("drain min 1.7")
+    monkeypatch.setattr(asm, "LANES", 2)
+    assert encode("drain min 1.7") == (2 << 54) | (15 << 56)
 
 
 @pytest.mark.parametrize("text, message", [

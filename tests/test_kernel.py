@@ -9,6 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 from model import asm  # noqa: E402
 from model import fp32  # noqa: E402
 from model import forcepipe_model as fm  # noqa: E402
+from model import schedule  # noqa: E402
 from model import ucode_sim  # noqa: E402
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
@@ -22,10 +23,7 @@ def kernel():
     return image, prog
 
 
-def unchecked_image(path):
-    """Encode a source without the schedule checks, as a broken tool flow would."""
-    with open(path) as handle:
-        program = asm.parse(handle.read())
+def image_of(program):
     image = [asm.encode_word(w) for w in program.words]
     prog = {
         "loop_start": program.loop_start,
@@ -34,6 +32,27 @@ def unchecked_image(path):
         "loop_extra": program.loop_extra,
     }
     return image, prog
+
+
+def unchecked_image(path):
+    """Encode a source without the schedule checks, as a broken tool flow would."""
+    with open(path) as handle:
+        return image_of(asm.parse(handle.read()))
+
+
+@pytest.fixture(scope="module")
+def two_lane_kernel():
+    # The RTL still builds with two lanes, so we keep the scheduler's kernel for
+    # it assembled with every check and compared with the model.
+    shipped = asm.LANES
+    asm.LANES = 2
+    try:
+        nodes, times, registers = schedule.find_schedule()
+        program = asm.assemble(schedule.emit(nodes, times, registers))
+    finally:
+        asm.LANES = shipped
+    assert program.loop_start == 8
+    return image_of(program)
 
 
 def fixed(v):
@@ -50,7 +69,7 @@ def particle(rng, index, spread=40.0):
     }
 
 
-def workload(rng, count, iparts):
+def workload(rng, count, iparts, lanes=fm.LANES):
     """Random records with the special cases mixed in: self records, nulls and ties."""
     records = [particle(rng, 100 + n) for n in range(count)]
     for n, record in enumerate(records):
@@ -58,7 +77,7 @@ def workload(rng, count, iparts):
         if roll < 0.08:
             record["null"] = 1
         elif roll < 0.14:
-            lane = rng.randrange(2)
+            lane = rng.randrange(lanes)
             records[n] = dict(iparts[lane], m=F(0.3), index=iparts[lane]["index"])
         elif roll < 0.2 and n > 0:
             # the mirror image of an earlier record ties its r2
@@ -84,25 +103,70 @@ def test_kernel_matches_model_with_bubbles(kernel, seed, count):
     assert got == expected
 
 
+def saturating_records(rng, ipart):
+    """Records just beyond the i-particle in +x, which saturate its tiles and the east-end sum."""
+    records = []
+    for n in range(20):
+        record = particle(rng, 10 + n)
+        record["x"] = ipart["x"] + fixed(rng.uniform(0.5, 1.0))
+        record["y"] = ipart["y"] + fixed(rng.uniform(-0.1, 0.1))
+        record["z"] = ipart["z"] + fixed(rng.uniform(-0.1, 0.1))
+        record["m"] = F(1.0)
+        records.append(record)
+    return records
+
+
 def test_kernel_saturation_and_nan_flags(kernel):
     image, prog = kernel
     rng = random.Random(6)
     iparts = [particle(rng, 1), particle(rng, 2)]
-    # records just beyond lane 0 in +x saturate its tiles and the east-end sum
-    records = []
-    for n in range(20):
-        record = particle(rng, 10 + n)
-        record["x"] = iparts[0]["x"] + fixed(rng.uniform(0.5, 1.0))
-        record["y"] = iparts[0]["y"] + fixed(rng.uniform(-0.1, 0.1))
-        record["z"] = iparts[0]["z"] + fixed(rng.uniform(-0.1, 0.1))
-        record["m"] = F(1.0)
-        records.append(record)
-    records.insert(5, dict(iparts[1], index=99, m=F(1.0)))
+    records = saturating_records(rng, iparts[0])
     scales = (61, 58, 62)
+
+    # saturation of ax in lane 0, in the tiles and at the east end
     expected = fm.run_pass(iparts, records, 0, scales)
-    assert expected[16] & 0x0001 and expected[16] & 0x7F00 and (expected[16] >> 32) & 1
+    assert len(expected) == 8 * fm.LANES + 1
+    assert expected[-1] & 0x0001 and (expected[-1] >> 32) & 1
+    assert expected[-1] & 0x7F != 0x7F
     got = ucode_sim.run_pass(image, prog, iparts, records, 0, scales,
                              bubbles=ucode_sim.random_bubbles(rng, often=0.8))
+    assert got == expected
+
+    # a record on top of lane 0 with eps2 = 0 makes all its products NaN
+    records.insert(5, dict(iparts[0], index=99, m=F(1.0)))
+    expected = fm.run_pass(iparts, records, 0, scales)
+    assert expected[-1] & 0x7F == 0x7F and (expected[-1] >> 32) & 1
+    got = ucode_sim.run_pass(image, prog, iparts, records, 0, scales,
+                             bubbles=ucode_sim.random_bubbles(rng, often=0.8))
+    assert got == expected
+
+
+def test_two_lane_kernel_saturation_and_nan_flags(two_lane_kernel):
+    image, prog = two_lane_kernel
+    rng = random.Random(6)
+    iparts = [particle(rng, 1), particle(rng, 2)]
+    records = saturating_records(rng, iparts[0])
+    records.insert(5, dict(iparts[1], index=99, m=F(1.0)))
+    scales = (61, 58, 62)
+    expected = fm.run_pass(iparts, records, 0, scales, lanes=2)
+    assert expected[16] & 0x0001 and expected[16] & 0x7F00 and (expected[16] >> 32) & 1
+    got = ucode_sim.run_pass(image, prog, iparts, records, 0, scales, lanes=2,
+                             bubbles=ucode_sim.random_bubbles(rng, often=0.8))
+    assert got == expected
+
+
+@pytest.mark.parametrize("seed, count", [(4, 37), (5, 64)])
+def test_two_lane_kernel_matches_model(two_lane_kernel, seed, count):
+    image, prog = two_lane_kernel
+    rng = random.Random(seed)
+    iparts = [particle(rng, 7), particle(rng, 8)]
+    records = workload(rng, count, iparts, lanes=2)
+    eps2 = F(rng.choice([0.0001, 0.01, 1.0]))
+    scales = (rng.randint(28, 44), rng.randint(28, 44), rng.randint(28, 44))
+    expected = fm.run_pass(iparts, records, eps2, scales, lanes=2)
+    assert len(expected) == 17
+    got = ucode_sim.run_pass(image, prog, iparts, records, eps2, scales, lanes=2,
+                             bubbles=ucode_sim.random_bubbles(rng))
     assert got == expected
 
 

@@ -4,6 +4,7 @@ import random
 import sys
 
 import numpy as np
+import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
@@ -34,6 +35,14 @@ def random_particle(rng, index, spread=50.0):
 
 def signed(word):
     return word - (1 << 64) if word >> 63 else word
+
+
+def every_lane(bits, lanes=fm.LANES):
+    """Flag bits of lane 0 repeated for each lane."""
+    word = 0
+    for lane in range(lanes):
+        word |= bits << (8 * lane)
+    return word
 
 
 # words
@@ -154,7 +163,7 @@ def test_pass_matches_restatement():
     jrecs = [random_particle(rng, n) for n in range(45)]
     jrecs[9]["null"] = 1
     scales = (40, 36, 44)
-    words = fm.run_pass(iparts, jrecs, F(0.01), scales)
+    words = fm.run_pass(iparts, jrecs, F(0.01), scales, lanes=2)
     assert len(words) == 17
     assert words == hand_pass(iparts, jrecs, F(0.01), scales, 2)
     assert words[16] == 0
@@ -185,6 +194,8 @@ def test_null_records_change_nothing():
         mixed.insert(position, null)
     assert fm.run_pass(iparts, mixed, F(0.01), scales) == base
     empty = fm.run_pass(iparts, [fm.null_record()] * 8, F(0.01), scales)
+    assert empty == ([0] * 7 + [MASK64]) * fm.LANES + [0]
+    empty = fm.run_pass(iparts, [fm.null_record()] * 8, F(0.01), scales, lanes=2)
     assert empty == [0] * 7 + [MASK64] + [0] * 7 + [MASK64] + [0]
 
 
@@ -192,9 +203,17 @@ def test_self_record_is_skipped_per_lane():
     rng = random.Random(6)
     iparts = [random_particle(rng, 20), random_particle(rng, 21)]
     jrecs = [random_particle(rng, n) for n in range(8)]
-    base = fm.run_pass(iparts, jrecs, F(0.01), (30, 30, 30))
     self0 = dict(iparts[0], m=F(0.5))
+
+    # shipped lanes: lane 0 skips its own record
+    base = fm.run_pass(iparts, jrecs, F(0.01), (30, 30, 30))
     words = fm.run_pass(iparts, jrecs + [self0], F(0.01), (30, 30, 30))
+    assert words[:8] == base[:8]
+    assert words[7] & 0xFFFFFFFF in range(8)
+
+    # two lanes: lane 1 counts the record that lane 0 skips
+    base = fm.run_pass(iparts, jrecs, F(0.01), (30, 30, 30), lanes=2)
+    words = fm.run_pass(iparts, jrecs + [self0], F(0.01), (30, 30, 30), lanes=2)
     assert words[:8] == base[:8]
     assert words[8:16] != base[8:16]
     assert words[15] & 0xFFFFFFFF in (20,) + tuple(range(8))
@@ -209,6 +228,9 @@ def test_nearest_neighbour_ties_keep_lower_index():
     r2 = F(4.0)
     for order in ([far, a, b, c], [c, b, a, far], [a] + [far] * 7 + [b], [b] + [far] * 7 + [a, c]):
         words = fm.run_pass([ip, ip], order, F(0.0), (0, 0, 0))
+        for lane in range(fm.LANES):
+            assert words[8 * lane + 7] == (r2 << 32) | 4
+        words = fm.run_pass([ip, ip], order, F(0.0), (0, 0, 0), lanes=2)
         assert words[7] == (r2 << 32) | 4
         assert words[15] == (r2 << 32) | 4
 
@@ -221,42 +243,46 @@ def saturating_records(value_x):
     return ip, plus, minus
 
 
-def test_tile_clamping_follows_record_order():
+@pytest.mark.parametrize("lanes", [fm.LANES, 2])
+def test_tile_clamping_follows_record_order(lanes):
     ip, plus, minus = saturating_records(1.0)
     scale = 62
     ax, _ = fp32.to_fixed(fm.interaction(ip, plus, 0)["products"][0], scale)
     assert 0.9 * 2 ** 62 < ax < 2 ** 63
     # one tile: +a, +a clamps, -a leaves MAX - a and the tile flag
     same_tile = [plus] + [fm.null_record()] * 7 + [plus] + [fm.null_record()] * 7 + [minus]
-    words = fm.run_pass([ip, ip], same_tile, 0, (scale, 0, 0))
+    words = fm.run_pass([ip, ip], same_tile, 0, (scale, 0, 0), lanes)
+    assert len(words) == 8 * lanes + 1
     assert signed(words[0]) == (1 << 63) - 1 - ax
-    assert words[16] & 0x0101 == 0x0101
-    assert words[16] >> 32 == 0
+    assert words[-1] & every_lane(0x01, lanes) == every_lane(0x01, lanes)
+    assert words[-1] >> 32 == 0
     # two tiles: the sum is exact until the east end
     other_tiles = [plus, plus, minus]
-    words = fm.run_pass([ip, ip], other_tiles, 0, (scale, 0, 0))
+    words = fm.run_pass([ip, ip], other_tiles, 0, (scale, 0, 0), lanes)
     assert signed(words[0]) == ax
-    assert words[16] == 0
+    assert words[-1] == 0
     # two tiles without the minus record: east-end clamp only
-    words = fm.run_pass([ip, ip], [plus, plus], 0, (scale, 0, 0))
+    words = fm.run_pass([ip, ip], [plus, plus], 0, (scale, 0, 0), lanes)
     assert signed(words[0]) == (1 << 63) - 1
-    assert words[16] == (1 << 32) | (1 << 40)
+    assert words[-1] == every_lane(1 << 32, lanes)
     # the negative side reaches -2^63 exactly with two records, so it takes three
-    words = fm.run_pass([ip, ip], [minus, minus], 0, (scale, 0, 0))
+    words = fm.run_pass([ip, ip], [minus, minus], 0, (scale, 0, 0), lanes)
     assert signed(words[0]) == -2 * ax
-    assert words[16] == 0
-    words = fm.run_pass([ip, ip], [minus, minus, minus], 0, (scale, 0, 0))
+    assert words[-1] == 0
+    words = fm.run_pass([ip, ip], [minus, minus, minus], 0, (scale, 0, 0), lanes)
     assert signed(words[0]) == -(1 << 63)
-    assert words[16] == (1 << 32) | (1 << 40)
+    assert words[-1] == every_lane(1 << 32, lanes)
 
 
-def test_conversion_flag_and_nan():
+@pytest.mark.parametrize("lanes", [fm.LANES, 2])
+def test_conversion_flag_and_nan(lanes):
     ip, plus, _ = saturating_records(1.0)
-    words = fm.run_pass([ip, ip], [plus], 0, (64, 0, 0))
+    words = fm.run_pass([ip, ip], [plus], 0, (64, 0, 0), lanes)
+    assert len(words) == 8 * lanes + 1
     assert signed(words[0]) == (1 << 63) - 1
-    assert words[16] == 0x0101
+    assert words[-1] == every_lane(0x01, lanes)
     coincident = particle(3, (0.0, 0.0, 0.0), (1.0, 0.0, 0.0))
-    words = fm.run_pass([ip, ip], [coincident], 0, (0, 0, 0))
+    words = fm.run_pass([ip, ip], [coincident], 0, (0, 0, 0), lanes)
     assert words[:7] == [0] * 7
     assert words[7] == 3
-    assert words[16] == 0x7F7F
+    assert words[-1] == every_lane(0x7F, lanes)

@@ -12,8 +12,10 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, ROOT)
 
+from model import asm  # noqa: E402
 from model import fp32  # noqa: E402
 from model import forcepipe_model as fm  # noqa: E402
+from model import schedule  # noqa: E402
 
 RTL = ("tile.sv", "lane.sv", "register_file.sv", "accumulator_bank.sv", "nearest_neighbor.sv",
        "clock_gate.sv", "fp32_mul.sv", "fp32_add.sv", "fp32_to_fixed.sv", "lane_frontend.sv",
@@ -457,13 +459,34 @@ def read_kernel():
             break
     if prog is None:
         raise ValueError("kernel.prog holds no PROG value")
-    bounds = {
+    return image, prog_bounds(prog)
+
+
+def prog_bounds(prog):
+    return {
         "loop_start": prog & 0xFF,
         "loop_end": (prog >> 8) & 0xFF,
         "prog_end": (prog >> 16) & 0xFF,
         "loop_extra": (prog >> 24) & 0xF,
     }
-    return image, bounds
+
+
+def kernel_for(lanes):
+    """The shipped image when the lane count is the shipped one, else the scheduler's kernel for it."""
+    if lanes == asm.LANES:
+        return read_kernel()
+
+    # the assembler takes the lane count from its module, so we set it for this one build
+    shipped = asm.LANES
+    asm.LANES = lanes
+    try:
+        nodes, times, registers = schedule.find_schedule()
+        program = asm.assemble(schedule.emit(nodes, times, registers))
+    finally:
+        asm.LANES = shipped
+    image = [asm.encode_word(w) for w in program.words]
+    image += [0] * (256 - len(image))
+    return image, prog_bounds(asm.prog_value(program))
 
 
 def kernel_stimulus(rng, image, bounds, iparts, records, eps2, scales, max_bubbles):
@@ -677,8 +700,8 @@ def main():
             cases.append((program.name, stimulus, expected))
 
         try:
-            image, bounds = read_kernel()
-        except (OSError, ValueError) as error:
+            image, bounds = kernel_for(lanes)
+        except (OSError, ValueError, asm.AsmError) as error:
             print(f"FAIL kernel LANES={lanes}: {error}")
             failed += 1
             image = None

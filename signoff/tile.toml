@@ -1,0 +1,37 @@
+# Tile of the force pipeline: sign-off configuration of the implementation
+include = "signoff/tile.limits.toml"
+design = "designs/tile.json"
+
+[files]
+synth = "build/tile/results/asap7/tile/base/1_2_yosys.v"
+odb = "build/tile/results/asap7/tile/base/6_final.odb"
+gds = "build/tile/results/asap7/tile/base/6_final.gds"
+
+# One SDC serves both modes; SIGNOFF_MODE picks the period and the case analysis
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/tile.sdc"]
+
+# Port environment as at the top. The budgets come from the specification's derivation at the
+# tile boundary: spine registers feed ucode and jword over a short route, and psum feeds the
+# column adder ahead of a spine register.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["ucode*", "jword*", "rst_n", "psum*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.8]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
