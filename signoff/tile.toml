@@ -25,10 +25,21 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["ucode*", "jword*", "rst_n", "psum*"]
-modes = ["func"]
+name = ["ucode[*]", "jword[*]", "rst_n"]
 input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["psum[*]"]
 output_ns = [0.0, 0.8]
+
+# Scan ports take the same shares of the period in both modes
+[[timing.port]]
+name = ["scan_in[*]", "scan_en", "test_mode"]
+input_pct = [0.0, 48.0]
+
+[[timing.port]]
+name = ["scan_out[*]"]
+output_pct = [0.0, 64.0]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+"""Print the RTL files of one level, for the flow's VERILOG_FILES."""
+
+import json
+import re
+import sys
+from pathlib import Path
+
+PROJECT = Path(__file__).resolve().parents[2]
+
+
+def design_files(top):
+    description = PROJECT / "designs" / f"{top}.json"
+    if not description.exists():
+        return None
+    return [PROJECT / name for name in json.loads(description.read_text())["files"]]
+
+
+def hierarchy_files(top):
+    # one module per file, named as the file, so the level's own files are those reached from its top
+    sources = {path.stem: path for path in sorted((PROJECT / "rtl").glob("*.sv"))}
+    if top not in sources:
+        sys.exit(f"rtl_files: rtl/{top}.sv does not exist")
+    comments = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
+    reached = []
+    pending = [top]
+    while pending:
+        module = pending.pop()
+        if module in reached:
+            continue
+        reached.append(module)
+        text = comments.sub("", sources[module].read_text())
+        for name in re.findall(r"^\s*(\w+)\s*(?:#\s*\(|\w+\s*\()", text, re.M):
+            if name in sources and name not in reached:
+                pending.append(name)
+    return [sources[module] for module in sorted(reached)]
+
+
+def main():
+    top = sys.argv[1]
+    files = design_files(top) or hierarchy_files(top)
+    print(" ".join(str(path) for path in files))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,398 @@
+#!/usr/bin/env python3
+"""Hold a placed database and the flow's settings to the floorplan and scan targets.
+
+Run from the project's root:  python3 scripts/check_floorplan.py --level tile --odb PLACED.odb
+It starts itself again under 'openroad -python' to read the database.
+"""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+
+# Floorplan and scan targets of the specification, section Floorplan, by level
+TARGETS = {
+    "tile": {
+        "config": "flow/tile/config.mk",
+        "utilization_pct": (58.0, 2.0),
+        "aspect": (1.5, 0.01),
+        "pin_edges": {"north"},
+        "pin_layers": {"M5", "M3"},
+        "pin_order": ["ucode", "jword", "psum"],
+        "top_layer": "M6",
+        "chains": 4,
+        "unscanned": [],
+        "halo_um": None,
+        "orientations": {},
+        "channel_max_um": None,
+    },
+    "forcepipe": {
+        "config": "flow/forcepipe/config.mk",
+        "utilization_pct": None,
+        "aspect": (2.0, 0.01),
+        "pin_edges": {"west", "east"},
+        "pin_layers": None,
+        "pin_order": [],
+        "top_layer": "M7",
+        "chains": 4,
+        # reset synchronizers have asynchronous flops, which have no scan twin
+        "unscanned": ["DFFASRHQN*"],
+        "halo_um": 2.0,
+        # tiles: R0 in the lower row, MX in the upper one; SRAMs upright, R0 or MY
+        "orientations": {
+            "tile": {"lower": ["R0"], "upper": ["MX"]},
+            "fakeram_256x128": {"lower": ["R0", "MY"], "upper": ["R0", "MY"]},
+            "fakeram_256x64": {"lower": ["R0", "MY"], "upper": ["R0", "MY"]},
+        },
+        "channel_max_um": 12.0,
+    },
+}
+
+SETTINGS = ["MAX_ROUTING_LAYER", "MIN_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER"]
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, passed, text):
+        print(("pass: " if passed else "FAIL: ") + text)
+        if not passed:
+            self.failures += 1
+
+
+def flow_settings(config):
+    """The flow's resolved settings, as ORFS's own make sees them."""
+    command = ["make", "-s", "-f", str(FLOW_HOME / "Makefile"), f"DESIGN_CONFIG={config}"]
+    command += [f"print-{name}" for name in SETTINGS]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=300)
+    if result.returncode != 0:
+        sys.exit(f"check_floorplan: reading the flow's settings failed\n{result.stderr}")
+    values = {}
+    for line in result.stdout.splitlines():
+        match = re.match(r"^(\w+): (.*)$", line)
+        if match and match.group(1) in SETTINGS:
+            values[match.group(1)] = match.group(2).strip()
+    missing = [name for name in SETTINGS if not values.get(name)]
+    if missing:
+        sys.exit(f"check_floorplan: the flow gives no value for {', '.join(missing)}")
+    return values
+
+
+def rerun_in_openroad(arguments):
+    command = ["openroad", "-python", "-exit", "-no_splash", str(Path(__file__).resolve())]
+    result = subprocess.run(command + arguments, timeout=1800)
+    sys.exit(result.returncode)
+
+
+def um(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def layer_level(tech, name):
+    layer = tech.findLayer(name)
+    if layer is None or layer.getRoutingLevel() == 0:
+        sys.exit(f"check_floorplan: {name} is no routing layer")
+    return layer.getRoutingLevel()
+
+
+def is_filler(master):
+    name = master.getName()
+    return master.getType() == "CORE_SPACER" or name.startswith(("FILLER", "DECAP"))
+
+
+def check_outline(block, target, report):
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    width = um(block, die.dx())
+    height = um(block, die.dy())
+    aspect, tolerance = target["aspect"]
+    ratio = width / height
+    report.check(abs(ratio / aspect - 1.0) <= tolerance,
+                 f"outline {width:.3f} x {height:.3f} um is {ratio:.4f} : 1, "
+                 f"target {aspect} : 1 within {tolerance:.0%}")
+
+    if target["utilization_pct"] is None:
+        return
+    used = 0
+    for inst in block.getInsts():
+        if not is_filler(inst.getMaster()):
+            box = inst.getBBox()
+            used += box.getDX() * box.getDY()
+    utilization = 100.0 * used / (core.dx() * core.dy())
+    goal, points = target["utilization_pct"]
+    report.check(abs(utilization - goal) <= points,
+                 f"utilization {utilization:.2f}% of the core, target {goal}% +- {points} points")
+
+
+def pin_edge(block, box):
+    die = block.getDieArea()
+    edges = []
+    if box.yMax() >= die.yMax():
+        edges.append("north")
+    if box.yMin() <= die.yMin():
+        edges.append("south")
+    if box.xMin() <= die.xMin():
+        edges.append("west")
+    if box.xMax() >= die.xMax():
+        edges.append("east")
+    return edges
+
+
+def check_pins(block, tech, target, report):
+    top = layer_level(tech, target["top_layer"])
+    misplaced = []
+    wrong_layer = []
+    spans = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        bpins = bterm.getBPins()
+        if not bpins:
+            misplaced.append(f"{name} (not placed)")
+            continue
+        for bpin in bpins:
+            for box in bpin.getBoxes():
+                edges = pin_edge(block, box)
+                if not set(edges) & target["pin_edges"]:
+                    misplaced.append(f"{name} ({'/'.join(edges) or 'inside'})")
+                layer = box.getTechLayer()
+                allowed = target["pin_layers"]
+                if layer.getRoutingLevel() > top or (allowed and layer.getName() not in allowed):
+                    wrong_layer.append(f"{name} ({layer.getName()})")
+                group = re.sub(r"\[\d+\]$", "", name)
+                low, high = spans.get(group, (box.xMin(), box.xMax()))
+                spans[group] = (min(low, box.xMin()), max(high, box.xMax()))
+    edges = "/".join(sorted(target["pin_edges"]))
+    report.check(not misplaced, f"every signal pin on the {edges} edge"
+                 + (f"; not: {', '.join(misplaced[:8])}" if misplaced else ""))
+    report.check(not wrong_layer, "every signal pin on an allowed layer"
+                 + (f"; not: {', '.join(wrong_layer[:8])}" if wrong_layer else ""))
+
+    order = target["pin_order"]
+    if order:
+        present = [group for group in order if group in spans]
+        ordered = all(spans[a][1] < spans[b][0] for a, b in zip(present, present[1:]))
+        report.check(present == order and ordered,
+                     f"pin groups {', '.join(order)} apart and in that order from west to east")
+
+
+def check_layers(block, tech, target, settings, report):
+    top = layer_level(tech, target["top_layer"])
+    for name in SETTINGS:
+        report.check(layer_level(tech, settings[name]) <= top,
+                     f"{name} = {settings[name]}, at most {target['top_layer']}")
+    above = set()
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                if wire.isVia():
+                    via = wire.getTechVia() or wire.getBlockVia()
+                    layer = via.getTopLayer()
+                else:
+                    layer = wire.getTechLayer()
+                if layer.getRoutingLevel() > top:
+                    above.add(layer.getName())
+        wire = net.getWire()
+        if wire is not None:
+            decoder = odb.dbWireDecoder()
+            decoder.begin(wire)
+            opcode = decoder.next()
+            while opcode != odb.dbWireDecoder.END_DECODE:
+                layer = decoder.getLayer()
+                if layer is not None and layer.getRoutingLevel() > top:
+                    above.add(layer.getName())
+                opcode = decoder.next()
+    report.check(not above, f"no wire above {target['top_layer']}"
+                 + (f"; found on {', '.join(sorted(above))}" if above else ""))
+
+
+def net_driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def clock_port(inst):
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(100):
+        if net is None:
+            break
+        ports = net.getBTerms()
+        if ports:
+            return ports[0].getName()
+        driver = net_driver(net)
+        if driver is None:
+            break
+        cell = driver.getInst()
+        source = cell.findITerm("CLK") or cell.findITerm("A")
+        if source is None:
+            break
+        net = source.getNet()
+    return None
+
+
+def is_repeater(inst):
+    return inst.getMaster().getName().startswith(("BUF", "INV", "HB"))
+
+
+def chain_loads(net, depth=0):
+    """Scan inputs and output ports that a chain net reaches, through repeaters."""
+    found = []
+    if net is None or depth > 6:
+        return found
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out["):
+            found.append(bterm)
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if iterm.getMTerm().getName() == "SI":
+            found.append(iterm)
+        elif is_repeater(inst):
+            found += chain_loads(net_driver_output(inst), depth + 1)
+    return found
+
+
+def net_driver_output(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getNet()
+    return None
+
+
+def check_scan(block, target, report):
+    flops = [inst for inst in block.getInsts() if inst.findITerm("SI") is not None]
+    plain = [inst.getName() for inst in block.getInsts()
+             if re.match(r"(DFF|DHL|DLL)", inst.getMaster().getName())
+             and not any(re.fullmatch(p.replace("*", ".*"), inst.getMaster().getName())
+                         for p in target["unscanned"])]
+    report.check(not plain, f"every flop a scan flop ({len(flops)} scan flops)"
+                 + (f"; not: {', '.join(plain[:5])}" if plain else ""))
+
+    stitched = [inst for inst in flops if inst.findITerm("SI").getNet() is not None]
+    if not stitched:
+        print("note: chains are not stitched yet in this database")
+        return
+    report.check(len(stitched) == len(flops),
+                 f"scan inputs connected on {len(stitched)} of {len(flops)} scan flops")
+
+    visited = set()
+    for chain in range(target["chains"]):
+        port = block.findBTerm(f"scan_in[{chain}]")
+        if port is None or port.getNet() is None:
+            report.check(False, f"chain {chain}: no net on scan_in[{chain}]")
+            continue
+        clocks = set()
+        length = 0
+        net = port.getNet()
+        end = None
+        while end is None:
+            loads = chain_loads(net)
+            inputs = [load for load in loads if isinstance(load, odb.dbITerm)]
+            ports = [load for load in loads if isinstance(load, odb.dbBTerm)]
+            if not inputs and len(ports) == 1:
+                end = ports[0].getName()
+                break
+            if len(inputs) != 1 or ports:
+                end = f"{len(inputs)} scan inputs and {len(ports)} scan outputs"
+                break
+            inst = inputs[0].getInst()
+            if inst.getName() in visited:
+                end = "a loop"
+                break
+            visited.add(inst.getName())
+            clocks.add(clock_port(inst))
+            length += 1
+            net = inst.findITerm("QN").getNet()
+        report.check(end == f"scan_out[{chain}]" and len(clocks) == 1 and None not in clocks,
+                     f"chain {chain}: scan_in[{chain}] to {end}, {length} flops, "
+                     f"clocks {', '.join(sorted(str(c) for c in clocks))}")
+    report.check(len(visited) == len(flops),
+                 f"{len(visited)} of {len(flops)} scan flops on the {target['chains']} chains")
+
+
+def check_macros(block, target, report):
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    if target["halo_um"] is None:
+        report.check(not macros, f"no macros in this level ({len(macros)} found)")
+        return
+    die = block.getDieArea()
+    middle = (die.yMin() + die.yMax()) / 2
+    halo = round(target["halo_um"] * block.getDbUnitsPerMicron())
+    cells = [inst.getBBox() for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and inst.isPlaced()]
+    for macro in macros:
+        box = macro.getBBox()
+        name = macro.getName()
+        master = macro.getMaster().getName()
+        row = "upper" if (box.yMin() + box.yMax()) / 2 > middle else "lower"
+        allowed = target["orientations"].get(master, {}).get(row)
+        orient = macro.getOrient()
+        report.check(allowed is not None and orient in allowed,
+                     f"{name} ({master}, {row} row) in {orient}, allowed {allowed}")
+        intruders = sum(1 for cell in cells
+                        if cell.xMax() > box.xMin() - halo and cell.xMin() < box.xMax() + halo
+                        and cell.yMax() > box.yMin() - halo and cell.yMin() < box.yMax() + halo)
+        report.check(intruders == 0, f"{name}: keep-out of {target['halo_um']} um clear "
+                     f"({intruders} cells inside)")
+
+    tiles = sorted((inst.getBBox() for inst in macros if inst.getMaster().getName() == "tile"),
+                   key=lambda box: (box.yMin(), box.xMin()))
+    rows = {}
+    for box in tiles:
+        rows.setdefault(box.yMin(), []).append(box)
+    for y, boxes in rows.items():
+        for left, right in zip(boxes, boxes[1:]):
+            gap = um(block, right.xMin() - left.xMax())
+            report.check(0 <= gap <= target["channel_max_um"],
+                         f"channel of {gap:.2f} um between tiles at y = {um(block, y):.2f} um, "
+                         f"at most {target['channel_max_um']} um")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", choices=sorted(TARGETS), required=True)
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--config", help="ORFS design configuration (default: the level's)")
+    arguments = parser.parse_args()
+
+    target = TARGETS[arguments.level]
+    config = arguments.config or target["config"]
+    for path in (arguments.odb, config):
+        if not Path(path).is_file():
+            sys.exit(f"check_floorplan: {path} does not exist")
+
+    global odb
+    try:
+        import odb
+    except ImportError:
+        rerun_in_openroad(sys.argv[1:])
+
+    settings = flow_settings(config)
+    database = odb.dbDatabase.create()
+    odb.read_db(database, arguments.odb)
+    block = database.getChip().getBlock()
+    tech = database.getTech()
+
+    report = Report()
+    print(f"check_floorplan: {arguments.level}, {arguments.odb}, {config}")
+    check_outline(block, target, report)
+    check_pins(block, tech, target, report)
+    check_layers(block, tech, target, settings, report)
+    check_scan(block, target, report)
+    check_macros(block, target, report)
+    print(f"check_floorplan: {'FAIL' if report.failures else 'PASS'} "
+          f"({report.failures} failed)")
+    sys.exit(1 if report.failures else 0)
+
+
+if __name__ == "__main__":
+    main()
