@@ -34,3 +34,4 @@ check-floorplan: tile-place
 	python3 scripts/check_floorplan.py --level tile --odb $(TILE_PLACED)
 
 -include flow/forcepipe/forcepipe.mk
+-include mk/ci.mk
