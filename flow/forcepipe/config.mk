@@ -1,0 +1,103 @@
+# Top of the force pipeline for OpenROAD-flow-scripts on asap7
+
+export DESIGN_NAME     = forcepipe
+export DESIGN_NICKNAME = forcepipe
+export PLATFORM        = asap7
+
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT  := $(abspath $(TOP_FLOW)/../..)
+COMMON   := $(PROJECT)/flow/common
+
+FLOW_VARIANT ?= base
+WORK_HOME    ?= .
+TOP_RESULTS   = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+
+# Synthesis
+
+# The tile is a hardened macro, so its Liberty view stands for it and its own RTL stays out: the
+# top's files are those that its modules reach without passing through the tile
+TOP_RTL = import sys; sys.path.insert(0, "$(COMMON)"); from rtl_files import hierarchy_files as reach; \
+  tile = set(reach("tile")); own = [f for f in reach("$(DESIGN_NAME)") if f not in tile]; \
+  print(" ".join(sorted({str(g) for f in own for g in ([f] if f.stem == "$(DESIGN_NAME)" else reach(f.stem))})))
+ifeq ($(origin VERILOG_FILES), undefined)
+  export VERILOG_FILES := $(shell python3 -c '$(TOP_RTL)')
+endif
+
+# The flow reads one SDC: a two-line file in WORK_HOME that sources both of ours (forcepipe.mk)
+export SDC_FILE    ?= $(WORK_HOME)/forcepipe_flow.sdc
+export TOP_SDC      = $(PROJECT)/flow/constraints/forcepipe.sdc
+export TOP_SCAN_SDC = $(PROJECT)/flow/constraints/forcepipe_scan.sdc
+
+# The SDC picks its period by mode, which the platform's parser can't read
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+export SYNTH_HDL_FRONTEND = slang
+
+# Keep the RTL's modules, so that each column keeps its own pipeline registers and path reports
+# name the units
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Synthesis and timing at the slow corner; the stock corner is the fast one
+export CORNER  = WC
+export CORNERS = slow fast
+
+# Flops and clock buffers take the first flavour, repair the faster ones
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# The stock full-adder map gave ripple chains of FAx1 and HAxp5 in the column adders and the
+# host counters, 330 to 510 ps short at placement; without it and without Yosys's own ABC pass,
+# ORFS's speed script maps the adders
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+# Hardened tile and SRAMs. The SRAMs have one typical view, used at both corners with the SDC's
+# 10% derate. The tile's views come from its own database (tile_abstract.sh), one corner each.
+TILE_VIEWS ?= $(PROJECT)/build/forcepipe/tile_views
+SRAM_LEFS   = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SRAM_LIBS   = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE_VIEWS)/tile.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/tile_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/tile_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/tile_fast.lib
+
+# Floorplan
+
+# Outline, macros, pins, M7 reservation and grid come from the tile's and the SRAMs' own sizes
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/post_floorplan.tcl
+export IO_CONSTRAINTS      = $(TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export PRE_PDN_TCL         = $(TOP_FLOW)/m7_reserve.tcl
+export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+
+# Keep-out of 2 um around every macro
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Signals on M2 to M7; M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan: flops swapped after the floorplan, four chains stitched by location after global placement
+export SCAN_INSERT_TCL  = $(COMMON)/scan_insert.tcl
+export SCAN_CELL        = SDFHx1_ASAP7_75t_R
+export SCAN_CHAINS_FILE = $(WORK_HOME)/scan_chains.txt
+
+# Placement
+
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
+
+# Final report
+
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/pre_final_report.tcl
+
+# Restart a stage when its own scripts change
+$(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(TILE_VIEWS)/tile.lef $(TILE_VIEWS)/tile_slow.lib
+$(TOP_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(TOP_FLOW)/plan.tcl $(SCAN_INSERT_TCL)
+$(TOP_RESULTS)/2_2_floorplan_macro.odb: $(TOP_FLOW)/plan.tcl
+$(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(PRE_PDN_TCL) $(TOP_FLOW)/plan.tcl
+$(TOP_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(SCAN_INSERT_TCL)
+$(TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)

@@ -1,0 +1,3 @@
+# Repair buffers from placement join the supply nets
+
+global_connect
