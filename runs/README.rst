@@ -1,0 +1,55 @@
+Runs
+====
+
+One row a run that decided something. WNS and TNS are setup slack at SS, hold is the worst hold
+slack at FF, overflow is global-route overflow and DRC the router's violation count. Figures
+before the clock tree are with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - ``tile-synth-lanes``
+     - tile
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 2,820 um2 cells at one lane, 5,281 at two
+   * - ``tile-place-1``
+     - tile
+     - global placement
+     - +186 ps
+     - 0
+     - +1.0 ps
+     -
+     -
+     - 91.53 x 61.02 um, 58.68%
+   * - ``tile-route-trial``
+     - tile
+     - detailed route, stopped
+     -
+     -
+     -
+     - 0
+     - 12,322 after iteration 0
+     - stock later stages
+   * - ``top-place-1``
+     - forcepipe
+     - detailed placement
+     - +76.8 ps
+     - 0
+     - -7.3 ps
+     -
+     -
+     - 430.38 x 215.19 um
