@@ -48,7 +48,9 @@
       "+test=backpressure +seed=6 +hclk_phase_ps=1163",
       "+test=values +seed=7 +hclk_phase_ps=2341",
       "+test=ahb_errors +seed=8 +hclk_phase_ps=1009",
-      "+test=mixed +seed=9 +hclk_ps=2511 +hclk_phase_ps=779"
+      "+test=mixed +seed=9 +hclk_ps=2511 +hclk_phase_ps=779",
+      "+test=slow_clk +seed=10 +clk_ps=4000 +hclk_phase_ps=1234",
+      "+test=no_epilogue +seed=11 +hclk_phase_ps=1447"
     ]
   },
   "spec": "doc/spec.rst",

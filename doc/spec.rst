@@ -507,7 +507,9 @@ Result credit
    After the body, the sequencer issues all-zero words until the result FIFO
    has room for 8 x ``LANES`` + 1 words, counting words still in flight. It
    then runs words ``loop_end`` + 1 to ``prog_end``, which drain the results.
-   The pass leaves the queue and the next one starts.
+   The pass leaves the queue and the next one starts. A program without an
+   epilogue (``prog_end`` equal to ``loop_end``) drains nothing, so the
+   sequencer skips the wait and the pass ends after its last iteration.
 
 The distributor issues no buffer write in a cycle whose control word uses the
 ``jword`` bus, because the single-port buffer is read in that cycle. Writes and

@@ -136,6 +136,7 @@ module forcepipe_tb;
   int count_of [0:63];
   int offset_of [0:63];
   int result_base_of [0:63];
+  bit epilogue_of [0:63];
   logic [31:0] staging_of [0:63][0:23];
 
   function automatic int pass_count(input int p);
@@ -151,6 +152,7 @@ module forcepipe_tb;
   endfunction
 
   // PROG, COUNT, EPS2, SCALE, then the ten registers of each lane
+  // A pass marked in bit 120 of its header runs with prog_end set to loop_end, so it drains nothing.
   task automatic cache_passes();
     logic [127:0] head;
     logic [127:0] word [0:5];
@@ -161,7 +163,8 @@ module forcepipe_tb;
       count_of[p] = int'(head[23:0]);
       offset_of[p] = int'(head[63:32]);
       result_base_of[p] = 8 + PASS_WORDS * p;
-      staging_of[p][0] = prog_value;
+      epilogue_of[p] = !head[120];
+      staging_of[p][0] = head[120] ? {prog_value[31:24], prog_value[15:8], prog_value[15:0]} : prog_value;
       staging_of[p][1] = {8'h00, head[23:0]};
       staging_of[p][2] = head[95:64];
       staging_of[p][3] = {8'h00, head[119:96]};
@@ -443,6 +446,7 @@ module forcepipe_tb;
   int result_next = 0;
   int result_word = 0;
   int passes_since_reset = 0;
+  int quiet_passes = 0;
   int reset_epoch = 0;
   int monitor_epoch = 0;
   int ready_mode = READY_ALWAYS;
@@ -487,6 +491,7 @@ module forcepipe_tb;
 
   always @(negedge rst_n) begin
     reset_epoch = reset_epoch + 1;
+    quiet_passes = 0;
     words_base = words_started - words_accepted;
     results_cut = results_started;
   end
@@ -662,23 +667,32 @@ module forcepipe_tb;
   endtask
 
   // START of pass p, with the staging writes of pass next right behind it when next >= 0
+  // A pass without epilogue gets no result slot and is counted in quiet_passes instead.
   task automatic start_pass(input int p, input bit expect_okay, input int next);
     int slot;
     int epoch;
     int id;
+    bit quiet;
     slot = results_started;
     epoch = reset_epoch;
-    result_pass_of[slot % SLOTS] = p;
-    results_started = results_started + 1;
+    quiet = !epilogue_of[p];
+    if (!quiet) begin
+      result_pass_of[slot % SLOTS] = p;
+      results_started = results_started + 1;
+    end
     words_started = words_started + 3 * pass_count(p);
     id = ahb_post(ADDR_CTRL, 1'b1, 32'h1, expect_okay ? EXPECT_OKAY : EXPECT_ERROR);
     if (next >= 0)
       stage_post(next);
     ahb_wait(id);
-    result_start_cycle_of[slot % SLOTS] = ahb_issue_cycle_of[id % RING];
+    if (!quiet)
+      result_start_cycle_of[slot % SLOTS] = ahb_issue_cycle_of[id % RING];
     if ((ahb_resp_of[id % RING] || ahb_aborted_of[id % RING]) && reset_epoch == epoch) begin
-      results_started = results_started - 1;
+      if (!quiet)
+        results_started = results_started - 1;
       words_started = words_started - 3 * pass_count(p);
+    end else if (quiet && reset_epoch == epoch) begin
+      quiet_passes = quiet_passes + 1;
     end
     ahb_sync();
   endtask
@@ -717,7 +731,7 @@ module forcepipe_tb;
   endtask
 
   task automatic check_idle_status(input bit seen);
-    check_reg(ADDR_STATUS, 32'hFFFF_FFFF, status_value(1'b0, 0, seen, 0, passes_since_reset));
+    check_reg(ADDR_STATUS, 32'hFFFF_FFFF, status_value(1'b0, 0, seen, 0, passes_since_reset + quiet_passes));
   endtask
 
   // retries STATUS until the clk domain answers, which shows that the hclk side has seen its reset end
@@ -828,7 +842,8 @@ module forcepipe_tb;
       fail($sformatf("the host still holds words of %0d passes", host_posted - host_stream));
     clk_cycles(20);
     check_idle_status(seen);
-    $display("%0d passes checked, %0d host words, %0d clk cycles", result_next, words_accepted, cycle);
+    $display("%0d passes checked, %0d without epilogue, %0d host words, %0d clk cycles", result_next, quiet_passes,
+             words_accepted, cycle);
   endtask
 
   // runs
@@ -1113,6 +1128,21 @@ module forcepipe_tb;
     end
     if (int'(status[2:1]) >= 2)
       fail("the pass queue stays full");
+  endtask
+
+  // polls STATUS until no pass runs or is queued
+  task automatic wait_queue_empty();
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    status = 32'h0000_0001;
+    while (status[2:0] != 3'd0 && tries < 200) begin
+      clk_cycles(50);
+      read_reg(ADDR_STATUS, status);
+      tries = tries + 1;
+    end
+    if (status[2:0] != 3'd0)
+      fail("a pass stays busy or queued");
   endtask
 
   // polls STATUS until the result FIFO holds level words
@@ -1498,6 +1528,66 @@ module forcepipe_tb;
     finish_run(1'b0);
   endtask
 
+  // The clk domain runs slower than hclk here, so a crossing response that came ahead of its data
+  // would be read before the data arrived.
+  task automatic run_slow_clk();
+    load_microcode();
+
+    step = "microcode read back with clk slower than hclk";
+    for (int a = 0; a <= prog_end; a++) begin
+      /* verilator unroll_disable */
+      post_ucode_check(a, ucode_image[a]);
+      if (a % 8 == 7)
+        post_check(ADDR_STATUS, 32'hFFFF_FFFF, status_value(1'b0, 0, 1'b1, 0, 0));
+    end
+    ahb_sync();
+
+    step = "passes with clk slower than hclk";
+    ready_mode = READY_RANDOM;
+    run_passes(0, pass_total - 1, GAP_WORD_2);
+
+    step = "microcode read back after the passes";
+    for (int a = prog_end; a >= 0; a = a - 7) begin
+      /* verilator unroll_disable */
+      post_ucode_check(a, ucode_image[a]);
+    end
+    ahb_sync();
+    finish_run(1'b1);
+  endtask
+
+  // passes whose PROG ends with the body: they take their records and count as done, but drain nothing
+  task automatic run_no_epilogue();
+    load_microcode();
+    ready_mode = READY_ALWAYS;
+
+    step = "a pass without epilogue queued behind an ordinary pass";
+    stage_pass(0);
+    host_post(0, GAP_NONE);
+    start_pass(0, 1'b1, 1);
+    host_post(1, GAP_NONE);
+    start_pass(1, 1'b1, -1);
+    wait_all_results();
+    wait_queue_empty();
+    clk_cycles(100);
+    check_idle_status(1'b1);
+
+    step = "an empty pass without epilogue with an ordinary pass queued behind it";
+    stage_pass(2);
+    start_pass(2, 1'b1, 3);
+    host_post(3, GAP_WORD_3);
+    start_pass(3, 1'b1, -1);
+    wait_all_results();
+
+    step = "a pass without epilogue with host gaps and result stalls, an ordinary pass behind it";
+    ready_mode = READY_RANDOM;
+    stage_pass(4);
+    host_post(4, GAP_WORD_2);
+    start_pass(4, 1'b1, 5);
+    host_post(5, GAP_WORD_2);
+    start_pass(5, 1'b1, -1);
+    finish_run(1'b1);
+  endtask
+
   // random passes, gaps and stalls, with rst_n or hresetn now and then in mid-traffic
   task automatic run_mixed();
     logic [31:0] status;
@@ -1545,10 +1635,15 @@ module forcepipe_tb;
     int seed;
     int phase_ps;
     int hclk_ps;
+    int clk_ps;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 1.25;
+
+    // clk below its target period, for the run with clk slower than hclk
+    if ($value$plusargs("clk_ps=%d", clk_ps))
+      clk_period = real'(clk_ps) / 1000.0;
     hclk_ps = 2500;
     void'($value$plusargs("hclk_ps=%d", hclk_ps));
     hclk_period = real'(hclk_ps) / 1000.0;
@@ -1619,6 +1714,8 @@ module forcepipe_tb;
       "values": run_sequence(READY_RANDOM, GAP_WORD_2);
       "ahb_errors": run_ahb_errors();
       "mixed": run_mixed();
+      "slow_clk": run_slow_clk();
+      "no_epilogue": run_no_epilogue();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
