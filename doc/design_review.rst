@@ -200,3 +200,35 @@ and the pin counts on the tile edge and on the top's west and east edges.
        two halves of the plan and lets a pass start anywhere in either half.
      - Back-to-back passes of 100 and 12 records and the sequences of R2 with a
        gapless host, and the sustained workload run.
+   * - R17
+     - ``hresetn`` during a START. The clk side copies the staging registers
+       when it first sees the request, while ``hresetn`` clears them on the
+       next hclk edge. A START cut at the wrong phase can queue a pass whose
+       descriptor is partly cleared, so its results belong to no descriptor that
+       software wrote.
+     - moderate
+     - None yet. The clk side acts only if the request is still high three
+       samples after the copy, which narrows the window but does not close it.
+       Keeping the staging registers out of reset until the acknowledge is low
+       would close it. The Interface states the weak outcome.
+     - The ``reset_ahb`` run sweeps ``hresetn`` over a START and accepts
+       either outcome; a mutant that shortens the three samples survives.
+   * - R18
+     - ``ahb_hreadyout`` follows the inverted ``hresetn`` pin until the slave's
+       synchronized reset releases, so the port has a combinational path from
+       an asynchronous input.
+     - minor
+     - Kept, because a transfer in the two cycles after the release is held
+       instead of lost. The path is bounded by the reset's ``set_max_delay``.
+     - The ``reset_ahb`` run offers a transfer in the first cycle after
+       ``hresetn`` rises.
+   * - R19
+     - The one-lane tile holds the same four-stage arithmetic for one lane, so
+       the block delivers 8 interactions per 48 cycles instead of 16. The
+       two-lane tile came to 38,649 cells, 1.4 times the plan.
+     - moderate
+     - Accepted by the requirements (1 to 2 lanes, throughput in proportion).
+       ``LANES`` stays a parameter, and the two-lane tile is still tested at
+       unit level.
+     - The unit bench of the tile at both values, and the bench's rate
+       figures.

@@ -13,9 +13,9 @@ ci-units:
 	python3 tests/unit/run_fpu.py
 	python3 tests/unit/run_tile.py
 
-# Sign-off of the sources and the bench, with mutants
+# Sign-off of the sources and the bench, with coverage and mutants
 ci-bench:
-	signoff run signoff/forcepipe.toml --only lock,design,bench,mutants --out build/signoff/ci-bench
+	signoff run signoff/forcepipe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
 # The tile through global placement
 ci-tile: tile-place

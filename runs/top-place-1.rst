@@ -29,3 +29,6 @@ the grid. ``signoff run --early`` was run on this database.
 The synthesized top has 32,981 cells against the specification's estimate of 16,000. The
 reduction (about 6,000 cells), the result FIFO (4,700) and the staging and pass-queue registers
 (3,900) are the largest parts. The count is within the size check's ceiling of 48,000.
+
+``scripts/vt_share.py`` on ``3_place.odb`` counted 24.33% SLVT, 11.62% LVT and 64.05% RVT of
+the 32,494 standard cells (5,798 taps and 17 macros left out).
