@@ -46,3 +46,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
+
+# The tile receives the whole control word; bit 61 marks the last result word, which only the top's
+# result port reads, and bits 62 and 63 are reserved as zero
+[[allow]]
+what = "unread_input"
+names = ["ucode[61]", "ucode[62]", "ucode[63]"]
+reason = "control-word bits that only the top uses or that are reserved"
+
+# test_mode reaches the tile for its reset path, but the tile's reset is synchronous and comes from
+# the top already multiplexed, so the tile itself does not need it
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no reset synchronizer to bypass; the port keeps the tile's pins equal to the plan's"
