@@ -60,3 +60,16 @@ reason = "control-word bits that only the top uses or that are reserved"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile has no reset synchronizer to bypass; the port keeps the tile's pins equal to the plan's"
+
+# Yosys keeps the accumulator bank's two-stage select pipe as one six-bit register named after its
+# first stage, so the RTL's second stage has no partner by name
+[[retimed]]
+registers = ["g_lane[0].g_present.u_lane.u_accumulators.select_pipe*"]
+reason = "synthesis keeps the two-stage select pipe as one six-bit register named after its first stage"
+
+# The bench stands in the top, whose RTL holds the j-buffers and the microcode SRAM
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
