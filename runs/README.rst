@@ -53,3 +53,12 @@ before the clock tree are with ideal clocks.
      -
      -
      - 430.38 x 215.19 um
+   * - ``tile-cts-1``
+     - tile
+     - global route, detailed route in progress
+     - +164 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 2,356 after iteration 0
+     - 61% utilization

@@ -26,6 +26,7 @@ TARGETS = {
         "top_layer": "M6",
         "chains": 4,
         "unscanned": [],
+        "synchronizers": None,
         "halo_um": None,
         "orientations": {},
         "channel_max_um": None,
@@ -41,6 +42,9 @@ TARGETS = {
         "chains": 4,
         # reset synchronizers have asynchronous flops, which have no scan twin
         "unscanned": ["DFFASRHQN*"],
+        # The crossing's two-flop synchronizers stay plain flops, two in each, so that no chain
+        # starts or ends on one (Specification, section Vt mix, scan and clock gating)
+        "synchronizers": {"module": "sync_2ff", "flops": 2, "count": 2, "masters": ["DFFHQNx1*"]},
         "halo_um": 2.0,
         # tiles: R0 in the lower row, MX in the upper one; SRAMs upright, R0 or MY
         "orientations": {
@@ -189,6 +193,9 @@ def check_layers(block, tech, target, settings, report):
                      f"{name} = {settings[name]}, at most {target['top_layer']}")
     above = set()
     for net in block.getNets():
+        # M8 and M9 carry the supply mesh; only signal and clock wiring is held to the top layer
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
         for swire in net.getSWires():
             for wire in swire.getWires():
                 if wire.isVia():
@@ -208,7 +215,7 @@ def check_layers(block, tech, target, settings, report):
                 if layer is not None and layer.getRoutingLevel() > top:
                     above.add(layer.getName())
                 opcode = decoder.next()
-    report.check(not above, f"no wire above {target['top_layer']}"
+    report.check(not above, f"no signal wire above {target['top_layer']}"
                  + (f"; found on {', '.join(sorted(above))}" if above else ""))
 
 
@@ -268,14 +275,40 @@ def net_driver_output(inst):
     return None
 
 
-def check_scan(block, target, report):
+def matches(name, patterns):
+    return any(re.fullmatch(pattern.replace("*", ".*"), name) for pattern in patterns)
+
+
+def synchronizer_scopes(netlist, module):
+    """Instance paths of a module in the synthesized netlist, whose module names carry them."""
+    if not Path(netlist).is_file():
+        sys.exit(f"check_floorplan: {netlist} does not exist, so synchronizers cannot be found")
+    pattern = re.compile(r"^module \\" + re.escape(module) + r"\$[^.\s]+\.(\S+) ", re.MULTILINE)
+    return [path.replace(".", "/") + "/" for path in pattern.findall(Path(netlist).read_text())]
+
+
+def check_scan(block, target, report, netlist):
     flops = [inst for inst in block.getInsts() if inst.findITerm("SI") is not None]
-    plain = [inst.getName() for inst in block.getInsts()
+    plain = [inst for inst in block.getInsts()
              if re.match(r"(DFF|DHL|DLL)", inst.getMaster().getName())
-             and not any(re.fullmatch(p.replace("*", ".*"), inst.getMaster().getName())
-                         for p in target["unscanned"])]
-    report.check(not plain, f"every flop a scan flop ({len(flops)} scan flops)"
-                 + (f"; not: {', '.join(plain[:5])}" if plain else ""))
+             and not matches(inst.getMaster().getName(), target["unscanned"])]
+
+    rule = target["synchronizers"]
+    if rule:
+        scopes = synchronizer_scopes(netlist, rule["module"])
+        report.check(len(scopes) == rule["count"],
+                     f"{len(scopes)} {rule['module']} synchronizers in {netlist}, {rule['count']} expected")
+        for scope in scopes:
+            members = [inst for inst in plain if inst.getName().startswith(scope)]
+            scanned = [inst for inst in flops if inst.getName().startswith(scope)]
+            allowed = all(matches(inst.getMaster().getName(), rule["masters"]) for inst in members)
+            report.check(len(members) == rule["flops"] and not scanned and allowed,
+                         f"synchronizer {scope.rstrip('/')}: {len(members)} plain flops, "
+                         f"{len(scanned)} scan flops, {rule['flops']} plain ones expected")
+        plain = [inst for inst in plain if not any(inst.getName().startswith(scope) for scope in scopes)]
+    names = [inst.getName() for inst in plain]
+    report.check(not names, f"every other flop a scan flop ({len(flops)} scan flops)"
+                 + (f"; not: {', '.join(names[:5])}" if names else ""))
 
     stitched = [inst for inst in flops if inst.findITerm("SI").getNet() is not None]
     if not stitched:
@@ -362,6 +395,8 @@ def main():
     parser.add_argument("--level", choices=sorted(TARGETS), required=True)
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", help="ORFS design configuration (default: the level's)")
+    parser.add_argument("--netlist", help="synthesized netlist that names the synchronizers "
+                        "(default: 1_2_yosys.v beside the database)")
     arguments = parser.parse_args()
 
     target = TARGETS[arguments.level]
@@ -387,7 +422,8 @@ def main():
     check_outline(block, target, report)
     check_pins(block, tech, target, report)
     check_layers(block, tech, target, settings, report)
-    check_scan(block, target, report)
+    netlist = arguments.netlist or str(Path(arguments.odb).resolve().parent / "1_2_yosys.v")
+    check_scan(block, target, report, netlist)
     check_macros(block, target, report)
     print(f"check_floorplan: {'FAIL' if report.failures else 'PASS'} "
           f"({report.failures} failed)")

@@ -90,6 +90,33 @@ export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 
+# Clock tree and repair
+
+# The SRAMs leave the tree builder's macro tree and join the register tree at an earlier tap
+# after it, and the tiles' insertion delay comes from their Liberty. Port budgets count from the
+# built tree, so the repair that the tree step would run waits for the SDC to be read again.
+export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
+
+# Hold is repaired at both corners with room for the flat timing across the tiles' edge
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+
+# Clock nets route on M4 and above, as the tree's wire model assumes
+export MIN_CLK_ROUTING_LAYER = M4
+
+# The tile's GDS from its own flow is merged into the top's. Until the tile is routed, the top
+# streams with the tile as an empty cell of its abstract.
+TILE_GDS ?= $(PROJECT)/build/tile/results/asap7/tile/base/6_final.gds
+ifneq ($(wildcard $(TILE_GDS)),)
+  export ADDITIONAL_GDS = $(TILE_GDS)
+else
+  export GDS_ALLOW_EMPTY = fakeram.*|tile
+endif
+
 # Final report
 
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/pre_final_report.tcl
@@ -101,3 +128,4 @@ $(TOP_RESULTS)/2_2_floorplan_macro.odb: $(TOP_FLOW)/plan.tcl
 $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(PRE_PDN_TCL) $(TOP_FLOW)/plan.tcl
 $(TOP_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(SCAN_INSERT_TCL)
 $(TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+$(TOP_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)

@@ -5,14 +5,15 @@ FORCEPIPE_TILE_VIEWS ?= $(FORCEPIPE_BUILD)/tile_views
 FORCEPIPE_RESULTS = $(FORCEPIPE_BUILD)/results/asap7/forcepipe/base
 FORCEPIPE_REPORTS = $(FORCEPIPE_BUILD)/reports/asap7/forcepipe/base
 
-# ORFS on the top with four threads. The platform sets DONT_USE_CELLS itself, so it is given here:
+# ORFS on the top with four threads (FORCEPIPE_CORES). The platform sets DONT_USE_CELLS itself, so it is given here:
 # DFFHQx4 has no scan twin, and every other flop becomes SDFHx1 after the floorplan.
+FORCEPIPE_CORES ?= 4
 FORCEPIPE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/forcepipe/config.mk WORK_HOME=$(FORCEPIPE_BUILD) \
-  TILE_VIEWS=$(FORCEPIPE_TILE_VIEWS) NUM_CORES=4 \
+  TILE_VIEWS=$(FORCEPIPE_TILE_VIEWS) NUM_CORES=$(FORCEPIPE_CORES) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 
-.PHONY: top-synth top-floorplan top-place top-early top-tile-views
+.PHONY: top-synth top-floorplan top-place top-early top-tile-views top-cts top-grt top-route top-vt top-final top-check-floorplan
 
 # The flow reads one SDC, so a file in the build folder sources both of the top's
 $(FORCEPIPE_BUILD)/forcepipe_flow.sdc: flow/constraints/forcepipe.sdc flow/constraints/forcepipe_scan.sdc
@@ -46,3 +47,33 @@ top-place: top-floorplan
 
 top-early: top-place
 	signoff run signoff/forcepipe.toml --early $(FORCEPIPE_BUILD)/placed.odb
+
+# Stages after placement. Each starts from the database that the stage before it saved, so a
+# change reruns only its own stage and those after it.
+top-cts:
+	$(FORCEPIPE_ORFS) do-cts
+	cat $(FORCEPIPE_REPORTS)/forcepipe_cts.txt
+
+top-grt:
+	$(FORCEPIPE_ORFS) do-5_1_grt
+
+top-route:
+	$(FORCEPIPE_ORFS) do-5_2_route do-5_3_fillcell
+
+# Floorplan and scan targets of the placed top
+top-check-floorplan:
+	python3 scripts/check_floorplan.py --level forcepipe --odb $(FORCEPIPE_RESULTS)/3_place.odb
+
+# Vt recovery on the routed database; the final stage reads its result as 5_route.odb
+top-vt:
+	$(FORCEPIPE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/forcepipe/vt_recover.tcl RUN_LOG_NAME_STEM=5_4_vt_recover run
+	test -f $(FORCEPIPE_RESULTS)/5_4_vt_recover.odb -a $(FORCEPIPE_RESULTS)/5_4_vt_recover.odb -nt $(FORCEPIPE_RESULTS)/5_3_fillcell.odb
+	cp $(FORCEPIPE_RESULTS)/5_4_vt_recover.odb $(FORCEPIPE_RESULTS)/5_route.odb
+	cp $(FORCEPIPE_RESULTS)/5_1_grt.sdc $(FORCEPIPE_RESULTS)/5_route.sdc
+
+# Fill, final report, GDS with the tile's merged in, Vt shares and the layout picture
+top-final:
+	$(FORCEPIPE_ORFS) do-finish do-gds
+	python3 scripts/vt_share.py --odb $(FORCEPIPE_RESULTS)/6_final.odb | tee $(FORCEPIPE_BUILD)/vt_share.txt
+	klayout -zz -r flow/forcepipe/picture.py -rd gds=$(FORCEPIPE_RESULTS)/6_final.gds \
+	  -rd picture=$(FORCEPIPE_BUILD)/final.png

@@ -8,6 +8,15 @@ proc plan_up {value grid} {
   expr {int(ceil(double($value) / $grid)) * $grid}
 }
 
+proc plan_lcm {a b} {
+  set x $a
+  set y $b
+  while {$y} {
+    lassign [list $y [expr {$x % $y}]] x y
+  }
+  expr {$a / $x * $b}
+}
+
 proc plan_master {name} {
   foreach lib [[ord::get_db] getLibs] {
     set master [$lib findMaster $name]
@@ -53,24 +62,30 @@ proc forcepipe_plan {} {
   set spine_min [expr {93 * $dbu}]
   set halo [expr {2 * $dbu}]
 
-  # Columns are a tile plus a channel wide, rounded down to sites so that the channel stays at
-  # most 12 um. The placed tile of 91.53 x 61.02 um gives a pitch of 1917 sites = 103.518
-  # (channel 11.988) and columns 3 * 103.518 + 91.53 = 402.084 wide.
-  set pitch [plan_down [expr {$tile_w + $channel_max}] $site_w]
+  # Columns are a tile plus a channel wide, rounded down so that the channel stays at most 12 um.
+  # Each tile also stands on whole sites and with its M5 pins on the top's M5 tracks, since the
+  # router finds no access to an off-track clock pin (DRT-0073). Both grids start at the origin
+  # in the tile and in the top, so a tile's x must be a multiple of the sites' 0.054 um and of
+  # M5's 0.048 um pitch, 0.432 um. The placed tile of 91.53 x 61.02 um then gives a pitch of
+  # 239 * 0.432 = 103.248 (channel 11.718) and columns 3 * 103.248 + 91.53 = 401.274 wide.
+  set track_pitch [[[ord::get_db_tech] findLayer M5] getPitch]
+  set tile_grid [plan_lcm $site_w $track_pitch]
+  set pitch [plan_down [expr {$tile_w + $channel_max}] $tile_grid]
   set columns_w [expr {3 * $pitch + $tile_w}]
 
   # Each tile row takes the tile's height in whole rows, and the spine the larger of 93 um and
   # what a 2:1 outline over the columns leaves: tile rows of 226 * 0.27 = 61.02, spine
-  # max(93, 402.084 / 2 - 2 * 61.02 = 79.002) = 93, or 345 rows = 93.15.
+  # max(93, 401.274 / 2 - 2 * 61.02 = 78.597) = 93, or 345 rows = 93.15.
   set band [plan_up $tile_h $row_h]
   set spine [plan_up [expr {max($spine_min, $columns_w / 2.0 - 2 * $band)}] $row_h]
 
-  # 2:1 outline: 2 * 61.02 + 93.15 = 215.19 high, 430.38 wide. What the columns leave over is
-  # the west section, 430.38 - 402.084 = 28.296. A tile of the planned 112 x 75 um would leave
+  # 2:1 outline: 2 * 61.02 + 93.15 = 215.19 high, 430.38 wide. What the columns leave over,
+  # rounded down to the tiles' grid, is the west section, 28.944 of 29.106, so the east tiles
+  # stand 0.162 from the east edge. A tile of the planned 112 x 75 um would leave
   # almost none: 2 * (2 * 75.06 + 93.15) - 483.952 = 2.588.
   set die_h [expr {2 * $band + $spine}]
   set die_w [expr {2 * $die_h}]
-  set west [plan_down [expr {$die_w - $columns_w}] $site_w]
+  set west [plan_down [expr {$die_w - $columns_w}] $tile_grid]
 
   # A west section too narrow for 5 um of rows beside the tiles' halo stays out of the core, so
   # the rows and the spine's grid start at the tiles' west edge.

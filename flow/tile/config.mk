@@ -70,16 +70,56 @@ export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/post_global_place.tcl
 
 # Clock tree and repair
 
+# Our own tree (clock_tree.tcl, sourced before the stock builder) leaves the clk net driving the root
+# buffer alone. Named as the only net, it gives the stock builder nothing to build.
+export PRE_CTS_TCL          = $(TILE_FLOW)/pre_cts.tcl
+export CLOCK_TREE_TCL       = $(TILE_FLOW)/clock_tree.tcl
+export CTS_ARGS             = -clk_nets clk
+export CLOCK_ROOT_BUFFER    = BUFx24_ASAP7_75t_R
+export CLOCK_TRUNK_BUFFER   = BUFx24_ASAP7_75t_R
+export CLOCK_TRUNKS         = 8
+export CLOCK_BRANCH_BUFFER  = BUFx12f_ASAP7_75t_R
+export CLOCK_BRANCH_LEAVES  = 6
+export CLOCK_BRANCH_SPAN    = 40
+export CLOCK_GATE_CELL      = ICGx5_ASAP7_75t_R
+export CLOCK_LEAF_BUFFER    = BUFx12_ASAP7_75t_R
+export CLOCK_LEAF_SINKS     = 24
+export CLOCK_LEAF_SPAN      = 40
+export SCAN_REORDER_TCL     = $(COMMON)/scan_reorder.tcl
+export SCAN_CHAINS_CTS_FILE = $(WORK_HOME)/scan_chains_cts.txt
+
 # Port budgets count from the tree's mean arrival, so the SDC is read again once the tree is built
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(TILE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(TILE_FLOW)/post_cts.tcl
 export TILE_SDC               = $(SDC_FILE)
 
-# Hold is repaired at both corners with a margin for the flat timing of the top
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired at both corners. Flat timing at the top reads hold inside the tile 4 to 6 ps
+# worse than the tile alone, and sign-off's extraction differs from the flow's estimate by a few
+# ps more.
+export HOLD_SLACK_MARGIN = 12
+
+# Routing
+
+# M1 to M6 (MAX_ROUTING_LAYER above); clock nets from M4
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL  = $(TILE_FLOW)/pre_global_route.tcl
+
+# Vt return after routing, then fill. Rounds take cells with at least this much setup slack (ps),
+# and no round may leave a path with less than the margin.
+export PRE_FILLCELL_TCL       = $(TILE_FLOW)/vt_return.tcl
+export VT_RETURN_ROUNDS       = 300 200 140 100 70 50 35
+export VT_RETURN_SETUP_MARGIN = 15
 
 # Restart a stage when its own scripts change
-$(TILE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(wildcard $(PROJECT)/designs/$(DESIGN_NAME).json)
+$(TILE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(TILE_RESULTS)/rtl_files.txt
 $(TILE_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(SCAN_INSERT_TCL)
 $(TILE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(SCAN_INSERT_TCL)
+$(TILE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(CLOCK_TREE_TCL) $(SCAN_REORDER_TCL) $(POST_CTS_TCL)
+$(TILE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL)
+
+# The list of RTL files, rewritten only when it changes, so that an edit of the design description
+# elsewhere does not start synthesis again
+.PHONY: tile-rtl-list
+$(TILE_RESULTS)/rtl_files.txt: tile-rtl-list
+	@mkdir -p $(@D)
+	@echo $(VERILOG_FILES) | cmp -s - $@ || echo $(VERILOG_FILES) > $@

@@ -1,0 +1,55 @@
+# Hand-off views of the tile and the top, from the final routed databases and their sign-off runs
+
+HANDOFF          := build/handoff
+HANDOFF_TILE_RUN := build/signoff/tile
+HANDOFF_TOP_RUN  := build/signoff/forcepipe
+TILE_VIEWS_DIR   := build/tile/views
+TOP_VIEWS_DIR    := build/forcepipe/views
+
+# Each entry is level:file in the hand-off:source. The netlist and the SPEF of a level come from
+# the same sign-off run, so that their names agree. The SDC of a mode is the one that sign-off
+# read at the slow corner.
+HANDOFF_FILES = \
+  tile:tile/tile.gds:$(TILE_RESULTS)/6_final.gds \
+  tile:tile/tile.lef:$(TILE_VIEWS_DIR)/tile.lef \
+  tile:tile/tile_SS.lib:$(TILE_VIEWS_DIR)/tile_slow.lib \
+  tile:tile/tile_TT.lib:$(TILE_VIEWS_DIR)/tile_typical.lib \
+  tile:tile/tile_FF.lib:$(TILE_VIEWS_DIR)/tile_fast.lib \
+  tile:tile/tile.v:$(HANDOFF_TILE_RUN)/layout/final.v \
+  $(foreach corner,SS TT FF,tile:tile/tile_$(corner).spef:$(HANDOFF_TILE_RUN)/parasitics/$(corner).spef) \
+  $(foreach mode,func shift,tile:tile/tile_$(mode).sdc:$(HANDOFF_TILE_RUN)/timing/$(mode)/SS/effective.sdc) \
+  tile:tile/tile_vt_share.txt:$(SIGNOFF_OWN)/vt-share-tile.log \
+  forcepipe:forcepipe/forcepipe.gds:$(FORCEPIPE_RESULTS)/6_final.gds \
+  forcepipe:forcepipe/forcepipe.lef:$(TOP_VIEWS_DIR)/forcepipe.lef \
+  forcepipe:forcepipe/forcepipe_SS.lib:$(TOP_VIEWS_DIR)/forcepipe_slow.lib \
+  forcepipe:forcepipe/forcepipe_TT.lib:$(TOP_VIEWS_DIR)/forcepipe_typical.lib \
+  forcepipe:forcepipe/forcepipe_FF.lib:$(TOP_VIEWS_DIR)/forcepipe_fast.lib \
+  forcepipe:forcepipe/forcepipe.v:$(HANDOFF_TOP_RUN)/layout/final.v \
+  $(foreach corner,SS TT FF,forcepipe:forcepipe/forcepipe_$(corner).spef:$(HANDOFF_TOP_RUN)/parasitics/$(corner).spef) \
+  $(foreach mode,func shift,forcepipe:forcepipe/forcepipe_$(mode).sdc:$(HANDOFF_TOP_RUN)/timing/$(mode)/SS/effective.sdc) \
+  forcepipe:forcepipe/forcepipe_vt_share.txt:$(SIGNOFF_OWN)/vt-share-forcepipe.log \
+  forcepipe:ir_drop.txt:$(SIGNOFF_OWN)/ir-budget.log
+
+.PHONY: handoff
+
+# Every file must exist and be no older than its level's final database. The Vt and IR logs
+# must hold their figures, since a check that could not read its input still writes a log.
+handoff:
+	@rm -rf $(HANDOFF); missing=""; stale=""; empty=""; \
+	for entry in $(HANDOFF_FILES); do \
+	  level=$${entry%%:*}; rest=$${entry#*:}; target=$(HANDOFF)/$${rest%%:*}; source=$${rest#*:}; \
+	  case $$level in tile) database=$(TILE_FINAL_ODB);; *) database=$(TOP_FINAL_ODB);; esac; \
+	  if [ ! -s "$$source" ]; then missing="$$missing $$source"; \
+	  elif [ ! -f "$$database" ] || [ "$$source" -ot "$$database" ]; then stale="$$stale $$source"; \
+	  else mkdir -p $$(dirname $$target) && cp "$$source" "$$target"; fi; \
+	done; \
+	for figures in tile/tile_vt_share.txt:RVT forcepipe/forcepipe_vt_share.txt:RVT ir_drop.txt:VDD; do \
+	  file=$(HANDOFF)/$${figures%%:*}; \
+	  if [ -f $$file ] && ! grep -q "^$${figures#*:} " $$file; then empty="$$empty $$file"; fi; \
+	done; \
+	for item in $$missing; do echo "handoff: missing $$item"; done; \
+	for item in $$stale; do echo "handoff: older than its final database: $$item"; done; \
+	for item in $$empty; do echo "handoff: no figures in $$item"; done; \
+	if [ -n "$$missing$$stale$$empty" ]; then exit 1; fi; \
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS; \
+	echo "handoff: $$(wc -l < SHA256SUMS) views in $(HANDOFF)"

@@ -1,0 +1,73 @@
+# Sign-off of both levels from a clean checkout, and the project's own checks on the final databases
+
+SIGNOFF_OWN    := build/signoff/own
+SIGNOFF_ARGS   ?=
+TILE_FINAL_ODB  = $(TILE_RESULTS)/6_final.odb
+TOP_FINAL_ODB   = $(FORCEPIPE_RESULTS)/6_final.odb
+
+OWN_CHECKS := xcheck scan-shift vt-share-tile vt-share-forcepipe layout-figures flat-timing ir-budget
+
+.PHONY: signoff signoff-build signoff-tile signoff-forcepipe own-checks $(addprefix own-,$(OWN_CHECKS))
+
+# The layouts are built in order and the build stops at its first failure. Every judging step
+# after it runs even when one before it failed, so that a run shows all that is left to do.
+signoff: signoff-build
+	@failed=""; \
+	for step in signoff-tile signoff-forcepipe own-checks; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	for level in tile forcepipe; do \
+	  report=build/signoff/$$level/report.json; \
+	  if [ -f $$report ]; then echo "$$level: $$(grep -o '"verdict": *"[A-Z]*"' $$report)"; else echo "$$level: no sign-off report"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+# Layouts to GDS, tile first, because the top is built on the tile's routed views. The top's
+# stages after placement each start from the database of the stage before, so they are called
+# in flow order.
+SIGNOFF_BUILD := tile-final tile-views top-tile-views top-place top-cts top-grt top-route top-vt top-final
+
+signoff-build:
+	for stage in $(SIGNOFF_BUILD); do $(MAKE) --no-print-directory $$stage || exit 1; done
+
+signoff-tile:
+	signoff run signoff/tile.toml $(SIGNOFF_ARGS)
+
+signoff-forcepipe:
+	signoff run signoff/forcepipe.toml $(SIGNOFF_ARGS)
+
+# Own checks, each logged for the hand-off
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory own-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
+
+OWN_LOGGED = mkdir -p $(SIGNOFF_OWN) && set -o pipefail &&
+
+own-xcheck:
+	$(OWN_LOGGED) python3 tests/xcheck/run_xcheck.py 2>&1 | tee $(SIGNOFF_OWN)/xcheck.log
+
+own-scan-shift:
+	$(OWN_LOGGED) python3 tests/scan/run_scan_shift.py --levels tile forcepipe \
+	  --tile-odb $(TILE_FINAL_ODB) --top-odb $(TOP_FINAL_ODB) 2>&1 | tee $(SIGNOFF_OWN)/scan-shift.log
+
+own-vt-share-tile:
+	$(OWN_LOGGED) python3 scripts/vt_share.py --odb $(TILE_FINAL_ODB) 2>&1 | tee $(SIGNOFF_OWN)/vt-share-tile.log
+
+own-vt-share-forcepipe:
+	$(OWN_LOGGED) python3 scripts/vt_share.py --odb $(TOP_FINAL_ODB) 2>&1 | tee $(SIGNOFF_OWN)/vt-share-forcepipe.log
+
+own-layout-figures:
+	$(OWN_LOGGED) python3 scripts/layout_figures.py --tile-odb $(TILE_FINAL_ODB) --top-odb $(TOP_FINAL_ODB) \
+	  --tile-views $(FORCEPIPE_TILE_VIEWS) --clocks always 2>&1 | tee $(SIGNOFF_OWN)/layout-figures.log
+
+# Both modes at SS and FF, from the sign-off runs' netlists and parasitics
+own-flat-timing:
+	$(OWN_LOGGED) python3 scripts/flat_timing.py --modes func shift --corners SS FF 2>&1 | tee $(SIGNOFF_OWN)/flat-timing.log
+
+own-ir-budget:
+	$(OWN_LOGGED) python3 scripts/ir_budget.py 2>&1 | tee $(SIGNOFF_OWN)/ir-budget.log
