@@ -62,3 +62,12 @@ before the clock tree are with ideal clocks.
      - 0
      - 2,356 after iteration 0
      - 61% utilization
+   * - ``top-cts-1``
+     - forcepipe
+     - global route
+     - +13.5 ps
+     - 0
+     - -82.6 ps, -145.1 ps at global route
+     - 0
+     -
+     - 430.38 x 215.19 um, 0.432 um tile grid

@@ -14,7 +14,8 @@ The block is **not signed off**. Both levels are placed at 800 MHz with positive
 the RTL passes its bench, coverage and mutant bars, and the placed netlists pass the equivalence,
 RTL, gate-level, structure and crossing checks. Clock trees, routing, GDS and the whole sign-off
 run of each level are the next work: the tile's own clock tree is built and its routing was in
-progress when these figures were taken (run `tile-cts-1`). Every open item stands in
+progress when these figures were taken (run `tile-cts-1`). The top's first trees left up to
+-145 ps of hold between gated branches (run `top-cts-1`). Every open item stands in
 `signoff/pending` with its figure. The RTL is not frozen.
 
 ## Targets and results
@@ -36,7 +37,7 @@ runs.
 | Vt mix, each level | SLVT at most 35%, RVT at least 30% | tile 22.0% SLVT, 69.9% RVT; top 24.3% SLVT, 64.1% RVT (placed databases, not final) | tile-place-1, top-place-1 |
 | Tile clock tree | latency and skew as low as the kit allows | 222 ps mean latency, 24 ps skew at SS; 129 ps and 19 ps at FF; 865 hold buffers (global route) | tile-cts-1 |
 | Static IR drop | 3% per rail (0.75% tile, 2.25% top) | not measured on a routed database | |
-| Setup and hold in `func` and `shift`, SS and FF | met | tile at global route: +164 ps setup, +9.6 ps hold in `func`; top not past its tree; no extracted run | tile-cts-1 |
+| Setup and hold in `func` and `shift`, SS and FF | met | tile at global route: +164 ps setup, +9.6 ps hold in `func`; top after its tree: +13.5 ps setup, -82.6 ps hold at FF; no extracted run | tile-cts-1, top-cts-1 |
 | DRC, LVS, antennas | clean | not run | |
 
 ## Verification
