@@ -108,6 +108,9 @@ export HOLD_SLACK_MARGIN = 10
 # Clock nets route on M4 and above, as the tree's wire model assumes
 export MIN_CLK_ROUTING_LAYER = M4
 
+# Scan inputs that miss hold get their delay buffers in one pass before global routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+
 # The tile's GDS from its own flow is merged into the top's. Until the tile is routed, the top
 # streams with the tile as an empty cell of its abstract.
 TILE_GDS ?= $(PROJECT)/build/tile/results/asap7/tile/base/6_final.gds
@@ -129,3 +132,4 @@ $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(PRE_PDN_TCL) $(TOP_FLOW)/plan.tcl
 $(TOP_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(SCAN_INSERT_TCL)
 $(TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(TOP_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(TOP_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
