@@ -50,7 +50,7 @@ the throughput together. Nothing else in the design is scaled.
 
 ``LANES`` was set from the cell count of the first synthesis, to the value that
 comes nearest the 28,000 cells per tile of the requirements. That synthesis
-gave 38,649 cells (5,281 um²) for two lanes and 20,514 cells (2,820 um²) for
+(run ``tile-synth-lanes``) gave 38,649 cells (5,281 um²) for two lanes and 20,514 cells (2,820 um²) for
 one, so the block is built with ``LANES`` = 1. The RTL and the model still
 support both values, and the tile's unit bench runs both.
 
@@ -543,8 +543,8 @@ cycles when records and result credit are ready in time. The shipped kernel
 has a prologue of 5 words (three i-loads, the parameter word and the clear), a
 ``loop_extra`` of 2 and an epilogue of 15 words (six zero words before the
 first drain, then 9 drains), and the east end adds its latency. The sustained
-workload of the bench runs three back-to-back passes of 336 records and
-measures 131.3 cycles per pass beyond 48 cycles per round, of which the two
+workload of the bench runs three back-to-back passes of 336 records and, in
+the sign-off run of the bench, measures 131.3 cycles per pass beyond 48 cycles per round, of which the two
 extra iterations take 96. A pass of 336 records therefore takes about 2,147
 cycles for 336 interactions, or 125 million interactions per second sustained
 against 133 million for the kernel rate (Design review, R10). The next pass's
@@ -558,7 +558,8 @@ Floorplan
 Tile outline
 ------------
 
-The one-lane tile synthesizes to 20,514 cells and 2,820 um², of which 3,939
+The one-lane tile synthesizes to 20,514 cells and 2,820 um² (run
+``tile-synth-lanes``), of which 3,939
 cells are flops. The outline is sized for the cells as global placement sees
 them, which differ from the synthesized ones in three ways. Every flop is
 replaced by its scan twin (``SDFHx1``), the buffers of synthesis are removed
