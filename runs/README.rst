@@ -55,12 +55,12 @@ before the clock tree are with ideal clocks.
      - 430.38 x 215.19 um
    * - ``tile-cts-1``
      - tile
-     - global route, detailed route in progress
-     - +164 ps
+     - detailed route
+     - +164 ps at global route
      - 0
-     - +9.6 ps
+     - +9.6 ps at global route
      - 0
-     - 2,356 after iteration 0
+     - 0 after 7 iterations
      - 61% utilization
    * - ``top-cts-1``
      - forcepipe

@@ -41,6 +41,11 @@ global-route overflow                           0                 0
 
 Of the 865 hold buffers, 702 sit on the ``ucode`` and ``jword`` inputs. Their budget has a
 minimum of 0 ps from the mean clock arrival, so a register clocked 10 ps after the mean needs
-35 to 45 ps of delay at FF behind a port buffer and a short wire. Detailed routing of this run was
-in progress when the record was written; its first iteration ended with 2,356 violations, against
-12,322 in the stock trial (run ``tile-route-trial``).
+35 to 45 ps of delay at FF behind a port buffer and a short wire.
+
+Detailed routing on M1 to M6 then converged in 31 minutes on 8 threads (5.2 GB), against a first
+iteration of 53 minutes that ended at 12,322 violations in the stock trial (run
+``tile-route-trial``). Violations after each iteration: 8,984, 1,664, 1,458, 130, 5, 2 and 0.
+The routed tile holds 116.3 mm of signal wire (M2 23.9, M3 39.6, M4 33.9, M5 12.7, M6 6.2 mm).
+Fill, the Vt return, GDS, the views and the tile's whole sign-off run had not run when this
+record was written.

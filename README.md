@@ -13,8 +13,8 @@ microcode arrive over a 32-bit AHB-Lite port on its own clock.
 The block is **not signed off**. Both levels are placed at 800 MHz with positive setup slack at SS,
 the RTL passes its bench, coverage and mutant bars, and the placed netlists pass the equivalence,
 RTL, gate-level, structure and crossing checks. Clock trees, routing, GDS and the whole sign-off
-run of each level are the next work: the tile's own clock tree is built and its routing was in
-progress when these figures were taken (run `tile-cts-1`). The top's first trees left up to
+run of each level are the next work: the tile has its own clock tree and routes on M1 to M6 with no
+router violations (run `tile-cts-1`), and its fill, GDS, views and sign-off run come next. The top's first trees left up to
 -145 ps of hold between gated branches (run `top-cts-1`). Every open item stands in
 `signoff/pending` with its figure. The RTL is not frozen.
 
@@ -38,7 +38,7 @@ runs.
 | Tile clock tree | latency and skew as low as the kit allows | 222 ps mean latency, 24 ps skew at SS; 129 ps and 19 ps at FF; 865 hold buffers (global route) | tile-cts-1 |
 | Static IR drop | 3% per rail (0.75% tile, 2.25% top) | not measured on a routed database | |
 | Setup and hold in `func` and `shift`, SS and FF | met | tile at global route: +164 ps setup, +9.6 ps hold in `func`; top after its tree: +13.5 ps setup, -82.6 ps hold at FF; no extracted run | tile-cts-1, top-cts-1 |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS, antennas | clean | tile: 0 router violations after detailed routing; the decks have not run | tile-cts-1 |
 
 ## Verification
 
