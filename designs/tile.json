@@ -1,6 +1,7 @@
 {
   "top": "tile",
   "files": [
+    "rtl/arith_pkg.sv",
     "rtl/tile.sv",
     "rtl/lane.sv",
     "rtl/register_file.sv",

@@ -33,7 +33,12 @@ def hierarchy_files(top):
         for name in re.findall(r"^\s*(\w+)\s*(?:#\s*\(|\w+\s*\()", text, re.M):
             if name in sources and name not in reached:
                 pending.append(name)
-    return [sources[module] for module in sorted(reached)]
+        for name in re.findall(r"\b(\w+_pkg)::", text):
+            if name in sources and name not in reached:
+                pending.append(name)
+
+    # packages ahead of the modules that import them
+    return [sources[module] for module in sorted(reached, key=lambda name: (not name.endswith("_pkg"), name))]
 
 
 def main():

@@ -16,7 +16,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import fp32  # noqa: E402
 
 UNITS = ("fp32_mul", "fp32_add", "lane_frontend", "fp32_to_fixed")
-SOURCES = ("fp32_mul.sv", "fp32_add.sv", "rsqrt_seed_rom.sv", "lane_frontend.sv", "fp32_to_fixed.sv")
+SOURCES = ("arith_pkg.sv", "fp32_mul.sv", "fp32_add.sv", "rsqrt_seed_rom.sv", "lane_frontend.sv", "fp32_to_fixed.sv")
 MASK64 = (1 << 64) - 1
 
 

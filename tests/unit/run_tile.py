@@ -17,7 +17,7 @@ from model import fp32  # noqa: E402
 from model import forcepipe_model as fm  # noqa: E402
 from model import schedule  # noqa: E402
 
-RTL = ("tile.sv", "lane.sv", "register_file.sv", "accumulator_bank.sv", "nearest_neighbor.sv",
+RTL = ("arith_pkg.sv", "tile.sv", "lane.sv", "register_file.sv", "accumulator_bank.sv", "nearest_neighbor.sv",
        "clock_gate.sv", "fp32_mul.sv", "fp32_add.sv", "fp32_to_fixed.sv", "lane_frontend.sv",
        "rsqrt_seed_rom.sv")
 MASK64 = (1 << 64) - 1
