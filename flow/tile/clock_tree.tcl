@@ -4,7 +4,7 @@
 # branch and a leaf buffer. A gated register hangs on the root, a trunk, its clock gate and a leaf
 # buffer, so the gate stands in for the branch buffer and both kinds arrive together. The stock
 # builder put the 52 gates on a tree of their own and delayed the free registers to match, which
-# cost about 110 ps at SS.
+# by the same placement estimate left every register about 110 ps later at SS.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

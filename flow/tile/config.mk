@@ -94,9 +94,9 @@ export POST_CTS_TCL           = $(TILE_FLOW)/post_cts.tcl
 export TILE_SDC               = $(SDC_FILE)
 
 # Hold is repaired at both corners. Flat timing at the top reads hold inside the tile 4 to 6 ps
-# worse than the tile alone, and sign-off's extraction differs from the flow's estimate by a few
-# ps more.
-export HOLD_SLACK_MARGIN = 12
+# worse than the tile alone, and routing moves the global route's estimate by a few ps more; with
+# this margin sign-off reads 10 ps at FF.
+export HOLD_SLACK_MARGIN = 18
 
 # Routing
 
@@ -104,10 +104,13 @@ export HOLD_SLACK_MARGIN = 12
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(TILE_FLOW)/pre_global_route.tcl
 
-# Vt return after routing, then fill. Rounds take cells with at least this much setup slack (ps),
-# and no round may leave a path with less than the margin.
+# Vt return after routing, then fill. Rounds take cells with at least this much setup slack (ps)
+# and at most this output slew (ps, against the library's 320), and no round may leave a path with
+# less than the margin.
 export PRE_FILLCELL_TCL       = $(TILE_FLOW)/vt_return.tcl
+export EXTRACT_TCL            = $(TILE_FLOW)/extract.tcl
 export VT_RETURN_ROUNDS       = 300 200 140 100 70 50 35
+export VT_RETURN_MAX_SLEW     = 200
 export VT_RETURN_SETUP_MARGIN = 15
 
 # Restart a stage when its own scripts change
@@ -115,7 +118,7 @@ $(TILE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(TILE_RESULTS)/rtl_files.txt
 $(TILE_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(SCAN_INSERT_TCL)
 $(TILE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(SCAN_INSERT_TCL)
 $(TILE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(CLOCK_TREE_TCL) $(SCAN_REORDER_TCL) $(POST_CTS_TCL)
-$(TILE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL)
+$(TILE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(EXTRACT_TCL)
 
 # The list of RTL files, rewritten only when it changes, so that an edit of the design description
 # elsewhere does not start synthesis again

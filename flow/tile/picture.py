@@ -8,10 +8,10 @@ view.load_layout(gds, True)
 view.load_layer_props(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/KLayout/asap7.lyp"))
 view.max_hier()
 
-# Pin, label and net shapes (datatypes other than 0) would cover the wires
+# Only M4 to M6 and the outline: the cell layers and the dense M1 to M3 would hide the clock and
+# power wiring. Pin, label and net shapes stay off.
 for layer in view.each_layer():
-    if layer.source_datatype != 0:
-        layer.visible = False
+    layer.visible = layer.source_datatype == 0 and layer.source_layer in (40, 50, 60, 100)
 view.zoom_fit()
 view.save_image(picture, 1500, 1000)
 print(f"picture: {picture}")

@@ -18,10 +18,14 @@ set ::clock_tree_built [expr {[[ord::get_db_block] findInst clkroot] ne "NULL"}]
 set ::tile_views 1
 read_sdc $::env(VIEW_SDC)
 
-# Routed wires as sign-off extracts them, else the placement estimate with clock nets on M5
+# Routed wires as sign-off extracts them, else the placement estimate with clock nets on M5. The
+# timer takes the extraction only from a SPEF, and this session writes no database.
 if {$::env(VIEW_ROUTED)} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(VIEW_DIR)/tile_$corner.spef
+  read_spef $::env(VIEW_DIR)/tile_$corner.spef
+  file delete $::env(VIEW_DIR)/tile_$corner.spef
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5

@@ -2,21 +2,30 @@
 
 # Every LVT or SLVT cell with setup slack to spare takes its RVT twin. The twins have the same
 # footprint and pins, so the routing stands. Slack comes from the routed wires, extracted as
-# sign-off extracts them, and again after every change, because a swapped cell loses the
-# parasitics of its nets. The cells go back in rounds, those with the most slack first. A cell
-# qualifies when the paths through it and through the drivers of its inputs have that slack, and
-# a cell of the round that leaves a path below the margin returns to its old flavour.
+# sign-off extracts them, in a session of its own because extraction drops the router's patches
+# from the database that this stage writes. The cells go back in rounds, those with the
+# most slack first. A cell qualifies when the paths through it and through the drivers of its
+# inputs have that slack and its output slew leaves room for a weaker drive. A cell of the round
+# that leaves a path below the margin returns to its old flavour, and so does the driver of any
+# pin over its slew limit.
 
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
 
 # Slack of the functional mode, as sign-off holds the test controls. The flow's own constraints
 # leave them free, and the shift mode has eight times the period.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-proc vt_refresh {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_route.spef
+set ::env(EXTRACT_DB) $::env(RESULTS_DIR)/5_2_route.odb
+set ::env(EXTRACT_SPEF) $spef
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $::env(EXTRACT_TCL) >@ stdout 2>@ stderr
+
+# A swapped cell loses the annotation of its nets, so the parasitics are read again after changes
+proc vt_refresh {spef} {
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc vt_worst {side} {
@@ -35,6 +44,38 @@ proc vt_slack {pins} {
   return $worst
 }
 
+proc vt_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Cells that drive a pin over its slew or capacitance limit
+proc vt_overloaded {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
 proc vt_counts {} {
   set counts [dict create R 0 L 0 SL 0]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -46,7 +87,7 @@ proc vt_counts {} {
   return $counts
 }
 
-vt_refresh
+vt_refresh $spef
 set db [ord::get_db]
 
 # Cells that have an RVT twin: old and new master, outputs, and the drivers of their inputs. Clock
@@ -81,7 +122,8 @@ puts [format "Vt return: %d LVT and SLVT cells, worst setup slack %.1f ps, worst
 foreach threshold $::env(VT_RETURN_ROUNDS) {
   set round {}
   dict for {inst entry} $twins {
-    if {[vt_slack [lindex $entry 2]] >= $threshold && [vt_slack [lindex $entry 3]] >= $threshold} {
+    if {[vt_slack [lindex $entry 2]] >= $threshold && [vt_slack [lindex $entry 3]] >= $threshold &&
+        [vt_slew [lindex $entry 2]] <= $::env(VT_RETURN_MAX_SLEW)} {
       lappend round $inst
     }
   }
@@ -89,7 +131,7 @@ foreach threshold $::env(VT_RETURN_ROUNDS) {
     $inst swapMaster [lindex [dict get $twins $inst] 1]
   }
   set returned [llength $round]
-  vt_refresh
+  vt_refresh $spef
   for {set pass 0} {$pass < 10 && [vt_worst max] < $margin} {incr pass} {
     set back {}
     set kept {}
@@ -105,7 +147,20 @@ foreach threshold $::env(VT_RETURN_ROUNDS) {
       $inst swapMaster [lindex [dict get $twins $inst] 0]
     }
     set round $kept
-    vt_refresh
+    vt_refresh $spef
+  }
+  set overloaded [vt_overloaded]
+  set kept {}
+  foreach inst $round {
+    if {$inst in $overloaded} {
+      $inst swapMaster [lindex [dict get $twins $inst] 0]
+    } else {
+      lappend kept $inst
+    }
+  }
+  if {[llength $kept] < [llength $round]} {
+    set round $kept
+    vt_refresh $spef
   }
   foreach inst $round {
     dict unset twins $inst
@@ -116,6 +171,6 @@ foreach threshold $::env(VT_RETURN_ROUNDS) {
 
 puts [format "Vt return: worst setup slack %.1f ps, worst hold slack %.1f ps, flavours after %s" \
   [vt_worst max] [vt_worst min] [vt_counts]]
-if {[vt_worst max] < $margin || [vt_worst min] < min($hold, 0)} {
-  error "Vt return left setup slack below the margin or a hold violation"
+if {[vt_worst max] < $margin || [vt_worst min] < min($hold, 0) || [llength [vt_overloaded]]} {
+  error "Vt return left setup slack below the margin, a hold violation or an overloaded driver"
 }
