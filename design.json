@@ -41,16 +41,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +hclk_phase_ps=370",
-      "+test=host_gaps +seed=2 +hclk_phase_ps=913",
+      "+test=host_gaps,kernel_bubbles +seed=2,13 +hclk_phase_ps=913,547",
       "+test=back_to_back +hclk_phase_ps=1531",
-      "+test=reset_clk +seed=4 +hclk_phase_ps=1777",
-      "+test=reset_ahb +seed=5 +hclk_phase_ps=623",
+      "+test=reset_clk,start_after_reset_clk +seed=4,14 +hclk_phase_ps=1777,1867",
+      "+test=reset_ahb,ahb_first_cycle_after_reset,hresetn_start_sweep +seed=5,16,17 +hclk_phase_ps=623,2203,1693",
       "+test=backpressure +seed=6 +hclk_phase_ps=1163",
       "+test=values +seed=7 +hclk_phase_ps=2341",
-      "+test=ahb_errors +seed=8 +hclk_phase_ps=1009",
+      "+test=ahb_errors,start_queue_full +seed=8,15 +hclk_phase_ps=1009,431",
       "+test=mixed +seed=9 +hclk_ps=2511 +hclk_phase_ps=779",
       "+test=slow_clk +seed=10 +clk_ps=4000 +hclk_phase_ps=1234",
-      "+test=no_epilogue +seed=11 +hclk_phase_ps=1447"
+      "+test=no_epilogue +seed=11 +hclk_phase_ps=1447",
+      "+test=reset_clk_ahb_abort +seed=12 +hclk_ps=2833 +hclk_phase_ps=1301"
     ]
   },
   "spec": "doc/spec.rst",

@@ -8,7 +8,9 @@ cases through it step by step, recomputed its budgets, and reported only faults
 they could show with a failing case. Each finding in the table was accepted,
 and the Specification and the Interface carry its fix. Rows R14 to R16 were
 found later, while the interfaces between the parts of the design were fixed,
-and are given with their failing case and fix in the same form.
+and are given with their failing case and fix in the same form. Rows R20 to
+R23 come from a second review of the plan, which worked the resets and the pass
+queue through once more. It also reopened R17 and R18.
 
 The plan had two lanes per tile. After the first synthesis the block was set
 to one lane (Specification, section Levels, clocks and modes), and the failing
@@ -207,21 +209,26 @@ and the pin counts on the tile edge and on the top's west and east edges.
        descriptor is partly cleared, so its results belong to no descriptor that
        software wrote.
      - moderate
-     - None yet. The clk side acts only if the request is still high three
-       samples after the copy, which narrows the window but does not close it.
-       Keeping the staging registers out of reset until the acknowledge is low
-       would close it. The Interface states the weak outcome.
-     - The ``reset_ahb`` run sweeps ``hresetn`` over a START and accepts
-       either outcome; a mutant that shortens the three samples survives.
+     - ``hresetn`` no longer ends a request once it is raised, so the clk side
+       always finishes and acknowledges it. The staging registers are cleared
+       only when the crossing is idle, and the slave stays in reset until then.
+       A START cut by ``hresetn`` queues its pass with the descriptor as
+       written, or none. The three-sample check on the clk side is removed.
+     - Scenario ``hresetn_start_sweep`` of the top-level testbench, with
+       ``hresetn`` swept over a START and the results of any queued pass
+       compared with the model.
    * - R18
      - ``ahb_hreadyout`` follows the inverted ``hresetn`` pin until the slave's
        synchronized reset releases, so the port has a combinational path from
        an asynchronous input.
      - minor
      - Kept, because a transfer in the two cycles after the release is held
-       instead of lost. The path is bounded by the reset's ``set_max_delay``.
-     - The ``reset_ahb`` run offers a transfer in the first cycle after
-       ``hresetn`` rises.
+       instead of lost. A register cannot tell those cycles from the reset
+       itself without reading the first flop of the ``hresetn`` synchronizer
+       as data, which is the hazard of R20. The path is bounded by the reset's
+       ``set_max_delay``.
+     - Scenario ``ahb_first_cycle_after_reset`` of the top-level
+       testbench.
    * - R19
      - The one-lane tile holds the same four-stage arithmetic for one lane, so
        the block delivers 8 interactions per 48 cycles instead of 16. The
@@ -232,3 +239,63 @@ and the pin counts on the tile edge and on the top's west and east edges.
        unit level.
      - The unit bench of the tile at both values, and the bench's rate
        figures.
+   * - R20
+     - ``rst_n`` falls just before an hclk edge while a STATUS read crosses.
+       The hclk copy of the clk reset asserts at once and reaches the slave's
+       state, request, ``ahb_hreadyout`` and ``ahb_hresp`` registers inside
+       their setup window, while the hclk logic is not in reset, so the
+       transfer can end in a mixed or metastable state.
+     - serious
+     - The asynchronous capture stays, so a short pulse is still seen, and its
+       output passes through two more hclk flops without asynchronous clear
+       before the slave or the crossing uses it. A crossing access now gets
+       its ERROR at the third hclk edge after ``rst_n`` falls, two edges later
+       than before.
+     - Scenario ``reset_clk_ahb_abort`` of the top-level testbench.
+   * - R21
+     - ``rst_n`` alone while the host streams pass A. Software stages pass B and
+       sets START, the host carries on with A's remaining words, and B takes
+       them as its own records, so every result of B is wrong and the host
+       stream stays shifted.
+     - serious
+     - A START gets ERROR and queues nothing while ``RESET_SEEN`` is set.
+       Software restarts its stream source at record 0 before it clears
+       ``RESET_SEEN``.
+     - Scenario ``start_after_reset_clk`` of the top-level testbench.
+   * - R22
+     - START while one pass runs and a second waits for records. A third
+       descriptor would overwrite an entry in use or be pushed past the two
+       entries.
+     - moderate
+     - None needed. The copy into the queue is enabled only while fewer than
+       two passes are queued, and the START then gets ERROR with the queue
+       unchanged. The Interface now states when a finished pass frees its
+       entry, four clk cycles after ``BUSY`` falls.
+     - Scenario ``start_queue_full`` of the top-level testbench.
+   * - R23
+     - A master whose ``ahb_hready`` comes from the interconnect's default
+       slave writes ``COUNT`` in the first cycle after ``hresetn`` rises. Its
+       address phase is sampled at the second hclk edge, while the slave's
+       synchronized reset still holds it idle, and the data phase ends with
+       OKAY and nothing written.
+     - serious
+     - The slave keeps the address phase sampled at the last edge of its reset
+       and serves it after one wait state. Phases sampled while ``hresetn`` is
+       low or at the first edge after it are still ignored.
+     - Scenario ``ahb_first_cycle_after_reset`` of the top-level
+       testbench.
+   * - R24
+     - A front end with a shorter latency than the multiplier writes the
+       register file directly. Its write in the first body word and a
+       multiply from the last body word land in the same cycle when exactly
+       one bubble stands at the loop head, and one result is lost.
+     - serious
+     - None needed. The front end's result is read as its own operand source
+       and never written to the register file, and both the multiplier and
+       the adder write back six words after issue, so bubbles move every
+       write-back alike. The assembler rejects two write-backs in one word
+       and any read whose value would depend on the bubble count.
+     - Scenario ``kernel_bubbles`` of the top-level testbench (1, 2, 3 and 8
+       bubbles forced from the host port), the tile's unit bench with 1, 2, 3
+       and 7 bubbles at every loop head, and an assembler test that rejects a
+       read whose source changes with exactly one bubble.

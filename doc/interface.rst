@@ -11,7 +11,8 @@ in the Specification. This document gives what a testbench sees.
 A pass looks like this from the ports:
 
 1. After both resets, the master writes the microcode through the ``UCODE``
-   window, once, while no pass is queued.
+   window, once, while no pass is queued, and clears ``RESET_SEEN`` in
+   ``STATUS``.
 2. The master writes ``PROG``, ``COUNT``, ``EPS2``, ``SCALE`` and ``I0`` and
    then ``CTRL`` with ``START`` set. The transfer completes when the pass is
    queued.
@@ -68,9 +69,9 @@ In ``func`` the bench ties ``test_mode`` and ``scan_en`` to 0 and leaves
 ``rst_n`` where noted below) and never depend in the same cycle on an input of
 their interface. The one exception is ``ahb_hreadyout`` during ``hresetn``: it
 follows the inverted ``hresetn`` pin until the slave's synchronized reset has
-released, so it is high while the reset is asserted and low for the two hclk
-cycles after the release, and a transfer in those cycles is held rather than
-lost.
+released, so it is high while the reset is asserted and low from the release
+until the second hclk edge after it. A transfer that starts in that time is held
+rather than lost (section Resets at the ports).
 
 Scan chains 0 to 3 hold the top's own flops. Chains 4 to 7 run through tiles
 0, 1, 2 and 3 in that order (tile chain c on top chain 4 + c), and chains 8 to
@@ -247,7 +248,7 @@ Registers on the hclk side (``ID``, ``CTRL`` without ``START``, the staging
 registers) are served without the handshake. ``START`` and all accesses to
 ``STATUS`` or ``UCODE`` cross to the clk domain by a four-phase handshake, and
 the slave holds ``ahb_hreadyout`` low until the clk domain has answered,
-typically four to eight hclk cycles. A bench must accept any number of wait
+typically for six to eight hclk cycles. A bench must accept any number of wait
 states. ``ahb_hrdata`` is defined only in the last cycle of a read with an OKAY
 response.
 
@@ -261,7 +262,11 @@ The slave answers ERROR to:
 * ``START``, ``STATUS`` or ``UCODE`` while the clk domain is in reset or the
   hclk side has not yet seen its reset end,
 * ``START`` while two passes are queued, the running one included,
+* ``START`` while ``RESET_SEEN`` in ``STATUS`` is set,
 * any ``UCODE`` access while a pass runs or is queued.
+
+The clk domain decides a ``START`` in the clk cycle in which it takes the
+request, from the queue and ``RESET_SEEN`` as they are in that cycle.
 
 Register map
 ------------
@@ -314,7 +319,7 @@ Offset  Name     Content
 ========  ============  ======  =====  ====================================================
 Bits      STATUS field  Access  Reset  Meaning
 ========  ============  ======  =====  ====================================================
-[0]       BUSY          RO      0      a pass is running
+[0]       BUSY          RO      0      a pass is running, waiting for records included
 [2:1]     QUEUED        RO      0      passes in the queue, the running one included
 [3]       RESET_SEEN    W1C     1      set by every reset of the clk domain, cleared by
                                        writing 1
@@ -322,11 +327,21 @@ Bits      STATUS field  Access  Reset  Meaning
 [31:16]   PASSES_DONE   RO      0      passes completed, modulo 2^16
 ========  ============  ======  =====  ====================================================
 
-A pass stops counting as running and queued, and ``PASSES_DONE`` counts it, in
-the cycle after the sequencer has issued the last word of its program. Its last
-result words may still be on the way to the FIFO, so a bench collects results
-from the result port and not by polling ``STATUS``. ``RESET_SEEN`` tells
-software that queued passes and streamed records were lost.
+``BUSY`` falls in the clk cycle after the sequencer has issued the last word of
+a pass's program, and it rises again one cycle later when another pass is
+queued. The finished pass leaves the queue four clk cycles after ``BUSY`` fell,
+once its last word has left the fetch pipeline. In that cycle ``QUEUED`` drops,
+``PASSES_DONE`` counts the pass and its entry is free for the next ``START``. The
+last result words may still be on the way to the FIFO, so a bench collects
+results from the result port and not by polling ``STATUS``.
+
+``RESET_SEEN`` tells software that queued passes and streamed records were
+lost. While it is set, every ``START`` gets ERROR and queues nothing, because the
+host may still be sending records of a pass that the reset dropped, and the
+block would take them as records of the new pass. Software must therefore
+restart its stream source at record 0 of the next pass before it clears
+``RESET_SEEN`` (by writing 1 to bit 3 of ``STATUS``). The power-on reset sets the
+bit too, so software clears it once before the first ``START``.
 
 Microcode word a (0 to 255) has its bits [31:0] at 0x400 + 8a and its bits
 [63:32] at 0x404 + 8a. A write of the low half is held in the slave. A write of
@@ -357,15 +372,38 @@ Port                While the reset is low            After the reset
 ==================  ================================  ==============================
 
 During ``hresetn`` the master must keep the bus idle, as AHB-Lite requires, and
-the slave ignores it. The slave's own reset ends two hclk edges after
-``hresetn`` rises. A transfer whose address phase falls in that time is held
-with wait states until the slave is out of reset and is then served normally,
-so a master may start in the first cycle after ``hresetn`` rises.
+the slave ignores it. The slave's own reset ends at the second hclk edge after
+``hresetn`` rises, and ``ahb_hreadyout`` is low from the rise until that edge.
+A master may start in the first cycle after ``hresetn`` rises, and its transfer
+is served in one of two ways:
 
-After ``rst_n`` rises, the hclk side sees the end of the reset two or three
-hclk edges later. A ``START``, ``STATUS`` or ``UCODE`` access in the first
-three hclk cycles after ``rst_n`` rises may therefore still get ERROR, and one
-after that is served. A ``STATUS`` read then returns ``RESET_SEEN`` = 1.
+* When ``ahb_hready`` comes from this slave, the address phase is held by the
+  low ``ahb_hready`` at the second edge and taken at the third, as any other
+  transfer.
+* When ``ahb_hready`` comes from another slave or from the interconnect and is
+  high at the second edge, the slave takes the address phase there although
+  it is still in reset. ``ahb_hreadyout`` is then low in the cycle after that
+  edge, one wait state, and the transfer is served as usual from the third
+  edge on.
+
+An address phase sampled while ``hresetn`` is low, or at the first edge after it
+rises, is ignored. If a request was crossing to the clk domain when ``hresetn``
+fell, the slave stays in reset after the second edge until that request is
+finished (section Where requests meet) and holds a transfer offered meanwhile
+with wait states.
+
+When ``rst_n`` falls, the hclk side sees it at the second hclk edge, or the
+third if the fall meets the first edge. A ``START``, ``STATUS`` or ``UCODE``
+access that is crossing then gets ERROR, unless the clk domain had already
+answered it: ``ahb_hresp`` rises at the third (or fourth) hclk edge after the
+fall, and the transfer ends two edges later.
+
+After ``rst_n`` rises, the hclk side sees the end of the reset four or five
+hclk edges later. A ``START``, ``STATUS`` or ``UCODE`` access whose address
+phase is sampled at one of the first four hclk edges after ``rst_n`` rises gets
+ERROR, one at the fifth edge may get ERROR, and one after that is served. A
+``STATUS`` read then returns ``RESET_SEEN`` = 1, and a ``START`` gets ERROR
+until software has cleared ``RESET_SEEN``.
 
 
 Where requests meet
@@ -390,9 +428,16 @@ Where requests meet
      - ``START``, ``STATUS`` and ``UCODE`` get ERROR, and hclk-side registers are
        served. The host stream and the result port take and give nothing.
    * - ``START`` with two passes queued
-     - ERROR, and nothing is queued. If the running pass ends while the ``START``
-       is decided, the order is free, and the ``START`` gets ERROR or queues the
-       pass.
+     - ERROR, and the queue and ``STATUS`` are unchanged. The running pass
+       releases its entry four clk cycles after ``BUSY`` falls (section Register
+       map). If that falls close to the cycle in which the clk domain takes the
+       ``START``, the order is free, and the ``START`` gets ERROR or queues the
+       pass. A bench that wants a served ``START`` waits for ``QUEUED`` below 2.
+   * - ``START`` while ``RESET_SEEN`` is set
+     - ERROR, nothing is queued and ``host_ready`` stays low. A ``STATUS`` write
+       that clears ``RESET_SEEN`` and a ``START`` never overlap, because the
+       crossing carries one request at a time, so a ``START`` that follows the
+       write on the bus is served.
    * - Result FIFO full
      - ``res_ready`` low holds the word at the port. A pass waits after its loop
        until the FIFO has room for its 9 words, then drains, so no word is lost.
@@ -403,17 +448,21 @@ Where requests meet
        descriptor. The next transfer waits in its address phase, so the write
        lands after the copy and prepares the next pass.
    * - ``hresetn`` during a crossing request
-     - The transfer ends on the bus without a response. The clk domain carries
-       the request out whole or not at all. A microcode write writes its word or
-       nothing, and a ``STATUS`` write clears ``RESET_SEEN`` or not. A ``START``
-       queues the pass or not, but a queued pass may carry a partly cleared
-       descriptor, because the same reset clears the staging registers. Software
-       reads ``STATUS`` after ``hresetn``, and a bench does not check the results
-       of such a pass.
+     - The transfer is abandoned, because ``hresetn`` resets the master too
+       and ``ahb_hreadyout`` reads high during the reset. A request that had been
+       raised to the clk domain before the reset is carried out whole there, and
+       one that had not is dropped. A microcode write writes its word, a
+       ``STATUS`` write clears ``RESET_SEEN`` if it asked to, and a ``START``
+       queues its pass with the descriptor as software wrote it, or is refused
+       as usual. The staging registers are cleared only after the request has
+       finished, and the slave leaves its reset only then. Software reads
+       ``STATUS`` after ``hresetn`` to learn whether the pass was queued.
    * - ``rst_n`` during a crossing request
-     - The hclk side ends the request with ERROR as soon as it sees the reset. A
-       microcode write writes its whole word or nothing. A read gets ERROR, never
-       data. A ``START`` is lost with the queue.
+     - The hclk side ends the request with ERROR once it sees the reset, at the
+       edges given in section Resets at the ports, unless the clk domain had
+       already answered it. A microcode write writes its whole word or nothing.
+       A read gets ERROR, or OKAY with the data that the clk domain had already
+       sent. A ``START`` is lost with the queue.
    * - ``rst_n`` during a host transfer or a result
      - The word at the port is not taken. Words taken before are lost, and so are
        results not yet taken. The host starts again with record 0 of a new pass.

@@ -84,6 +84,17 @@ synchronizer flops are not scanned, and in test mode the synchronizer output
 follows the port, so ATPG controls the reset directly. The top registers its
 synchronized clk reset once more before the tiles' ``rst_n`` ports.
 
+The AHB slave also needs to know when the clk domain is in reset, so the hclk
+side has its own synchronizer of ``rst_n``. It asserts asynchronously, which
+catches a pulse shorter than an hclk cycle, but the hclk logic is not in reset
+at that moment. If its output went straight to the slave, a fall just before an
+hclk edge would land inside the setup window of the slave's state, request and
+response registers and leave them mixed. Its output therefore passes through two
+more hclk flops without asynchronous clear (a ``sync_2ff``) before the slave or
+the crossing uses it, and the hclk side sees a clk reset two hclk edges after it
+asserts and four after it releases (Design review, R20). In test mode this view
+follows the port as well.
+
 A reset must stay low for at least four hclk cycles (10 ns), and both clocks
 must run while it is low, because the synchronous resets act on clock edges.
 
@@ -98,6 +109,10 @@ A reset of the clk domain alone (``rst_n``) has these effects:
   (Design review, R5).
 * ``RESET_SEEN`` in ``STATUS`` is set and stays set until software clears it.
   The count of completed passes returns to 0.
+* While ``RESET_SEEN`` is set, a ``START`` gets ERROR and queues nothing. The host
+  may still be in the middle of the lost pass's records, and a new pass would
+  take them as its own. Software restarts its stream source at record 0 of the
+  next pass and only then clears ``RESET_SEEN`` (Design review, R21).
 * The microcode SRAM is not reset and keeps its program. A word whose write was
   cut by the reset is either written whole or not written.
 * The hclk domain keeps its staging registers. AHB accesses that need the clk
@@ -105,16 +120,23 @@ A reset of the clk domain alone (``rst_n``) has these effects:
   a request that was pending when the reset came is ended with ERROR.
 
 A reset of the hclk domain alone (``hresetn``) returns the AHB slave to idle
-and clears the staging registers. A request that was crossing to the clk domain
-is carried out there whole or not at all, because the crossing's address and
-data registers have no reset (Design review, R4). After the release the slave
-raises no new request until the acknowledge from the last one is low. The clk
-domain keeps running, and queued passes, the host stream and the result port go
-on undisturbed.
+and clears the staging registers. It never ends a request that has been raised
+to the clk domain. The crossing's registers have no reset (Design review, R4),
+and its request flop ignores ``hresetn`` once set, so the clk domain carries the
+request out whole and acknowledges it. A ``START`` copies the staging registers
+on the clk side while its request is up, so the reset clears them only once the
+crossing is idle, and the slave stays in reset until the clear is done
+(Design review, R17). The clk domain keeps running, and queued passes, the host
+stream and the result port go on undisturbed.
 
-No port accepts a transfer while the logic behind it is in reset. The port
-values during and after each reset, and the outcome of an access in the first
-cycles after one, are given in the Interface, section Resets at the ports.
+No port accepts a transfer while the logic behind it is in reset. The one
+address phase that the AHB slave keeps is the one it samples at the last edge
+of its own reset, and it holds that transfer's data phase with a wait state
+until the reset has ended, then serves it. A master whose ``ahb_hready`` comes
+from another slave can therefore start in the first cycle after ``hresetn``
+rises (Design review, R23). The port values during and after each reset, and
+the outcome of an access in the first cycles after one, are given in the
+Interface, section Resets at the ports.
 
 
 Units
@@ -469,7 +491,9 @@ Queue
    ``START``. The ``START`` transfer is held with wait states until the clk
    domain has copied the descriptor into its two-entry pass queue, so later
    writes prepare the next pass and never reach a queued one. The running pass
-   reads only its own entry.
+   reads only its own entry. A ``START`` is refused with ERROR, and changes
+   nothing, when both entries are taken (the running pass included) or while
+   ``RESET_SEEN`` is set.
 
 Distributor
    Records arrive on the host stream, three words each. The distributor gives
@@ -507,7 +531,10 @@ Result credit
    After the body, the sequencer issues all-zero words until the result FIFO
    has room for 8 x ``LANES`` + 1 words, counting words still in flight. It
    then runs words ``loop_end`` + 1 to ``prog_end``, which drain the results.
-   The pass leaves the queue and the next one starts. A program without an
+   The sequencer turns to the next queued pass in the cycle after the last
+   word and issues its first word a cycle later. The finished pass leaves the
+   queue five cycles after its last word was issued, when that word has left
+   the fetch pipeline, and its entry is then free for the next ``START``. A program without an
    epilogue (``prog_end`` equal to ``loop_end``) drains nothing, so the
    sequencer skips the wait and the pass ends after its last iteration.
 

@@ -2,7 +2,8 @@
 // from registered outputs. STATUS, a START and the microcode window are in the clk domain, so their
 // data phase holds HREADYOUT low while the request crosses. A bad size, an unaligned or unmapped
 // address and a clk-domain access while that domain is in reset get the two-cycle ERROR response
-// and change nothing.
+// and change nothing. An address phase sampled at the last edge of our reset is kept and served
+// once the reset has ended, with HREADYOUT low meanwhile.
 module ahb_slave (
   input  logic         hclk,
   input  logic         hrst_n,
@@ -53,6 +54,51 @@ module ahb_slave (
   localparam logic [31:0] IdValue = 32'h4650_0100;
   localparam int StagingCount = 24;
 
+  // Transfer state
+  typedef enum logic [2:0] {
+    SLAVE_IDLE,
+    SLAVE_CONTROL,
+    SLAVE_CROSS,
+    SLAVE_WAIT,
+    SLAVE_ERROR,
+    SLAVE_ERROR_END,
+    SLAVE_HELD
+  } slave_state_t;
+
+  slave_state_t slave_state;
+  logic         slave_ready;
+  logic         hreadyout_q;
+  logic         address_phase;
+  logic         phase_done;
+  logic         take;
+  logic [2:0]   pending_op;
+  logic [8:0]   pending_ucode;
+  logic         pending_read;
+
+  assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
+  assign phase_done = slave_state == SLAVE_IDLE || slave_state == SLAVE_ERROR_END;
+  assign take = slave_ready && ((phase_done && address_phase) || slave_state == SLAVE_HELD);
+
+  // Address phase held over the end of the reset
+  logic [15:0] held_haddr;
+  logic        held_hwrite;
+  logic [2:0]  held_hsize;
+  logic [15:0] phase_haddr;
+  logic        phase_hwrite;
+  logic [2:0]  phase_hsize;
+
+  always_ff @(posedge hclk) begin
+    if (!slave_ready && address_phase) begin
+      held_haddr <= ahb_haddr;
+      held_hwrite <= ahb_hwrite;
+      held_hsize <= ahb_hsize;
+    end
+  end
+
+  assign phase_haddr = slave_state == SLAVE_HELD ? held_haddr : ahb_haddr;
+  assign phase_hwrite = slave_state == SLAVE_HELD ? held_hwrite : ahb_hwrite;
+  assign phase_hsize = slave_state == SLAVE_HELD ? held_hsize : ahb_hsize;
+
   // Address decode
   typedef enum logic [2:0] {
     ACCESS_ERROR,
@@ -69,35 +115,35 @@ module ahb_slave (
   logic [8:0] access_ucode;
   logic [5:0] word;
 
-  assign word = ahb_haddr[7:2];
-  assign access_ucode = ahb_haddr[10:2] - 9'h100;
+  assign word = phase_haddr[7:2];
+  assign access_ucode = phase_haddr[10:2] - 9'h100;
 
   always_comb begin
     access = ACCESS_ERROR;
     access_index = 5'd0;
     access_staging = 1'b0;
-    access_op = ahb_hwrite ? OpStatusWrite : OpStatusRead;
-    if (ahb_hsize != 3'b010 || ahb_haddr[1:0] != 2'b00) begin
+    access_op = phase_hwrite ? OpStatusWrite : OpStatusRead;
+    if (phase_hsize != 3'b010 || phase_haddr[1:0] != 2'b00) begin
       access = ACCESS_ERROR;
-    end else if (ahb_haddr[15:12] == 4'h0 && (ahb_haddr[11:10] == 2'b01 || ahb_haddr[11:10] == 2'b10)) begin
+    end else if (phase_haddr[15:12] == 4'h0 && (phase_haddr[11:10] == 2'b01 || phase_haddr[11:10] == 2'b10)) begin
       access = ACCESS_CLOCK;
-      if (!ahb_hwrite) begin
+      if (!phase_hwrite) begin
         access_op = OpUcodeRead;
-      end else if (ahb_haddr[2]) begin
+      end else if (phase_haddr[2]) begin
         access_op = OpUcodeWriteHigh;
       end else begin
         access_op = OpUcodeWriteLow;
       end
-    end else if (ahb_haddr[15:8] == 8'h00) begin
+    end else if (phase_haddr[15:8] == 8'h00) begin
       access = ACCESS_READ;
-      if (ahb_hwrite) begin
+      if (phase_hwrite) begin
         access = ACCESS_WRITE;
       end
       access_staging = 1'b1;
       if (word == 6'd0) begin
         access_staging = 1'b0;
       end else if (word == 6'd1) begin
-        if (ahb_hwrite) begin
+        if (phase_hwrite) begin
           access = ACCESS_CONTROL;
         end
         access_staging = 1'b0;
@@ -117,6 +163,22 @@ module ahb_slave (
     end
   end
 
+  // Reset of the staging registers
+  // The clear waits while a request crosses, because a START copies these registers on the clk
+  // side until it is acknowledged. The slave stays in reset until the clear is done. A request that
+  // starts at the first edge of the reset also holds the clear off, since hresetn does not stop it.
+  logic crossing_free;
+  logic clear_staging;
+  logic staging_stale;
+
+  assign crossing_free = (request_ready || !clk_domain_ready) && !request_start;
+  assign clear_staging = (!hrst_n || staging_stale) && crossing_free;
+  assign slave_ready = hrst_n && !staging_stale;
+
+  always_ff @(posedge hclk) begin
+    staging_stale <= (!hrst_n || staging_stale) && !clear_staging;
+  end
+
   // Staging registers: PROG, COUNT, EPS2, SCALE, then lane 0 and lane 1 (X_LO to INDEX)
   logic [StagingCount-1:0][31:0] staging;
   logic [StagingCount-1:0][31:0] staging_mask;
@@ -125,8 +187,8 @@ module ahb_slave (
   logic                          write_staging;
   logic [31:0]                   staging_data;
 
-  // The reset clears the write bus once, and every register loads from it under its own gate.
-  assign staging_data = hrst_n ? ahb_hwdata : 32'd0;
+  // The clear zeroes the write bus once, and every register loads from it under its own gate.
+  assign staging_data = clear_staging ? 32'd0 : ahb_hwdata;
 
   for (genvar i = 0; i < StagingCount; i++) begin : g_staging
     logic        register_clk;
@@ -142,7 +204,7 @@ module ahb_slave (
 
     clock_gate u_gate (
       .clk       (hclk),
-      .enable    (!hrst_n || (write_staging && write_index == 5'(i))),
+      .enable    (clear_staging || (write_staging && write_index == 5'(i))),
       .scan_en   (scan_en),
       .gated_clk (register_clk)
     );
@@ -176,31 +238,10 @@ module ahb_slave (
     end
   end
 
-  // Transfer state
-  typedef enum logic [2:0] {
-    SLAVE_IDLE,
-    SLAVE_CONTROL,
-    SLAVE_CROSS,
-    SLAVE_WAIT,
-    SLAVE_ERROR,
-    SLAVE_ERROR_END
-  } slave_state_t;
-
-  slave_state_t slave_state;
-  logic         hreadyout_q;
-  logic         address_phase;
-  logic         phase_done;
-  logic [2:0]   pending_op;
-  logic [8:0]   pending_ucode;
-  logic         pending_read;
-
-  assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
-
   // HREADYOUT is high while hresetn is asserted, as AHB-Lite asks. Between the release of the port
   // and the release of our synchronized reset it is held low, so a transfer that the master starts
   // in the first cycle after the reset waits instead of being lost.
   assign ahb_hreadyout = hrst_n ? hreadyout_q : !hresetn_port;
-  assign phase_done = slave_state == SLAVE_IDLE || slave_state == SLAVE_ERROR_END;
   assign write_staging = write_pending && slave_state == SLAVE_IDLE;
 
   // A START waits in its data phase for HWDATA, the other clk-domain accesses go straight out.
@@ -211,12 +252,20 @@ module ahb_slave (
   assign request_data = ahb_hwdata;
 
   always_ff @(posedge hclk) begin
-    if (!hrst_n) begin
-      slave_state <= SLAVE_IDLE;
-      hreadyout_q <= 1'b1;
+    if (!slave_ready) begin
+      // While hresetn is low each edge takes a new sample, so only the address phase at the last
+      // edge of the reset is kept. While the reset waits for a crossing request, a kept phase
+      // stays until it is served.
+      write_pending <= 1'b0;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= 32'd0;
-      write_pending <= 1'b0;
+      if (address_phase) begin
+        hreadyout_q <= 1'b0;
+        slave_state <= SLAVE_HELD;
+      end else if (!hrst_n || ahb_hready) begin
+        hreadyout_q <= 1'b1;
+        slave_state <= SLAVE_IDLE;
+      end
     end else begin
       case (slave_state)
         SLAVE_CONTROL: begin
@@ -262,7 +311,7 @@ module ahb_slave (
           ahb_hresp <= 1'b0;
           ahb_hrdata <= 32'd0;
           slave_state <= SLAVE_IDLE;
-          if (phase_done && address_phase) begin
+          if (take) begin
             case (access)
               ACCESS_READ: begin
                 ahb_hrdata <= read_value;
@@ -296,10 +345,10 @@ module ahb_slave (
   end
 
   always_ff @(posedge hclk) begin
-    if (phase_done && address_phase) begin
+    if (take) begin
       pending_op <= access_op;
       pending_ucode <= access_ucode;
-      pending_read <= !ahb_hwrite;
+      pending_read <= !phase_hwrite;
       write_index <= access_index;
     end
   end

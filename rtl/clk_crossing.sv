@@ -1,8 +1,8 @@
 // Requests from the AHB slave reach the clk-domain registers through a four-phase request and
-// acknowledge with two-flop synchronizers. The request and response registers have no reset, so
-// they stay stable while the other side may still read them. The hclk side ends a pending request
-// with ERROR as soon as its own synchronizer of rst_n shows the clk domain in reset, and after any
-// reset it raises no request until the acknowledge is low.
+// acknowledge with two-flop synchronizers. The request and response registers have no reset, and
+// hresetn never ends a request, so every request that was raised is carried out in the clk domain
+// and acknowledged. Only a reset of the clk domain ends one early, and the hclk side then answers
+// it with ERROR.
 module clk_crossing (
   input  logic        hclk,
   input  logic        hrst_n,
@@ -38,26 +38,34 @@ module clk_crossing (
   logic request_seen;
   logic acknowledge_seen;
 
-  // hclk side
-  typedef enum logic [1:0] {
-    REQUEST_IDLE,
-    REQUEST_PENDING,
-    REQUEST_CLOSING
-  } request_state_t;
-
-  request_state_t request_state;
-  logic [2:0]     op_hold;
-  logic [8:0]     addr_hold;
-  logic [31:0]    data_hold;
-  logic           response_error_hold;
-  logic [31:0]    response_data_hold;
+  // hclk view of the clk-domain reset
+  // The synchronizer asserts at once, so a short rst_n pulse is still seen, and two more flops
+  // without asynchronous clear keep that assertion out of the setup window of the slave's state.
+  logic clk_reset_seen_n;
+  logic clk_reset_settled_n;
 
   reset_sync u_clk_reset_sync (
     .clk         (hclk),
     .reset_in_n  (clk_reset_port_n),
     .test_mode   (test_mode),
-    .reset_out_n (clk_domain_ready)
+    .reset_out_n (clk_reset_seen_n)
   );
+
+  sync_2ff u_clk_reset_settle (
+    .clk      (hclk),
+    .data_in  (clk_reset_seen_n),
+    .data_out (clk_reset_settled_n)
+  );
+
+  assign clk_domain_ready = test_mode ? clk_reset_port_n : clk_reset_settled_n;
+
+  // hclk side
+  logic           closing;
+  logic [2:0]     op_hold;
+  logic [8:0]     addr_hold;
+  logic [31:0]    data_hold;
+  logic           response_error_hold;
+  logic [31:0]    response_data_hold;
 
   sync_2ff u_acknowledge_sync (
     .clk      (hclk),
@@ -65,35 +73,23 @@ module clk_crossing (
     .data_out (acknowledge_seen)
   );
 
-  assign request_ready = request_state == REQUEST_IDLE && !acknowledge_seen && clk_domain_ready;
+  assign request_ready = !request && !closing && !acknowledge_seen && clk_domain_ready;
 
+  // The request flop alone decides whether a request starts, so a hresetn that falls at that edge
+  // gives a whole request or none. Its idle branch also clears both flops after power-on.
   always_ff @(posedge hclk) begin
-    if (!hrst_n) begin
-      request <= 1'b0;
-      request_state <= REQUEST_IDLE;
+    if (request) begin
+      if (!clk_domain_ready || acknowledge_seen) begin
+        request <= 1'b0;
+        closing <= 1'b1;
+      end
+    end else if (closing) begin
+      if (!acknowledge_seen) begin
+        closing <= 1'b0;
+      end
     end else begin
-      case (request_state)
-        REQUEST_IDLE: begin
-          if (request_start) begin
-            request <= 1'b1;
-            request_state <= REQUEST_PENDING;
-          end
-        end
-        REQUEST_PENDING: begin
-          if (!clk_domain_ready || acknowledge_seen) begin
-            request <= 1'b0;
-            request_state <= REQUEST_CLOSING;
-          end
-        end
-        REQUEST_CLOSING: begin
-          if (!acknowledge_seen) begin
-            request_state <= REQUEST_IDLE;
-          end
-        end
-        default: begin
-          request_state <= REQUEST_IDLE;
-        end
-      endcase
+      request <= request_start && hrst_n;
+      closing <= 1'b0;
     end
   end
 
@@ -106,21 +102,20 @@ module clk_crossing (
     end
   end
 
-  assign response_valid = request_state == REQUEST_PENDING && (!clk_domain_ready || acknowledge_seen);
+  assign response_valid = request && (!clk_domain_ready || acknowledge_seen);
   assign response_error = !clk_domain_ready || response_error_hold;
   assign response_data = clk_domain_ready ? response_data_hold : 32'd0;
 
   // clk side
   typedef enum logic [1:0] {
     COMMAND_IDLE,
-    COMMAND_CONFIRM,
+    COMMAND_TAKEN,
     COMMAND_BUSY,
     COMMAND_ACKNOWLEDGED
   } command_state_t;
 
   command_state_t command_state;
   logic           armed;
-  logic [1:0]     confirm_count;
 
   sync_2ff u_request_sync (
     .clk      (clk),
@@ -138,32 +133,23 @@ module clk_crossing (
     end
   end
 
-  // A START copies the staging registers at the take. We act only if req is still high in the third
-  // sample after the take, because that shows the hclk side had not been reset, and so had not
-  // cleared the staging registers, while they were copied.
+  // A START copies the staging registers at the take and is decided at the commit, one cycle later.
   assign command_take = command_state == COMMAND_IDLE && armed && request_seen;
-  assign command_commit = command_state == COMMAND_CONFIRM && request_seen && confirm_count == 2'd2;
+  assign command_commit = command_state == COMMAND_TAKEN;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_state <= COMMAND_IDLE;
-      confirm_count <= 2'd0;
       acknowledge <= 1'b0;
     end else begin
       case (command_state)
         COMMAND_IDLE: begin
-          confirm_count <= 2'd0;
           if (command_take) begin
-            command_state <= COMMAND_CONFIRM;
+            command_state <= COMMAND_TAKEN;
           end
         end
-        COMMAND_CONFIRM: begin
-          confirm_count <= confirm_count + 2'd1;
-          if (!request_seen) begin
-            command_state <= COMMAND_IDLE;
-          end else if (command_commit) begin
-            command_state <= COMMAND_BUSY;
-          end
+        COMMAND_TAKEN: begin
+          command_state <= COMMAND_BUSY;
         end
         COMMAND_BUSY: begin
           if (command_done) begin
@@ -171,14 +157,11 @@ module clk_crossing (
             command_state <= COMMAND_ACKNOWLEDGED;
           end
         end
-        COMMAND_ACKNOWLEDGED: begin
+        default: begin
           if (!request_seen) begin
             acknowledge <= 1'b0;
             command_state <= COMMAND_IDLE;
           end
-        end
-        default: begin
-          command_state <= COMMAND_IDLE;
         end
       endcase
     end

@@ -1,7 +1,8 @@
 // The clk-domain side of the register map holds STATUS, queues a START and reaches the microcode
-// SRAM. Each command from the crossing is checked against the pass queue at its commit, acts once
-// and is answered a cycle later (three cycles for a microcode read). A START copies the staging
-// registers into the free queue entry when the command is taken and pushes the entry at the commit.
+// SRAM. Each command from the crossing acts once at its commit and is answered a cycle later (three
+// cycles for a microcode read). A START is decided when the command is taken: it copies the staging
+// registers into the free queue entry then, unless the queue is full or RESET_SEEN is set, and
+// pushes the entry at the commit.
 module clk_registers (
   input  logic        clk,
   input  logic        rst_n,
@@ -50,8 +51,9 @@ module clk_registers (
   assign status = {passes_completed, 2'd0, result_level, 4'd0, reset_seen, queue_count, busy};
 
   // A START copies only into a free entry. The queue can only shrink before the commit, so the
-  // entry is still free then.
-  assign queue_copy = command_take && command_op == OpStart && queue_count != 2'd2;
+  // entry is still free then. While RESET_SEEN is set the host may still be sending the records of
+  // a pass that the reset dropped, so no pass is queued until software has cleared it.
+  assign queue_copy = command_take && command_op == OpStart && queue_count != 2'd2 && !reset_seen;
   assign queue_push = command_commit && command_op == OpStart && start_copied;
 
   assign ucode_access = command_commit && ucode_command && !ucode_refused

@@ -1,7 +1,7 @@
 // The pass queue holds two pass descriptors in the clk domain. A START copies the hclk staging
-// registers into the entry behind the queued passes when the command is taken, and pushes it once
-// the crossing has confirmed the request. The sequencer pops the head after the pass's last word,
-// and the distributor marks an entry when it has written all of the pass's records.
+// registers into the entry behind the queued passes when the command is taken, and pushes it at the
+// commit a cycle later. The sequencer pops the head once the pass's last word has left its fetch
+// pipeline, and the distributor marks an entry when it has written all of the pass's records.
 module pass_queue (
   input  logic              clk,
   input  logic              rst_n,

@@ -39,6 +39,7 @@ module forcepipe_tb;
   localparam int GAP_SPARSE_100 = 4;
   localparam int GAP_WORD_3 = 5;
   localparam int GAP_LAST_RECORD = 6;
+  localparam int GAP_HOLD_WORD = 7;
 
   // result ready modes
   localparam int READY_ALWAYS = 0;
@@ -99,11 +100,14 @@ module forcepipe_tb;
   );
 
   // run settings
+  typedef string string_list [$];
   string test_name = "";
   real clk_period = 1.25;
   real hclk_period = 2.5;
   real hclk_phase = 0.37;
+  real hclk_stretch = 0.0;
   longint cycle_limit = 40000;
+  longint scenario_first_cycle = 0;
   bit judge = 1'b0;
   int errors = 0;
   longint cycle = 0;
@@ -124,7 +128,7 @@ module forcepipe_tb;
   function automatic void fail(input string text);
     errors = errors + 1;
     if (errors <= MAX_ERRORS)
-      $display("%0.3f ns error in %s: %s", $realtime, step, text);
+      $display("%0.3f ns error in %s, %s: %s", $realtime, test_name, step, text);
     if (errors == MAX_ERRORS) begin
       $display("stopping after %0d errors", errors);
       $display("BENCH FAIL");
@@ -260,8 +264,28 @@ module forcepipe_tb;
   int other_left = 0;
   bit intruder = 1'b0;
   logic [31:0] intruder_data = '0;
+  int wait_limit = 4000;
+  int master_wait_after_reset = 1;
+  realtime ahb_sample_time_of [0:RING-1];
 
-  assign ahb_hready = other_active ? (other_left == 0) : ahb_hreadyout;
+  // With default_slave set, HREADY comes from the slave selected in the last address phase, as in an AHB-Lite
+  // interconnect, so after hresetn the default slave drives it high even while this slave holds HREADYOUT low.
+  bit default_slave = 1'b0;
+  bit slave_selected = 1'b0;
+
+  // With present_while_waited set, the master turns IDLE into NONSEQ while HREADY is low, as AHB-Lite allows,
+  // and the address phase waits for HREADY.
+  bit present_while_waited = 1'b0;
+
+  assign ahb_hready = other_active ? (other_left == 0) :
+                      (default_slave && !slave_selected ? 1'b1 : ahb_hreadyout);
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn)
+      slave_selected <= 1'b0;
+    else if (ahb_hready)
+      slave_selected <= ahb_hsel;
+  end
 
   function automatic int ahb_post(input logic [15:0] addr, input logic write, input logic [31:0] wdata,
                                   input int expect_resp);
@@ -312,7 +336,7 @@ module forcepipe_tb;
       end
       data_live = 1'b0;
       address_live = 1'b0;
-      master_wait = 1;
+      master_wait = master_wait_after_reset;
       other_active <= 1'b0;
       other_left <= 0;
       ahb_hsel <= intruder;
@@ -336,6 +360,8 @@ module forcepipe_tb;
       data_live = address_live && command_trans[address_id % RING][1];
       data_id = address_id;
       data_edges = 0;
+      if (address_live)
+        ahb_sample_time_of[address_id % RING] = $realtime;
       if (address_live && !command_trans[address_id % RING][1])
         ahb_finish(address_id, 1'b0, '0, 1'b0);
       if (data_live) begin
@@ -349,17 +375,7 @@ module forcepipe_tb;
 
       // next address phase
       if (ahb_taken < ahb_posted) begin
-        address_id = ahb_taken;
-        address_live = 1'b1;
-        ahb_issue_cycle_of[ahb_taken % RING] = cycle;
-        ahb_issue_time_of[ahb_taken % RING] = $realtime;
-        ahb_issued_of[ahb_taken % RING] = 1'b1;
-        ahb_taken = ahb_taken + 1;
-        ahb_hsel <= command_sel[address_id % RING];
-        ahb_haddr <= command_addr[address_id % RING];
-        ahb_htrans <= command_trans[address_id % RING];
-        ahb_hwrite <= command_write[address_id % RING];
-        ahb_hsize <= command_size[address_id % RING];
+        present_next();
       end else begin
         address_live = 1'b0;
         ahb_hsel <= 1'b0;
@@ -370,10 +386,27 @@ module forcepipe_tb;
       if (other_active && other_left > 0)
         other_left <= other_left - 1;
       data_edges = data_edges + 1;
-      if (data_edges == 4000)
-        fail($sformatf("time-out: AHB transfer to %04h got no response in 4000 hclk cycles", command_addr[data_id % RING]));
+      if (data_edges == wait_limit)
+        fail($sformatf("time-out: AHB transfer to %04h got no response in %0d hclk cycles", command_addr[data_id % RING],
+                       wait_limit));
+      if (present_while_waited && !address_live && ahb_taken < ahb_posted)
+        present_next();
     end
   end
+
+  task automatic present_next();
+    address_id = ahb_taken;
+    address_live = 1'b1;
+    ahb_issue_cycle_of[ahb_taken % RING] = cycle;
+    ahb_issue_time_of[ahb_taken % RING] = $realtime;
+    ahb_issued_of[ahb_taken % RING] = 1'b1;
+    ahb_taken = ahb_taken + 1;
+    ahb_hsel <= command_sel[address_id % RING];
+    ahb_haddr <= command_addr[address_id % RING];
+    ahb_htrans <= command_trans[address_id % RING];
+    ahb_hwrite <= command_write[address_id % RING];
+    ahb_hsize <= command_size[address_id % RING];
+  endtask
 
   // waits for transfer id to end
   task automatic ahb_wait(input int id);
@@ -424,6 +457,8 @@ module forcepipe_tb;
   // host stream
   int host_pass_of [0:SLOTS-1];
   int host_mode_of [0:SLOTS-1];
+  int host_hold_of [0:SLOTS-1];
+  int hold_word = 0;
   longint host_first_cycle_of [0:SLOTS-1];
   int host_posted = 0;
   int host_flushes = 0;
@@ -469,6 +504,11 @@ module forcepipe_tb;
       GAP_ROUND_100: return (w % 24 == 0) ? $urandom_range(100, 1) : 0;
       GAP_SPARSE_100: return ($urandom_range(3, 0) == 0) ? $urandom_range(100, 1) : 0;
       GAP_LAST_RECORD: return (w == 3 * (pass_count(host_pass_of[host_stream % SLOTS]) - 1)) ? 200 : 0;
+      GAP_HOLD_WORD: begin
+        longint release_cycle;
+        release_cycle = host_first_cycle_of[host_stream % SLOTS] + longint'(host_hold_of[host_stream % SLOTS]);
+        return (w == hold_word && release_cycle > cycle) ? int'(release_cycle - cycle) : 0;
+      end
       default: return 0;
     endcase
   endfunction
@@ -499,9 +539,9 @@ module forcepipe_tb;
   always @(posedge clk) begin
     bit flushed;
     cycle = cycle + 1;
-    if (cycle == cycle_limit) begin
+    if (cycle - scenario_first_cycle == cycle_limit) begin
       fail($sformatf("time-out: watchdog after %0d clk cycles, %0d of %0d passes done (word %0d), %0d host words owed, AHB %0d of %0d",
-                     cycle, result_next, results_started, result_word, words_owed(), ahb_completed, ahb_posted));
+                     cycle_limit, result_next, results_started, result_word, words_owed(), ahb_completed, ahb_posted));
       $display("BENCH FAIL");
       $finish;
     end
@@ -598,21 +638,33 @@ module forcepipe_tb;
 
   // AHB-Lite responses; HREADYOUT and HRESP count only in the slave's own data phases
   bit slave_data_phase = 1'b0;
+  bit slave_data_write = 1'b0;
   bit slave_idle_phase = 1'b0;
   bit error_first = 1'b0;
   int hresetn_low_edges = 0;
+  int edges_since_release = 0;
+  logic ready_after_release [0:3];
 
   always @(posedge hclk) begin
     if (!hresetn) begin
       slave_data_phase = 1'b0;
       slave_idle_phase = 1'b0;
       error_first = 1'b0;
+      edges_since_release = 0;
       hresetn_low_edges = hresetn_low_edges + 1;
       if (judge && hresetn_low_edges > 2 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
         fail("AHB slave not idle (HREADYOUT high, OKAY) during hresetn");
     end else begin
       hresetn_low_edges = 0;
+      if (edges_since_release < 4)
+        ready_after_release[edges_since_release] = ahb_hreadyout;
+      edges_since_release = edges_since_release + 1;
       if (judge) begin
+        if ($isunknown({ahb_hreadyout, ahb_hresp}))
+          fail($sformatf("HREADYOUT or HRESP unknown (%b, %b)", ahb_hreadyout, ahb_hresp));
+        if (slave_data_phase && !slave_data_write && ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0
+            && $isunknown(ahb_hrdata))
+          fail($sformatf("HRDATA unknown in the last cycle of an OKAY read (%h)", ahb_hrdata));
         if (error_first && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1))
           fail("ERROR response without its second cycle (HREADYOUT high, HRESP high)");
         if (slave_data_phase && !error_first && ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1)
@@ -623,6 +675,7 @@ module forcepipe_tb;
       error_first = slave_data_phase && ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1;
       if (ahb_hready) begin
         slave_data_phase = ahb_hsel && ahb_htrans[1];
+        slave_data_write = ahb_hwrite;
         slave_idle_phase = ahb_hsel && !ahb_htrans[1];
       end
     end
@@ -658,6 +711,7 @@ module forcepipe_tb;
   task automatic host_post(input int p, input int mode);
     host_pass_of[host_posted % SLOTS] = p;
     host_mode_of[host_posted % SLOTS] = mode;
+    host_hold_of[host_posted % SLOTS] = 0;
     host_posted = host_posted + 1;
   endtask
 
@@ -817,13 +871,8 @@ module forcepipe_tb;
       #(offset);
   endtask
 
-  // first reset of both domains
-  task automatic power_on();
-    rst_n = 1'b1;
-    hresetn = 1'b1;
-    #1.0;
-    rst_n = 1'b0;
-    hresetn = 1'b0;
+  // holds both resets, then releases hresetn and rst_n in that order
+  task automatic release_resets();
     repeat (8) @(posedge clk);
     repeat (4) @(posedge hclk);
     judge = 1'b1;
@@ -833,6 +882,61 @@ module forcepipe_tb;
     clear_of_edges();
     rst_n = 1'b1;
     hclk_cycles(4);
+  endtask
+
+  // first reset of both domains
+  task automatic power_on();
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    #1.0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    release_resets();
+  endtask
+
+  // Every scenario after the first of a run starts from a reset of both domains, with the bench's own settings
+  // back at their defaults and the next scenario's vectors, seed and hclk phase. The phase moves by holding
+  // hclk low for part of a period while both domains are in reset.
+  task automatic restart(input string name, input int seed, input real phase);
+    real shift;
+    step = "reset between scenarios";
+    clear_of_edges();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    host_flush();
+    ready_mode = READY_ALWAYS;
+    wait_limit = 4000;
+    master_wait_after_reset = 1;
+    default_slave = 1'b0;
+    present_while_waited = 1'b0;
+    intruder = 1'b0;
+    intruder_data = '0;
+    hold_word = 0;
+    hclk_cycles(2);
+
+    test_name = name;
+    load_case();
+    void'($urandom(seed));
+    shift = phase - hclk_phase;
+    shift = shift - $floor(shift / hclk_period) * hclk_period;
+    if (shift > 0.001) begin
+      hclk_stretch = shift;
+      wait (hclk_stretch == 0.0);
+    end
+    scenario_first_cycle = cycle;
+    $display("test %s: %0d passes, PROG %08h, clk %0.3f ns, hclk %0.3f ns at %0.3f ns", test_name, pass_total,
+             prog_value, clk_period, hclk_period, phase);
+    release_resets();
+  endtask
+
+  // RESET_SEEN is set by the power-on reset, and a START is refused until software clears it
+  task automatic clear_power_on_status();
+    logic [31:0] status;
+    step = "STATUS after power-on";
+    wait_clk_domain(status);
+    if (status !== status_value(1'b0, 0, 1'b1, 0, 0))
+      fail($sformatf("STATUS after power-on: %08h", status));
+    clear_reset_seen();
   endtask
 
   task automatic finish_run(input bit seen);
@@ -891,7 +995,7 @@ module forcepipe_tb;
     $display("FIGURE sustained_interactions_per_second %0.0f", interactions / seconds);
     $display("FIGURE pass_overhead_cycles %0.1f",
              real'(last_result - first_word) / real'(pass_total - 2) - lane_cycles * real'(pass_count(2)) / 8.0);
-    finish_run(1'b1);
+    finish_run(1'b0);
   endtask
 
   task automatic run_gaps();
@@ -910,7 +1014,7 @@ module forcepipe_tb;
       host_post(p, p == 2 ? GAP_ROUND_100 : (p == 3 ? GAP_SPARSE_100 : GAP_WORD_3));
       start_pass(p, 1'b1, -1);
     end
-    finish_run(1'b1);
+    finish_run(1'b0);
   endtask
 
   // passes first..last back to back with a gapless host, staging writes right after each START
@@ -927,7 +1031,7 @@ module forcepipe_tb;
     start_pass(first, 1'b1, first + 1);
     start_pass(first + 1, 1'b1, first + 2);
     clk_cycles(40);
-    check_status(1'b1, 2, 1'b1, 0);
+    check_status(1'b1, 2, 1'b0, 0);
     for (int p = first + 2; p <= last; p++) begin
       /* verilator unroll_disable */
       wait_results(results_started - 2);
@@ -974,7 +1078,7 @@ module forcepipe_tb;
     load_microcode();
     run_b2b(0, 4);
     run_late(5);
-    finish_run(1'b1);
+    finish_run(1'b0);
   endtask
 
   // rst_n at eight phases of a microcode write
@@ -1035,9 +1139,9 @@ module forcepipe_tb;
     errors_seen = 0;
     for (int phase = 0; phase < sweep_phases; phase++) begin
       /* verilator unroll_disable */
+      clear_reset_seen();
       start_pass(p, 1'b1, -1);
       clk_cycles(20);
-      clear_reset_seen();
       read_reg(ADDR_STATUS, reference);
       if (reference[15:0] !== 16'(status_value(1'b1, 1, 1'b0, 0, 0)))
         fail($sformatf("STATUS with one pass waiting for records: %08h", reference));
@@ -1085,6 +1189,7 @@ module forcepipe_tb;
     check_reg(ADDR_COUNT, 32'h00FF_FFFF, pass_count(1));
     check_reg(ADDR_EPS2, 32'hFFFF_FFFF, staging_of[1][2]);
     check_reg(ADDR_I1 + 16'h24, 32'hFFFF_FFFF, staging_of[1][23]);
+    clear_reset_seen();
     host_post(1, GAP_NONE);
     start_pass(1, 1'b1, -1);
     wait_all_results();
@@ -1322,14 +1427,14 @@ module forcepipe_tb;
     stage_pass(base);
     start_pass(base, 1'b1, -1);
     host_post(base, GAP_NONE);
-    cut_after_word(3 * 13, 0.1, 5.4 * clk_period);
+    cut_after_word(3 * 13, 0.1, 4.0 * hclk_period + 0.4 * clk_period);
     first_cycle_after_rst_n(base + 1);
 
     step = "rst_n just before the edge after word 2 of record 5";
     stage_pass(base + 2);
     start_pass(base + 2, 1'b1, -1);
     host_post(base + 2, GAP_NONE);
-    cut_after_word(3 * 5 + 2, clk_period - 0.15, 4.2 * clk_period);
+    cut_after_word(3 * 5 + 2, clk_period - 0.15, 4.0 * hclk_period + 0.2 * clk_period);
     first_cycle_after_rst_n(base + 3);
 
     step = "rst_n with results waiting at the port";
@@ -1339,7 +1444,7 @@ module forcepipe_tb;
     wait (res_valid === 1'b1);
     clk_cycles(60);
     clear_of_edges();
-    pulse_rst_n(3.3 * clk_period);
+    pulse_rst_n(4.0 * hclk_period + 0.3 * clk_period);
     ready_mode = READY_ALWAYS;
     host_flush();
     wait_clk_domain(status);
@@ -1368,7 +1473,7 @@ module forcepipe_tb;
     end
     wait_fifo_level(PASSES_HELD * RESULT_WORDS);
     clk_cycles(600);
-    check_status(1'b1, 1, 1'b1, PASSES_HELD * RESULT_WORDS);
+    check_status(1'b1, 1, 1'b0, PASSES_HELD * RESULT_WORDS);
     if (res_valid !== 1'b1)
       fail("res_valid low with whole passes in the result FIFO");
     ready_mode = READY_ALWAYS;
@@ -1377,7 +1482,7 @@ module forcepipe_tb;
     step = "long and random result stalls";
     ready_mode = READY_STALLS;
     run_passes(PASSES_HELD + 1, pass_total - 1, GAP_NONE);
-    finish_run(1'b1);
+    finish_run(1'b0);
   endtask
 
   task automatic run_sequence(input int ready, input int mode);
@@ -1385,7 +1490,7 @@ module forcepipe_tb;
     ready_mode = ready;
     step = "passes in sequence";
     run_passes(0, pass_total - 1, mode);
-    finish_run(1'b1);
+    finish_run(1'b0);
   endtask
 
   task automatic run_ahb_errors();
@@ -1402,7 +1507,7 @@ module forcepipe_tb;
       post_check(ADDR_UCODE + addr, 32'hFFFF_FFFF,
                  addr[2] ? ucode_image[addr[10:3]][63:32] : ucode_image[addr[10:3]][31:0]);
       if (n % 4 == 3)
-        post_check(ADDR_STATUS, 32'h0000_FFFF, status_value(1'b0, 0, 1'b1, 0, 0));
+        post_check(ADDR_STATUS, 32'h0000_FFFF, status_value(1'b0, 0, 1'b0, 0, 0));
     end
     ahb_sync();
 
@@ -1459,7 +1564,7 @@ module forcepipe_tb;
     post_check(ADDR_COUNT, 32'h00FF_FFFF, 32'h0000_1234);
     write_reg(ADDR_CTRL, 32'h0000_0000);
     clk_cycles(20);
-    check_idle_status(1'b1);
+    check_idle_status(1'b0);
 
     step = "START right behind a transfer to another slave with wait states";
     stage_pass(3);
@@ -1468,7 +1573,7 @@ module forcepipe_tb;
     command_waits[id % RING] = 5;
     start_pass(3, 1'b1, -1);
     clk_cycles(20);
-    check_status(1'b1, 1, 1'b1, 0);
+    check_status(1'b1, 1, 1'b0, 0);
     host_post(3, GAP_NONE);
     wait_all_results();
 
@@ -1477,21 +1582,21 @@ module forcepipe_tb;
     start_pass(0, 1'b1, 1);
     start_pass(1, 1'b1, -1);
     clk_cycles(30);
-    check_status(1'b1, 2, 1'b1, 0);
+    check_status(1'b1, 2, 1'b0, 0);
     start_pass(1, 1'b0, -1);
     post_error(ADDR_UCODE, 1'b0, SIZE_WORD);
     post_error(ADDR_UCODE + 16'h4, 1'b0, SIZE_WORD);
     post_error(ADDR_UCODE + 16'h28, 1'b1, SIZE_WORD);
     post_error(ADDR_UCODE + 16'h2C, 1'b1, SIZE_WORD);
     ahb_sync();
-    check_status(1'b1, 2, 1'b1, 0);
+    check_status(1'b1, 2, 1'b0, 0);
     host_post(0, GAP_NONE);
     host_post(1, GAP_NONE);
     wait_results(results_started - 2);
     expect_error(ADDR_UCODE + 16'h2C, 1'b1, SIZE_WORD);
     wait_all_results();
     clk_cycles(20);
-    check_idle_status(1'b1);
+    check_idle_status(1'b0);
     check_ucode(5, ucode_image[5]);
     write_reg(ADDR_UCODE + 16'(8 * 255 + 4), 32'h1234_5678);
     check_ucode(255, 64'h1234_5678_A5A5_F00F);
@@ -1538,7 +1643,7 @@ module forcepipe_tb;
       /* verilator unroll_disable */
       post_ucode_check(a, ucode_image[a]);
       if (a % 8 == 7)
-        post_check(ADDR_STATUS, 32'hFFFF_FFFF, status_value(1'b0, 0, 1'b1, 0, 0));
+        post_check(ADDR_STATUS, 32'hFFFF_FFFF, status_value(1'b0, 0, 1'b0, 0, 0));
     end
     ahb_sync();
 
@@ -1552,7 +1657,7 @@ module forcepipe_tb;
       post_ucode_check(a, ucode_image[a]);
     end
     ahb_sync();
-    finish_run(1'b1);
+    finish_run(1'b0);
   endtask
 
   // passes whose PROG ends with the body: they take their records and count as done, but drain nothing
@@ -1569,7 +1674,7 @@ module forcepipe_tb;
     wait_all_results();
     wait_queue_empty();
     clk_cycles(100);
-    check_idle_status(1'b1);
+    check_idle_status(1'b0);
 
     step = "an empty pass without epilogue with an ordinary pass queued behind it";
     stage_pass(2);
@@ -1585,7 +1690,7 @@ module forcepipe_tb;
     start_pass(4, 1'b1, 5);
     host_post(5, GAP_WORD_2);
     start_pass(5, 1'b1, -1);
-    finish_run(1'b1);
+    finish_run(1'b0);
   endtask
 
   // random passes, gaps and stalls, with rst_n or hresetn now and then in mid-traffic
@@ -1627,44 +1732,607 @@ module forcepipe_tb;
       endcase
     end
     $display("%0d rst_n and %0d hresetn pulses in mid-traffic", resets, host_resets);
-    finish_run(resets == 0);
+    finish_run(1'b0);
   endtask
 
-  // main
-  initial begin
-    int seed;
-    int phase_ps;
-    int hclk_ps;
-    int clk_ps;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("period_ns=%f", clk_period))
-      clk_period = 1.25;
+  // rising hclk edges in (from, to]
+  function automatic int hclk_edges_between(input realtime from, input realtime to);
+    real first;
+    first = hclk_phase + hclk_period / 2.0;
+    return int'($floor((to - first) / hclk_period + 0.001)) - int'($floor((from - first) / hclk_period + 0.001));
+  endfunction
 
-    // clk below its target period, for the run with clk slower than hclk
-    if ($value$plusargs("clk_ps=%d", clk_ps))
-      clk_period = real'(clk_ps) / 1000.0;
-    hclk_ps = 2500;
-    void'($value$plusargs("hclk_ps=%d", hclk_ps));
-    hclk_period = real'(hclk_ps) / 1000.0;
-    phase_ps = 370;
-    void'($value$plusargs("hclk_phase_ps=%d", phase_ps));
-    hclk_phase = real'(phase_ps) / 1000.0;
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    void'($value$plusargs("cycles=%d", cycle_limit));
+  // rising clk edges in (from, to]
+  function automatic int clk_edges_between(input realtime from, input realtime to);
+    real first;
+    first = clk_period / 2.0;
+    return int'($floor((to - first) / clk_period + 0.001)) - int'($floor((from - first) / clk_period + 0.001));
+  endfunction
 
+  // time from t to the next rising hclk edge
+  function automatic real to_next_hclk_edge(input realtime t);
+    real turns;
+    turns = (t - hclk_phase - hclk_period / 2.0) / hclk_period;
+    return ($floor(turns) + 1.0 - turns) * hclk_period;
+  endfunction
+
+  // rst_n falls at a point of the first two wait states of a transfer to the clk domain
+  localparam int CUT_STATUS = 0;
+  localparam int CUT_UCODE_READ = 1;
+  localparam int CUT_UCODE_WRITE = 2;
+  localparam int CUT_START = 3;
+
+  task automatic cut_crossing(input int kind, input int point, input int points, inout logic [63:0] word,
+                              inout int served);
+    logic [63:0] fresh;
+    logic [63:0] found;
+    logic [31:0] marker;
+    logic [31:0] expected;
+    logic [15:0] addr;
+    realtime taken;
+    realtime fall;
+    string name;
+    real offset;
+    bit unanswered;
+    bit meets;
+    int ends;
+    int id;
+    offset = (real'(point) + 0.5) * 2.0 * hclk_period / real'(points);
+    fresh = {32'hB000_0000 + 32'(16 * kind + point), 32'h4000_0000 + 32'(point << 8)};
+    expected = '0;
+    case (kind)
+      CUT_STATUS: begin
+        name = "STATUS read";
+        addr = ADDR_STATUS;
+        expected = status_value(1'b0, 0, 1'b0, 0, 0);
+      end
+      CUT_UCODE_READ: begin
+        name = "UCODE read";
+        addr = ADDR_UCODE + 16'(8 * 255 + 4 * (point % 2));
+        expected = point % 2 == 1 ? word[63:32] : word[31:0];
+      end
+      CUT_UCODE_WRITE: begin
+        name = "UCODE write";
+        addr = ADDR_UCODE + 16'(8 * 255 + 4);
+        write_reg(ADDR_UCODE + 16'(8 * 255), fresh[31:0]);
+      end
+      default: begin
+        name = "START";
+        addr = ADDR_CTRL;
+      end
+    endcase
+    step = $sformatf("rst_n %0.3f ns after the address phase of a %s", offset, name);
+    id = ahb_post(addr, kind == CUT_UCODE_WRITE || kind == CUT_START,
+                  kind == CUT_START ? 32'h1 : fresh[63:32], EXPECT_ANY);
+    wait (ahb_issued_of[id % RING]);
+    @(posedge hclk);
+    taken = $realtime;
+    #(offset);
+    if (ahb_completed > id || !data_live || data_id != id || ahb_hreadyout !== 1'b0)
+      fail($sformatf("the %s was not waiting when rst_n fell", name));
+    fall = $realtime;
+    rst_n = 1'b0;
+
+    // The request passes a two-flop synchronizer into the clk domain, so before the second clk edge after
+    // the address phase the clk domain cannot have answered it, and the access must get ERROR.
+    unanswered = clk_edges_between(taken, fall) < 2;
+    meets = to_next_hclk_edge(fall) < 0.25;
+
+    // hclk-side registers are served while the clk domain is in reset
+    marker = 32'h0000_0100 + 32'(16 * kind + point);
+    post_check(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
+    void'(ahb_post(ADDR_COUNT, 1'b1, marker, EXPECT_OKAY));
+    post_check(ADDR_COUNT, 32'h00FF_FFFF, marker);
+    ahb_sync();
+
+    // ERROR: HRESP rises at the third hclk edge after the fall (the fourth if the fall meets the first), and
+    // the transfer ends two edges later. An access the clk domain had answered ends OKAY no later.
+    ends = hclk_edges_between(fall, ahb_done_time_of[id % RING]);
+    if (ahb_resp_of[id % RING]) begin
+      if (ends != 5 && !(meets && ends == 6))
+        fail($sformatf("ERROR ended at hclk edge %0d after rst_n fell, expected 5%s", ends, meets ? " or 6" : ""));
+    end else begin
+      served = served + 1;
+      if (unanswered)
+        fail($sformatf("OKAY, though rst_n fell %0.3f ns after the address phase, before the clk domain could take it",
+                       fall - taken));
+      if (ends > (meets ? 6 : 5))
+        fail($sformatf("OKAY at hclk edge %0d after rst_n fell, after the hclk side had seen the reset", ends));
+      if (!command_write[id % RING] && ahb_rdata_of[id % RING] !== expected)
+        fail($sformatf("OKAY with %08h, expected %08h", ahb_rdata_of[id % RING], expected));
+    end
+    hclk_cycles(4);
+    clear_of_edges();
+    rst_n = 1'b1;
+
+    // the hclk side sees the release four or five hclk edges later, so this address phase at edge 6 is served
+    hclk_cycles(4);
+    check_reg(ADDR_STATUS, 32'hFFFF_FFFF, status_value(1'b0, 0, 1'b1, 0, 0));
+    if (kind == CUT_UCODE_WRITE) begin
+      read_ucode(255, found);
+      if (found !== word && found !== fresh)
+        fail($sformatf("microcode word 255 after a cut write: %016h, expected %016h or %016h", found, word, fresh));
+      else if (found !== fresh && !ahb_resp_of[id % RING])
+        fail($sformatf("microcode write ended OKAY, but word 255 reads %016h", found));
+      else if (found !== word && unanswered)
+        fail($sformatf("microcode word 255 written by a write cut before the clk domain could take it: %016h", found));
+      word = found;
+    end
+    clear_reset_seen();
+  endtask
+
+  task automatic run_reset_clk_ahb_abort();
+    logic [63:0] word;
+    int points;
+    int served;
+    load_microcode();
+    ready_mode = READY_ALWAYS;
+    wait_limit = 64;
+    points = 16;
+    served = 0;
+    read_ucode(255, word);
+    stage_pass(0);
+    for (int kind = CUT_STATUS; kind <= CUT_START; kind++) begin
+      /* verilator unroll_disable */
+      for (int point = 0; point < points; point++) begin
+        /* verilator unroll_disable */
+        cut_crossing(kind, point, points, word, served);
+      end
+    end
+    $display("rst_n cut %0d transfers at %0d points of their first two wait states, %0d ended OKAY", 4 * points,
+             points, served);
+
+    step = "pass after the cuts";
+    check_ucode(0, ucode_image[0]);
+    check_ucode(prog_end, ucode_image[prog_end]);
+    stage_pass(1);
+    host_post(1, GAP_NONE);
+    start_pass(1, 1'b1, -1);
+    finish_run(1'b0);
+  endtask
+
+  // one pass alone; returns the clk cycles from its first host word to its last result
+  task automatic timed_pass(input int p, input int hold, output longint cycles);
+    int stream;
+    stage_pass(p);
+    stream = host_posted;
+    host_post(p, hold < 0 ? GAP_NONE : GAP_HOLD_WORD);
+    host_hold_of[stream % SLOTS] = hold < 0 ? 0 : hold;
+    start_pass(p, 1'b1, -1);
+    wait_all_results();
+    cycles = result_end_cycle_of[(results_started - 1) % SLOTS] - host_first_cycle_of[stream % SLOTS];
+  endtask
+
+  // The last word of round 2 is held back until a given cycle after the pass's first word, so the
+  // sequencer waits at the head of iteration 2. Each cycle of that wait is one bubble and lengthens
+  // the pass by one cycle, which is how the bench knows the bubble count from the ports.
+  task automatic run_kernel_bubbles();
+    longint base;
+    longint held;
+    longint cycles;
+    int limit;
+    int extra [0:5];
+    bit seen [0:8];
+    load_microcode();
+    ready_mode = READY_ALWAYS;
+    hold_word = 3 * (8 * 2 + 7) + 2;
+    for (int n = 0; n <= 8; n++)
+      seen[n] = 1'b0;
+
+    step = "pass without a held word";
+    timed_pass(0, -1, base);
+    step = "round 2 held 400 cycles";
+    timed_pass(1, 400, held);
+    if (held <= base) begin
+      fail($sformatf("holding host word %0d for 400 cycles did not stall the sequencer (%0d and %0d cycles)",
+                     hold_word, base, held));
+      return;
+    end
+    limit = 400 - int'(held - base);
+    $display("pass of %0d records: %0d cycles, %0d with word %0d held 400 cycles, so a hold up to %0d cycles costs none",
+             pass_count(0), base, held, hold_word, limit);
+
+    extra = '{-1, 0, 1, 2, 3, 8};
+    for (int n = 0; n < 6; n++) begin
+      /* verilator unroll_disable */
+      step = $sformatf("round 2 held %0d cycles", limit + extra[n]);
+      timed_pass(2 + n, limit + extra[n], cycles);
+      $display("%s: %0d cycles, so %0d bubbles at the head of iteration 2", step, cycles, cycles - base);
+      if (cycles - base > 8 || cycles < base)
+        fail($sformatf("%s: the pass took %0d cycles against %0d without a hold", step, cycles, base));
+      else
+        seen[int'(cycles - base)] = 1'b1;
+      if (cycles - base != longint'(extra[n] > 0 ? extra[n] : 0))
+        fail($sformatf("%s: %0d bubbles, expected %0d", step, cycles - base, extra[n] > 0 ? extra[n] : 0));
+    end
+    if (!seen[1])
+      fail("no run starved the sequencer by exactly one cycle at a loop head");
+    finish_run(1'b0);
+  endtask
+
+  // rst_n after word 0 of a record, then START refused until RESET_SEEN is cleared
+  task automatic run_start_after_reset_clk();
+    logic [31:0] status;
+    int stream;
+    load_microcode();
+    ready_mode = READY_ALWAYS;
+
+    step = "rst_n after word 0 of record 13 was taken, word 1 offered";
+    stage_pass(0);
+    start_pass(0, 1'b1, -1);
+    stream = host_posted;
+    host_post(0, GAP_NONE);
+    while (host_stream == stream && host_word <= 3 * 13) begin
+      @(posedge clk);
+      #0.1;
+    end
+    if (host_stream != stream || host_word != 3 * 13 + 1 || host_valid !== 1'b1
+        || host_data !== pass_host_word(0, 3 * 13 + 1))
+      fail("the host does not offer word 1 of record 13 at the cut");
+    pulse_rst_n(4.6 * hclk_period);
+
+    // the stream starts again at record 0 and waits for a served START
+    host_flush();
+    host_post(0, GAP_NONE);
+    wait_clk_domain(status);
+    if (status !== status_value(1'b0, 0, 1'b1, 0, 0))
+      fail($sformatf("STATUS after rst_n cut a record: %08h", status));
+
+    step = "START while RESET_SEEN is set";
+    expect_error(ADDR_CTRL, 1'b1, SIZE_WORD);
+    clk_cycles(40);
+    check_status(1'b0, 0, 1'b1, 0);
+    write_reg(ADDR_STATUS, 32'hFFFF_FFF7);
+    expect_error(ADDR_CTRL, 1'b1, SIZE_WORD);
+    clk_cycles(40);
+    check_idle_status(1'b1);
+    if (host_word != 0)
+      fail("host words taken after a refused START");
+
+    step = "START after RESET_SEEN is cleared";
+    clear_reset_seen();
+    check_idle_status(1'b0);
+    start_pass(0, 1'b1, 1);
+    host_post(1, GAP_WORD_2);
+    start_pass(1, 1'b1, -1);
+    finish_run(1'b0);
+  endtask
+
+  // START with two passes queued is refused and changes nothing
+  task automatic run_start_queue_full();
+    int first;
+    load_microcode();
+    ready_mode = READY_ALWAYS;
+
+    step = "pass A waits for records, pass B queued";
+    stage_pass(0);
+    first = results_started;
+    start_pass(0, 1'b1, 1);
+    start_pass(1, 1'b1, 2);
+    clk_cycles(30);
+    check_status(1'b1, 2, 1'b0, 0);
+
+    step = "START of pass C while A waits for records";
+    post_error(ADDR_CTRL, 1'b1, SIZE_WORD);
+    post_check(ADDR_STATUS, 32'h0000_FFFF, status_value(1'b1, 2, 1'b0, 0, 0));
+    post_error(ADDR_CTRL, 1'b1, SIZE_WORD);
+    ahb_sync();
+    check_status(1'b1, 2, 1'b0, 0);
+
+    // A runs for about 500 cycles once its records come, so it cannot end while these are decided
+    step = "START of pass C while A runs";
+    host_post(0, GAP_NONE);
+    clk_cycles(100);
+    expect_error(ADDR_CTRL, 1'b1, SIZE_WORD);
+    check_status(1'b1, 2, 1'b0, 0);
+
+    step = "A done, B waits for records";
+    wait_results(first);
+    clk_cycles(30);
+    check_status(1'b1, 1, 1'b0, 0);
+
+    step = "records of B, then words of C before C is queued";
+    host_post(1, GAP_NONE);
+    host_post(2, GAP_NONE);
+    wait (host_stream == host_posted - 1);
+    clk_cycles(40);
+    if (host_word != 0)
+      fail($sformatf("%0d words of pass C taken before its START was served", host_word));
+
+    step = "START of pass C with an entry free";
+    check_status(1'b1, 1, 1'b0, 0);
+    start_pass(2, 1'b1, 3);
+
+    // B runs and C is queued, so D waits until B has left the queue
+    step = "START of pass D once B has left the queue";
+    wait_queue_room();
+    host_post(3, GAP_WORD_3);
+    start_pass(3, 1'b1, -1);
+    finish_run(1'b0);
+  endtask
+
+  // hresetn, then staging writes offered from the first hclk cycle after the release; the COUNT write is
+  // checked for the hclk edge that takes its address phase and for its wait states
+  task automatic write_after_hresetn(input logic [31:0] value, input int taken_at, input int waits);
+    realtime rise;
+    int first;
+    int sample;
+    int edges;
+    clear_of_edges();
+    hresetn = 1'b0;
+    hclk_cycles(5);
+    clear_of_edges();
+    hresetn = 1'b1;
+    rise = $realtime;
+    first = ahb_post(ADDR_COUNT, 1'b1, value, EXPECT_OKAY);
+    void'(ahb_post(ADDR_EPS2, 1'b1, 32'h3A83_126F, EXPECT_OKAY));
+    post_check(ADDR_COUNT, 32'hFFFF_FFFF, value);
+    post_check(ADDR_EPS2, 32'hFFFF_FFFF, 32'h3A83_126F);
+    post_check(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
+    void'(ahb_post(ADDR_SCALE, 1'b1, 32'h0028_2420, EXPECT_OKAY));
+    post_check(ADDR_SCALE, 32'hFFFF_FFFF, 32'h0028_2420);
+    ahb_sync();
+    sample = hclk_edges_between(rise, ahb_sample_time_of[first % RING]);
+    edges = hclk_edges_between(ahb_sample_time_of[first % RING], ahb_done_time_of[first % RING]);
+    $display("%s: address phase taken at hclk edge %0d after the release, %0d wait states", step, sample, edges - 1);
+    if (sample != taken_at)
+      fail($sformatf("the address phase was taken at hclk edge %0d after hresetn rose, not %0d", sample, taken_at));
+    if (edges - 1 != waits)
+      fail($sformatf("the write got %0d wait states, expected %0d", edges - 1, waits));
+    if (ready_after_release[0] !== 1'b0 || ready_after_release[1] !== 1'b0)
+      fail($sformatf("HREADYOUT at the first two hclk edges after hresetn: %b %b, expected low", ready_after_release[0],
+                     ready_after_release[1]));
+  endtask
+
+  // rst_n, then clk-domain accesses from the first hclk cycle after its release, behind lead reads of ID that
+  // move them by one edge; pass next is offered by the host from the release on
+  task automatic accesses_after_rst_n(input int lead, input int next);
+    logic [63:0] word;
+    logic [63:0] found;
+    logic [63:0] fresh;
+    logic [31:0] held_low;
+    logic [31:0] expected;
+    realtime rise;
+    int first;
+    int sample;
+    int slot;
+    int refused;
+    int served;
+    held_low = 32'h6000_0055 + 32'(lead);
+    write_reg(ADDR_UCODE + 16'(8 * 254), held_low);
+    read_ucode(255, word);
+    fresh = 64'h7100_0001_7200_0002 + 64'(lead << 4);
+    clear_of_edges();
+    rst_n = 1'b0;
+    host_flush();
+    host_post(next, GAP_NONE);
+    hclk_cycles(5);
+    clear_of_edges();
+    if (host_valid !== 1'b1)
+      fail("the host does not offer a word when rst_n rises");
+    rst_n = 1'b1;
+    rise = $realtime;
+    for (int n = 0; n < lead; n++)
+      post_check(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
+    first = ahb_posted;
+    void'(ahb_post(ADDR_STATUS, 1'b0, '0, EXPECT_ANY));
+    void'(ahb_post(ADDR_UCODE + 16'(8 * 3), 1'b0, '0, EXPECT_ANY));
+    void'(ahb_post(ADDR_UCODE + 16'(8 * 255), 1'b1, fresh[31:0], EXPECT_ANY));
+    void'(ahb_post(ADDR_UCODE + 16'(8 * 255 + 4), 1'b1, fresh[63:32], EXPECT_ANY));
+    void'(ahb_post(ADDR_CTRL, 1'b1, 32'h1, EXPECT_ERROR));
+    void'(ahb_post(ADDR_UCODE + 16'(8 * 3 + 4), 1'b0, '0, EXPECT_ANY));
+    void'(ahb_post(ADDR_STATUS, 1'b0, '0, EXPECT_ANY));
+    ahb_sync();
+
+    // ERROR at edges 1 to 4 after the release, either outcome at edge 5, served from edge 6 on
+    refused = 0;
+    served = 0;
+    for (int id = first; id < first + 7; id++) begin
+      /* verilator unroll_disable */
+      slot = id % RING;
+      sample = hclk_edges_between(rise, ahb_sample_time_of[slot]);
+      $display("  %s of %04h taken at hclk edge %0d after rst_n rose, HRESP %b", command_write[slot] ? "write" : "read",
+               command_addr[slot], sample, ahb_resp_of[slot]);
+      if (command_addr[slot] == ADDR_CTRL)
+        continue;
+      if (sample <= 4 && !ahb_resp_of[slot])
+        fail($sformatf("access to %04h taken at hclk edge %0d after rst_n rose was served", command_addr[slot], sample));
+      if (sample >= 6 && ahb_resp_of[slot])
+        fail($sformatf("access to %04h taken at hclk edge %0d after rst_n rose got ERROR", command_addr[slot], sample));
+      refused = refused + int'(sample <= 4);
+      served = served + int'(sample >= 6);
+      if (!ahb_resp_of[slot] && !command_write[slot]) begin
+        expected = command_addr[slot] == ADDR_STATUS ? status_value(1'b0, 0, 1'b1, 0, 0)
+                   : (command_addr[slot][2] ? ucode_image[3][63:32] : ucode_image[3][31:0]);
+        if (ahb_rdata_of[slot] !== expected)
+          fail($sformatf("read of %04h after rst_n: %08h, expected %08h", command_addr[slot], ahb_rdata_of[slot],
+                         expected));
+      end
+    end
+    if (refused == 0 || served == 0)
+      fail($sformatf("%0d accesses fell before hclk edge 5 and %0d after it, so the bench did not cover both sides",
+                     refused, served));
+    read_ucode(255, found);
+    if (ahb_resp_of[(first + 3) % RING])
+      fresh = word;
+    else if (ahb_resp_of[(first + 2) % RING])
+      fresh[31:0] = held_low;
+    if (found !== fresh)
+      fail($sformatf("microcode word 255 after writes right after rst_n: %016h, expected %016h", found, fresh));
+    clk_cycles(30);
+    if (host_word != 0 || host_stream != host_posted - 1)
+      fail("host words taken after rst_n before any pass was queued");
+  endtask
+
+  // accesses in the first hclk cycles after each reset
+  task automatic run_ahb_first_cycle_after_reset();
+    load_microcode();
+    ready_mode = READY_ALWAYS;
+    master_wait_after_reset = 0;
+    wait_limit = 64;
+
+    step = "staging write in the first hclk cycle after hresetn, HREADY from the interconnect";
+    default_slave = 1'b1;
+    write_after_hresetn(32'h0000_0123, 2, 1);
+    default_slave = 1'b0;
+
+    step = "staging write in the first hclk cycle after hresetn, HREADY from this slave";
+    present_while_waited = 1'b1;
+    write_after_hresetn(32'h0000_0321, 3, 0);
+    present_while_waited = 1'b0;
+
+    step = "pass after hresetn";
+    stage_pass(0);
+    host_post(0, GAP_NONE);
+    start_pass(0, 1'b1, -1);
+    wait_all_results();
+
+    step = "clk-domain accesses from the first hclk cycle after rst_n";
+    accesses_after_rst_n(0, 1);
+    step = "clk-domain accesses one hclk cycle later after rst_n";
+    accesses_after_rst_n(1, 1);
+
+    step = "pass after rst_n, its first word offered since the release";
+    clear_reset_seen();
+    stage_pass(1);
+    start_pass(1, 1'b1, -1);
+    finish_run(1'b0);
+  endtask
+
+  // hresetn falls offset ns after the START of pass p is put on the bus. The pass must be queued with the
+  // descriptor as written, or not at all, and the staging registers must read 0 after the reset.
+  task automatic cut_start(input int p, input real offset, output bit queued, output bit cut);
+    logic [31:0] status;
+    realtime fall;
+    bit sampled;
+    int id;
+    step = $sformatf("hresetn %0.3f ns into the START of pass %0d", offset, p);
+    stage_pass(p);
+
+    // host_ready may rise as soon as the pass is queued, so its words are owed from the START on
+    words_started = words_started + 3 * pass_count(p);
+    id = ahb_post(ADDR_CTRL, 1'b1, 32'h1, EXPECT_OKAY);
+    wait (ahb_issued_of[id % RING]);
+    #(ahb_issue_time_of[id % RING] + offset - $realtime);
+    fall = $realtime;
+    sampled = fall > ahb_issue_time_of[id % RING] + hclk_period;
+    pulse_hresetn(4.0 * hclk_period + 0.3 * clk_period);
+    ahb_wait(id);
+    cut = ahb_aborted_of[id % RING];
+
+    // first accesses after the reset
+    for (int n = 0; n < 24; n++)
+      post_check(staging_addr(n), 32'hFFFF_FFFF, 32'h0);
+    read_reg(ADDR_STATUS, status);
+    if (status[31:3] !== 29'(status_value(1'b0, 0, 1'b0, 0, passes_since_reset) >> 3)
+        || (status[2:0] !== 3'b000 && status[2:0] !== 3'b011))
+      fail($sformatf("STATUS after hresetn: %08h, expected %08h or %08h", status,
+                     status_value(1'b0, 0, 1'b0, 0, passes_since_reset),
+                     status_value(1'b1, 1, 1'b0, 0, passes_since_reset)));
+    queued = status[2:0] === 3'b011;
+
+    if (queued) begin
+      if (!sampled)
+        fail($sformatf("pass %0d queued, though hresetn fell before its START was sampled", p));
+      result_pass_of[results_started % SLOTS] = p;
+      results_started = results_started + 1;
+      host_post(p, GAP_NONE);
+      wait_all_results();
+    end else begin
+      if (!cut)
+        fail($sformatf("the START of pass %0d ended OKAY before hresetn fell, but nothing was queued", p));
+      words_started = words_started - 3 * pass_count(p);
+      repeat (64) begin
+        @(posedge clk);
+        if (host_ready !== 1'b0 || res_valid !== 1'b0)
+          fail($sformatf("host_ready %b, res_valid %b with no pass queued after a dropped START", host_ready,
+                         res_valid));
+      end
+    end
+  endtask
+
+  // hresetn swept over a whole START in small steps, from the address phase to half an hclk cycle after the
+  // transfer ends, with a fresh pass at each cut
+  task automatic run_hresetn_start_sweep();
+    real length;
+    real offset;
+    real first_queued;
+    real last_dropped;
+    int cuts;
+    int queued;
+    int ended;
+    int id;
+    bit taken;
+    bit cut;
+    load_microcode();
+    ready_mode = READY_ALWAYS;
+    cuts = pass_total - 2;
+
+    step = "START without a cut";
+    stage_pass(0);
+    host_post(0, GAP_NONE);
+    id = ahb_posted;
+    start_pass(0, 1'b1, -1);
+    length = ahb_done_time_of[id % RING] - ahb_issue_time_of[id % RING];
+    wait_all_results();
+
+    queued = 0;
+    ended = 0;
+    first_queued = 1.0e9;
+    last_dropped = -1.0;
+    for (int n = 0; n < cuts; n++) begin
+      /* verilator unroll_disable */
+      offset = (real'(n) + 0.5) * (length + hclk_period / 2.0) / real'(cuts) + 0.007 * real'(n);
+      cut_start(1 + n, offset, taken, cut);
+      queued = queued + int'(taken);
+      ended = ended + int'(!cut);
+      if (taken && offset < first_queued)
+        first_queued = offset;
+      if (!taken && offset > last_dropped)
+        last_dropped = offset;
+    end
+    step = "after the hresetn sweep";
+    $display("hresetn cut a START of %0.2f ns at %0d points, %0d of them after it ended", length, cuts, ended);
+    $display("%0d cuts queued their pass, the last drop at %0.3f ns and the first queued pass at %0.3f ns", queued,
+             last_dropped, first_queued);
+
+    // the request is raised at a fixed hclk edge after the address phase, so every cut before it drops the
+    // pass and every cut after it queues the pass
+    if (queued == 0 || queued == cuts)
+      fail($sformatf("%0d of %0d cuts queued their pass, so the sweep did not cover both outcomes", queued, cuts));
+    if (last_dropped > first_queued)
+      fail($sformatf("a cut at %0.3f ns dropped its pass, after a cut at %0.3f ns had queued one", last_dropped,
+                     first_queued));
+
+    stage_pass(pass_total - 1);
+    host_post(pass_total - 1, GAP_NONE);
+    start_pass(pass_total - 1, 1'b1, -1);
+    finish_run(1'b0);
+  endtask
+
+  // a comma-separated plusarg value
+  function automatic string_list split_list(input string text);
+    string_list parts;
+    int first;
+    first = 0;
+    for (int n = 0; n <= text.len(); n++) begin
+      if (n == text.len() || text.getc(n) == ",") begin
+        parts.push_back(text.substr(first, n - 1));
+        first = n + 1;
+      end
+    end
+    return parts;
+  endfunction
+
+  function automatic string pick(input string_list values, input int n);
+    return values[values.size() == 1 ? 0 : n];
+  endfunction
+
+  // vectors of the scenario test_name
+  task automatic load_case();
     for (int n = 0; n < VECTOR_DEPTH; n++)
       vectors[n] = '0;
-    for (int n = 0; n < 256; n++)
-      ucode_image[n] = '0;
-    prog_image[0] = '0;
     $readmemh($sformatf("tests/cases/%s.hex", test_name), vectors);
-    $readmemh("microcode/kernel.hex", ucode_image);
-    $readmemh("microcode/kernel.prog", prog_image);
-    prog_value = prog_image[0];
-    prog_end = int'(prog_value[23:16]);
     pass_total = int'(vectors[0][31:0]);
     pool_records = int'(vectors[0][63:32]);
     pool_base = 1 + PASS_WORDS * pass_total;
@@ -1680,12 +2348,60 @@ module forcepipe_tb;
       $display("BENCH FAIL");
       $finish;
     end
+    cache_passes();
+  endtask
+
+  // One run holds one or more scenarios, named in +test. +seed and +hclk_phase_ps give one value for all
+  // of them or one value each.
+  initial begin
+    string_list tests;
+    string_list seeds;
+    string_list phases;
+    string text;
+    int failed_before;
+    int clk_ps;
+    int hclk_ps;
+    text = "workload";
+    void'($value$plusargs("test=%s", text));
+    tests = split_list(text);
+    text = "1";
+    void'($value$plusargs("seed=%s", text));
+    seeds = split_list(text);
+    text = "370";
+    void'($value$plusargs("hclk_phase_ps=%s", text));
+    phases = split_list(text);
+    if ((seeds.size() != 1 && seeds.size() != tests.size()) || (phases.size() != 1 && phases.size() != tests.size())) begin
+      $display("error: +seed and +hclk_phase_ps need one value or one for each of the %0d scenarios", tests.size());
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 1.25;
+
+    // clk below its target period, for the run with clk slower than hclk
+    if ($value$plusargs("clk_ps=%d", clk_ps))
+      clk_period = real'(clk_ps) / 1000.0;
+    hclk_ps = 2500;
+    void'($value$plusargs("hclk_ps=%d", hclk_ps));
+    hclk_period = real'(hclk_ps) / 1000.0;
+    hclk_phase = real'(pick(phases, 0).atoi()) / 1000.0;
+    void'($urandom(pick(seeds, 0).atoi()));
+    void'($value$plusargs("cycles=%d", cycle_limit));
+
+    for (int n = 0; n < 256; n++)
+      ucode_image[n] = '0;
+    prog_image[0] = '0;
+    $readmemh("microcode/kernel.hex", ucode_image);
+    $readmemh("microcode/kernel.prog", prog_image);
+    prog_value = prog_image[0];
+    prog_end = int'(prog_value[23:16]);
     if (prog_value === '0 || prog_value[7:0] > prog_value[15:8] || prog_value[15:8] > prog_value[23:16]) begin
       $display("error: microcode/kernel.prog holds no valid PROG value (%08h)", prog_value);
       $display("BENCH FAIL");
       $finish;
     end
-    cache_passes();
+    test_name = tests[0];
+    load_case();
     $display("test %s: %0d passes, PROG %08h, clk %0.3f ns, hclk %0.3f ns at %0.3f ns", test_name, pass_total,
              prog_value, clk_period, hclk_period, hclk_phase);
 
@@ -1694,30 +2410,53 @@ module forcepipe_tb;
         #(clk_period / 2.0);
         clk = !clk;
       end
+      // Each hclk edge is placed from hclk_phase and not from the edge before, because a half period such as
+      // 1.4165 ns is rounded to the picosecond at every delay and the edges would drift from hclk_edges_between.
       begin
-        #(hclk_phase);
+        longint half;
+        half = 1;
         forever begin
-          #(hclk_period / 2.0);
+          #(hclk_phase + real'(half) * hclk_period / 2.0 - $realtime);
           hclk = !hclk;
+          half = half + 1;
+          if (!hclk && hclk_stretch > 0.0) begin
+            hclk_phase = hclk_phase + hclk_stretch;
+            hclk_stretch = 0.0;
+          end
         end
       end
     join_none
 
     power_on();
-    case (test_name)
-      "workload": run_workload();
-      "host_gaps": run_gaps();
-      "back_to_back": run_back_to_back();
-      "reset_clk": run_reset_clk();
-      "reset_ahb": run_reset_ahb();
-      "backpressure": run_backpressure();
-      "values": run_sequence(READY_RANDOM, GAP_WORD_2);
-      "ahb_errors": run_ahb_errors();
-      "mixed": run_mixed();
-      "slow_clk": run_slow_clk();
-      "no_epilogue": run_no_epilogue();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[n]) begin
+      /* verilator unroll_disable */
+      if (n > 0)
+        restart(tests[n], pick(seeds, n).atoi(), real'(pick(phases, n).atoi()) / 1000.0);
+      failed_before = errors;
+      clear_power_on_status();
+      case (test_name)
+        "workload": run_workload();
+        "host_gaps": run_gaps();
+        "back_to_back": run_back_to_back();
+        "reset_clk": run_reset_clk();
+        "reset_ahb": run_reset_ahb();
+        "backpressure": run_backpressure();
+        "values": run_sequence(READY_RANDOM, GAP_WORD_2);
+        "ahb_errors": run_ahb_errors();
+        "mixed": run_mixed();
+        "slow_clk": run_slow_clk();
+        "no_epilogue": run_no_epilogue();
+        "reset_clk_ahb_abort": run_reset_clk_ahb_abort();
+        "kernel_bubbles": run_kernel_bubbles();
+        "start_after_reset_clk": run_start_after_reset_clk();
+        "start_queue_full": run_start_queue_full();
+        "ahb_first_cycle_after_reset": run_ahb_first_cycle_after_reset();
+        "hresetn_start_sweep": run_hresetn_start_sweep();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      if (tests.size() > 1)
+        $display("scenario %s: %s", test_name, errors == failed_before ? "passed" : $sformatf("%0d errors", errors - failed_before));
+    end
 
     if (errors == 0)
       $display("BENCH PASS");

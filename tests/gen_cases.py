@@ -407,8 +407,69 @@ def no_epilogue(rng):
     return cases
 
 
+def reset_clk_ahb_abort(rng):
+    cases = CaseFile("reset_clk_ahb_abort", random_pool(rng, 48, 0xD000))
+    cases.add(16, 0, random_ipair(rng), f32(1e-3), random_scales(rng), "staged for the cut STARTs, never queued")
+    cases.add(24, 16, random_ipair(rng), f32(1e-3), random_scales(rng), "after the cuts")
+    return cases
+
+
+def kernel_bubbles(rng):
+    cases = CaseFile("kernel_bubbles", random_pool(rng, 64, 0xE000))
+    labels = ("no held word", "round 2 held long", "round 2 held, one bubble short", "round 2 held at the limit",
+              "round 2 held one cycle past the limit", "two cycles past", "three cycles past", "eight cycles past")
+    for number, label in enumerate(labels):
+        cases.add(32, 4 * number, random_ipair(rng), f32(rng.uniform(1e-4, 1e-2)), random_scales(rng), label)
+    return cases
+
+
+def start_after_reset_clk(rng):
+    cases = CaseFile("start_after_reset_clk", random_pool(rng, 96, 0xF000))
+    cases.add(40, 0, random_ipair(rng), f32(1e-3), random_scales(rng), "cut after word 0 of record 13, then repeated")
+    cases.add(17, 40, random_ipair(rng), f32(1e-3), random_scales(rng), "queued behind the repeat")
+    return cases
+
+
+def start_queue_full(rng):
+    cases = CaseFile("start_queue_full", random_pool(rng, 128, 0x11000))
+    cases.add(64, 0, random_ipair(rng), f32(1e-3), random_scales(rng), "running while the queue is full")
+    cases.add(24, 64, random_ipair(rng), f32(1e-3), random_scales(rng), "queued behind it")
+    cases.add(16, 88, random_ipair(rng), f32(1e-3), random_scales(rng), "refused, started once an entry is free")
+    cases.add(9, 104, random_ipair(rng), f32(1e-3), random_scales(rng), "last")
+    return cases
+
+
+def ahb_first_cycle_after_reset(rng):
+    cases = CaseFile("ahb_first_cycle_after_reset", random_pool(rng, 64, 0x12000))
+    cases.add(16, 0, random_ipair(rng), f32(1e-3), random_scales(rng), "after hresetn")
+    cases.add(24, 16, random_ipair(rng), f32(1e-3), random_scales(rng), "offered from the first cycle after rst_n")
+    return cases
+
+
+def hresetn_start_sweep(rng):
+    """A reference pass, one short pass for each START cut by hresetn, and a last pass.
+
+    Each pass has its own descriptor, with a softening comparable to r2 and one record whose index is the
+    i-index, so clearing EPS2, SCALE, COUNT or any register of I0 changes its result words.
+    """
+    cases = CaseFile("hresetn_start_sweep", [])
+    cuts = 36
+    for number in range(cuts + 2):
+        iparts = random_ipair(rng)
+        centre = (iparts[0]["x"], iparts[0]["y"], iparts[0]["z"])
+        count = rng.randrange(3, 9)
+        records = [random_particle(rng, 0x13000 + 16 * number + n, spread=1 << 33, centre=centre)
+                   for n in range(count)]
+        records[rng.randrange(count)]["index"] = iparts[0]["index"]
+        start = cases.extend(records)
+        label = "reference START" if number == 0 else ("after the sweep" if number == cuts + 1 else "START cut by hresetn")
+        cases.add(count, start, iparts, f32(rng.uniform(0.5, 2.0)), random_scales(rng), label)
+    return cases
+
+
 RUNS = (workload, host_gaps, back_to_back, reset_clk, reset_ahb, backpressure, values, ahb_errors, mixed, slow_clk,
-        no_epilogue)
+        no_epilogue, reset_clk_ahb_abort, kernel_bubbles, start_after_reset_clk, start_queue_full,
+        ahb_first_cycle_after_reset, hresetn_start_sweep)
 
 
 def main():

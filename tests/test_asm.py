@@ -8,7 +8,9 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import asm  # noqa: E402
+from model import forcepipe_model as fm  # noqa: E402
 from model import schedule  # noqa: E402
+from model import ucode_sim  # noqa: E402
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 KERNEL = os.path.join(ROOT, "microcode", "kernel.s")
@@ -187,3 +189,47 @@ def test_clear_with_an_op_in_flight_is_refused():
     text = "\n".join(lines[:end + 1] + ["drain or ; last"]) + "\n"
     with pytest.raises(asm.AsmError, match="clear while the op of line"):
         asm.assemble(text)
+
+
+def one_bubble_kernel():
+    """Two write-backs of r5 at the end of the body and a read of r5 three words into the next iteration."""
+    body = ["nop"] * 48
+    body[0] = "load j0"
+    body[1] = "load j1"
+    body[2] = "load j2"
+    body[3] = "add r6 = r5 + -0.0"
+    body[46] = "add r5 = eps2 + -0.0"
+    body[47] = "add r5 = 0.5 + -0.0"
+    drains = [f"drain sum 0.{item}" for item in range(7)] + ["drain min 0.7", "drain or ; last"]
+    lines = [".loop_extra 0", "load i0.0", "load i0.1", "load i0.2", "load param", "clear", ".loop"]
+    lines += body + [".end_loop"] + ["nop"] * 6 + drains
+    return "\n".join(lines) + "\n"
+
+
+def r6_after_two_iterations(text, bubbles):
+    program = asm.parse(text)
+    words = [asm.encode_word(w) for w in program.words]
+    tile = ucode_sim.Tile(1)
+    eps2 = 0x3E800000
+    for n in range(program.loop_start):
+        tile.step(words[n], fm.param_word(eps2, (0, 0, 0)) if program.words[n].load == "param" else 0)
+    for _ in range(2):
+        for _ in range(bubbles):
+            tile.step(0)
+        for n in range(program.loop_start, program.loop_end + 1):
+            tile.step(words[n])
+    for _ in range(8):
+        tile.step(0)
+    return tile.lanes[0].regs[6]
+
+
+def test_result_of_exactly_one_bubble_is_rejected():
+    # With no bubble the read of word 3 comes before both write-backs, with one it sees the first (eps2),
+    # and with two or more the second (0.5), so only exactly one bubble gives eps2.
+    text = one_bubble_kernel()
+    seen = [r6_after_two_iterations(text, bubbles) for bubbles in range(4)]
+    assert seen == [0, 0x3E800000, 0x3F000000, 0x3F000000]
+    with pytest.raises(asm.AsmError) as error:
+        asm.assemble(text)
+    assert re.search(r"line 11 \(pass \d+ iteration [1-9]\d* body word 3\): reads r5 4 words after its write-back",
+                     str(error.value)), str(error.value)

@@ -489,7 +489,7 @@ def kernel_for(lanes):
     return image, prog_bounds(asm.prog_value(program))
 
 
-def kernel_stimulus(rng, image, bounds, iparts, records, eps2, scales, max_bubbles):
+def kernel_stimulus(rng, image, bounds, iparts, records, eps2, scales, max_bubbles, least_bubbles=0):
     """Words and jwords of one pass on one tile, with random bubbles at every loop head."""
     rounds = len(records)
     null_words = fm.pack_record(fm.null_record())
@@ -515,7 +515,7 @@ def kernel_stimulus(rng, image, bounds, iparts, records, eps2, scales, max_bubbl
         stimulus.append((ucode, jword))
 
     def bubbles():
-        for _ in range(rng.randint(0, max_bubbles)):
+        for _ in range(rng.randint(least_bubbles, max_bubbles)):
             stimulus.append((0, rng.getrandbits(128)))
 
     for address in range(bounds["loop_start"]):
@@ -565,7 +565,7 @@ def kernel_expected(image, bounds, iparts, records, eps2, scales, lanes, stimulu
     return expected
 
 
-def kernel_case(rng, image, bounds, lanes, records_count, max_bubbles, extreme=False):
+def kernel_case(rng, image, bounds, lanes, records_count, max_bubbles, extreme=False, least_bubbles=0):
     iparts = [particle(rng, 1000 + lane) for lane in range(2)]
     records = []
     for k in range(records_count):
@@ -587,7 +587,7 @@ def kernel_case(rng, image, bounds, lanes, records_count, max_bubbles, extreme=F
     else:
         eps2 = fp32.from_float(rng.choice([0.01, 0.0625, 0.5]))
         scales = (40, 36, 40)
-    stimulus = kernel_stimulus(rng, image, bounds, iparts, records, eps2, scales, max_bubbles)
+    stimulus = kernel_stimulus(rng, image, bounds, iparts, records, eps2, scales, max_bubbles, least_bubbles)
     expected = kernel_expected(image, bounds, iparts, records, eps2, scales, lanes, stimulus)
     return stimulus, expected
 
@@ -710,8 +710,12 @@ def main():
                      ("kernel_bubbles", args.records, 12, False),
                      ("kernel_one_round", 1, 40, False),
                      ("kernel_saturating", args.records, 5, True)]
+
+            # the same number of bubbles at every loop head, exactly one included
+            plans += [(f"kernel_bubbles_{n}", args.records, n, False) for n in (1, 2, 3, 7)]
             for name, count, max_bubbles, extreme in plans:
-                stimulus, expected = kernel_case(rng, image, bounds, lanes, count, max_bubbles, extreme)
+                least = max_bubbles if name.startswith("kernel_bubbles_") else 0
+                stimulus, expected = kernel_case(rng, image, bounds, lanes, count, max_bubbles, extreme, least)
                 cases.append((name, stimulus, expected))
                 try:
                     reference = TileReference(lanes).run(stimulus)
