@@ -25,13 +25,12 @@ most 48 cycles per interaction per lane is the limit that the bench measures at
 the ports. Each pass also costs a fixed overhead, which is given in section
 Throughput of a pass.
 
-The RTL is not frozen yet. RTL freeze will be declared later together with the
-commit it applies to. The tile has been synthesized and floorplanned, and its
-outline in section Floorplan comes from that run. No layout of the top has been
-run so far, so the other sizes and the delays in sections Floorplan, Clocking
-and timing, and Power are estimates from the cell library and will be replaced
-by the figures of the first runs. Figures that rest on the SRAM timing model,
-which exists for the typical corner only, are marked as estimates and stay so.
+The RTL is frozen at commit b018a4b. A later change of the RTL needs a reason
+from a report, a review or a failing test, and the commit that makes it names
+that reason. Sizes and delays that were measured name their run, and the others
+are estimates from the cell library. Figures that rest on the SRAM timing
+model, which exists for the typical corner only, are marked as estimates and
+stay so.
 
 
 Levels, clocks and modes

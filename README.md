@@ -16,7 +16,7 @@ RTL, gate-level, structure and crossing checks. Clock trees, routing, GDS and th
 run of each level are the next work: the tile has its own clock tree and routes on M1 to M6 with no
 router violations (run `tile-cts-1`), and its fill, GDS, views and sign-off run come next. The top's first trees left up to
 -145 ps of hold between gated branches (run `top-cts-1`). Every open item stands in
-`signoff/pending` with its figure. The RTL is not frozen.
+`signoff/pending` with its figure. The RTL is frozen at commit b018a4b: a later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
