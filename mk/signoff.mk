@@ -53,7 +53,8 @@ own-xcheck:
 
 own-scan-shift:
 	$(OWN_LOGGED) python3 tests/scan/run_scan_shift.py --levels tile forcepipe \
-	  --tile-odb $(TILE_FINAL_ODB) --top-odb $(TOP_FINAL_ODB) 2>&1 | tee $(SIGNOFF_OWN)/scan-shift.log
+	  --tile-odb $(TILE_FINAL_ODB) --tile-chains $(BUILD)/tile/scan_chains_cts.txt \
+	  --top-odb $(TOP_FINAL_ODB) --top-chains $(FORCEPIPE_BUILD)/scan_chains_cts.txt 2>&1 | tee $(SIGNOFF_OWN)/scan-shift.log
 
 own-vt-share-tile:
 	$(OWN_LOGGED) python3 scripts/vt_share.py --odb $(TILE_FINAL_ODB) 2>&1 | tee $(SIGNOFF_OWN)/vt-share-tile.log

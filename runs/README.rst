@@ -71,3 +71,12 @@ before the clock tree are with ideal clocks.
      - 0
      -
      - 430.38 x 215.19 um, 0.432 um tile grid
+   * - ``top-cts-2``
+     - forcepipe
+     - global route
+     - -175.2 ps at global route (tile outputs), +23.3 ps inside the spine
+     - -9,890 ps (tile outputs)
+     - +2.2 ps after the tree, +3.1 ps at global route
+     - 0
+     -
+     - 430.38 x 215.19 um, placed tile views

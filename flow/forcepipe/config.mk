@@ -92,13 +92,32 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 
 # Clock tree and repair
 
-# The SRAMs leave the tree builder's macro tree and join the register tree at an earlier tap
-# after it, and the tiles' insertion delay comes from their Liberty. Port budgets count from the
-# built tree, so the repair that the tree step would run waits for the SDC to be read again.
+# Our own trees (clock_tree.tcl, sourced before the stock builder) leave each clock net driving
+# its root buffer alone. Named as the only nets, they give the stock builder nothing to build.
+# The tiles' and SRAMs' clock pins join the register tree at taps after it, the tiles by their
+# Liberty insertion delay and the SRAMs ahead of their input registers. Port budgets count from
+# the built tree, so the repair that the tree step would run waits for the SDC to be read again.
 export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
+export CLOCK_TREE_TCL         = $(TOP_FLOW)/clock_tree.tcl
+export CTS_ARGS               = -clk_nets {clk hclk}
+export CLOCK_ROOT_BUFFER      = BUFx24_ASAP7_75t_R
+export CLOCK_TRUNK_BUFFER     = BUFx24_ASAP7_75t_R
+export CLOCK_TRUNK_SPAN       = 110
+export CLOCK_TRUNK_LOADS      = 12
+export CLOCK_BRANCH_BUFFER    = BUFx12f_ASAP7_75t_R
+export CLOCK_BRANCH_LEAVES    = 6
+export CLOCK_BRANCH_SPAN      = 40
+export CLOCK_GATE_CELL        = ICGx5_ASAP7_75t_R
+export CLOCK_GATE_LEAVES      = 8
+export CLOCK_GATE_SPAN        = 60
+export CLOCK_LEAF_BUFFER      = BUFx12_ASAP7_75t_R
+export CLOCK_LEAF_SINKS       = 24
+export CLOCK_LEAF_SPAN        = 40
+export CLOCK_TAP_REACH        = 60
+export SCAN_REORDER_TCL       = $(COMMON)/scan_reorder.tcl
+export SCAN_CHAINS_CTS_FILE   = $(WORK_HOME)/scan_chains_cts.txt
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
 
 # Hold is repaired at both corners with room for the flat timing across the tiles' edge
 export HOLD_SLACK_MARGIN = 10
@@ -110,6 +129,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Scan inputs that miss hold get their delay buffers in one pass before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+
+# ASAP7's technology LEF has no antenna rules, so antenna repair can add no diode and each
+# check_antennas finds nothing, while one check took 16 minutes at the top. The repair loops after
+# global and detailed routing, which run the check again each round, are left out.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # The tile's GDS from its own flow is merged into the top's. Until the tile is routed, the top
 # streams with the tile as an empty cell of its abstract.
@@ -131,5 +156,5 @@ $(TOP_RESULTS)/2_2_floorplan_macro.odb: $(TOP_FLOW)/plan.tcl
 $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(PRE_PDN_TCL) $(TOP_FLOW)/plan.tcl
 $(TOP_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(SCAN_INSERT_TCL)
 $(TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
-$(TOP_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(TOP_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(CLOCK_TREE_TCL) $(SCAN_REORDER_TCL) $(POST_CTS_TCL)
 $(TOP_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)

@@ -1,8 +1,8 @@
-# SRAM clocks from earlier taps of the register tree, port budgets against the built tree, repair
+# Macro clock pins on taps of the built tree, port budgets against the tree, repair
 
 set block [ord::get_db_block]
 
-# The tree as built, before the SRAMs join it
+# The tree as built, before the macros join it
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 set report [open $::env(REPORTS_DIR)/forcepipe_cts.txt w]
@@ -22,8 +22,13 @@ proc clock_arrival_ps {pin corner} {
   return [expr {[dict get $arrivals clk $corner] * 1e12}]
 }
 
-# Nets of the ungated tree from a clock pin up to the root buffer, each with the pin that drives
-# it. Whatever lies below a clock gate is left out, since an SRAM must not hang on a gated clock.
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Nets of the ungated tree from a clock pin up to the root buffer, each with the cell and the pin
+# that drive it. Whatever lies below a clock gate is left out, since a macro must not hang on a
+# gated clock.
 proc clock_taps {iterm} {
   set taps {}
   set net [$iterm getNet]
@@ -53,69 +58,157 @@ proc clock_taps {iterm} {
   return $taps
 }
 
-# Each SRAM hangs on the tap of its input registers' branch whose arrival at FF comes nearest to
-# 60 ps before the earliest of them, so its flat 50 ps hold needs few buffers. A buffer of its own
-# beside the macro's clock pin drives it (about 20 ps at FF, taken off the target), because the
-# tap's driver saw a long wire to the pin take 120 ps. A tap far from the macro pays 0.5 ps a micron.
-set lead 60.0
-set buffer_delay 20.0
-set penalty 0.5
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set dbu [$block getDbUnitsPerMicron]
-puts $report "SRAM clock taps (ps at FF; inputs: earliest arrival at the SRAM's input registers)"
-set placed {}
-foreach entry $::forcepipe_sram_clocks {
-  lassign $entry name net_name
-  set inst [$block findInst $name]
+# Clock pins of the clk registers that drive a macro's inputs and, for a tile, that its outputs
+# reach
+proc macro_registers {name kind} {
   set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
-      lappend inputs [get_pins $name/[[$iterm getMTerm] getName]]
+  set outputs {}
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [get_pins $name/[[$iterm getMTerm] getName]]
+    if {[$iterm isInputSignal]} {
+      lappend inputs $pin
+    } elseif {[$iterm isOutputSignal]} {
+      lappend outputs $pin
     }
   }
-  set arrivals {}
-  set candidates [dict create]
+  set clocks {}
   foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    set arrival [clock_arrival_ps $pin fast]
-    if {$arrival eq ""} {
-      continue
-    }
-    lappend arrivals $arrival
-    foreach tap [clock_taps [sta::sta_to_db_pin $pin]] {
-      dict set candidates [lindex $tap 0] [lrange $tap 1 2]
+    if {![get_property $pin is_port]} {
+      lappend clocks $pin
     }
   }
-  if {![llength $arrivals]} {
-    error "post_cts: no clk register drives $name"
+  if {$kind eq "tile" && [llength $outputs]} {
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set clock [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+      if {[llength $clock]} {
+        lappend clocks $clock
+      }
+    }
   }
-  set earliest [tcl::mathfunc::min {*}$arrivals]
-  set target [expr {$earliest - $lead - $buffer_delay}]
+  set found {}
+  foreach pin [lsort -unique $clocks] {
+    if {[clock_arrival_ps $pin fast] ne ""} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
 
-  set box [[$inst findITerm clk] getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+# The tile's own insertion delay in ps at one corner, midway between the shortest and the longest
+# clock tree path of its Liberty view
+proc tile_latency_ps {corner} {
+  set library [lsearch -inline [set ::env([string toupper $corner]_LIB_FILES)] */tile_$corner.lib]
+  if {$library eq ""} {
+    error "post_cts: no tile view for the $corner corner"
+  }
+  set handle [open $library]
+  set text [read $handle]
+  close $handle
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "post_cts: $library is not in ps"
+  }
+  set values {}
+  foreach kind {min max} {
+    set pattern [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\(\w+\)\s*\{\s*values\("([-0-9.]+)"\)} $kind]
+    if {![regexp $pattern $text -> value]} {
+      error "post_cts: no scalar ${kind}_clock_tree_path in $library"
+    }
+    lappend values $value
+  }
+  return [mean $values]
+}
+
+# Each macro hangs on a tap of its registers' ungated clock paths, through a buffer of its own
+# beside the macro's clock pin, because a tap's driver saw a long wire to the pin take 120 ps. An
+# SRAM's pin is clocked 60 ps before the earliest of its input registers, so its flat 50 ps hold
+# needs few buffers. A tile's pin is clocked earlier than the mean of the registers that it talks
+# to by its own insertion delay, so that its registers and the spine's arrive together. A tile's
+# buffer is a BUFx24, because a view written before the tile's own tree puts the whole clock net
+# on its pin (812 fF). The pin is first expected 20 ps after the tap for the buffer and 0.25 ps
+# for each micron from the tap's nearest pin at FF, and a tap that far away pays that again, since
+# its wire is the weak part. Once placed, each macro takes its tap again with its buffer's own
+# delay. Taps further than CLOCK_TAP_REACH from the pin are not taken: the placed tile's 812 fF
+# once sent every tile to the root, whose added load then delayed the whole tree by 400 ps.
+set sram_lead 60.0
+set buffer_delay 20.0
+set wire_delay 0.25
+set buffer_masters [dict create fakeram [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] tile [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]]
+set dbu [$block getDbUnitsPerMicron]
+set latency [dict create fast [tile_latency_ps fast] slow [tile_latency_ps slow]]
+puts $report [format "Tile insertion delay from its views: %.1f ps at SS, %.1f ps at FF" \
+  [dict get $latency slow] [dict get $latency fast]]
+
+# The best tap {cost net arrival distance} for a pin at x y that should be clocked at goal
+proc tap_choose {candidates goal x y buffer_delay wire_delay} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
-  dict for {tap_name tap} $candidates {
-    lassign $tap driver_inst driver
+  dict for {tap_name driver} $candidates {
     set arrival [clock_arrival_ps $driver fast]
     if {$arrival eq ""} {
       continue
     }
-    set location [$driver_inst getLocation]
-    set distance [expr {(abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)) / double($dbu)}]
-    set cost [expr {abs($arrival - $target) + $penalty * $distance}]
+    set distance ""
+    foreach iterm [[[ord::get_db_block] findNet $tap_name] getITerms] {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {$found} {
+        set length [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu)}]
+        if {$distance eq "" || $length < $distance} {
+          set distance $length
+        }
+      }
+    }
+    if {$distance > $::env(CLOCK_TAP_REACH)} {
+      continue
+    }
+    set expected [expr {$arrival + $buffer_delay + $wire_delay * $distance}]
+    set cost [expr {abs($expected - $goal) + $wire_delay * $distance}]
     if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $tap_name $arrival $distance]
+      set best [list $cost $tap_name $expected $distance]
     }
   }
+  return $best
+}
+
+set macros {}
+puts $report "Macro clock taps (ps at FF)"
+foreach entry $::forcepipe_macro_clocks {
+  lassign $entry name kind
+  set inst [$block findInst $name]
+  set registers [macro_registers $name $kind]
+  if {![llength $registers]} {
+    error "post_cts: no clk register drives $name"
+  }
+  set arrivals [lmap pin $registers {clock_arrival_ps $pin fast}]
+  if {$kind eq "tile"} {
+    set reference [mean $arrivals]
+    set goal [expr {$reference - [dict get $latency fast]}]
+  } else {
+    set reference [tcl::mathfunc::min {*}$arrivals]
+    set goal [expr {$reference - $sram_lead}]
+  }
+  set candidates [dict create]
+  foreach pin $registers {
+    foreach tap [clock_taps [sta::sta_to_db_pin $pin]] {
+      dict set candidates [lindex $tap 0] [lindex $tap 2]
+    }
+  }
+
+  set box [[$inst findITerm clk] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best [tap_choose $candidates $goal $pin_x $pin_y $buffer_delay $wire_delay]
   if {$best eq ""} {
     error "post_cts: no tap found for $name"
   }
-  lassign $best cost tap_name arrival distance
+  lassign $best cost tap_name expected distance
   set buffer_name "[string map {/ _} $name]_clock_buffer"
+  set buffer_master [dict get $buffer_masters $kind]
   set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
   $buffer setLocation [expr {$pin_x - [$buffer_master getWidth] / 2}] $pin_y
   $buffer setPlacementStatus PLACED
@@ -124,47 +217,36 @@ foreach entry $::forcepipe_sram_clocks {
   [$buffer findITerm A] connect [$block findNet $tap_name]
   [$buffer findITerm Y] connect $buffer_net
   [$inst findITerm clk] connect $buffer_net
-  lappend placed $name $earliest $buffer
-  puts $report [format "  %-22s inputs %3d at %6.1f, target %6.1f, tap %s at %6.1f, %5.1f um away" \
-    $name [llength $arrivals] $earliest $target $tap_name $arrival $distance]
+  lappend macros [list $name $goal $buffer $candidates $pin_x $pin_y $distance]
+  puts $report [format "  %-22s %3d registers at %6.1f, pin goal %6.1f, tap %s, expected %6.1f, %5.1f um away" \
+    $name [llength $registers] $reference $goal $tap_name $expected $distance]
 }
 
 detailed_placement
 estimate_parasitics -placement
 
-# The buffer and its wire can take more than estimated. A buffer whose SRAM is clocked less than
-# 50 ps ahead of its earliest input register moves one level up the tree, up to three times.
-for {set round 0} {$round < 3} {incr round} {
-  set moved 0
-  foreach {name earliest buffer} $placed {
-    if {[clock_arrival_ps [get_pins $name/clk] fast] <= $earliest - $lead + 10} {
-      continue
-    }
-    set input [$buffer findITerm A]
-    set driver ""
-    foreach other [[$input getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]] || [$driver findITerm A] eq "NULL"} {
-      continue
-    }
-    set parent [[$driver findITerm A] getNet]
+set moved 0
+foreach entry $macros {
+  lassign $entry name goal buffer candidates pin_x pin_y distance
+  set input [$buffer findITerm A]
+  set delay [expr {[clock_arrival_ps [get_pins $name/clk] fast] - [clock_arrival_ps [get_pins [$buffer getName]/A] fast]
+    - $wire_delay * $distance}]
+  set best [tap_choose $candidates $goal $pin_x $pin_y $delay $wire_delay]
+  if {[lindex $best 1] ne [[$input getNet] getName]} {
     $input disconnect
-    $input connect $parent
+    $input connect [$block findNet [lindex $best 1]]
     incr moved
   }
-  if {!$moved} {
-    break
-  }
+}
+if {$moved} {
+  detailed_placement
   estimate_parasitics -placement
 }
-foreach {name earliest buffer} $placed {
-  set input [$buffer findITerm A]
-  puts $report [format "  %-22s clock pin at %6.1f ps at FF, %5.1f ahead of its earliest input register, from %s" $name \
-    [clock_arrival_ps [get_pins $name/clk] fast] [expr {$earliest - [clock_arrival_ps [get_pins $name/clk] fast]}] \
-    [[$input getNet] getName]]
+foreach entry $macros {
+  lassign $entry name goal buffer
+  set arrival [clock_arrival_ps [get_pins $name/clk] fast]
+  puts $report [format "  %-22s clock pin at %6.1f ps at FF, %6.1f from its goal, from %s" $name $arrival \
+    [expr {$arrival - $goal}] [[[$buffer findITerm A] getNet] getName]]
 }
 
 # Port budgets against the built tree
@@ -193,8 +275,29 @@ proc macro_pins {master kind} {
   return $pins
 }
 
-# Hold at the SRAM pins and the tiles' pins, and the tree's arrivals, before and after repair
-proc boundary_report {handle title} {
+# Whether a register's clock passes a clock gate on its way from the port
+proc behind_gate {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Hold at the SRAM and tile pins, and the tree's arrivals, gated and free, before and after repair
+proc boundary_report {handle title latency} {
   puts $handle "\n$title"
   foreach master {fakeram_256x128 fakeram_256x64 tile} {
     set worst ""
@@ -213,19 +316,34 @@ proc boundary_report {handle title} {
     }
     puts $handle [format "  %-16s worst hold slack at its inputs %s ps, %d inputs below 0" $master $worst $failing]
   }
-  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
-  foreach corner {slow fast} {
-    set registers [lmap {pin corners} $latencies {expr {[dict get $corners $corner] * 1e12}}]
-    set tiles [lmap pin [macro_pins tile clock] {clock_arrival_ps $pin $corner}]
-    puts $handle [format "  %-5s clk registers %d, arrival %.1f to %.1f, mean %.1f; tile clock pins %.1f to %.1f" $corner \
-      [llength $registers] [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
-      [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] \
-      [tcl::mathfunc::min {*}$tiles] [tcl::mathfunc::max {*}$tiles]]
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  foreach clock {clk hclk} {
+    set latencies [dict get $all $clock]
+    set kinds [dict create]
+    dict for {pin corners} $latencies {
+      dict lappend kinds [expr {[behind_gate $pin] ? "gated" : "free"}] $pin
+    }
+    foreach corner {slow fast} {
+      set line [format "  %-5s %-4s" $corner $clock]
+      foreach kind {free gated} {
+        if {![dict exists $kinds $kind]} {
+          continue
+        }
+        set times [lmap pin [dict get $kinds $kind] {expr {[dict get $latencies $pin $corner] * 1e12}}]
+        append line [format ", %s %d at %.1f to %.1f, mean %.1f" $kind [llength $times] \
+          [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
+      }
+      if {$clock eq "clk"} {
+        set tiles [lmap pin [macro_pins tile clock] {expr {[clock_arrival_ps $pin $corner] + [dict get $latency $corner]}}]
+        append line [format ", tile registers %.1f to %.1f" [tcl::mathfunc::min {*}$tiles] [tcl::mathfunc::max {*}$tiles]]
+      }
+      puts $handle $line
+    }
   }
   puts $handle [format "  worst setup slack %.1f ps at SS, worst hold slack %.1f ps at FF" \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 }
-boundary_report $report "Before repair"
+boundary_report $report "Before repair" $latency
 flush $report
 
 repair_timing_helper
@@ -233,7 +351,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-boundary_report $report "After repair"
+boundary_report $report "After repair" $latency
 close $report
 puts [exec cat $::env(REPORTS_DIR)/forcepipe_cts.txt]
 

@@ -1,48 +1,65 @@
-# Clock tree of the top: wire model, and the SRAMs held off the tree builder's macro tree
+# Clock trees of the top: wire model, macro clock pins held off, own trees, chains in leaf order
 
 # Clock nets route on M5 and above, far less resistive than the platform's mean wire
 set_wire_rc -clock -layer M5
 
-# Placement buffered the long wires from the clock ports with buffers of any flavour. They go, so
-# that the tree starts at the port and every clock buffer is the tree builder's own RVT one.
+# Placement buffered the long clock wires, from the ports and behind the gates, with buffers of
+# any flavour. They go, so that every clock cell is one of the tree's own RVT cells.
 set block [ord::get_db_block]
-set port_buffers {}
-foreach port {clk hclk} {
-  set net [[$block findBTerm $port] getNet]
-  while {$net ne "NULL"} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && [string match wire* [$inst getName]]} {
-        lappend port_buffers [$inst getName]
-        set next [[$inst findITerm Y] getNet]
-      }
+set clock_buffers {}
+set nets [lmap port {clk hclk} {[$block findBTerm $port] getNet}]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
     }
-    set net $next
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend clock_buffers [$inst getName]
+      lappend nets [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master]} {
+      lappend nets [[$inst findITerm GCLK] getNet]
+    }
   }
 }
-if {[llength $port_buffers]} {
-  remove_buffers {*}$port_buffers
+if {[llength $clock_buffers]} {
+  remove_buffers {*}$clock_buffers
 }
-puts "forcepipe cts: [llength $port_buffers] buffers removed from the clock ports' nets"
+puts "forcepipe cts: [llength $clock_buffers] buffers removed from the clock nets"
 
-# The tree builder puts SRAMs and tiles on one macro tree and balances it as a whole, which clocks
-# an SRAM well before its own input registers and costs hold buffers at every SRAM pin. We take
-# the SRAMs' clock pins off the net here, so the tree balances the registers against the tiles'
-# insertion delay alone, and post_cts.tcl hangs each SRAM on an earlier tap of the register tree.
-set ::forcepipe_sram_clocks {}
+# The tiles' and SRAMs' clock pins leave the net. The tree then holds registers and gates alone,
+# and post_cts.tcl hangs every macro on the tap that suits it: an SRAM ahead of its input
+# registers for its flat 50 ps hold, a tile earlier than the spine's registers by its own
+# insertion delay.
+set ::forcepipe_macro_clocks {}
+set counts [dict create tile 0 fakeram 0]
 foreach inst [$block getInsts] {
-  if {![string match fakeram_* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  set kind [expr {$master eq "tile" ? "tile" : [string match fakeram_* $master] ? "fakeram" : ""}]
+  if {$kind eq ""} {
     continue
   }
   set pin [$inst findITerm clk]
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
     error "pre_cts: [$inst getName] has no clock pin on a net"
   }
-  lappend ::forcepipe_sram_clocks [list [$inst getName] [[$pin getNet] getName]]
+  lappend ::forcepipe_macro_clocks [list [$inst getName] $kind [[$pin getNet] getName]]
+  dict incr counts $kind
   $pin disconnect
 }
-if {[llength $::forcepipe_sram_clocks] != 9} {
-  error "pre_cts: [llength $::forcepipe_sram_clocks] SRAM clock pins found, not 9"
+if {[dict get $counts tile] != 8 || [dict get $counts fakeram] != 9} {
+  error "pre_cts: clock pins of [dict get $counts tile] tiles and [dict get $counts fakeram] SRAMs found, not 8 and 9"
 }
-puts "forcepipe cts: [llength $::forcepipe_sram_clocks] SRAM clock pins held off the tree"
+puts "forcepipe cts: clock pins of 8 tiles and 9 SRAMs held off the tree"
+
+source $::env(CLOCK_TREE_TCL)
+
+# The chains were stitched by location before the tree. They are stitched again in leaf order,
+# so that neighbours on a chain share their clock path down to the leaf and their shift paths
+# need no hold buffers. Chains 0 to 3 are the top's own; the others pass through the tiles.
+source $::env(SCAN_INSERT_TCL)
+source $::env(SCAN_REORDER_TCL)
+scan_reorder scan_in scan_out 4 $::env(SCAN_CHAINS_CTS_FILE)
