@@ -80,3 +80,12 @@ before the clock tree are with ideal clocks.
      - 0
      -
      - 430.38 x 215.19 um, placed tile views
+   * - ``tile-final-1``
+     - tile
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +15.7 ps
+     - 0
+     - +10.4 ps
+     - 0
+     - 0
+     - 3,219 um2 of cells, 21,273 cells
