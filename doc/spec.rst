@@ -655,15 +655,16 @@ top is widened instead. Its height is 2 H + 93 and its width 4 H + 186, which
 is 150 - 2 H more than the columns need. That extra width becomes a west-end
 section for the sequencer, the AHB slave and the microcode SRAM.
 
-The one-lane tile of 91.53 x 61.02 um is such a case. The column pitch, a tile
-and a 12 um channel rounded down to whole sites, is 103.52 um, so the columns
-take 3 x 103.52 + 91.53 = 402.08 um. A 2:1 outline over them would
-leave a spine of 402.08 / 2 - 2 x 61.02 = 79.0 um, so the floor sets the spine
-at 93.15 um (345 rows). The top is 2 x 61.02 + 93.15 = 215.19 um tall and
-430.38 um wide, and the west section is 430.38 - 402.08 = 28.30 um wide. It
-holds the 16.72 x 42 um microcode SRAM with its 2 um halos (20.72 um). This
-outline follows from the rules above, and the top has not yet been
-floorplanned with the one-lane tile.
+The one-lane tile of 91.53 x 61.02 um is such a case. Its pins on M5 must meet
+the top's M5 tracks, so the tiles stand on a grid of 0.432 um, the least common
+multiple of the site width and the M5 pitch (run ``top-cts-1``). The column
+pitch, a tile and a channel of at most 12 um on that grid, is 103.248 um, which
+gives channels of 11.718 um, and the columns take 3 x 103.248 + 91.53 =
+401.27 um, from x = 28.944 um to 0.162 um short of the east edge. A 2:1
+outline over them would leave a spine of 79 um, so the floor sets the spine at
+93.15 um (345 rows). The top is 2 x 61.02 + 93.15 = 215.19 um tall and
+430.38 um wide, and the west section is 28.944 um wide. It
+holds the 16.72 x 42 um microcode SRAM with its 2 um halos (20.72 um).
 
 The two 16.72 x 84 um buffers of a column stand upright in its spine section,
 one in R0 and one in MY, each with its pins toward its feeder. The

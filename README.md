@@ -10,35 +10,36 @@ microcode arrive over a 32-bit AHB-Lite port on its own clock.
 
 ![The top after global placement: tiles in two rows on the spine that holds the j-buffers](runs/forcepipe-place.png)
 
-The block is **not signed off**. Both levels are placed at 800 MHz with positive setup slack at SS,
-the RTL passes its bench, coverage and mutant bars, and the placed netlists pass the equivalence,
-RTL, gate-level, structure and crossing checks. Clock trees, routing, GDS and the whole sign-off
-run of each level are the next work: the tile has its own clock tree and routes on M1 to M6 with no
-router violations (run `tile-cts-1`), and its fill, GDS, views and sign-off run come next. The top's first trees left up to
--145 ps of hold between gated branches (run `top-cts-1`). Every open item stands in
-`signoff/pending` with its figure. The RTL is frozen at commit b018a4b: a later RTL change needs a reason from a report, a review or a failing test.
+The block is **not signed off**. The tile passes its whole sign-off run on its final routed
+database (SIGNOFF PASS, run `tile-final-1`). The top is placed, has its clock trees and is globally
+routed without overflow, but its detailed routing stops after the first pass on four j-buffer read
+nets (DRT-0206, run `top-route-1`), so the top has no routed database, GDS or whole sign-off run
+yet. Every open item stands in `signoff/pending` with its figure. The RTL is frozen at commit
+b018a4b: a later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from commit f457c69. Each row names the run that made it, and `runs/` describes the
-runs.
+Each row names the run that made its figure, and `runs/` describes the runs.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock `clk` | 800 MHz (1.25 ns) | tile +186 ps worst setup slack at SS, ideal clocks, after global placement | tile-place-1 |
-| | | top +76.8 ps worst setup slack at SS, ideal clocks, after placement | top-place-1 |
+| Clock `clk` | 800 MHz (1.25 ns) | tile: +15.7 ps setup at SS, +10.4 ps hold at FF, both modes, extracted parasitics | tile-final-1 |
+| | | top: +1.4 ps setup at SS, +9.8 ps hold at FF at global route (flow's estimate); not routed | top-route-1 |
 | Kernel rate | at most 48 cycles per interaction per lane | 48.000 | bench workload run |
-| Bench on RTL | every run passes | 11 of 11; coverage 98.85% of lines, 97.78% of branches; mutants 30 of 30 and 18 of 20 caught | sign-off `--only lock,design,bench,coverage,mutants` |
 | Sustained rate over 336-record passes | (reported) | 125.2 million interactions per second, 131.3 cycles of overhead per pass | bench workload run |
-| Tile size | 28,000 cells planned, 1 or 2 lanes | 20,514 cells at one lane (38,649 at two) | tile-synth-lanes |
-| Tile utilization | 58% | 58.68% | tile-place-1 |
+| Bench on RTL | every run passes; coverage 90% | 12 of 12 runs; 98.92% of lines, 97.78% of branches | sign-off `--only lock,design,bench,coverage,mutants` at commit b018a4b |
+| Mutants | 85% and 70% | top: 30 of 30 and 19 of 20 caught; tile: 26 of 30 and 16 of 20 in its whole run, 30 of 30 and 15 of 20 with the custom-kernel scenario | same, tile-final-1 and `--only mutants` on the tile |
+| Tile size | 28,000 cells planned, 1 or 2 lanes | 20,514 cells at one lane after synthesis (38,649 at two), 21,273 in the final database | tile-synth-lanes, tile-final-1 |
+| Top size | 16,000 cells planned | 32,526 standard cells after placement | top-route-1 |
+| Tile utilization | 58% | 58.68% after placement, 61.6% in the final database (repair and 1,083 hold buffers) | tile-place-1, tile-final-1 |
 | Tile outline | 1.5 : 1, pins on one long edge | 91.53 x 61.02 um, all 268 pins on the north edge | tile-place-1 |
-| Top outline and channels | 2 : 1, channels at most 12 um, spine at least 93 um | 430.38 x 215.19 um, channels 11.99 um, spine 93.15 um | top-place-1 |
-| Vt mix, each level | SLVT at most 35%, RVT at least 30% | tile 22.0% SLVT, 69.9% RVT; top 24.3% SLVT, 64.1% RVT (placed databases, not final) | tile-place-1, top-place-1 |
-| Tile clock tree | latency and skew as low as the kit allows | 222 ps mean latency, 24 ps skew at SS; 129 ps and 19 ps at FF; 865 hold buffers (global route) | tile-cts-1 |
-| Static IR drop | 3% per rail (0.75% tile, 2.25% top) | not measured on a routed database | |
-| Setup and hold in `func` and `shift`, SS and FF | met | tile at global route: +164 ps setup, +9.6 ps hold in `func`; top after its tree: +13.5 ps setup, -82.6 ps hold at FF; no extracted run | tile-cts-1, top-cts-1 |
-| DRC, LVS, antennas | clean | tile: 0 router violations after detailed routing; the decks have not run | tile-cts-1 |
+| Top outline and channels | 2 : 1, channels at most 12 um | 430.38 x 215.19 um, channels 11.718 um, spine 93.15 um | top-cts-1 |
+| Vt mix, each level | SLVT at most 35%, RVT at least 30% | tile 1.48% SLVT, 98.28% RVT (final database); top 24.3% SLVT, 64.1% RVT (placed database) | tile-final-1, top-place-1 |
+| Tile clock tree | latency and skew as low as the kit allows | view insertion delay 201.5 ps at SS, 149.3 at TT, 119.1 at FF | tile-final-1 |
+| Top clock tree | balanced to the tiles (R12), SRAM hold (R13) | registers 598.7 to 689.3 ps at SS, 347.3 to 445.1 ps at FF; SRAM inputs +42.7 ps hold; one tile 150 ps late | top-route-1 |
+| Static IR drop | 3% per rail (0.75% tile, 2.25% top) | tile passes its 0.75% share in sign-off; the top is not measured | tile-final-1 |
+| DRC, LVS, antennas | clean | tile: DRC and LVS pass in sign-off, no antenna rules in the kit; top not run | tile-final-1 |
+| Tile power | (reported) | 3.78 mW at TT on the workload | tile-final-1 |
 
 ## Verification
 
@@ -46,24 +47,36 @@ runs.
   arithmetic and of the tile, `signoff run` on the sources and bench with coverage and mutants, the tile flow
   through global placement, `signoff run --early` on both levels and the floorplan check.
 - The top-level bench (`tb/forcepipe_tb.sv`) is written from the specification and checks every
-  result word bit for bit against the model (`model/forcepipe_model.py`). It has eleven runs.
+  result word bit for bit against the model (`model/forcepipe_model.py`). Its twelve runs hold
+  eighteen scenarios, each from a full reset of both domains, among them the reset, first-cycle
+  and queue cases of the design review (R17, R20 to R24) and a custom kernel that reaches operand
+  sources and register-file rows the shipped kernel leaves unused.
 - Own checks beside the sign-off command: `tests/xcheck` (four-state Icarus run with the R11 capture
-  cycle), `tests/scan` (scan shift through every chain of a placed netlist), `scripts/vt_share.py`,
-  `scripts/layout_figures.py` and `scripts/check_floorplan.py`.
-
+  cycle, 6 of 6 pass), `tests/scan` (scan shift through every chain; the tile's four chains pass on
+  its final database), `scripts/vt_share.py`, `scripts/layout_figures.py`, `scripts/flat_timing.py`,
+  `scripts/ir_budget.py` and `scripts/check_floorplan.py`. The top's scan shift, flat timing and IR
+  sum wait for the top's final database.
 - `make signoff` rebuilds both levels to GDS, runs `signoff run` on each and then the own checks;
-  `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC. Neither has completed yet.
+  `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC. Neither has completed, since
+  the top does not route yet.
 
 ## Known weaknesses
 
 - One lane per tile: the first synthesis put the two-lane tile at 38,649 cells, so the block runs
   8 interactions per 48 cycles, half the plan's rate (design review R19).
-- The top's own logic is 32,981 cells against the estimate of 16,000; the reduction, the result
+- The top's own logic is 32,526 cells against the estimate of 16,000; the reduction, the result
   FIFO and the descriptor registers are the largest parts.
-- `hresetn` during a START can queue a partly cleared descriptor (design review R17), and two
-  mutants survive the bench (see `signoff/pending`).
-- The four FP32 units each carry their own copy of the prefix-adder function.
-- 702 of the tile's 865 hold buffers sit on its `ucode` and `jword` inputs, because their minimum
+- The top does not complete detailed routing: four read nets of j-buffers 2, 4, 5 and 7 (bit 50)
+  end the first pass with DRT-0206, also after their loads were moved (run `top-route-1`).
+- `u_tile_2` hangs on a clock branch 150 ps after its goal at FF, because the tap search found no
+  trunk within 60 um (run `top-route-1`).
+- The tile's final utilization is 61.6%, over the 58% target, from repair and hold buffers.
+- Mutant 92 of the top survives (shown equivalent by a scratch proof), and tile mutants 90, 94, 95,
+  105 and 107 survive: each only changes state that the interface leaves unspecified after `rst_n`.
+- `ahb_hreadyout` is combinational from the `hresetn` pin during the reset (R18).
+- Some bench reset pulses are shorter than the specified minimum of four hclk cycles, which tests
+  the design beyond its specification but not at it.
+- 702 of the tile's hold buffers sit on its `ucode` and `jword` inputs, because their minimum
   input delay is 0 ps from the mean clock arrival.
 
 ## Tools
