@@ -2328,7 +2328,24 @@ module forcepipe_tb;
     return values[values.size() == 1 ? 0 : n];
   endfunction
 
+  // microcode image and PROG value from <base>.hex and <base>.prog
+  task automatic load_kernel(input string base);
+    for (int n = 0; n < 256; n++)
+      ucode_image[n] = '0;
+    prog_image[0] = '0;
+    $readmemh({base, ".hex"}, ucode_image);
+    $readmemh({base, ".prog"}, prog_image);
+    prog_value = prog_image[0];
+    prog_end = int'(prog_value[23:16]);
+    if (prog_value === '0 || prog_value[7:0] > prog_value[15:8] || prog_value[15:8] > prog_value[23:16]) begin
+      $display("error: %s.prog holds no valid PROG value (%08h)", base, prog_value);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
   // vectors of the scenario test_name
+  // A case file with bit 80 of its header set runs its own microcode, which lies beside it.
   task automatic load_case();
     for (int n = 0; n < VECTOR_DEPTH; n++)
       vectors[n] = '0;
@@ -2348,6 +2365,10 @@ module forcepipe_tb;
       $display("BENCH FAIL");
       $finish;
     end
+    if (vectors[0][80])
+      load_kernel($sformatf("tests/cases/%s_ucode", test_name));
+    else
+      load_kernel("microcode/kernel");
     cache_passes();
   endtask
 
@@ -2388,18 +2409,6 @@ module forcepipe_tb;
     void'($urandom(pick(seeds, 0).atoi()));
     void'($value$plusargs("cycles=%d", cycle_limit));
 
-    for (int n = 0; n < 256; n++)
-      ucode_image[n] = '0;
-    prog_image[0] = '0;
-    $readmemh("microcode/kernel.hex", ucode_image);
-    $readmemh("microcode/kernel.prog", prog_image);
-    prog_value = prog_image[0];
-    prog_end = int'(prog_value[23:16]);
-    if (prog_value === '0 || prog_value[7:0] > prog_value[15:8] || prog_value[15:8] > prog_value[23:16]) begin
-      $display("error: microcode/kernel.prog holds no valid PROG value (%08h)", prog_value);
-      $display("BENCH FAIL");
-      $finish;
-    end
     test_name = tests[0];
     load_case();
     $display("test %s: %0d passes, PROG %08h, clk %0.3f ns, hclk %0.3f ns at %0.3f ns", test_name, pass_total,
@@ -2452,6 +2461,7 @@ module forcepipe_tb;
         "start_queue_full": run_start_queue_full();
         "ahb_first_cycle_after_reset": run_ahb_first_cycle_after_reset();
         "hresetn_start_sweep": run_hresetn_start_sweep();
+        "custom_kernel": run_sequence(READY_RANDOM, GAP_WORD_2);
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       if (tests.size() > 1)

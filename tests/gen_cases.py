@@ -10,12 +10,17 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
+from model import asm  # noqa: E402
 from model import forcepipe_model as model  # noqa: E402
+from model import fp32  # noqa: E402
+from model import ucode_sim  # noqa: E402
 
 MAGIC = 0x46504331
 PASS_WORDS = 24
 # header bit of a pass that runs with an empty epilogue (PROG's prog_end set to loop_end)
 NO_EPILOGUE = 1 << 120
+# header bit of a case file whose scenario runs its own microcode, tests/cases/<name>_ucode.hex and .prog
+OWN_MICROCODE = 1 << 80
 RESULT_WORDS = 8 * model.LANES + 1
 FIFO_DEPTH = 32
 MASK32 = 0xFFFFFFFF
@@ -71,10 +76,11 @@ def random_scales(rng):
 # a case file: passes that take their records from a shared pool
 
 class CaseFile:
-    def __init__(self, name, pool):
+    def __init__(self, name, pool, kernel=None):
         self.name = name
         self.pool = pool
         self.passes = []
+        self.kernel = kernel
 
     def extend(self, records):
         """Appends records to the pool and returns the offset of the first."""
@@ -82,10 +88,13 @@ class CaseFile:
         self.pool.extend(records)
         return start
 
-    def add(self, count, offset, iparts, eps2, scales, label, epilogue=True):
-        """A pass without its epilogue drains nothing, so it has no result words."""
+    def add(self, count, offset, iparts, eps2, scales, label, epilogue=True, expected=None):
+        """A pass without its epilogue drains nothing, so it has no result words.
+
+        expected gives the result words of a pass that does not run the shipped kernel.
+        """
         records = [self.pool[(offset + n) % len(self.pool)] for n in range(count)] if count else []
-        results = model.run_pass(iparts, records, eps2, scales)
+        results = expected(iparts, records, eps2, scales) if expected else model.run_pass(iparts, records, eps2, scales)
         if len(results) != RESULT_WORDS:
             raise ValueError(f"{self.name}: the model gave {len(results)} result words")
         if not epilogue:
@@ -98,6 +107,7 @@ class CaseFile:
         if len(self.pool) == 0:
             raise ValueError(f"{self.name}: empty record pool")
         header = len(self.passes) | (len(self.pool) << 32) | (RESULT_WORDS << 64) | (MAGIC << 96)
+        header |= OWN_MICROCODE if self.kernel else 0
         words = [header]
         for entry in self.passes:
             first = entry["count"] | ((entry["offset"] % len(self.pool)) << 32)
@@ -121,6 +131,9 @@ class CaseFile:
                          + ("" if entry["epilogue"] else ", no epilogue and no result words"))
         lines += [f"{word:032x}" for word in self.words()]
         (folder / f"{self.name}.hex").write_text("\n".join(lines) + "\n")
+        if self.kernel:
+            program, source = self.kernel
+            asm.write_outputs(program, source, folder / f"{self.name}_ucode.hex", folder / f"{self.name}_ucode.prog")
 
 
 # runs
@@ -467,9 +480,155 @@ def hresetn_start_sweep(rng):
     return cases
 
 
+# custom kernel
+
+CUSTOM_KERNEL = "tests/cases/custom_kernel.s"
+SUBNORMAL = 0x00000123
+OTHER_SUBNORMAL = 0x007FFF00
+
+
+def custom_kernel_results(iparts, records, eps2, scales):
+    """Result words of tests/cases/custom_kernel.s, from the control-word and timing rules of the specification.
+
+    Its body loads the record in words 0 to 2 and then, for that record, adds vy x 1 to ax, vx x 1 to ay with
+    the skip flag of the record three iterations back, vx + vy and vz - m to the nearest neighbour, and the
+    products vx x 3, vy x 0.5, vx x vy and the sum vx + vz, each through a register, to az, jx, jy and jz,
+    and the i-particle's vx (multiplier source 7) times vy to the potential. The sum is moved from row 26 to
+    row 31 on its way.
+    """
+    loop_extra = 1
+    ipart = iparts[0]
+    signed = model.scale_list(scales)
+    padded = model.pad_records(records)
+    rounds = len(padded) // model.TILES
+    state = [[model.TileLane()] for _ in range(model.TILES)]
+
+    def skip(record):
+        return bool(record.get("null", 0)) or (record["index"] & MASK32) == (ipart["index"] & MASK32)
+
+    def accumulate(lane, a, product):
+        value, flag = fp32.to_fixed(product, signed[a // 3])
+        lane.acc[a], clamped = fp32.acc_add(lane.acc[a], value)
+        lane.flags[a] = lane.flags[a] or flag or clamped
+
+    for tile in range(model.TILES):
+        lane = state[tile][0]
+        history = [None] * 4
+        for k in range(rounds + loop_extra):
+            slot = k * model.TILES + tile
+            record = padded[slot] if k < rounds else None
+            history = history[1:] + [record]
+            newest, oldest = history[3], history[0]
+            if slot >= len(records):
+                # the fields of a feeder or padding null record are not specified, so nothing may use them
+                if oldest is not None and not skip(oldest):
+                    raise ValueError("the record of age 3 counts while a null record is staged")
+                continue
+            vx, vy, vz, m = record["vx"], record["vy"], record["vz"], record["m"]
+            if not skip(newest):
+                accumulate(lane, 0, fp32.fmul(vy, fp32.ONE))
+            if oldest is not None and not skip(oldest):
+                accumulate(lane, 1, fp32.fmul(vx, fp32.ONE))
+            if not skip(newest):
+                for r2 in (fp32.fadd(vx, vy), fp32.fsub(vz, m)):
+                    lane.nn = min(lane.nn, (r2 << 32) | (record["index"] & MASK32))
+                accumulate(lane, 2, fp32.fmul(fp32.fmul(vx, fp32.THREE), fp32.ONE))
+                accumulate(lane, 3, fp32.fmul(fp32.fmul(vy, fp32.HALF), fp32.ONE))
+                accumulate(lane, 4, fp32.fmul(fp32.fmul(vx, vy), fp32.ONE))
+                accumulate(lane, 5, fp32.fmul(fp32.fadd(fp32.fadd(vx, vz), fp32.MINUS_ZERO), fp32.ONE))
+                accumulate(lane, 6, fp32.fmul(ipart["vx"], vy))
+    return model.reduce_tiles(state)
+
+
+def custom_kernel(rng):
+    """Passes of a kernel that uses multiplier sources 3, 4 and 7, record age 3, rows 26 to 29 and 31, and zero sums.
+
+    A zero sum reaches the result port only as the r2 of the nearest neighbour, where -0 (0x80000000) sorts
+    above +0. Each pass that expects +0 therefore has one record, in tile 0, and the other sum of that record
+    is -1.0, which sorts above both.
+    """
+    source = ROOT / CUSTOM_KERNEL
+    program = asm.parse(source.read_text())
+    cases = CaseFile("custom_kernel", [], kernel=(program, CUSTOM_KERNEL))
+    iparts = random_ipair(rng)
+    me = iparts[0]["index"]
+    minus_one = f32(-1.0)
+    zero, minus_zero = 0, fp32.MINUS_ZERO
+
+    def values(index, vx, vy, vz, m, null=0):
+        return particle(0, 0, 0, vx, vy, vz, m, index, null)
+
+    def random_value():
+        return f32(rng.uniform(-1.0, 1.0))
+
+    def random_record(index, null=0):
+        return values(index, random_value(), random_value(), random_value(), f32(rng.uniform(1e-4, 1e-2)), null)
+
+    def self_or_null(index):
+        return random_record(me) if rng.random() < 0.5 else random_record(index, null=1)
+
+    def spread_records(rounds, first_index):
+        """Skipped records in the first rounds and all of round rounds - 3, real records elsewhere."""
+        records = []
+        for k in range(rounds):
+            for tile in range(model.TILES):
+                index = first_index + 8 * k + tile
+                if k == rounds - 3 or (k < rounds - 3 and rng.random() < 0.3):
+                    records.append(self_or_null(index))
+                else:
+                    records.append(random_record(index))
+        return records
+
+    for rounds, first_index in ((6, 0x21000), (3, 0x22000)):
+        start = cases.extend(spread_records(rounds, first_index))
+        cases.add(8 * rounds, start, iparts, f32(1e-3), random_scales(rng), "sources 3, 4 and 7, age 3, rows 26 to 29 and 31",
+                  expected=custom_kernel_results)
+
+    # sums that are -0 in every tile
+    negative_adds = [(minus_zero, minus_zero), (SUBNORMAL | fp32.SIGN, minus_zero), (minus_zero, OTHER_SUBNORMAL | fp32.SIGN),
+                     (SUBNORMAL | fp32.SIGN, OTHER_SUBNORMAL | fp32.SIGN)]
+    negative_subtracts = [(minus_zero, zero), (SUBNORMAL | fp32.SIGN, zero), (minus_zero, OTHER_SUBNORMAL),
+                          (SUBNORMAL | fp32.SIGN, SUBNORMAL)]
+    records = []
+    for tile in range(model.TILES):
+        vx, vy = negative_adds[tile % 4]
+        vz, m = negative_subtracts[(tile + 1) % 4]
+        if fp32.fadd(vx, vy) != minus_zero or fp32.fsub(vz, m) != minus_zero:
+            raise ValueError("a sum of the -0 pass is not -0")
+        records.append(values(0x23000 + tile, vx, vy, vz, m))
+    cases.add(8, cases.extend(records), iparts, f32(1e-3), random_scales(rng), "-0 sums in every tile",
+              expected=custom_kernel_results)
+
+    # sums that are +0, one per pass in tile 0
+    positive_adds = [(zero, zero), (zero, minus_zero), (minus_zero, zero), (SUBNORMAL, OTHER_SUBNORMAL | fp32.SIGN),
+                     (SUBNORMAL | fp32.SIGN, zero), (f32(1.5), f32(-1.5))]
+    positive_subtracts = [(zero, zero), (zero, minus_zero), (minus_zero, minus_zero),
+                          (SUBNORMAL | fp32.SIGN, OTHER_SUBNORMAL | fp32.SIGN), (f32(1.5), f32(1.5))]
+    probes = [(a, b, minus_one, zero, "+0 from %08x + %08x" % (a, b)) for a, b in positive_adds]
+    probes += [(minus_one, zero, a, b, "+0 from %08x - %08x" % (a, b)) for a, b in positive_subtracts]
+    for number, (vx, vy, vz, m, label) in enumerate(probes):
+        if min(fp32.fadd(vx, vy), fp32.fsub(vz, m)) != zero:
+            raise ValueError(f"{label}: the smaller sum is not +0")
+        index = 0x24000 + 16 * number
+        records = [values(index, vx, vy, vz, m)] + [random_record(index + n, null=1) for n in range(1, 8)]
+        cases.add(8, cases.extend(records), iparts, f32(1e-3), random_scales(rng), label,
+                  expected=custom_kernel_results)
+
+    # the executor of the microcode must agree, as a check of the kernel's timing
+    image = [asm.encode_word(word) for word in program.words]
+    prog = {"loop_start": program.loop_start, "loop_end": program.loop_end,
+            "prog_end": len(program.words) - 1, "loop_extra": program.loop_extra}
+    for entry in cases.passes:
+        records = [cases.pool[entry["offset"] + n] for n in range(entry["count"])]
+        executed = ucode_sim.run_pass(image, prog, entry["iparts"], records, entry["eps2"], entry["scales"])
+        if executed != entry["results"]:
+            raise ValueError(f"custom_kernel, {entry['label']}: the microcode executor disagrees")
+    return cases
+
+
 RUNS = (workload, host_gaps, back_to_back, reset_clk, reset_ahb, backpressure, values, ahb_errors, mixed, slow_clk,
         no_epilogue, reset_clk_ahb_abort, kernel_bubbles, start_after_reset_clk, start_queue_full,
-        ahb_first_cycle_after_reset, hresetn_start_sweep)
+        ahb_first_cycle_after_reset, hresetn_start_sweep, custom_kernel)
 
 
 def main():
