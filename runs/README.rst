@@ -89,3 +89,12 @@ before the clock tree are with ideal clocks.
      - 0
      - 0
      - 3,219 um2 of cells, 21,273 cells
+   * - ``top-route-1``
+     - forcepipe
+     - detailed route, stopped (DRT-0206)
+     - +1.4 ps at global route
+     - 0
+     - +9.8 ps at global route
+     - 0
+     - 10,593 after the first pass, then DRT-0206
+     - 41,773 cells, 430.38 x 215.19 um

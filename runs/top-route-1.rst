@@ -39,7 +39,48 @@ The first detailed route stopped after its first pass::
     INSTTERM: (INST/CELL/TERM/NET) u_column_3/_0836_ AO21x1_ASAP7_75t_SL A1 jbuf_rd\[946\]
     [ERROR DRT-0206] checkConnectivity error.
 
-Four j-buffer read nets (bit 50 of buffers 2, 4, 5 and 7) reached their SRAM pin but not their
-one load, which the placer had put beside the SRAM. ``flow/forcepipe/route_access.tcl`` moves
-those loads two sites along their row and routes their nets again globally, and detailed routing
-was started again from that database.
+Four j-buffer read nets (bit 50 of buffers 2, 4, 5 and 7) fail every time. The objects that the
+check could not reach are the whole route from the load up to a via on the M5 track at
+x = 262.428 um, 12 nm short of the SRAM pin (``rd_out[50]``, a 24 x 24 nm shape on M4 at
+x = 262.440 to 262.464 um), so it is the last step into the SRAM pin that is not connected.
+Four more attempts from the same global route gave the same four nets:
+
+=========================================================  ==================================
+attempt                                                    result
+=========================================================  ==================================
+stock settings, 14 threads                                 DRT-0206 after the first pass
+loads moved two sites, nets routed again globally          DRT-0206 on the same four nets
+``OR_SEED`` = 42                                           DRT-0206 on the same four nets
+``-min_access_points 6``                                   DRT-0206 on the same four nets
+via in pin on M4 only                                      DRT-0073, no access point for
+                                                           ``rd_out[0]``, at once
+=========================================================  ==================================
+
+The SRAMs in R0 stand at x = 55.944 + k x 103.248 um and the mirrored ones 20.79 um further east,
+on the site grid but off the M5 tracks, which lie at 0.012 + 0.048 n um. No M5 track then crosses any read pin, and the M4 track
+nearest a pin runs along its lower edge, so each pin is reached only off its centre. Where the
+neighbouring wires leave the router no planar M4 approach, it takes the M5 track beside the pin
+and the connection fails. The four buffers that fail are those where that happened; the other
+four route with the same geometry. The next floorplan should put the read pins on tracks. For an
+SRAM in R0, an x on a multiple of 0.432 um puts an M5 track through the centre of every pin, as
+the tiles already stand for their own M5 pins. A mirrored SRAM cannot meet both the site grid and
+the M5 tracks, so it needs a y that puts an M4 track through the pin centres (12 nm up from
+today), or the R0 orientation. The move of the loads did not help and was taken out of the flow.
+
+The top therefore has no routed database in this run, and its GDS, Vt shares, IR drop and whole
+sign-off run are still to come. Figures of this run:
+
+==========================================  ================================
+figure                                      value
+==========================================  ================================
+standard cells after placement              32,526
+setup WNS at SS, placement, ideal clocks    +89.8 ps
+setup WNS at SS after the tree              -1.1 ps
+hold WNS at FF after the tree               +8.6 ps
+hold buffers after the tree                 1,667
+setup / hold at global route (flow)         +1.4 ps / +9.8 ps
+hold buffers at global route                119
+global-route overflow                       0
+cells after global route                    41,773 standard cells, 17 macros
+detailed route                              stops after the first pass, DRT-0206
+==========================================  ================================

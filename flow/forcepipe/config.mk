@@ -130,10 +130,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Scan inputs that miss hold get their delay buffers in one pass before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 
-# Loads of j-buffer read nets that the router could not reach beside their SRAM (DRT-0206 in run
-# top-route-1) move two sites before detailed routing (route_access.tcl)
-export ROUTE_ACCESS_CELLS = u_column_0/_0836_ u_column_1/_0836_ u_column_3/_0836_ u_column_2/hold6873
-
 # ASAP7's technology LEF has no antenna rules, so antenna repair can add no diode and each
 # check_antennas finds nothing, while one check took 16 minutes at the top. The repair loops after
 # global and detailed routing, which run the check again each round, are left out.

@@ -13,7 +13,7 @@ FORCEPIPE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TILE_VIEWS=$(FORCEPIPE_TILE_VIEWS) NUM_CORES=$(FORCEPIPE_CORES) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 
-.PHONY: top-synth top-floorplan top-place top-early top-tile-views top-cts top-grt top-route-access top-route top-vt top-final top-check-floorplan
+.PHONY: top-synth top-floorplan top-place top-early top-tile-views top-cts top-grt top-route top-vt top-final top-check-floorplan
 
 # The flow reads one SDC, so a file in the build folder sources both of the top's
 $(FORCEPIPE_BUILD)/forcepipe_flow.sdc: flow/constraints/forcepipe.sdc flow/constraints/forcepipe_scan.sdc
@@ -56,11 +56,6 @@ top-cts:
 
 top-grt:
 	$(FORCEPIPE_ORFS) do-5_1_grt
-
-# Loads that the router could not reach move before detailed routing, once after each global
-# route, since the stage writes the database that it reads
-top-route-access:
-	$(FORCEPIPE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/forcepipe/route_access.tcl RUN_LOG_NAME_STEM=5_1_route_access run
 
 top-route:
 	$(FORCEPIPE_ORFS) do-5_2_route do-5_3_fillcell
