@@ -67,6 +67,13 @@ the tiles already stand for their own M5 pins. A mirrored SRAM cannot meet both 
 the M5 tracks, so it needs a y that puts an M4 track through the pin centres (12 nm up from
 today), or the R0 orientation. The move of the loads did not help and was taken out of the flow.
 
+``flow/forcepipe/plan.tcl`` now drops the j-buffers by 12 nm to y = 65.328 um, where an M4
+track runs through the centre of every pin (the microcode SRAM at y = 108 um already stood so, and
+its pins routed), and stands the R0 ones on the 0.432 um grid. Floorplan and placement were run
+again with that plan: +95.7 ps of setup at SS with ideal clocks, 32,481 standard cells, and the
+floorplan check passes. Its tree, global route and detailed route had not finished when this
+record was written.
+
 The top therefore has no routed database in this run, and its GDS, Vt shares, IR drop and whole
 sign-off run are still to come. Figures of this run:
 

@@ -42,9 +42,10 @@ TARGETS = {
         "chains": 4,
         # reset synchronizers have asynchronous flops, which have no scan twin
         "unscanned": ["DFFASRHQN*"],
-        # The crossing's two-flop synchronizers stay plain flops, two in each, so that no chain
-        # starts or ends on one (Specification, section Vt mix, scan and clock gating)
-        "synchronizers": {"module": "sync_2ff", "flops": 2, "count": 2, "masters": ["DFFHQNx1*"]},
+        # The two-flop synchronizers stay plain flops, two in each, so that no chain starts or
+        # ends on one (Specification, section Vt mix, scan and clock gating): the request, the
+        # acknowledge and the settling stage of the hclk view of rst_n (design review R20)
+        "synchronizers": {"module": "sync_2ff", "flops": 2, "count": 3, "masters": ["DFFHQNx1*"]},
         "halo_um": 2.0,
         # tiles: R0 in the lower row, MX in the upper one; SRAMs upright, R0 or MY
         "orientations": {

@@ -112,16 +112,24 @@ proc forcepipe_plan {} {
 
   # The two j-buffers of a column stand back to back around its middle, 2 um halo to 2 um halo,
   # the lower tile's in R0 facing west and the upper tile's in MY facing east, and halfway up
-  # the spine on whole rows: (93.15 - 84) / 2 rounds down to 16 rows, 4.32 um below and 4.83
-  # above. Halos must not overlap, because the row cutter then keeps rows inside one of them, so
-  # a buffer stands at least two halos from the tiles.
+  # the spine: (93.15 - 84) / 2 rounds down to 16 rows, 4.32 um below and 4.83 above. Halos
+  # must not overlap, because the row cutter then keeps rows inside one of them, so a buffer
+  # stands at least two halos from the tiles.
+  #
+  # The SRAMs' pins are 24 nm squares on M4, 48 nm apart. Off the tracks the router reached
+  # four of them only from the M5 track beside the pin and left them open (DRT-0206 in run
+  # top-route-1). The buffers therefore drop 12 nm onto the M4 track grid, which puts a track
+  # through the centre of every pin, and the R0 ones stand on the tiles' 0.432 um grid, which
+  # puts an M5 track through them too. The mirrored ones cannot meet the site grid and the M5
+  # tracks at once.
   set buffer_y [expr {$band + [plan_down [expr {($spine - $buffer_h) / 2}] $row_h]}]
+  set buffer_y [plan_down $buffer_y $track_pitch]
   if {$buffer_y - $band < 2 * $halo || $band + $spine - $buffer_y - $buffer_h < 2 * $halo} {
     error "plan: a spine of [expr {$spine / double($dbu)}] um leaves no halo around the j-buffers"
   }
   for {set column 0} {$column < 4} {incr column} {
     set middle [expr {[dict get $plan column_x $column] + $tile_w / 2}]
-    dict set plan buffer $column [list [plan_down [expr {$middle - $halo - $buffer_w}] $site_w] $buffer_y R0]
+    dict set plan buffer $column [list [plan_down [expr {$middle - $halo - $buffer_w}] $tile_grid] $buffer_y R0]
     dict set plan buffer [expr {$column + 4}] [list [plan_up [expr {$middle + $halo}] $site_w] $buffer_y MY]
   }
 

@@ -68,8 +68,8 @@ Each row names the run that made its figure, and `runs/` describes the runs.
   FIFO and the descriptor registers are the largest parts.
 - The top does not complete detailed routing: four read nets of j-buffers 2, 4, 5 and 7 (bit 50)
   end the first pass with DRT-0206, also with their loads moved, another router seed and more
-  access points. The SRAMs' read pins lie off the M5 and M4 tracks, and the next floorplan must
-  put them on tracks (run `top-route-1`).
+  access points. The SRAMs' pins lay off the M4 and M5 tracks. The floorplan now puts them on the
+  M4 tracks; that floorplan is placed (+95.7 ps) but not yet routed (run `top-route-1`).
 - `u_tile_2` hangs on a clock branch 150 ps after its goal at FF, because the tap search found no
   trunk within 60 um (run `top-route-1`).
 - The tile's final utilization is 61.6%, over the 58% target, from repair and hold buffers.
