@@ -37,7 +37,7 @@ hold buffers                                865                        1,083
 detailed-route violations                   0 after 7 iterations       0
 cells (RVT / LVT / SLVT)                    not built                  20,907 / 51 / 315
 SLVT share, RVT share                       not built                  1.48%, 98.28%
-power at TT on the workload                 not measured               3.78 mW
+power at SS on the workload                 not measured               3.78 mW
 mean clock arrival SS / TT / FF (views)     222 / - / 129 ps           201.5 / 149.3 / 119.1 ps
 ==========================================  =========================  ==========================
 

@@ -27,7 +27,7 @@ Each row names the run that made its figure, and `runs/` describes the runs.
 | | | top: +1.4 ps setup at SS, +9.8 ps hold at FF at global route (flow's estimate); not routed | top-route-1 |
 | Kernel rate | at most 48 cycles per interaction per lane | 48.000 | bench workload run |
 | Sustained rate over 336-record passes | (reported) | 125.2 million interactions per second, 131.3 cycles of overhead per pass | bench workload run |
-| Bench on RTL | every run passes; coverage 90% | 12 of 12 runs; 98.92% of lines, 97.78% of branches | sign-off `--only lock,design,bench,coverage,mutants` at commit b018a4b |
+| Bench on RTL | every run passes; coverage 90% | 12 of 12 runs; 98.92% of lines, 97.78% of branches | sign-off `--only lock,design,bench,coverage,mutants` at commit f26a945 |
 | Mutants | 85% and 70% | top: 30 of 30 and 19 of 20 caught; tile: 26 of 30 and 16 of 20 in its whole run, 30 of 30 and 15 of 20 with the custom-kernel scenario | same, tile-final-1 and `--only mutants` on the tile |
 | Tile size | 28,000 cells planned, 1 or 2 lanes | 20,514 cells at one lane after synthesis (38,649 at two), 21,273 in the final database | tile-synth-lanes, tile-final-1 |
 | Top size | 16,000 cells planned | 32,526 standard cells after placement | top-route-1 |
@@ -35,11 +35,11 @@ Each row names the run that made its figure, and `runs/` describes the runs.
 | Tile outline | 1.5 : 1, pins on one long edge | 91.53 x 61.02 um, all 268 pins on the north edge | tile-place-1 |
 | Top outline and channels | 2 : 1, channels at most 12 um | 430.38 x 215.19 um, channels 11.718 um, spine 93.15 um | top-cts-1 |
 | Vt mix, each level | SLVT at most 35%, RVT at least 30% | tile 1.48% SLVT, 98.28% RVT (final database); top 24.3% SLVT, 64.1% RVT (placed database) | tile-final-1, top-place-1 |
-| Tile clock tree | latency and skew as low as the kit allows | view insertion delay 201.5 ps at SS, 149.3 at TT, 119.1 at FF | tile-final-1 |
+| Tile clock tree | latency and skew as low as the kit allows | view insertion delay 201.5 ps at SS, 149.3 at TT, 119.1 at FF; port-register skew 13.6 ps at SS, 9.1 ps at FF; clock slew 48.5 ps at TT | tile-final-1 |
 | Top clock tree | balanced to the tiles (R12), SRAM hold (R13) | registers 598.7 to 689.3 ps at SS, 347.3 to 445.1 ps at FF; SRAM inputs +42.7 ps hold; one tile 150 ps late | top-route-1 |
-| Static IR drop | 3% per rail (0.75% tile, 2.25% top) | tile passes its 0.75% share in sign-off; the top is not measured | tile-final-1 |
+| Static IR drop | 3% per rail (0.75% tile, 2.25% top) | tile 0.11% on VDD and 0.13% on VSS against its 0.75% share; the top is not measured | tile-final-1 |
 | DRC, LVS, antennas | clean | tile: DRC and LVS pass in sign-off, no antenna rules in the kit; top not run | tile-final-1 |
-| Tile power | (reported) | 3.78 mW at TT on the workload | tile-final-1 |
+| Tile power | (reported) | 3.78 mW at SS on the workload | tile-final-1 |
 
 ## Verification
 
