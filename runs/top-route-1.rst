@@ -71,8 +71,10 @@ today), or the R0 orientation. The move of the loads did not help and was taken 
 track runs through the centre of every pin (the microcode SRAM at y = 108 um already stood so, and
 its pins routed), and stands the R0 ones on the 0.432 um grid. Floorplan and placement were run
 again with that plan: +95.7 ps of setup at SS with ideal clocks, 32,481 standard cells, and the
-floorplan check passes. Its tree, global route and detailed route had not finished when this
-record was written.
+floorplan check passes. Its tree and repair then ended at +7.2 ps of setup at SS and -38.9 ps of
+hold at FF, with the registers spread wider than on the first placement (359 to 473 ps at FF
+against 369 to 430 ps) and every macro input above +23 ps of hold. Its global route and detailed
+route had not finished when this record was written.
 
 The top therefore has no routed database in this run, and its GDS, Vt shares, IR drop and whole
 sign-off run are still to come. Figures of this run:
