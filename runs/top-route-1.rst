@@ -73,8 +73,11 @@ its pins routed), and stands the R0 ones on the 0.432 um grid. Floorplan and pla
 again with that plan: +95.7 ps of setup at SS with ideal clocks, 32,481 standard cells, and the
 floorplan check passes. Its tree and repair then ended at +7.2 ps of setup at SS and -38.9 ps of
 hold at FF, with the registers spread wider than on the first placement (359 to 473 ps at FF
-against 369 to 430 ps) and every macro input above +23 ps of hold. Its global route and detailed
-route had not finished when this record was written.
+against 369 to 430 ps) and every macro input above +23 ps of hold. Global route then ended
+without overflow (549 mm of wire) and its repair at +1.8 ps of setup and +9.5 ps of hold by the
+flow's estimate, with 286 more hold buffers. The flow's metrics of that stage also count 6,890
+pins over their slew limit, the worst by 887 ps, which was not examined further; the first
+placement's figure was not kept for comparison. Detailed routing of this floorplan has not run.
 
 The top therefore has no routed database in this run, and its GDS, Vt shares, IR drop and whole
 sign-off run are still to come. Figures of this run:
