@@ -1,12 +1,16 @@
 # Top of the force pipeline (ps, fF)
 
 # mode
-set timing_mode func
+# Sign-off names the mode. The flow names none and times the functional periods with the test
+# controls free, so that it buffers scan_en and test_mode like any other net and repairs hold on
+# the shift paths too; held constant, scan_en reached its 6,889 scan flops unbuffered.
+set signoff_mode ""
 if {[info exists ::SIGNOFF_MODE]} {
-  set timing_mode $::SIGNOFF_MODE
+  set signoff_mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
-  set timing_mode $::env(SIGNOFF_MODE)
+  set signoff_mode $::env(SIGNOFF_MODE)
 }
+set timing_mode [expr {$signoff_mode eq "" ? "func" : $signoff_mode}]
 if {$timing_mode ni {func shift}} {
   error "forcepipe.sdc: unknown mode '$timing_mode'"
 }
@@ -39,13 +43,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # no hold between asynchronous clocks, as above
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
-# test controls
-if {$timing_mode eq "func"} {
+# test controls (none held in the flow, see mode)
+if {$signoff_mode eq "func"} {
   # functional mode: test_mode low keeps the reset bypass off
   set_case_analysis 0 [get_ports test_mode]
   # functional mode: scan_en low keeps the scan muxes and clock-gate test enables off
   set_case_analysis 0 [get_ports scan_en]
-} else {
+} elseif {$signoff_mode eq "shift"} {
   # scan test holds test_mode high through shift and capture; scan_en stays free so both are timed
   set_case_analysis 1 [get_ports test_mode]
 }
@@ -62,7 +66,13 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # port environment
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views leave the clock ports undriven, because the model would count the
+# driving cell into every arc
+if {[info exists ::forcepipe_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the port registers
