@@ -13,7 +13,7 @@ FORCEPIPE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TILE_VIEWS=$(FORCEPIPE_TILE_VIEWS) NUM_CORES=$(FORCEPIPE_CORES) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 
-.PHONY: top-synth top-floorplan top-place top-early top-tile-views top-cts top-grt top-route top-vt top-final top-check-floorplan
+.PHONY: top-synth top-floorplan top-place top-early top-tile-views top-cts top-grt top-route top-final top-check-floorplan top-views
 
 # The flow reads one SDC, so a file in the build folder sources both of the top's
 $(FORCEPIPE_BUILD)/forcepipe_flow.sdc: flow/constraints/forcepipe.sdc flow/constraints/forcepipe_scan.sdc
@@ -57,19 +57,15 @@ top-cts:
 top-grt:
 	$(FORCEPIPE_ORFS) do-5_1_grt
 
+# Detailed route and fill; the final stage reads their result as 5_route
 top-route:
 	$(FORCEPIPE_ORFS) do-5_2_route do-5_3_fillcell
+	cp $(FORCEPIPE_RESULTS)/5_3_fillcell.odb $(FORCEPIPE_RESULTS)/5_route.odb
+	cp $(FORCEPIPE_RESULTS)/5_1_grt.sdc $(FORCEPIPE_RESULTS)/5_route.sdc
 
 # Floorplan and scan targets of the placed top
 top-check-floorplan:
 	python3 scripts/check_floorplan.py --level forcepipe --odb $(FORCEPIPE_RESULTS)/3_place.odb
-
-# Vt recovery on the routed database; the final stage reads its result as 5_route.odb
-top-vt:
-	$(FORCEPIPE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/forcepipe/vt_recover.tcl RUN_LOG_NAME_STEM=5_4_vt_recover run
-	test -f $(FORCEPIPE_RESULTS)/5_4_vt_recover.odb -a $(FORCEPIPE_RESULTS)/5_4_vt_recover.odb -nt $(FORCEPIPE_RESULTS)/5_3_fillcell.odb
-	cp $(FORCEPIPE_RESULTS)/5_4_vt_recover.odb $(FORCEPIPE_RESULTS)/5_route.odb
-	cp $(FORCEPIPE_RESULTS)/5_1_grt.sdc $(FORCEPIPE_RESULTS)/5_route.sdc
 
 # Fill, final report, GDS with the tile's merged in, Vt shares and the layout picture
 top-final:
@@ -77,3 +73,7 @@ top-final:
 	python3 scripts/vt_share.py --odb $(FORCEPIPE_RESULTS)/6_final.odb | tee $(FORCEPIPE_BUILD)/vt_share.txt
 	klayout -zz -r flow/forcepipe/picture.py -rd gds=$(FORCEPIPE_RESULTS)/6_final.gds \
 	  -rd picture=$(FORCEPIPE_BUILD)/final.png
+
+# Hand-off views of the routed top, one corner a session
+top-views:
+	flow/forcepipe/views.sh $(FORCEPIPE_RESULTS)/6_final.odb $(FORCEPIPE_TILE_VIEWS) $(FORCEPIPE_BUILD)/views
