@@ -1,9 +1,9 @@
 # Top of the force pipeline (ps, fF)
 
 # mode
-# Sign-off names the mode. The flow names none and times the functional periods with the test
-# controls free, so that it buffers scan_en and test_mode like any other net and repairs hold on
-# the shift paths too; held constant, scan_en reached its 6,889 scan flops unbuffered.
+# Sign-off names the mode. The flow names none and times the functional mode with scan_en free,
+# so that it buffers scan_en like any other net and repairs hold on the shift paths too. Held
+# constant, scan_en reached its 6,889 scan flops unbuffered.
 set signoff_mode ""
 if {[info exists ::SIGNOFF_MODE]} {
   set signoff_mode $::SIGNOFF_MODE
@@ -43,10 +43,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # no hold between asynchronous clocks, as above
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
-# test controls (none held in the flow, see mode)
-if {$signoff_mode eq "func"} {
+# test controls (scan_en free in the flow, see mode)
+if {$timing_mode eq "func"} {
   # functional mode: test_mode low keeps the reset bypass off
   set_case_analysis 0 [get_ports test_mode]
+}
+if {$signoff_mode eq "func"} {
   # functional mode: scan_en low keeps the scan muxes and clock-gate test enables off
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$signoff_mode eq "shift"} {

@@ -30,14 +30,11 @@ if {$::timing_mode eq "shift"} {
   set_input_delay {*}$hclk_reference -min 0 [get_ports scan_en] -add_delay
 }
 
-# The flow holds no test control. scan_en switches only in the shift mode, where sign-off times
-# it, so the flow checks only its hold and buffers it for slew. test_mode is held in every mode
-# that sign-off times (0 in func, 1 in shift), so the flow does not time it.
+# The flow leaves scan_en free. It switches only in the shift mode, where sign-off times it, so
+# the flow checks only its hold and buffers it for slew.
 if {$::signoff_mode eq ""} {
-  set_input_delay {*}$clk_reference -max 0 [get_ports {scan_en test_mode}]
-  set_input_delay {*}$clk_reference -min 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$clk_reference -max 0 [get_ports scan_en]
+  set_input_delay {*}$clk_reference -min 0 [get_ports scan_en]
   # flow only: scan_en is timed for setup by sign-off in the shift mode, as above
   set_false_path -setup -from [get_ports scan_en]
-  # flow only: test_mode never switches in a timed mode, as above
-  set_false_path -from [get_ports test_mode]
 }

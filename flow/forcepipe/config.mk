@@ -114,6 +114,7 @@ export CLOCK_LEAF_BUFFER      = BUFx12_ASAP7_75t_R
 export CLOCK_LEAF_SINKS       = 24
 export CLOCK_LEAF_SPAN        = 40
 export CLOCK_TAP_REACH        = 60
+export CLOCK_TILE_TAP_REACH   = 120
 export SCAN_REORDER_TCL       = $(COMMON)/scan_reorder.tcl
 export SCAN_CHAINS_CTS_FILE   = $(WORK_HOME)/scan_chains_cts.txt
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl

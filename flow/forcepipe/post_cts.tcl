@@ -134,7 +134,9 @@ proc tile_latency_ps {corner} {
 # for each micron from the tap's nearest pin at FF, and a tap that far away pays that again, since
 # its wire is the weak part. Once placed, each macro takes its tap again with its buffer's own
 # delay. Taps further than CLOCK_TAP_REACH from the pin are not taken: the placed tile's 812 fF
-# once sent every tile to the root, whose added load then delayed the whole tree by 400 ps.
+# once sent every tile to the root, whose added load then delayed the whole tree by 400 ps. A tile
+# reaches further (CLOCK_TILE_TAP_REACH), because within 60 um one tile found only leaf nets and
+# was clocked 188 ps after its goal.
 set sram_lead 60.0
 set buffer_delay 20.0
 set wire_delay 0.25
@@ -145,7 +147,7 @@ puts $report [format "Tile insertion delay from its views: %.1f ps at SS, %.1f p
   [dict get $latency slow] [dict get $latency fast]]
 
 # The best tap {cost net arrival distance} for a pin at x y that should be clocked at goal
-proc tap_choose {candidates goal x y buffer_delay wire_delay} {
+proc tap_choose {candidates goal x y buffer_delay wire_delay reach} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
   dict for {tap_name driver} $candidates {
@@ -163,7 +165,7 @@ proc tap_choose {candidates goal x y buffer_delay wire_delay} {
         }
       }
     }
-    if {$distance > $::env(CLOCK_TAP_REACH)} {
+    if {$distance > $reach} {
       continue
     }
     set expected [expr {$arrival + $buffer_delay + $wire_delay * $distance}]
@@ -202,7 +204,8 @@ foreach entry $::forcepipe_macro_clocks {
   set box [[$inst findITerm clk] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best [tap_choose $candidates $goal $pin_x $pin_y $buffer_delay $wire_delay]
+  set reach [expr {$kind eq "tile" ? $::env(CLOCK_TILE_TAP_REACH) : $::env(CLOCK_TAP_REACH)}]
+  set best [tap_choose $candidates $goal $pin_x $pin_y $buffer_delay $wire_delay $reach]
   if {$best eq ""} {
     error "post_cts: no tap found for $name"
   }
@@ -217,7 +220,7 @@ foreach entry $::forcepipe_macro_clocks {
   [$buffer findITerm A] connect [$block findNet $tap_name]
   [$buffer findITerm Y] connect $buffer_net
   [$inst findITerm clk] connect $buffer_net
-  lappend macros [list $name $goal $buffer $candidates $pin_x $pin_y $distance]
+  lappend macros [list $name $goal $buffer $candidates $pin_x $pin_y $distance $reach]
   puts $report [format "  %-22s %3d registers at %6.1f, pin goal %6.1f, tap %s, expected %6.1f, %5.1f um away" \
     $name [llength $registers] $reference $goal $tap_name $expected $distance]
 }
@@ -227,11 +230,11 @@ estimate_parasitics -placement
 
 set moved 0
 foreach entry $macros {
-  lassign $entry name goal buffer candidates pin_x pin_y distance
+  lassign $entry name goal buffer candidates pin_x pin_y distance reach
   set input [$buffer findITerm A]
   set delay [expr {[clock_arrival_ps [get_pins $name/clk] fast] - [clock_arrival_ps [get_pins [$buffer getName]/A] fast]
     - $wire_delay * $distance}]
-  set best [tap_choose $candidates $goal $pin_x $pin_y $delay $wire_delay]
+  set best [tap_choose $candidates $goal $pin_x $pin_y $delay $wire_delay $reach]
   if {[lindex $best 1] ne [[$input getNet] getName]} {
     $input disconnect
     $input connect [$block findNet [lindex $best 1]]
@@ -342,6 +345,10 @@ proc boundary_report {handle title latency} {
   }
   puts $handle [format "  worst setup slack %.1f ps at SS, worst hold slack %.1f ps at FF" \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5 -sort_by_slack] {
+    puts $handle [format "    %7.1f  %s  ->  %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
 }
 boundary_report $report "Before repair" $latency
 flush $report
