@@ -26,7 +26,7 @@ signoff: signoff-build
 # Layouts to GDS, tile first, because the top is built on the tile's routed views. The top's
 # stages after placement each start from the database of the stage before, so they are called
 # in flow order.
-SIGNOFF_BUILD := tile-final tile-views top-tile-views top-place top-cts top-grt top-route top-final top-views
+SIGNOFF_BUILD := tile-final tile-views top-tile-views top-place top-cts top-grt top-route top-eco top-final top-views
 
 signoff-build:
 	for stage in $(SIGNOFF_BUILD); do $(MAKE) --no-print-directory $$stage || exit 1; done

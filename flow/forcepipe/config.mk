@@ -146,6 +146,12 @@ else
   export GDS_ALLOW_EMPTY = fakeram.*|tile
 endif
 
+# Timing ECO on the filled route (eco.tcl). Parasitics come from the routed wires, extracted in a
+# session of their own as on the tile. Hold gets the flow's margin again.
+export EXTRACT_TCL      = $(PROJECT)/flow/tile/extract.tcl
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 10
+
 # Final report
 
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/pre_final_report.tcl

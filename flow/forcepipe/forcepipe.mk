@@ -13,7 +13,7 @@ FORCEPIPE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TILE_VIEWS=$(FORCEPIPE_TILE_VIEWS) NUM_CORES=$(FORCEPIPE_CORES) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 
-.PHONY: top-synth top-floorplan top-place top-early top-tile-views top-cts top-grt top-route top-final top-check-floorplan top-views
+.PHONY: top-synth top-floorplan top-place top-early top-tile-views top-cts top-grt top-route top-eco top-final top-check-floorplan top-views
 
 # The flow reads one SDC, so a file in the build folder sources both of the top's
 $(FORCEPIPE_BUILD)/forcepipe_flow.sdc: flow/constraints/forcepipe.sdc flow/constraints/forcepipe_scan.sdc
@@ -57,10 +57,15 @@ top-cts:
 top-grt:
 	$(FORCEPIPE_ORFS) do-5_1_grt
 
-# Detailed route and fill; the final stage reads their result as 5_route
+# Detailed route and fill
 top-route:
 	$(FORCEPIPE_ORFS) do-5_2_route do-5_3_fillcell
-	cp $(FORCEPIPE_RESULTS)/5_3_fillcell.odb $(FORCEPIPE_RESULTS)/5_route.odb
+
+# Timing ECO on the filled route; the final stage reads its result as 5_route
+top-eco:
+	$(FORCEPIPE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/forcepipe/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test $(FORCEPIPE_RESULTS)/5_4_eco.odb -nt $(FORCEPIPE_RESULTS)/5_3_fillcell.odb
+	cp $(FORCEPIPE_RESULTS)/5_4_eco.odb $(FORCEPIPE_RESULTS)/5_route.odb
 	cp $(FORCEPIPE_RESULTS)/5_1_grt.sdc $(FORCEPIPE_RESULTS)/5_route.sdc
 
 # Floorplan and scan targets of the placed top

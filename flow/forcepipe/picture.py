@@ -8,10 +8,10 @@ view.load_layout(gds, True)
 view.load_layer_props(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/KLayout/asap7.lyp"))
 view.max_hier()
 
-# The M8 and M9 mesh (layers 80 to 90) and pin, label and net shapes would hide the spine's cells
+# Only M4 to M7: the outline layer, the M8 and M9 mesh and the dense lower layers would cover the
+# spine's routing. Pin, label and net shapes stay off.
 for layer in view.each_layer():
-    if 80 <= layer.source_layer <= 90 or layer.source_datatype != 0:
-        layer.visible = False
+    layer.visible = layer.source_datatype == 0 and layer.source_layer in (40, 50, 60, 70)
 view.zoom_fit()
 view.save_image(picture, 1600, 800)
 print(f"picture: {picture}")

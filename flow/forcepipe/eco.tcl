@@ -1,0 +1,113 @@
+# Timing ECO on the routed top, against its extracted wires
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+# Extraction runs in a session of its own, because it drops the detailed router's patches from the
+# database that a session writes, and the timer takes its result only from a SPEF
+set spef $::env(RESULTS_DIR)/5_3_fillcell.spef
+set ::env(EXTRACT_DB) $::env(RESULTS_DIR)/5_3_fillcell.odb
+set ::env(EXTRACT_SPEF) $spef
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $::env(EXTRACT_TCL) >@ stdout 2>@ stderr
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $spef
+}
+
+set report [open $::env(REPORTS_DIR)/forcepipe_eco.txt w]
+proc eco_slack {handle title} {
+  puts $handle [format "%s: worst setup %.1f ps at SS, worst hold %.1f ps at FF" $title \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+  flush $handle
+}
+eco_slack $report "routed"
+
+# Cells as routed, so that only new, resized or moved cells lose their wires
+set block [ord::get_db_block]
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Port registers that the tree clocked too far from the port registers' mean move to a free leaf
+# beside them. res_data[61] hung on a leaf of the late quadrant, 64 ps after the mean at SS, which
+# missed the port skew limit and hold from its FIFO entry; the leaf that clocks most of res_data
+# lies 20 um away.
+set clock_moves {
+  {u_result_port/res_data[61]$_DFFE_PP_} clkleaf_clk_free_95_net
+}
+foreach {name leaf} $clock_moves {
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  set net [$block findNet $leaf]
+  if {$net eq "NULL"} {
+    error "eco: no clock leaf $leaf"
+  }
+  set clock_pin [$inst findITerm CLK]
+  set old [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  foreach changed [list $old $net] {
+    if {[$changed getWire] ne "NULL"} {
+      odb::dbWire_destroy [$changed getWire]
+    }
+  }
+  puts $report "$name: clock from [$old getName] to $leaf"
+}
+
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+eco_slack $report "repaired, wires of the routed cells"
+
+# Only new and resized cells move while the rest stay locked
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed or moved are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts $report "[dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+estimate_parasitics -global_routing
+eco_slack $report "after the ECO, global-route estimate"
+close $report
+puts [exec cat $::env(REPORTS_DIR)/forcepipe_eco.txt]
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
