@@ -92,6 +92,36 @@ def derate_problems(found):
     return problems
 
 
+# Parasitics in the netlist's names
+
+def netlist_spef(source, target):
+    """Copy of a SPEF whose flattened names match the Verilog netlist's.
+
+    Sign-off's SPEF takes '|' as divider, so that the slashes of flattened names are plain
+    characters. The Verilog reader keeps such a name as one escaped identifier, so the copy escapes
+    every slash of the name map and takes '/' as divider again."""
+    divider = None
+    with open(source) as reader, open(target, "w") as writer:
+        in_map = False
+        for line in reader:
+            if line.startswith("*DIVIDER"):
+                divider = line.split()[1]
+                line = "*DIVIDER /\n"
+            elif line.startswith("*NAME_MAP"):
+                in_map = True
+            elif in_map and line.startswith("*") and " " in line and not line.startswith(("*PORTS", "*D_NET", "*POWER_NETS", "*GROUND_NETS")):
+                index, name = line.rstrip("\n").split(" ", 1)
+                if divider != "/":
+                    name = name.replace("/", "\\/").replace(divider, "/")
+                line = f"{index} {name}\n"
+            elif in_map and line.startswith(("*PORTS", "*D_NET", "*POWER_NETS", "*GROUND_NETS")):
+                in_map = False
+            writer.write(line)
+    if divider is None:
+        raise FlatError(f"{source}: no *DIVIDER line")
+    return target
+
+
 # One session
 
 def run_session(arguments, mode, corner):
@@ -101,8 +131,10 @@ def run_session(arguments, mode, corner):
     top_netlist = required(os.path.join(arguments.top_run, "layout", "final.v"), "top netlist")
     top_spef = tile_spef = ""
     if not arguments.no_spef:
-        top_spef = required(os.path.join(arguments.top_run, "parasitics", f"{corner}.spef"), "top parasitics")
-        tile_spef = required(os.path.join(arguments.tile_run, "parasitics", f"{corner}.spef"), "tile parasitics")
+        top_spef = netlist_spef(required(os.path.join(arguments.top_run, "parasitics", f"{corner}.spef"), "top parasitics"),
+                                os.path.join(work, "forcepipe.spef"))
+        tile_spef = netlist_spef(required(os.path.join(arguments.tile_run, "parasitics", f"{corner}.spef"), "tile parasitics"),
+                                 os.path.join(work, "tile.spef"))
     environment = dict(os.environ,
                        FLAT_LIBERTY=" ".join(liberty_files(corner)),
                        FLAT_TILE_NETLIST=tile_netlist, FLAT_TOP_NETLIST=top_netlist,

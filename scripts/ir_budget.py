@@ -35,6 +35,8 @@ def rail_figures(path, level):
         raise BudgetError(f"{path} has no ir check (not run: {'ir' in report.get('not_run', [])})")
     figures = dict(report.get("figures", {}))
     figures.update(check.get("figures", {}))
+    # A check's own figures carry their value in a table with its recording state
+    figures = {key: value["value"] if isinstance(value, dict) else value for key, value in figures.items()}
 
     found = {}
     for key, value in figures.items():
