@@ -98,3 +98,21 @@ before the clock tree are with ideal clocks.
      - 0
      - 10,593 after the first pass, then DRT-0206
      - 41,773 cells, 430.38 x 215.19 um
+   * - ``top-route-2``
+     - forcepipe
+     - GDS, whole sign-off run: SIGNOFF FAIL (hold, port skew, slew, IR, one DRC marker)
+     - +25.6 ps
+     - 0
+     - -7.3 ps
+     - 0
+     - 0 after 7 iterations
+     - 41,630 cells, 430.38 x 215.19 um
+   * - ``top-eco-1``
+     - forcepipe
+     - timing ECO, GDS, whole sign-off run: SIGNOFF FAIL (8 slew pins, VSS drop)
+     - +23.8 ps
+     - 0
+     - +2.5 ps
+     -
+     - 0 after 3 iterations
+     - 41,692 cells

@@ -78,8 +78,27 @@ foreach inst $kept {
   $inst setPlacementStatus PLACED
 }
 
-# Nets whose pins changed or moved are routed again
+# Nets whose pins changed or moved are routed again, and so are the nets of the cells under each
+# marker of sign-off's DRC (V1.S.2, corner-to-corner spacing of two V1, at 419.04 86.23 um)
 set touched [dict create]
+set drc_markers {{419.04 86.23}}
+foreach marker $drc_markers {
+  set x [expr {round([lindex $marker 0] * [$block getDbUnitsPerMicron])}]
+  set y [expr {round([lindex $marker 1] * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+        puts $report "DRC marker at $marker: net [$net getName] of [$inst getName]"
+      }
+    }
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
@@ -105,9 +124,6 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-estimate_parasitics -global_routing
-eco_slack $report "after the ECO, global-route estimate"
 close $report
 puts [exec cat $::env(REPORTS_DIR)/forcepipe_eco.txt]
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
