@@ -7,35 +7,60 @@ TOP_FINAL_ODB   = $(FORCEPIPE_RESULTS)/6_final.odb
 
 OWN_CHECKS := xcheck scan-shift vt-share-tile vt-share-forcepipe layout-figures flat-timing ir-budget
 
-.PHONY: signoff signoff-build signoff-tile signoff-forcepipe own-checks $(addprefix own-,$(OWN_CHECKS))
+.PHONY: signoff signoff-tile signoff-forcepipe own-checks $(addprefix own-,$(OWN_CHECKS))
 
-# The layouts are built in order and the build stops at its first failure. Every judging step
-# after it runs even when one before it failed, so that a run shows all that is left to do.
-signoff: signoff-build
-	@failed=""; \
-	for step in signoff-tile signoff-forcepipe own-checks; do \
+# The tile is built first, because the top is built on the tile's routed views. The tile's
+# sign-off run then goes on beside the top's build. Each level's build stops at its first failure;
+# every judging step after it runs even when one before it failed, so that a run shows all that
+# is left to do. The wall time and thread counts go into the log.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_LOG  := build/signoff/make_signoff.log
+
+signoff:
+	@mkdir -p build/signoff
+	@echo "make signoff: start $$(date -u +%FT%TZ), flow threads tile $(NUM_CORES), top $(FORCEPIPE_CORES), sign-off jobs $(SIGNOFF_JOBS)" | tee $(SIGNOFF_LOG)
+	@start=$$(date +%s); failed=""; \
+	$(MAKE) --no-print-directory signoff-build-tile || failed="$$failed signoff-build-tile"; \
+	if [ -z "$$failed" ]; then \
+	  $(MAKE) --no-print-directory -j 2 signoff-tile signoff-build-top || failed="$$failed tile-run-or-top-build"; \
+	else \
+	  $(MAKE) --no-print-directory signoff-tile || true; \
+	fi; \
+	for step in signoff-forcepipe own-checks; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	for level in tile forcepipe; do \
 	  report=build/signoff/$$level/report.json; \
 	  if [ -f $$report ]; then echo "$$level: $$(grep -o '"verdict": *"[A-Z]*"' $$report)"; else echo "$$level: no sign-off report"; fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	done | tee -a $(SIGNOFF_LOG); \
+	echo "make signoff: end $$(date -u +%FT%TZ), $$(( ($$(date +%s) - start) / 60 )) minutes" | tee -a $(SIGNOFF_LOG); \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" | tee -a $(SIGNOFF_LOG); exit 1; fi; \
+	echo "make signoff: every step passed" | tee -a $(SIGNOFF_LOG)
 
-# Layouts to GDS, tile first, because the top is built on the tile's routed views. The top's
-# stages after placement each start from the database of the stage before, so they are called
-# in flow order.
-SIGNOFF_BUILD := tile-final tile-views top-tile-views top-place top-cts top-grt top-route top-eco top-final top-views
+# Layouts to GDS. The top's stages after placement each start from the database of the stage
+# before, so they are called in flow order.
+SIGNOFF_BUILD_TILE := tile-final tile-views
+SIGNOFF_BUILD_TOP  := top-tile-views top-place top-cts top-grt top-route top-eco top-final top-views
 
-signoff-build:
-	for stage in $(SIGNOFF_BUILD); do $(MAKE) --no-print-directory $$stage || exit 1; done
+.PHONY: signoff-build signoff-build-tile signoff-build-top
+
+signoff-build: signoff-build-tile
+	$(MAKE) --no-print-directory signoff-build-top
+
+signoff-build-tile:
+	for stage in $(SIGNOFF_BUILD_TILE); do $(MAKE) -j 1 --no-print-directory $$stage || exit 1; done
+
+signoff-build-top:
+	for stage in $(SIGNOFF_BUILD_TOP); do $(MAKE) -j 1 --no-print-directory $$stage || exit 1; done
 
 signoff-tile:
-	signoff run signoff/tile.toml $(SIGNOFF_ARGS)
+	signoff run signoff/tile.toml --record -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-forcepipe:
-	signoff run signoff/forcepipe.toml $(SIGNOFF_ARGS)
+	signoff run signoff/forcepipe.toml --record -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS)
+
+# The top's run is most of the time of make signoff, and nothing else runs beside it
+SIGNOFF_TOP_JOBS ?= 13
 
 # Own checks, each logged for the hand-off
 own-checks:
@@ -68,7 +93,7 @@ own-layout-figures:
 
 # Both modes at SS and FF, from the sign-off runs' netlists and parasitics
 own-flat-timing:
-	$(OWN_LOGGED) python3 scripts/flat_timing.py --modes func shift --corners SS FF 2>&1 | tee $(SIGNOFF_OWN)/flat-timing.log
+	$(OWN_LOGGED) python3 scripts/flat_timing.py --modes func shift --corners SS FF --jobs 2 --threads 4 2>&1 | tee $(SIGNOFF_OWN)/flat-timing.log
 
 own-ir-budget:
 	$(OWN_LOGGED) python3 scripts/ir_budget.py 2>&1 | tee $(SIGNOFF_OWN)/ir-budget.log

@@ -25,6 +25,11 @@ SDC = ["flow/constraints/forcepipe.sdc", "flow/constraints/forcepipe_scan.sdc"]
 MODES = ("func", "shift")
 CLASSES = (("tile", "inside tiles"), ("boundary", "between tile and top"), ("top", "inside the top"))
 
+# The tile's SDC gives ucode, jword and rst_n a minimum input delay of 25 ps from its mean clock
+# arrival, which the top must give them at the fast corner
+TILE_CONTROL_MIN_PS = 25.0
+TILE_CONTROL_INPUTS = ("ucode", "jword", "rst_n")
+
 # Specification, sections Stage budget and SRAM hold: 5% on-chip variation, 10% on the SRAMs' arcs
 DERATE = 0.05
 SRAM_DERATE = 0.10
@@ -158,7 +163,7 @@ def run_session(arguments, mode, corner):
 
 
 def parse_session(work, output, no_spef):
-    result = {"clocks": {}, "worst": {}, "paths": {}, "counts": {}, "problems": []}
+    result = {"clocks": {}, "worst": {}, "paths": {}, "counts": {}, "interface": {}, "problems": []}
     problems = result["problems"]
     for line in output.splitlines():
         fields = line.split()
@@ -176,6 +181,8 @@ def parse_session(work, output, no_spef):
             result["paths"].setdefault((fields[1], fields[2]), []).append((float(fields[3]), fields[4], fields[5]))
         elif fields[0] == "flat_class" and len(fields) == 4:
             result["counts"][(fields[1], fields[2])] = int(fields[3])
+        elif fields[0] == "flat_interface" and len(fields) == 6:
+            result["interface"][fields[1]] = (float(fields[2]), fields[3], float(fields[4]), fields[5])
         elif fields[0] == "flat_end":
             pass
         elif fields[0].startswith("flat_"):
@@ -193,6 +200,10 @@ def parse_session(work, output, no_spef):
                 raise FlatError(f"no {check} paths {text} in the session's output")
             if result["counts"][(check, name)] == 0:
                 problems.append(f"no {check} path found {text}")
+
+    for group in TILE_CONTROL_INPUTS:
+        if group not in result["interface"]:
+            raise FlatError(f"no measure of the tile's {group} inputs in the session's output")
 
     setup_report = os.path.join(work, "check_setup.txt")
     with open(required(setup_report, "check_setup report")) as handle:
@@ -228,6 +239,9 @@ def print_session(mode, corner, result):
             print(f"    {text}: {len(paths)} worst paths")
             for slack, start, end in paths:
                 print(f"      {slack:9.1f}  {start}  ->  {end}")
+    print("  tile control inputs: earliest arrival after the tile's mean clock arrival, worst hold slack")
+    for group, (margin, pin, slack, end) in result["interface"].items():
+        print(f"    {group:6} {margin:7.1f} ps at {pin}, hold {slack:.1f} ps at {end}")
     for problem in result["problems"][:20]:
         print(f"  problem: {problem}")
     if len(result["problems"]) > 20:
@@ -294,6 +308,11 @@ def main():
             reasons.append("negative slack")
         if result["problems"]:
             reasons.append(f"{len(result['problems'])} problems")
+        if corner == "FF":
+            short = [group for group, values in result["interface"].items() if values[0] < TILE_CONTROL_MIN_PS]
+            if short:
+                good = False
+                reasons.append(f"tile inputs {', '.join(short)} earlier than {TILE_CONTROL_MIN_PS:g} ps")
         print(f"{mode:6} {corner:6} {setup:11.1f} {hold:11.1f}  {'PASS' if good else 'FAIL ' + ', '.join(reasons)}")
         passed += good
         failed += not good

@@ -160,4 +160,67 @@ foreach {check side} {setup max hold min} {
   report_class top $check $side -from $top_starts -to $top_ends
 }
 
+# Tile control inputs
+# The tile's constraints give ucode, jword and rst_n a minimum input delay against the tile's mean
+# clock arrival. Here we measure what the top gives them: the earliest arrival at the tile's first
+# cell against that mean, and the worst hold slack of the paths through the ports.
+set latencies [dict get [::clock_arrival::latencies] clk]
+proc earliest_arrival {vertex} {
+  set earliest ""
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge min]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set arrival [$path arrival]
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
+    }
+    $paths finish
+  }
+  return $earliest
+}
+
+foreach group {ucode jword rst_n} {
+  set worst_margin ""
+  set worst_slack ""
+  foreach tile $tiles {
+    set sum 0.0
+    set count 0
+    dict for {pin corners} $latencies {
+      if {[string match $tile/* [get_full_name $pin]]} {
+        set sum [expr {$sum + [lindex [dict values $corners] 0]}]
+        incr count
+      }
+    }
+    set mean [expr {$sum / $count}]
+
+    set ports [get_pins $tile/$group*]
+    foreach port $ports {
+      set pins [$port connected_pin_iterator]
+      while {[$pins has_next]} {
+        set other [$pins next]
+        if {![$other is_leaf] || ![$other is_load] || ![string match $tile/* [get_full_name $other]]} {
+          continue
+        }
+        set arrival [earliest_arrival [lindex [$other vertices] 0]]
+        if {$arrival ne "" && ($worst_margin eq "" || $arrival - $mean < $worst_margin)} {
+          set worst_margin [expr {$arrival - $mean}]
+          set worst_pin [get_full_name $other]
+        }
+      }
+      $pins finish
+    }
+    set ends [find_timing_paths -path_delay min -through $ports -group_path_count 1 -endpoint_path_count 1]
+    foreach end $ends {
+      set slack [get_property $end slack]
+      if {$worst_slack eq "" || $slack < $worst_slack} {
+        set worst_slack $slack
+        set worst_end [get_full_name [get_property $end endpoint]]
+      }
+    }
+  }
+  puts "flat_interface $group [sta::time_sta_ui $worst_margin] $worst_pin $worst_slack $worst_end"
+}
+
 puts "flat_end"

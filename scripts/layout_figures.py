@@ -20,9 +20,10 @@ RESULTS = {
 STAGES = ("6_final", "5_3_fillcell", "5_2_route", "5_1_grt", "4_cts", "3_place", "3_5_place_dp", "3_3_place_gp",
           "2_floorplan")
 
-# Requirements, section Targets; the tolerance on utilization is that of the CI floorplan check
+# Requirements, section Targets. The final database must read the target within one point; the
+# CI floorplan check allows two at placement, where the outline leaves room for the tree and repair.
 TILE_UTILIZATION_PCT = 58.0
-UTILIZATION_TOLERANCE_POINTS = 2.0
+UTILIZATION_TOLERANCE_POINTS = 1.0
 CHANNEL_MAX_UM = 12.0
 
 # Specification, section Tile boundary: estimates of the tile's insertion delay, not limits

@@ -66,3 +66,9 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_lane_cycles_per_interaction"
 max = 48
+
+# Outline of eight tiles at 58% utilization in two rows of four, channels of at most 12 um,
+# the SRAM spine between the rows and the west-end section, at 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 97000

@@ -29,3 +29,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.040]
+
+# Outline that 58% utilization gives the tile's 3,220 um2 of cells at 1.5:1, with its core margin
+[[goal]]
+figure = "die_area_um2"
+max = 5900

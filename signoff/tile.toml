@@ -18,7 +18,9 @@ sdc = ["flow/constraints/tile.sdc"]
 
 # Port environment as at the top. The budgets come from the specification's derivation at the
 # tile boundary: spine registers feed ucode and jword over a short route, and psum feeds the
-# column adder ahead of a spine register.
+# column adder ahead of a spine register. The 25 ps minimum on the control inputs is what the
+# top guarantees: the spine register's clock to output at FF less the 10 ps by which the top's
+# tree may clock it ahead of the tile's mean arrival (see the tile's SDC).
 [[timing.port]]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
@@ -26,7 +28,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["ucode[*]", "jword[*]", "rst_n"]
-input_ns = [0.0, 0.6]
+input_ns = [0.025, 0.6]
 
 [[timing.port]]
 name = ["psum[*]"]

@@ -48,11 +48,17 @@ set outside [at_mean_arrival clk]
 # ucode, jword and rst_n come from spine registers over a short route and go straight to edge
 # registers here. The spine side needs about 80 ps of clock to output at SS and the route, so it
 # gets 600 ps and the tile keeps 1250 - 600 - 40 = 610 ps for its port buffer, the route to the
-# register and setup. For hold we count no clock to output from the spine register (about 35 ps
-# at FF), which covers the skew left after the top balances its registers against ours.
+# register and setup.
+#
+# For hold we count from what the top guarantees at FF. The earliest source is the spine
+# register's clock to output, 37 ps for SDFHx1 with the 0.95 derate (run top-eco-1). The SRAM
+# paths of jword add the macro's 218 ps and are never the earliest. The top's tree clocks these
+# spine registers no earlier than 10 ps before the tile's mean arrival, so the data comes at
+# least 37 - 10 = 27 ps after it, rounded down to 25 ps. With 0 ps here, run tile-final-1 spent
+# 702 hold buffers on these inputs.
 set control_inputs [get_ports {ucode[*] jword[*] rst_n}]
 set_input_delay {*}$outside -max 600 $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+set_input_delay {*}$outside -min 25 $control_inputs
 
 # psum leaves a register, about 80 ps of clock to output at SS plus the port buffer and the route
 # to the north edge, so the tile keeps 1250 - 800 - 40 = 410 ps. The top's 800 ps hold the column

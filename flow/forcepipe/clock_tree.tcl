@@ -221,6 +221,40 @@ proc tree_balance {label entries sizes tolerance {target ""}} {
   return $target
 }
 
+# Entries that sizing leaves early by more than half a stage get a delay buffer at their input,
+# one stage a pass, since a cell at its smallest size can't slow down any further. Returns the
+# number of stages added.
+proc tree_delay {label entries target step} {
+  set master [tree_master $::env(CLOCK_DELAY_BUFFER)]
+  set added 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    estimate_parasitics -placement
+    set early {}
+    foreach entry $entries {
+      set arrivals [lmap leaf [lindex $entry 1] {tree_arrival $leaf}]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      if {$mean < $target - $step / 2.0} {
+        lappend early [lindex $entry 0]
+      }
+    }
+    foreach inst $early {
+      set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+      set input [$inst findITerm $pin]
+      set net [$input getNet]
+      set name "clkdelay_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_$pass"
+      set delay [tree_buffer $master $name [list [list {*}[tree_centre $inst] $input]] [tree_centre $inst]]
+      [lindex $delay 2] connect $net
+    }
+    incr added [llength $early]
+    puts [format "Clock tree %s delay: %d stages added before entries earlier than %.1f ps" $label \
+      [llength $early] [expr {$target - $step / 2.0}]]
+    if {![llength $early]} {
+      break
+    }
+  }
+  return $added
+}
+
 # One clock's tree from the sinks on its port's net. Returns the entries {cell leaves} of the
 # middle level, gates and branch buffers, for the balance.
 proc tree_build {port} {
@@ -367,16 +401,32 @@ proc tree_balance_clock {port middle} {
     }
   }
   tree_balance "$port trunks" [lmap trunk [dict keys $trunks] {list $trunk [list $trunk]}] [dict create buffer $buffers] 3
-  set target [tree_balance "$port middle" $middle [dict create buffer $buffers \
-    gate {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R
-      ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}] 3]
+  set gates {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R
+    ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
+  set target [tree_balance "$port middle" $middle [dict create buffer $buffers gate $gates] 3]
+
+  # Sizing alone left the gates and branch buffers 95 ps apart (run top-route-2): the late ones
+  # at the largest size, the early ones at the smallest. The early ones take delay stages up to
+  # the late end, and sizing then evens out the rest.
+  set means [lsort -real [lmap entry $middle {
+    set arrivals [lmap leaf [lindex $entry 1] {tree_arrival $leaf}]
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+  }]]
+  set target [lindex $means [expr {int(0.9 * ([llength $means] - 1))}]]
+  if {[tree_delay "$port middle" $middle $target $::env(CLOCK_DELAY_STEP)]} {
+    tree_balance "$port middle" $middle [dict create buffer $buffers gate $gates] 3 $target
+  }
   set entries {}
   foreach entry $middle {
     foreach leaf [lindex $entry 1] {
       lappend entries [list $leaf [list $leaf]]
     }
   }
-  tree_balance "$port leaves" $entries [dict create buffer {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R}] 3 $target
+  set leaf_sizes {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+  tree_balance "$port leaves" $entries [dict create buffer $leaf_sizes] 3 $target
+  if {[tree_delay "$port leaves" $entries $target $::env(CLOCK_DELAY_STEP)]} {
+    tree_balance "$port leaves" $entries [dict create buffer $leaf_sizes] 3 $target
+  }
 
   # Register arrivals as built, in ps
   set late {}

@@ -115,6 +115,10 @@ export CLOCK_LEAF_SINKS       = 24
 export CLOCK_LEAF_SPAN        = 40
 export CLOCK_TAP_REACH        = 60
 export CLOCK_TILE_TAP_REACH   = 120
+# Delay stage for early branches: about 20 ps, the mean of SS and FF, so a branch takes one when
+# it is more than 10 ps early
+export CLOCK_DELAY_BUFFER     = BUFx4f_ASAP7_75t_R
+export CLOCK_DELAY_STEP       = 20
 export SCAN_REORDER_TCL       = $(COMMON)/scan_reorder.tcl
 export SCAN_CHAINS_CTS_FILE   = $(WORK_HOME)/scan_chains_cts.txt
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
@@ -122,6 +126,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Hold is repaired at both corners with room for the flat timing across the tiles' edge
 export HOLD_SLACK_MARGIN = 10
+
+# Slew and load are repaired 20% inside the kit's limits. The global route's estimate read slews
+# up to 16% below the extracted ones on long nets to clock-gate enables (run top-route-2).
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 
 # Routing
 

@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Extraction runs in a session of its own, because it drops the detailed router's patches from the
 # database that a session writes, and the timer takes its result only from a SPEF
@@ -57,7 +58,14 @@ foreach {name leaf} $clock_moves {
   puts $report "$name: clock from [$old getName] to $leaf"
 }
 
-repair_design
+# A buffer that the repair adds has no extracted wire, so slew and load are repaired on the
+# placement estimate of every net, with the flow's margins. The timing repair then reads the
+# extraction again, and only the new nets keep their estimate.
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $spef
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 eco_slack $report "repaired, wires of the routed cells"

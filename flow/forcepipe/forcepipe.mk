@@ -5,9 +5,9 @@ FORCEPIPE_TILE_VIEWS ?= $(FORCEPIPE_BUILD)/tile_views
 FORCEPIPE_RESULTS = $(FORCEPIPE_BUILD)/results/asap7/forcepipe/base
 FORCEPIPE_REPORTS = $(FORCEPIPE_BUILD)/reports/asap7/forcepipe/base
 
-# ORFS on the top with four threads (FORCEPIPE_CORES). The platform sets DONT_USE_CELLS itself, so it is given here:
+# ORFS on the top with eight threads (FORCEPIPE_CORES). The platform sets DONT_USE_CELLS itself, so it is given here:
 # DFFHQx4 has no scan twin, and every other flop becomes SDFHx1 after the floorplan.
-FORCEPIPE_CORES ?= 4
+FORCEPIPE_CORES ?= 8
 FORCEPIPE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/forcepipe/config.mk WORK_HOME=$(FORCEPIPE_BUILD) \
   TILE_VIEWS=$(FORCEPIPE_TILE_VIEWS) NUM_CORES=$(FORCEPIPE_CORES) \

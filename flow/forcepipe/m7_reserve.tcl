@@ -7,9 +7,9 @@ set block [ord::get_db_block]
 set die_w [dict get $plan die_w]
 set die_h [dict get $plan die_h]
 
-# One band in every gap between two straps of the power mesh (M7 and M9 straps stand on the same
-# lines), a third of the gap wide and centred in it, runs over the full height, so the grid's
-# straps and vias stay clear of the bands.
+# One band in every gap between two lines of the power mesh (M7 and M9 straps stand on the same
+# lines, with a second M7 strap 1.5 um east of each), a third of the gap wide and centred in it,
+# runs over the full height, so the grid's straps and vias stay clear of the bands.
 set layer [[ord::get_db_tech] findLayer M7]
 set grid [$block findTrackGrid $layer]
 set tracks [$grid getGridX]

@@ -54,6 +54,17 @@ foreach {layer width} {M7 0.544 M9 1.6} {
       -nets $net -extend_to_boundary
   }
 }
+
+# Every M7 line also carries a strap of the other rail 1.5 um east of the first, well clear of
+# the reservation band that begins 3.3 um from the line. Under the M9 pairs alone a rail met M6
+# only below its own pair, so the west end under the first VDD pair reached VSS over 20 um of
+# M6 straps.
+foreach {net pair} {VSS 0 VSS 1 VDD 2 VDD 3} {
+  add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch [expr {4 * $step}] \
+    -offset [expr {fmod($first + 1.5 - 0.544 / 2 + $pair * $step - $core_x + 4 * $step, 4 * $step)}] \
+    -nets $net -extend_to_boundary
+}
+
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$step - 1.6}] -pitch [expr {2 * $step}] \
   -offset [expr {$first - 0.8}] -extend_to_boundary
 

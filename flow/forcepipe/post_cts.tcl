@@ -299,7 +299,46 @@ proc behind_gate {pin} {
   return 0
 }
 
-# Hold at the SRAM and tile pins, and the tree's arrivals, gated and free, before and after repair
+# Clock pins of the registers that a net reaches through at most $depth cells of logic and hold
+# buffers, forwards to the registers it feeds or backwards to those that drive it
+proc register_clocks {nets direction depth} {
+  set found [dict create]
+  set seen [dict create]
+  for {set level 0} {$level <= $depth && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL"} {
+          dict set found [$inst getName]/CLK 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {($direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Hold at the SRAM and tile pins, and the tree's arrivals, gated and free, before and after repair.
+# Two groups of the clk registers are listed on their own: the port registers of host_, res_ and
+# ahb_, and the spine registers whose outputs reach the tiles' control inputs.
 proc boundary_report {handle title latency} {
   puts $handle "\n$title"
   foreach master {fakeram_256x128 fakeram_256x64 tile} {
@@ -320,6 +359,32 @@ proc boundary_report {handle title latency} {
     puts $handle [format "  %-16s worst hold slack at its inputs %s ps, %d inputs below 0" $master $worst $failing]
   }
   set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  set groups [dict create]
+  set block [ord::get_db_block]
+  set inputs {}
+  set outputs {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(host|res|ahb)_} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      if {[$bterm getIoType] eq "INPUT"} {
+        lappend inputs [$bterm getNet]
+      } else {
+        lappend outputs [$bterm getNet]
+      }
+    }
+  }
+  dict set groups port [dict merge [register_clocks $inputs forward 12] [register_clocks $outputs backward 12]]
+  set feed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tile"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^(ucode|jword|rst_n)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend feed [$iterm getNet]
+      }
+    }
+  }
+  dict set groups "tile feed" [register_clocks $feed backward 12]
   foreach clock {clk hclk} {
     set latencies [dict get $all $clock]
     set kinds [dict create]
@@ -339,6 +404,18 @@ proc boundary_report {handle title latency} {
       if {$clock eq "clk"} {
         set tiles [lmap pin [macro_pins tile clock] {expr {[clock_arrival_ps $pin $corner] + [dict get $latency $corner]}}]
         append line [format ", tile registers %.1f to %.1f" [tcl::mathfunc::min {*}$tiles] [tcl::mathfunc::max {*}$tiles]]
+        dict for {group members} $groups {
+          set times {}
+          dict for {pin corners} $latencies {
+            if {[dict exists $members "[[[sta::sta_to_db_pin $pin] getInst] getName]/CLK"]} {
+              lappend times [expr {[dict get $corners $corner] * 1e12}]
+            }
+          }
+          if {[llength $times]} {
+            append line [format ", %s %d at %.1f to %.1f" $group [llength $times] \
+              [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+          }
+        }
       }
       puts $handle $line
     }

@@ -48,6 +48,11 @@ export SYNTH_ARGS     = -noabc
 export PRE_FLOORPLAN_TCL  = $(TILE_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/post_floorplan.tcl
 export TILE_UTILIZATION   = 58
+
+# Growth from the cells that placement starts with to the final database. Run tile-final-1 grew
+# 5.6% (3,049 to 3,219 um2), 77 um2 of it in 1,057 hold buffers; with the control inputs' hold
+# budget from the top most of those at ucode and jword go away.
+export TILE_FINAL_GROWTH  = 4
 export TILE_ASPECT        = 1.5
 export SCAN_INSERT_TCL    = $(COMMON)/scan_insert.tcl
 export SCAN_CELL          = SDFHx1_ASAP7_75t_R

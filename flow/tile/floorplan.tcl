@@ -31,15 +31,16 @@ foreach inst [$block getInsts] {
 set port_buffers [expr {([llength [$block getBTerms]] - 1) * $port_buffer_area}]
 set placed_area [expr {$cell_area + $scan_growth - $buffer_area + $port_buffers}]
 
-# Core at the target utilization, so the placed tile meets it. Repair buffers and the clock tree
-# come out of the free rest. The taps' share depends on the core, so we size again with two end
-# caps a row and one tap every 25 um.
+# Core at the target utilization of the final database. The clock tree, repair and hold buffers
+# add TILE_FINAL_GROWTH percent to the cells that placement starts from. The taps' share depends
+# on the core, so we size again with two end caps a row and one tap every 25 um.
 set margin 1.08
 set aspect $::env(TILE_ASPECT)
 set tap_area [master_area [$db findMaster $::env(TAP_CELL_NAME)] $dbu]
 set taps 0.0
 for {set pass 0} {$pass < 3} {incr pass} {
-  set core_area [expr {($placed_area + $taps) / ($::env(TILE_UTILIZATION) / 100.0)}]
+  set final_area [expr {($placed_area + $taps) * (1.0 + $::env(TILE_FINAL_GROWTH) / 100.0)}]
+  set core_area [expr {$final_area / ($::env(TILE_UTILIZATION) / 100.0)}]
 
   # die width = aspect x die height, core = die less the margins
   set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
@@ -61,6 +62,7 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 
 puts [format "Tile cells %.1f um2: synthesized %.1f, scan %+.1f, buffers %+.1f, ports %+.1f, taps %+.1f" \
   [expr {$placed_area + $taps}] $cell_area $scan_growth [expr {-$buffer_area}] $port_buffers $taps]
-puts [format "Tile die %.3f x %.3f um (%.4f : 1), core %.3f x %.3f um, utilization %.2f%%" \
+puts [format "Tile die %.3f x %.3f um (%.4f : 1), core %.3f x %.3f um, utilization %.2f%% placed, %.2f%% final" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height \
-  [expr {100.0 * ($placed_area + $taps) / ($core_width * $core_height)}]]
+  [expr {100.0 * ($placed_area + $taps) / ($core_width * $core_height)}] \
+  [expr {100.0 * $final_area / ($core_width * $core_height)}]]
