@@ -16,7 +16,7 @@ The plan had two lanes per tile. After the first synthesis the block was set
 to one lane (Specification, section Levels, clocks and modes), and the failing
 cases below keep the figures of the plan. Two of them now apply to the shipped
 block directly. The one-lane tile is 91.53 x 61.02 um, a tile under 70 um tall
-as in R7, so the top is widened by a west section of 28.30 um. For R10 the
+as in R7, so the top is widened by a west section of 28.944 um (run ``top-cts-1``). For R10 the
 sustained workload measures 48.0 cycles per interaction per lane, 131.3 cycles
 of overhead per pass and 125 million interactions per second, against a kernel
 rate of 133 million. The change to one lane has not had a review of its own.
@@ -45,7 +45,8 @@ and the pin counts on the tile edge and on the top's west and east edges.
      - Each operation carries its write-back address and enable, and its
        accumulator update, down its own pipeline from the word that issued it.
      - Host stream with random gaps of 1 to 100 cycles, every result word
-       compared with the model.
+       compared with the model: scenario ``host_gaps`` of the top-level
+       testbench, and ``kernel_bubbles`` for bubbles at the loop head.
    * - R2
      - Records were assigned before their pass's count was known. Pass B of 3
        records waits behind a long pass A, the host streams B and then C, and
@@ -55,8 +56,10 @@ and the pin counts on the tile edge and on the top's west and east edges.
        The distributor fills and pads from the descriptor of the pass it
        fills and starts each pass at tile 0. ``host_ready`` is low while no
        queued pass lacks records.
-     - Back-to-back passes of 2,000, 12 and 100 records and of 336, 3 and 16,
-       with a gapless host and AHB writes right after each start.
+     - Scenario ``back_to_back``: passes of 200, 12, 100, 3 and 16 records back
+       to back with a gapless host and staging writes right after each
+       ``START``. The plan's 2,000-record pass is not run. The ``workload``
+       scenario adds back-to-back passes of 336 records.
    * - R3
      - Records were checked only at the loop head, but a software-pipelined
        prologue reads rounds 0 and 1 before that. A pass of 8 records, one
@@ -65,8 +68,9 @@ and the pin counts on the tile edge and on the top's west and east edges.
      - Every j-read and accumulator update is in the body. The sequencer
        checks before each iteration, the first too, and the pipeline fills
        and drains on null rounds.
-     - A pass whose first host word comes 200 cycles after the start, and
-       passes of 1 and 8 records.
+     - Scenario ``back_to_back``: passes of 0, 1, 8 and 9 records, some with
+       their first or last host word held back after the start. No run holds
+       the first word back by exactly 200 cycles.
    * - R4
      - ``hresetn`` during a microcode write cleared the crossing's address and
        data while the clk side still sampled them, so word 0 was written or a
@@ -77,7 +81,8 @@ and the pin counts on the tile edge and on the top's west and east edges.
        synchronizes ``rst_n`` itself and ends a pending request with ERROR.
        After ``hresetn`` it raises no request until the acknowledge is low.
      - Each reset alone, swept over eight phases of a microcode write and of a
-       status read, checking word 0 and each response.
+       status read, checking word 0 and each response: scenarios
+       ``reset_clk`` (``rst_n``) and ``reset_ahb`` (``hresetn``).
    * - R5
      - ``rst_n`` falls after word 0 of a record. The registered ``host_ready``
        still takes word 1, which is lost, the host resumes with word 2, and
@@ -87,7 +92,8 @@ and the pin counts on the tile edge and on the top's west and east edges.
        until a pass is queued. ``RESET_SEEN`` tells software that the clk
        domain was reset.
      - ``rst_n`` alone after word 0 of a record in mid-pass, then a host
-       transfer and a status read in the first cycle after the release.
+       transfer and a status read in the first cycle after the release:
+       scenario ``reset_clk`` (record 13 of its fifth pass).
    * - R6
      - A model that runs the microcode image agrees bit for bit with RTL that
        runs a wrongly scheduled kernel, for example a read at distance 5 that
@@ -96,8 +102,11 @@ and the pin counts on the tile edge and on the top's west and east edges.
      - The model computes each interaction from the equations in the specified
        FP32 order. The assembler rejects reads closer than the issue-to-use
        distance and schedules that break the bubble rules.
-     - A schedule mutant with one read a cycle early fails the bench, and the
-       assembler rejects it.
+     - The assembler rejects a schedule with one read a cycle early
+       (``tests/test_asm.py``, case ``bad_schedule_read_5_words``), and the
+       Python executor of the microcode gives results that differ from the
+       model for it (``tests/test_kernel.py``). The RTL bench has not been run
+       with that mutant.
    * - R7
      - A 2:1 top with tiles of height H leaves a spine of H + 18 um, but an
        upright buffer with its halos needs 88 um. Any tile under 70 um tall,
@@ -105,8 +114,8 @@ and the pin counts on the tile edge and on the top's west and east edges.
      - serious
      - The spine is at least 93 um. A shorter tile widens the top instead, and
        the extra width becomes a west-end section.
-     - The floorplan check in CI on the floorplan built from the first
-       synthesized tile.
+     - ``scripts/check_floorplan.py`` in CI on the placed tile (run
+       ``tile-place-1``) and on the placed top (run ``top-route-2``).
    * - R8
      - The IR shares were taken of 0.7 V at the typical corner, 21.0 mV in
        all, while the limit of 3% applies at SS and 0.63 V, which is 18.9 mV.
@@ -114,14 +123,16 @@ and the pin counts on the tile edge and on the top's west and east edges.
      - Static drop is analysed at SS at both levels and split into 0.75%
        (4.7 mV) for the tile and 2.25% (14.2 mV) for the top.
      - Static IR runs of the tile and the top at SS, summed per rail against
-       18.9 mV.
+       18.9 mV by ``scripts/ir_budget.py``: 1.54% on VDD and 2.60% on VSS
+       (runs ``tile-final-1`` and ``top-eco-1``). The top's own VSS drop of
+       2.47% is over its 2.25% share and stays open.
    * - R9
      - Tiles 0 and 4 both saturate lane 0's x acceleration. The column adds
        1 + 1, and the flag word shows bit 1 instead of bit 0.
      - moderate
      - The control word selects sum, minimum or OR for each drained word.
      - A directed case that saturates one accumulator in both tiles of a
-       column.
+       column: scenario ``values`` (tiles 0 and 4 saturate ax).
    * - R10
      - The slope of two passes cancels about 126 cycles of overhead per pass,
        so a pass of 336 records runs at about 251 million interactions per
@@ -132,7 +143,8 @@ and the pin counts on the tile edge and on the top's west and east edges.
        reports the sustained rate and the overhead per pass. The next
        descriptor is queued early, so its i-load and fill overlap the running
        pass.
-     - The sustained workload run, with both figures in the README.
+     - Scenario ``workload`` in sign-off's bench (run ``top-eco-1``): 48.0
+       cycles per interaction per lane, 131.3 cycles of overhead per pass.
    * - R11
      - With capture in ``func`` (``test_mode`` = 0), every top register takes
        its reset from the unscanned synchronizer flops, so ATPG can neither set
@@ -141,7 +153,8 @@ and the pin counts on the tile edge and on the top's west and east edges.
      - ``test_mode`` stays 1 for the whole scan test. The ``shift`` mode leaves
        ``scan_en`` free, so its 100 MHz timing covers shift and capture.
      - A four-state Icarus run of one capture cycle with the synchronizer flops
-       at X, in which no top register captures X.
+       at X, in which no top register captures X: ``tests/xcheck``, on the
+       RTL.
    * - R12
      - A spine register that feeds a tile input register over a short wire
        misses hold at FF by about 45 ps behind a 90 ps tile tree, on every
@@ -150,8 +163,9 @@ and the pin counts on the tile edge and on the top's west and east edges.
      - The tile's views carry its insertion delay, the top's tree balances the
        spine registers against it, and the tile's port budgets are derived on
        that basis.
-     - FF hold at the tile input pins after the top's clock tree, and the flat
-       timing script across the hierarchy.
+     - Sign-off's hold at FF with the tiles by their views (+9.0 ps in
+       ``func``), and ``scripts/flat_timing.py`` across the hierarchy (+14.7 ps
+       of hold at FF on the worst boundary path), both on run ``top-eco-1``.
    * - R13
      - The SRAM hold is a flat 50 ps at every corner, and an RVT scan flop that
        drives the pin directly misses it at FF by 8 to 16 ps on all 1,178 SRAM
@@ -160,8 +174,9 @@ and the pin counts on the tile edge and on the top's west and east edges.
      - Each SRAM is clocked from an earlier tap than its input registers, by
        about 60 ps at FF. Hold buffers cover only the rest and are counted in
        the top's size.
-     - The top's FF hold report after clock tree synthesis, filtered to the
-       SRAM pins.
+     - The top's FF hold after the tree, at the SRAM pins: at least +42.8 ps
+       (run ``top-route-2``). Sign-off's hold at FF covers them on run
+       ``top-eco-1``.
    * - R14
      - The plan lists the multiplier and adder result registers as operand
        sources. With the two read ports, the front end, four staged fields,
@@ -173,8 +188,10 @@ and the pin counts on the tile edge and on the top's west and east edges.
        operands through the register file at the issue-to-use distance of 6,
        which the schedule keeps anyway, and the freed codes carry -0.0, 1.0 and
        3.0.
-     - The assembler's check of read distances, and the comparison of all
-       result words with the model.
+     - The assembler's check of read distances (``tests/test_asm.py``), the
+       comparison of all result words with the model in every scenario of the
+       top-level testbench, and scenario ``custom_kernel`` for the constant
+       and staged sources.
    * - R15
      - The j-staging register holds one record at a time, but with about three
        interactions in flight a record's mass, index and skip flag are needed
@@ -186,9 +203,11 @@ and the pin counts on the tile edge and on the top's west and east edges.
        record, and accumulator and nearest-neighbour updates name their record
        by age. The kernel moves the mass into the register file while the
        record is staged.
-     - Passes with self and null records at each position of a round and a
-       different mass for each record, compared with the model. The assembler
-       rejects an age that does not match the schedule.
+     - Scenario ``values`` (self-interaction and null records in a round of
+       12 records with a different mass each) and ``custom_kernel`` (record
+       age 3), compared with the model. The assembler rejects an age that does
+       not match the schedule (case ``bad_schedule_wrong_age``). No run puts a
+       self record at every position of a round.
    * - R16
      - The plan has the host fill one half of a buffer while the tile reads the
        other, but does not say where a pass begins when the previous one ended
@@ -200,8 +219,8 @@ and the pin counts on the tile edge and on the top's west and east edges.
      - The buffers are a ring of 84 record slots with round credit. Rounds are
        written in order across passes and released when read, which keeps the
        two halves of the plan and lets a pass start anywhere in either half.
-     - Back-to-back passes of 100 and 12 records and the sequences of R2 with a
-       gapless host, and the sustained workload run.
+     - Scenarios ``back_to_back`` (passes of 100 and 12 records and the
+       sequences of R2 with a gapless host) and ``workload``.
    * - R17
      - ``hresetn`` during a START. The clk side copies the staging registers
        when it first sees the request, while ``hresetn`` clears them on the
@@ -237,8 +256,9 @@ and the pin counts on the tile edge and on the top's west and east edges.
      - Accepted by the requirements (1 to 2 lanes, throughput in proportion).
        ``LANES`` stays a parameter, and the two-lane tile is still tested at
        unit level.
-     - The unit bench of the tile at both values, and the bench's rate
-       figures.
+     - The unit bench of the tile at ``LANES`` = 1 and 2
+       (``tests/unit/run_tile.py``), and the rate figures of scenario
+       ``workload``.
    * - R20
      - ``rst_n`` falls just before an hclk edge while a STATUS read crosses.
        The hclk copy of the clk reset asserts at once and reaches the slave's

@@ -570,7 +570,7 @@ has a prologue of 5 words (three i-loads, the parameter word and the clear), a
 ``loop_extra`` of 2 and an epilogue of 15 words (six zero words before the
 first drain, then 9 drains), and the east end adds its latency. The sustained
 workload of the bench runs three back-to-back passes of 336 records and, in
-the sign-off run of the bench, measures 131.3 cycles per pass beyond 48 cycles per round, of which the two
+the sign-off run of the bench (run ``top-eco-1``), measures 131.3 cycles per pass beyond 48 cycles per round, of which the two
 extra iterations take 96. A pass of 336 records therefore takes about 2,147
 cycles for 336 interactions, or 125 million interactions per second sustained
 against 133 million for the kernel rate (Design review, R10). The next pass's
@@ -609,7 +609,10 @@ At 1.5:1 a core of 5,257 um² is sqrt(1.5 x 5,257) = 88.8 um wide and
 margin of 1.08 um on each side, and rounds the core to whole rows of 0.27 um
 and sites of 0.054 um. The core is therefore 89.37 x 58.86 um (218 rows) and
 the die 91.53 x 61.02 um, at 1.5:1 and 57.97% utilization. The clock tree and
-the repair buffers are placed in the rest of the core. For comparison, the
+the repair buffers are placed in the rest of the core. The placed tile came to
+58.68% (run ``tile-place-1``). The final database holds 21,273 cells of
+3,219 um², 61.6% of the core, because repair and 1,083 hold buffers were added
+after placement (run ``tile-final-1``). For comparison, the
 two-lane tile (5,281 um² after synthesis) comes to a die of 123.55 x 82.35 um.
 
 All pins stand on the north edge, which is a long edge. The 268 signal pins
@@ -674,9 +677,12 @@ and AHB pins are on the west edge and the result pins on the east edge, at the
 height of the spine, because the north and south edges are the backs of the
 tiles.
 
-The spine is sized by the buffers, not by the logic. At the tile's average of
-0.14 um² per cell the top's 16,000 cells need about 2,200 um², against
-about 24,500 um² of spine outside the macros and halos.
+The spine is sized by the buffers, not by the logic. The plan counted 16,000
+cells for the top's own logic. Synthesis gave 32,839 (run ``top-route-2``),
+mostly in the reduction, the result FIFO and the descriptor registers, and the
+final database holds 41,692 standard cells of 5,367 um² with the clock trees,
+repair and hold buffers (run ``top-eco-1``). That is still a fifth of the about
+24,500 um² of spine outside the macros and halos.
 
 Layers
 ------
@@ -686,7 +692,10 @@ if needed) and their supply pins on the M6 straps. The top routes signals on M2
 to M7. The chip reserves a third of the M7 tracks over the whole block for its
 own buses, and the top blocks them with a regular pattern of routing
 obstructions. The top's nets stay in the spine, where M7 serves mostly power
-vias. M8 and M9 carry power.
+vias. M8 and M9 carry power. As laid out, the reservation blocks 2,253 of the
+6,725 M7 tracks (33.5%, run ``top-route-2``), and the top routes 6,912 um of
+wire on M7 (run ``top-eco-1``). The bands are given in the integration notes
+(Integration notes, section Routing over the block).
 
 
 Clocking and timing
@@ -738,7 +747,9 @@ Tile boundary
 
 Tile inputs go straight to registers and tile outputs come straight from
 registers. The registers sit behind the tile's clock tree, whose insertion
-delay we estimate at about 200 ps at SS and 90 ps at FF. If the top clocked its
+delay we estimated at about 200 ps at SS and 90 ps at FF. The routed tile's views
+carry 201.5 ps at SS, 149.3 ps at TT and 119.1 ps at FF (run ``tile-final-1``).
+If the top clocked its
 spine registers at the time the clock reaches the tile's pin, a spine register
 would launch a whole insertion delay early, and the short wire into a tile input
 register would miss hold at FF by about 45 ps on every ``ucode``, ``jword`` and
@@ -748,8 +759,10 @@ The tile's timing views therefore carry its insertion delay, and the top's clock
 tree balances the spine registers on both sides of the boundary against it, so
 that both ends of each boundary path are clocked together. The tile's port
 budgets count from the mean clock arrival at its registers, like the top's.
-On that basis the boundary paths get the budgets below. They are estimates to
-be replaced by the first routed run of each level.
+On that basis the boundary paths get the budgets below, which the tile's SDC
+held in the tile's final database (run ``tile-final-1``). The plan had 300 ps
+and 700 ps outside. The routed tile needs less inside, so the spine side gets
+more.
 
 .. list-table::
    :header-rows: 1
@@ -760,19 +773,22 @@ be replaced by the first routed run of each level.
      - Inside at SS
      - Outside, min at FF
    * - ``ucode``, ``jword``, ``rst_n`` (in)
-     - 300 ps for the spine register (about 80 ps) and up to one column of
+     - 600 ps for the spine register (about 80 ps) and up to one column of
        wire
-     - about 850 ps for the pin-to-register path, which needs about 30 ps
-     - 30 ps
-   * - ``psum`` (out)
-     - 700 ps for the wire, the three-input 67-bit column adder and
-       setup
-     - about 450 ps for the register-to-pin path, which needs about 110 ps
+     - 610 ps for the port buffer, the route to the register and setup
      - 0 ps
+   * - ``psum`` (out)
+     - 800 ps for the wire, the three-input 67-bit column adder and
+       setup
+     - 410 ps for the register-to-pin path
+     - -10 ps (the spine register's hold)
 
-At FF the spine register's clock-to-output alone is about 35 ps, which covers
-the 30 ps minimum. The balancing skew that remains is covered by hold buffers in
-the top.
+A minimum of 0 ps at the inputs counts no clock-to-output of the spine register
+(about 37 ps at FF), so the tile spent 702 of its 1,083 hold buffers on these
+inputs (run ``tile-final-1``). Across the boundary, the flat timing of both
+netlists with every tile copy's parasitics leaves +172.0 ps of setup at SS and
++14.7 ps of hold at FF on the worst boundary path in ``func`` (run
+``top-eco-1``).
 
 SRAM hold
 ---------
@@ -792,6 +808,34 @@ clock-to-output, 20 ps wire and 55 ps derated setup), so they can give up the
 130 ps. The read side gains the same amount, since the read data (218 ps from
 the clock in the typical model, 240 ps derated) leaves earlier. Hold buffers
 cover only what remains after the tap, and they are counted in the top's size.
+After routing every SRAM input keeps at least +42.8 ps of hold at FF (run
+``top-route-2``).
+
+Clock trees as built
+--------------------
+
+Each level has its own clock tree script. The tile's tree balances its
+registers to 168.8 ps at placement (run ``tile-final-1``), and its views carry
+the insertion delays of section Tile boundary. The top builds one tree for ``clk`` and one for
+``hclk``. The tiles' clock pins hang on taps chosen so that each tile's
+registers are clocked with the spine registers they talk to (every tile within
+20 ps of its goal), and each SRAM's clock pin on a tap ahead of its input
+registers (run ``top-route-2``).
+
+======  ======  ============================  ==========================
+Corner  Clock   Mean arrival at registers     Port-register skew, func
+======  ======  ============================  ==========================
+SS      clk     657.9 ps                      24.8 ps
+SS      hclk    255.2 ps                      10.0 ps
+FF      clk     413.5 ps                      25.2 ps
+FF      hclk    137.5 ps                      6.4 ps
+======  ======  ============================  ==========================
+
+The figures are sign-off's, on the final database (run ``top-eco-1``). The
+``clk`` registers of the top arrive between 581 and 707 ps at SS and between
+360 and 456 ps at FF after the tree (run ``top-route-2``), and the worst clock
+slew is 59.4 ps at TT (run ``top-eco-1``). The integration notes give the
+figures at every corner (Integration notes, section Clocks).
 
 
 Power
@@ -817,11 +861,17 @@ sum    3%      18.9 mV
 
 The top is fed where a micro-bump array with a pitch of 40 um per rail lands on
 the M9 straps. VDD and VSS are staggered, the VSS array offset by 20 um in both
-directions. On a top of 430 x 215 um that is about 11 x 5 feed points per rail,
-and no cell is more than 28 um across from a bump of each rail. The bump pitch
+directions. On the top of 430.38 x 215.19 um that is 66 VDD bumps (11 x 6) and
+50 VSS bumps (10 x 5) (run ``top-route-2``), and no cell is more than 28 um
+across from a bump of each rail. The bump pitch
 is an assumption about the chip's bump array. For the analysis each
 ``fakeram_256x128`` counts 5 mW and the ``fakeram_256x64`` 3 mW, 43 mW in all.
-The mesh width is set from the first drop map.
+The mesh has M7 straps of 0.544 um and M8 and M9 straps of 1.6 um, every 10 um
+(run ``top-route-2``). On the final databases the drop is 0.11% on VDD and
+0.13% on VSS in the tile (run ``tile-final-1``), and 1.43% on VDD and 2.47% on
+VSS in the top (run ``top-eco-1``). The top's VSS drop is over its share, at
+the microcode SRAM on the west edge, while the sum of both levels, 2.60%, stays
+within 3%.
 
 
 Vt mix, scan and clock gating
@@ -830,15 +880,20 @@ Vt mix, scan and clock gating
 Flops and clock buffers are RVT, and synthesis and repair may use LVT and
 SLVT. A step after routing returns every cell with enough slack to RVT. The
 shares are counted on the final database of each level, against at most 35%
-SLVT and at least 30% RVT of the cells.
+SLVT and at least 30% RVT of the cells. The tile has 1.48% SLVT and 98.28% RVT
+(run ``tile-final-1``) and the top 20.66% SLVT and 67.79% RVT (run
+``top-eco-1``).
 
 Scan is inserted at both levels by a script of the project, which swaps flops
 for ``SDFHx1`` after the floorplan and stitches chains by placement after global
-placement. The tile has four chains of about 1,000 flops on ``scan_in[3:0]``
-and ``scan_out[3:0]``, and the top has four chains of its own. A chain never
-mixes clk and hclk flops, so no lockup latches are needed. The top has twelve
-scan ports on each side: chains 0 to 3 are its own, chain 4 + c runs through
-chain c of tiles 0 to 3 in turn, and chain 8 + c through tiles 4 to 7, so a tile
-chain is four tiles long (about 3,900 flops). Clock gates come from a wrapper
+placement. The tile has four chains of 984 or 985 flops on ``scan_in[3:0]``
+and ``scan_out[3:0]`` (run ``tile-final-1``), and the top has four chains of its
+own, three of 1,912 or 1,913 ``clk`` flops and one of the 875 ``hclk`` flops of
+the AHB slave (run ``top-eco-1``). A chain never mixes clk and hclk flops, so no
+lockup latches are needed. The top has twelve chains: chains 0 to 3 are its
+own, chain 4 + c runs through chain c of tiles 0 to 3 in turn, and chain 8 + c
+through tiles 4 to 7, so a tile chain is four tiles long (3,936 to 3,940
+flops). Every ``scan_in`` is on the west edge, and every ``scan_out`` on the
+east edge but that of chain 3, which stays at the AHB slave on the west edge. Clock gates come from a wrapper
 around ``ICGx1_ASAP7_75t_R``, whose SE pin takes ``scan_en``. SRAMs, clock
 gates and synchronizers each stand behind a wrapper module.

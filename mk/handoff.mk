@@ -32,6 +32,10 @@ HANDOFF_FILES = \
 
 .PHONY: handoff
 
+# Sign-off writes its SDC in ns and fF, while the kit's Liberty counts in ps, so each hand-off
+# SDC begins with its units
+HANDOFF_SDC_UNITS := set_units -time ns -capacitance fF
+
 # Every file must exist and be no older than its level's final database. The Vt and IR logs
 # must hold their figures, since a check that could not read its input still writes a log.
 handoff:
@@ -41,6 +45,8 @@ handoff:
 	  case $$level in tile) database=$(TILE_FINAL_ODB);; *) database=$(TOP_FINAL_ODB);; esac; \
 	  if [ ! -s "$$source" ]; then missing="$$missing $$source"; \
 	  elif [ ! -f "$$database" ] || [ "$$source" -ot "$$database" ]; then stale="$$stale $$source"; \
+	  elif [ "$${target%.sdc}" != "$$target" ]; then mkdir -p $$(dirname $$target) && \
+	    { echo "$(HANDOFF_SDC_UNITS)"; cat "$$source"; } > "$$target"; \
 	  else mkdir -p $$(dirname $$target) && cp "$$source" "$$target"; fi; \
 	done; \
 	for figures in tile/tile_vt_share.txt:RVT forcepipe/forcepipe_vt_share.txt:RVT ir_drop.txt:VDD; do \
@@ -53,3 +59,10 @@ handoff:
 	if [ -n "$$missing$$stale$$empty" ]; then exit 1; fi; \
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS; \
 	echo "handoff: $$(wc -l < SHA256SUMS) views in $(HANDOFF)"
+
+# Every view of the hand-off read with the kit's libraries alone, and the top's Liberty view timed
+# against its own netlist and parasitics at SS and FF
+.PHONY: check-views
+check-views:
+	mkdir -p build/check_views && set -o pipefail && \
+	python3 scripts/check_views.py --handoff $(HANDOFF) --work build/check_views 2>&1 | tee build/check_views/check-views.log
