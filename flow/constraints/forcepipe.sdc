@@ -68,14 +68,12 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # port environment
-# The hand-off timing views leave the clock ports undriven, because the model would count the
-# driving cell into every arc
-if {[info exists ::forcepipe_views]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-} else {
+# The hand-off timing views leave every port undriven and unloaded, because the model would count
+# the driving cell and the load into its arcs, and the chip adds its own
+if {![info exists ::forcepipe_views]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 5 [all_outputs]
 }
-set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl

@@ -32,14 +32,12 @@ if {$signoff_mode eq "func"} {
   set_case_analysis 1 [get_ports test_mode]
 }
 
-# Port environment. The tile's timing views leave the clock port undriven, because the model would
-# count the driving cell into every arc.
-if {[info exists ::tile_views]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-} else {
+# Port environment. The tile's timing views leave every port undriven and unloaded, because the
+# model would count the driving cell and the load into its arcs, and the top adds its own.
+if {![info exists ::tile_views]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 5 [all_outputs]
 }
-set_load 5 [all_outputs]
 
 # Port budgets, from the mean clock arrival at the tile's registers
 source /opt/signoff/sdc.tcl

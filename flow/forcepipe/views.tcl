@@ -36,6 +36,45 @@ foreach clock {clk hclk} {
 }
 write_timing_model -library_name forcepipe_$corner -cell_name forcepipe $::env(VIEW_DIR)/forcepipe_$corner.lib
 
+# Abstract. The bloated obstruction covers all of M7, so its rectangle is cut into the pieces
+# between the bands that the chip keeps for its buses, which stay open for the chip's router.
 if {$corner eq "typical"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/forcepipe.lef
+  set lef $::env(VIEW_DIR)/forcepipe.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set bands {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M7" && [$box yMin] == [$die yMin] && [$box yMax] == [$die yMax]} {
+      lappend bands [list [$box xMin] [$box xMax]]
+    }
+  }
+  set pieces {}
+  set left [$die xMin]
+  foreach band [lsort -integer -index 0 $bands] {
+    lassign $band low high
+    if {$low > $left} {
+      lappend pieces [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double($left) / $dbu}] \
+        [expr {double([$die yMin]) / $dbu}] [expr {double($low) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+    }
+    set left [expr {max($left, $high)}]
+  }
+  if {$left < [$die xMax]} {
+    lappend pieces [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double($left) / $dbu}] \
+      [expr {double([$die yMin]) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  }
+  set channel [open $lef]
+  set lines [split [read $channel] \n]
+  close $channel
+  set index [lsearch -exact $lines "    LAYER M7 ;"]
+  if {$index < 0 || ![llength $bands] || ![string match "*RECT*" [lindex $lines [expr {$index + 1}]]]} {
+    error "views: no M7 obstruction or no reserved bands to open in $lef"
+  }
+  set lines [lreplace $lines [expr {$index + 1}] [expr {$index + 1}] {*}$pieces]
+  set channel [open $lef w]
+  puts -nonewline $channel [join $lines \n]
+  close $channel
+  puts "Top view: M7 obstruction in [llength $pieces] pieces around [llength $bands] reserved bands"
 }
