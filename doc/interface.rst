@@ -58,9 +58,9 @@ Port               Dir   Width  Clock  Edge  Budget outside
 ``ahb_hresp``      out   1      hclk   west  1,000 ps
 ``ahb_hrdata``     out   32     hclk   west  1,000 ps
 ``test_mode``      in    1      none   west  static, 0 in ``func``, 1 in ``shift``
-``scan_en``        in    1      both   west  0 in ``func``, 5,000 ps in ``shift``
-``scan_in``        in    12     both   west  5,000 ps in ``shift``
-``scan_out``       out   12     both   east  5,000 ps in ``shift``
+``scan_en``        in    1      both   west  0 in ``func``, 4,000 ps in ``shift``
+``scan_in``        in    12     both   west  4,000 ps in ``shift``
+``scan_out``       out   12     both   east  4,000 ps in ``shift``
 =================  ====  =====  =====  ====  ==============================
 
 In ``func`` the bench ties ``test_mode`` and ``scan_en`` to 0 and leaves
@@ -73,7 +73,9 @@ released, so it is high while the reset is asserted and low from the release
 until the second hclk edge after it. A transfer that starts in that time is held
 rather than lost (section Resets at the ports).
 
-Scan chains 0 to 3 hold the top's own flops. Chains 4 to 7 run through tiles
+Chain 3 is on ``hclk`` and its ``scan_out[3]`` stands on the west edge. In
+``func`` the scan ports keep 40% of the period outside. Scan chains 0 to 3 hold
+the top's own flops. Chains 4 to 7 run through tiles
 0, 1, 2 and 3 in that order (tile chain c on top chain 4 + c), and chains 8 to
 11 through tiles 4, 5, 6 and 7.
 
@@ -84,20 +86,20 @@ Ports of the tile
 All tile pins are on the north edge of the tile, on M5. The upper row is placed
 mirrored, so the pins of all tiles face the spine. Budgets count from the mean
 clock arrival at the tile's registers, as derived in the Specification,
-section Tile boundary, and are estimates until the first routed run.
+section Tile boundary.
 
 ==============  ====  =====  =====  =====================================
 Port            Dir   Width  Clock  Budget outside, max at SS / min at FF
 ==============  ====  =====  =====  =====================================
 ``clk``         in    1             clock, from the top's tree
-``rst_n``       in    1      clk    300 ps / 30 ps
-``ucode``       in    64     clk    300 ps / 30 ps
-``jword``       in    128    clk    300 ps / 30 ps
-``psum``        out   64     clk    700 ps / 0 ps
-``scan_en``     in    1      clk    5,000 ps in ``shift``
+``rst_n``       in    1      clk    600 ps / 25 ps
+``ucode``       in    64     clk    600 ps / 25 ps
+``jword``       in    128    clk    600 ps / 25 ps
+``psum``        out   64     clk    800 ps / -10 ps
+``scan_en``     in    1      clk    4,800 ps in ``shift``
 ``test_mode``   in    1      none   static
-``scan_in``     in    4      clk    5,000 ps in ``shift``
-``scan_out``    out   4      clk    5,000 ps in ``shift``
+``scan_in``     in    4      clk    4,800 ps in ``shift``
+``scan_out``    out   4      clk    6,400 ps in ``shift``
 ==============  ====  =====  =====  =====================================
 
 ``rst_n`` is synchronous and active low, already synchronized and registered by
@@ -112,8 +114,13 @@ chains are stitched after placement.
 The tile's flag word (drained with ``drain`` = 3) has bit l x 8 + a set when
 the sticky flag of accumulator a (0 to 6) of lane l is set. Its other bits are
 0. After ``rst_n`` the tile has no operation in flight. A bench must not rely on
-the reset value of the register file, the accumulators, the flags or the
-nearest-neighbour word, because the prologue of each pass clears them.
+the value of the register file, the accumulators, the flags or the
+nearest-neighbour word after ``rst_n``. The prologue of each pass clears the
+accumulators, the flags and the nearest-neighbour word, and a kernel that the
+assembler accepts writes every register that a counted update depends on
+within the pass. The top sends only all-zero control words to the tiles for at
+least eight clk cycles after their ``rst_n`` rises, because it refuses a
+``START`` until software has cleared ``RESET_SEEN``.
 
 
 Host stream
@@ -371,6 +378,12 @@ Port                While the reset is low            After the reset
 ``ahb_hresp``       ``hresetn``: low (OKAY)           as for any transfer
 ==================  ================================  ==============================
 
+The testbench checks that ``host_ready`` and ``res_valid`` are low whenever
+``rst_n`` is asserted, in every scenario. Scenarios ``reset_clk`` and
+``reset_ahb`` apply each reset in mid-traffic and at its minimum length, and
+``ahb_first_cycle_after_reset`` checks ``ahb_hreadyout`` and the wait states
+after ``hresetn``.
+
 During ``hresetn`` the master must keep the bus idle, as AHB-Lite requires, and
 the slave ignores it. The slave's own reset ends at the second hclk edge after
 ``hresetn`` rises, and ``ahb_hreadyout`` is low from the rise until that edge.
@@ -419,34 +432,34 @@ Where requests meet
      - They never meet. The distributor writes nothing in a cycle whose control
        word reads the buffer, a round is read only after it is written in every
        buffer, and a slot is written again only after its round was read. Nothing
-       of this shows at the ports except ``host_ready``.
+       of this shows at the ports except ``host_ready``. No scenario aims at this case. Every scenario compares each result with the model, so a lost write would show.
    * - ``UCODE`` access while a pass runs or is queued
      - ERROR, and the microcode is unchanged. If the last pass leaves the queue
        while the access is decided, the order is free, and the access gets ERROR
-       or is served. Software waits for ``QUEUED`` = 0.
+       or is served. Software waits for ``QUEUED`` = 0. Scenario ``ahb_errors``.
    * - Any access while the clk domain is in reset
      - ``START``, ``STATUS`` and ``UCODE`` get ERROR, and hclk-side registers are
-       served. The host stream and the result port take and give nothing.
+       served. The host stream and the result port take and give nothing. Scenario ``ahb_errors``.
    * - ``START`` with two passes queued
      - ERROR, and the queue and ``STATUS`` are unchanged. The running pass
        releases its entry four clk cycles after ``BUSY`` falls (section Register
        map). If that falls close to the cycle in which the clk domain takes the
        ``START``, the order is free, and the ``START`` gets ERROR or queues the
-       pass. A bench that wants a served ``START`` waits for ``QUEUED`` below 2.
+       pass. A bench that wants a served ``START`` waits for ``QUEUED`` below 2. Scenarios ``start_queue_full`` and ``ahb_errors``.
    * - ``START`` while ``RESET_SEEN`` is set
      - ERROR, nothing is queued and ``host_ready`` stays low. A ``STATUS`` write
        that clears ``RESET_SEEN`` and a ``START`` never overlap, because the
        crossing carries one request at a time, so a ``START`` that follows the
-       write on the bus is served.
+       write on the bus is served. Scenario ``start_after_reset_clk``.
    * - Result FIFO full
      - ``res_ready`` low holds the word at the port. A pass waits after its loop
        until the FIFO has room for its 9 words, then drains, so no word is lost.
        The 32-word FIFO holds three whole passes, and a fourth waits. The next pass waits behind it, and ``host_ready`` falls when
-       the ring is full.
+       the ring is full. Scenario ``backpressure``.
    * - Staging write while a ``START`` is pending
      - The ``START`` is held with wait states until the clk domain has copied the
        descriptor. The next transfer waits in its address phase, so the write
-       lands after the copy and prepares the next pass.
+       lands after the copy and prepares the next pass. Scenario ``back_to_back``.
    * - ``hresetn`` during a crossing request
      - The transfer is abandoned, because ``hresetn`` resets the master too
        and ``ahb_hreadyout`` reads high during the reset. A request that had been
@@ -456,16 +469,16 @@ Where requests meet
        queues its pass with the descriptor as software wrote it, or is refused
        as usual. The staging registers are cleared only after the request has
        finished, and the slave leaves its reset only then. Software reads
-       ``STATUS`` after ``hresetn`` to learn whether the pass was queued.
+       ``STATUS`` after ``hresetn`` to learn whether the pass was queued. Scenarios ``reset_ahb`` and ``hresetn_start_sweep``.
    * - ``rst_n`` during a crossing request
      - The hclk side ends the request with ERROR once it sees the reset, at the
        edges given in section Resets at the ports, unless the clk domain had
        already answered it. A microcode write writes its whole word or nothing.
        A read gets ERROR, or OKAY with the data that the clk domain had already
-       sent. A ``START`` is lost with the queue.
+       sent. A ``START`` is lost with the queue. Scenarios ``reset_clk`` and ``reset_clk_ahb_abort``.
    * - ``rst_n`` during a host transfer or a result
      - The word at the port is not taken. Words taken before are lost, and so are
-       results not yet taken. The host starts again with record 0 of a new pass.
+       results not yet taken. The host starts again with record 0 of a new pass. Scenario ``reset_clk``.
    * - ``STATUS`` read while a pass ends
      - The order is free. The read shows the state at the moment the clk domain
-       samples it.
+       samples it. No scenario aims a read at that cycle.

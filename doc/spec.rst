@@ -760,9 +760,8 @@ tree balances the spine registers on both sides of the boundary against it, so
 that both ends of each boundary path are clocked together. The tile's port
 budgets count from the mean clock arrival at its registers, like the top's.
 On that basis the boundary paths get the budgets below, which the tile's SDC
-held in the tile's final database (run ``tile-final-1``). The plan had 300 ps
-and 700 ps outside. The routed tile needs less inside, so the spine side gets
-more.
+sets. The plan had 300 ps and 700 ps outside. The routed tile needs less
+inside, so the spine side gets more.
 
 .. list-table::
    :header-rows: 1
@@ -776,16 +775,26 @@ more.
      - 600 ps for the spine register (about 80 ps) and up to one column of
        wire
      - 610 ps for the port buffer, the route to the register and setup
-     - 0 ps
+     - 25 ps
    * - ``psum`` (out)
      - 800 ps for the wire, the three-input 67-bit column adder and
        setup
      - 410 ps for the register-to-pin path
      - -10 ps (the spine register's hold)
 
-A minimum of 0 ps at the inputs counts no clock-to-output of the spine register
-(about 37 ps at FF), so the tile spent 702 of its 1,083 hold buffers on these
-inputs (run ``tile-final-1``). Across the boundary, the flat timing of both
+The minimum at the inputs is what the top guarantees at FF. The earliest
+source is a spine register (``word_out``, ``data_out``, ``null_previous``,
+``marker_previous``, ``tile_reset_out_n``), whose clock-to-output is 37 ps for
+SDFHx1 with the 0.95 derate (run ``top-eco-1``). The SRAM paths of ``jword``
+add the macro's 218 ps and are never the earliest. The top's clock tree delays
+early branches until they are within half a delay stage (10 ps) of the late
+end, so a spine register is clocked at most 10 ps ahead of the tile's mean
+arrival, and the data comes at least 37 - 10 = 27 ps after it. The budget is
+rounded down to 25 ps, and flat timing measures it on every build. The first
+routed tile counted 0 ps there and spent 702 of its 1,083 hold buffers on these
+inputs (run ``tile-final-1``); the top's tree of that run clocked some spine
+registers up to 60 ps ahead of the tiles, and flat timing read the earliest
+``ucode`` bit 13.6 ps after the tile's mean arrival. Across the boundary, the flat timing of both
 netlists with every tile copy's parasitics leaves +172.0 ps of setup at SS and
 +14.7 ps of hold at FF on the worst boundary path in ``func`` (run
 ``top-eco-1``).

@@ -1,6 +1,6 @@
 # Continuous integration, run by .ci/run on a clean clone
 
-.PHONY: ci ci-model ci-units ci-bench ci-tile ci-early ci-floorplan
+.PHONY: ci ci-model ci-units ci-bench ci-tile ci-early ci-floorplan equivalence
 
 ci: ci-model ci-units ci-bench ci-tile ci-early ci-floorplan
 
@@ -27,3 +27,8 @@ ci-early: tile-place top-synth
 
 # Floorplan and scan targets of the placed tile
 ci-floorplan: check-floorplan
+
+# Equivalence proofs of the mutants that no port shows, with the changes they must catch. They take about
+# twenty minutes one after another, so they run outside ci.
+equivalence:
+	python3 -m pytest -q tests/test_equivalence.py

@@ -862,6 +862,19 @@ module forcepipe_tb;
     hresetn = 1'b1;
   endtask
 
+  // Holds the chosen resets low for exactly four hclk cycles, the specification's minimum. Both edges stay
+  // clear of the clock edges because four hclk periods are eight clk periods.
+  task automatic minimum_reset(input bit clk_domain, input bit hclk_domain);
+    clear_of_edges();
+    if (clk_domain)
+      rst_n = 1'b0;
+    if (hclk_domain)
+      hresetn = 1'b0;
+    #(4.0 * hclk_period);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+  endtask
+
   // waits until transfer id is on the bus, then a fraction of length past it
   task automatic wait_into(input int id, input int phase, input real length);
     real offset;
@@ -1217,7 +1230,32 @@ module forcepipe_tb;
     start_pass(3, 1'b1, -1);
     wait_all_results();
     run_reset_record(4);
+    run_minimum_rst_n(9);
     finish_run(1'b0);
+  endtask
+
+  // rst_n of exactly the minimum length in mid-pass, then a whole pass, from pass base on
+  task automatic run_minimum_rst_n(input int base);
+    logic [31:0] status;
+    ready_mode = READY_RANDOM;
+
+    step = "rst_n of exactly four hclk cycles in mid-pass";
+    stage_pass(base);
+    host_post(base, GAP_NONE);
+    start_pass(base, 1'b1, -1);
+    clk_cycles(300);
+    minimum_reset(1'b1, 1'b0);
+    host_flush();
+    wait_clk_domain(status);
+    if (status !== status_value(1'b0, 0, 1'b1, 0, 0))
+      fail($sformatf("STATUS after a minimum rst_n: %08h", status));
+    clear_reset_seen();
+
+    step = "pass after a minimum rst_n";
+    stage_pass(base + 1);
+    host_post(base + 1, GAP_NONE);
+    start_pass(base + 1, 1'b1, -1);
+    wait_all_results();
   endtask
 
   // polls STATUS until fewer than two passes are queued
@@ -1380,7 +1418,48 @@ module forcepipe_tb;
     stage_pass(2);
     host_post(2, GAP_NONE);
     start_pass(2, 1'b1, -1);
+    wait_all_results();
+    run_minimum_hresetn(3);
     finish_run(1'b0);
+  endtask
+
+  // hresetn alone and both resets together for exactly the minimum length, from pass base on
+  task automatic run_minimum_hresetn(input int base);
+    logic [31:0] status;
+    ready_mode = READY_RANDOM;
+
+    // the clk domain carries the running pass through hresetn
+    step = "hresetn of exactly four hclk cycles while a pass runs";
+    stage_pass(base);
+    host_post(base, GAP_NONE);
+    start_pass(base, 1'b1, -1);
+    clk_cycles(150);
+    minimum_reset(1'b0, 1'b1);
+    post_check(ADDR_COUNT, 32'hFFFF_FFFF, 32'h0);
+    post_check(ADDR_I0, 32'hFFFF_FFFF, 32'h0);
+    ahb_sync();
+    wait_all_results();
+    check_idle_status(1'b0);
+
+    step = "pass after a minimum hresetn";
+    stage_pass(base + 1);
+    host_post(base + 1, GAP_NONE);
+    start_pass(base + 1, 1'b1, -1);
+    wait_all_results();
+
+    step = "both resets of exactly four hclk cycles";
+    minimum_reset(1'b1, 1'b1);
+    wait_clk_domain(status);
+    if (status !== status_value(1'b0, 0, 1'b1, 0, 0))
+      fail($sformatf("STATUS after both resets at the minimum: %08h", status));
+    check_reg(ADDR_COUNT, 32'hFFFF_FFFF, 32'h0);
+    clear_reset_seen();
+
+    step = "pass after both resets at the minimum";
+    stage_pass(base + 2);
+    host_post(base + 2, GAP_NONE);
+    start_pass(base + 2, 1'b1, -1);
+    wait_all_results();
   endtask
 
   // rst_n right after the host word w of the newest stream is taken; returns with rst_n released

@@ -183,6 +183,8 @@ def reset_clk(rng):
     cases.add(16, 208, random_ipair(rng), f32(1e-3), random_scales(rng), "cut after word 2 of record 5")
     cases.add(16, 224, random_ipair(rng), f32(1e-3), random_scales(rng), "cut while its results wait")
     cases.add(9, 240, random_ipair(rng), f32(1e-3), random_scales(rng), "last")
+    cases.add(64, 0, random_ipair(rng), f32(1e-3), random_scales(rng), "cut by a minimum rst_n")
+    cases.add(24, 100, random_ipair(rng), f32(1e-3), random_scales(rng), "after a minimum rst_n")
     return cases
 
 
@@ -191,6 +193,9 @@ def reset_ahb(rng):
     cases.add(96, 0, random_ipair(rng), f32(1e-3), random_scales(rng), "runs through hresetn")
     cases.add(8, 96, random_ipair(rng), f32(1e-3), random_scales(rng), "queued through the sweep")
     cases.add(16, 104, random_ipair(rng), f32(1e-3), random_scales(rng), "after the sweeps")
+    cases.add(64, 0, random_ipair(rng), f32(1e-3), random_scales(rng), "runs through a minimum hresetn")
+    cases.add(16, 64, random_ipair(rng), f32(1e-3), random_scales(rng), "after a minimum hresetn")
+    cases.add(16, 80, random_ipair(rng), f32(1e-3), random_scales(rng), "after both resets at the minimum")
     return cases
 
 
