@@ -6,7 +6,14 @@ HANDOFF_TOP_RUN  := build/signoff/forcepipe
 TILE_VIEWS_DIR   := build/tile/views
 TOP_VIEWS_DIR    := build/forcepipe/views
 
-# Each entry is level:file in the hand-off:source. The netlist and the SPEF of a level come from
+HANDOFF_WORK     := build/handoff_work
+
+# Runs named in the manifest, as make handoff HANDOFF_TILE_RUN_NAME=... HANDOFF_TOP_RUN_NAME=...
+HANDOFF_TILE_RUN_NAME ?= not named
+HANDOFF_TOP_RUN_NAME  ?= not named
+
+# Each entry is level:file in the hand-off:source. The netlist for simulation is sign-off's, without
+# physical-only cells; the routed netlist holds every cell and the supply connections. The netlist and the SPEF of a level come from
 # the same sign-off run, so that their names agree. The SDC of a mode is the one that sign-off
 # read at the slow corner.
 HANDOFF_FILES = \
@@ -16,6 +23,7 @@ HANDOFF_FILES = \
   tile:tile/tile_TT.lib:$(TILE_VIEWS_DIR)/tile_typical.lib \
   tile:tile/tile_FF.lib:$(TILE_VIEWS_DIR)/tile_fast.lib \
   tile:tile/tile.v:$(HANDOFF_TILE_RUN)/layout/final.v \
+  tile:tile/tile_routed.v:$(HANDOFF_WORK)/tile_routed.v \
   $(foreach corner,SS TT FF,tile:tile/tile_$(corner).spef:$(HANDOFF_TILE_RUN)/parasitics/$(corner).spef) \
   $(foreach mode,func shift,tile:tile/tile_$(mode).sdc:$(HANDOFF_TILE_RUN)/timing/$(mode)/SS/effective.sdc) \
   tile:tile/tile_vt_share.txt:$(SIGNOFF_OWN)/vt-share-tile.log \
@@ -25,6 +33,7 @@ HANDOFF_FILES = \
   forcepipe:forcepipe/forcepipe_TT.lib:$(TOP_VIEWS_DIR)/forcepipe_typical.lib \
   forcepipe:forcepipe/forcepipe_FF.lib:$(TOP_VIEWS_DIR)/forcepipe_fast.lib \
   forcepipe:forcepipe/forcepipe.v:$(HANDOFF_TOP_RUN)/layout/final.v \
+  forcepipe:forcepipe/forcepipe_routed.v:$(HANDOFF_WORK)/forcepipe_routed.v \
   $(foreach corner,SS TT FF,forcepipe:forcepipe/forcepipe_$(corner).spef:$(HANDOFF_TOP_RUN)/parasitics/$(corner).spef) \
   $(foreach mode,func shift,forcepipe:forcepipe/forcepipe_$(mode).sdc:$(HANDOFF_TOP_RUN)/timing/$(mode)/SS/effective.sdc) \
   forcepipe:forcepipe/forcepipe_vt_share.txt:$(SIGNOFF_OWN)/vt-share-forcepipe.log \
@@ -39,7 +48,13 @@ HANDOFF_SDC_UNITS := set_units -time ns -capacitance fF
 # Every file must exist and be no older than its level's final database. The Vt and IR logs
 # must hold their figures, since a check that could not read its input still writes a log.
 handoff:
-	@rm -rf $(HANDOFF); missing=""; stale=""; empty=""; \
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK); mkdir -p $(HANDOFF_WORK); \
+	for level in tile:$(TILE_FINAL_ODB) forcepipe:$(TOP_FINAL_ODB); do \
+	  NETLIST_DB=$${level#*:} NETLIST_OUT=$(HANDOFF_WORK)/$${level%%:*}_routed.v \
+	    openroad -exit -no_init -no_splash flow/common/routed_netlist.tcl > $(HANDOFF_WORK)/$${level%%:*}_routed.log 2>&1 || \
+	    { echo "handoff: no routed netlist of $${level%%:*}, see $(HANDOFF_WORK)"; exit 1; }; \
+	done; \
+	missing=""; stale=""; empty=""; \
 	for entry in $(HANDOFF_FILES); do \
 	  level=$${entry%%:*}; rest=$${entry#*:}; target=$(HANDOFF)/$${rest%%:*}; source=$${rest#*:}; \
 	  case $$level in tile) database=$(TILE_FINAL_ODB);; *) database=$(TOP_FINAL_ODB);; esac; \
@@ -57,8 +72,11 @@ handoff:
 	for item in $$stale; do echo "handoff: older than its final database: $$item"; done; \
 	for item in $$empty; do echo "handoff: no figures in $$item"; done; \
 	if [ -n "$$missing$$stale$$empty" ]; then exit 1; fi; \
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) $(foreach entry,$(HANDOFF_FILES),--entry $(entry)) \
+	  --database tile:$(TILE_FINAL_ODB) --database forcepipe:$(TOP_FINAL_ODB) \
+	  --run "tile:$(HANDOFF_TILE_RUN_NAME)" --run "forcepipe:$(HANDOFF_TOP_RUN_NAME)" || exit 1; \
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS; \
-	echo "handoff: $$(wc -l < SHA256SUMS) views in $(HANDOFF)"
+	echo "handoff: $$(wc -l < SHA256SUMS) files in $(HANDOFF)"
 
 # Every view of the hand-off read with the kit's libraries alone, and the top's Liberty view timed
 # against its own netlist and parasitics at SS and FF
