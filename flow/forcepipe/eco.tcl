@@ -61,8 +61,11 @@ foreach {name leaf} $clock_moves {
 # A buffer that the repair adds has no extracted wire, so slew and load are repaired on the
 # placement estimate of every net, with the flow's margins. The timing repair then reads the
 # extraction again, and only the new nets keep their estimate.
+# The net of test_mode, which the flow holds at 0, is repaired with the case released.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
 foreach corner [sta::scenes] {
   read_spef -corner $corner $spef
 }

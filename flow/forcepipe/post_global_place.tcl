@@ -103,5 +103,13 @@ foreach chain [lsort -integer [dict keys $chains]] {
 close $file
 puts "forcepipe scan: $total flops in [dict size $chains] chains, listed in $::env(SCAN_CHAINS_FILE)"
 
-# The port and scan buffers join the supply nets
+# test_mode is held at 0 in the flow, so repair skips its net, which runs from the west edge to
+# every reset synchronizer in the spine (1,233 ps of slew at global route in run rebuild-1). It is
+# repaired here once with the case released, and the case is set again for timing.
+estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
+
+# The port, scan and repair buffers join the supply nets
 global_connect
