@@ -140,6 +140,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Scan inputs that miss hold get their delay buffers in one pass before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 
+# Detailed routing of run rebuild-1 reached 12 violations after 7 iterations and then kept between
+# 10 and 25 for 20 more of about 3 minutes each. The route stops after 20 iterations, and the
+# ECO stage routes the nets that the router's report names again.
+export DETAILED_ROUTE_END_ITERATION = 20
+
 # ASAP7's technology LEF has no antenna rules, so antenna repair can add no diode and each
 # check_antennas finds nothing, while one check took 16 minutes at the top. The repair loops after
 # global and detailed routing, which run the check again each round, are left out.
@@ -160,6 +165,8 @@ endif
 export EXTRACT_TCL      = $(PROJECT)/flow/tile/extract.tcl
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN  = 10
+# Markers of sign-off's DRC whose cells' nets are routed again (x y in um); none on this build
+export ECO_DRC_MARKERS  =
 
 # Final report
 

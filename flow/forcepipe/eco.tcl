@@ -89,13 +89,33 @@ foreach inst $kept {
   $inst setPlacementStatus PLACED
 }
 
-# Nets whose pins changed or moved are routed again, and so are the nets of the cells under each
-# marker of sign-off's DRC (V1.S.2, corner-to-corner spacing of two V1, at 419.04 86.23 um)
+# Nets whose pins changed or moved are routed again, and so are the nets that the detailed
+# router left in a violation and the nets of the cells under each marker of sign-off's DRC
+# (ECO_DRC_MARKERS, x y in um)
 set touched [dict create]
-set drc_markers {{419.04 86.23}}
-foreach marker $drc_markers {
-  set x [expr {round([lindex $marker 0] * [$block getDbUnitsPerMicron])}]
-  set y [expr {round([lindex $marker 1] * [$block getDbUnitsPerMicron])}]
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched $name $net
+          puts $report "router violation: net $name"
+        }
+      }
+    }
+  }
+  close $channel
+}
+foreach {x y} $::env(ECO_DRC_MARKERS) {
+  set marker [list $x $y]
+  set x [expr {round($x * [$block getDbUnitsPerMicron])}]
+  set y [expr {round($y * [$block getDbUnitsPerMicron])}]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
@@ -131,6 +151,8 @@ dict for {name net} $touched {
 puts $report "[dict size $touched] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set left [llength [lsearch -all [split [exec cat $::env(REPORTS_DIR)/5_4_eco_drc.rpt] \n] "violation type:*"]]
+puts $report "detailed route after the ECO: $left violations"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
