@@ -141,9 +141,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 
 # Detailed routing of run rebuild-1 reached 12 violations after 7 iterations and then kept between
-# 10 and 25 for 20 more of about 3 minutes each. The route stops after 20 iterations, and the
-# ECO stage routes the nets that the router's report names again.
-export DETAILED_ROUTE_END_ITERATION = 20
+# 10 and 25 for 18 more of about 3 minutes each. The route stops after 8 iterations, and the ECO
+# stage routes the nets that the router's report names again.
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # ASAP7's technology LEF has no antenna rules, so antenna repair can add no diode and each
 # check_antennas finds nothing, while one check took 16 minutes at the top. The repair loops after
