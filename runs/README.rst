@@ -116,3 +116,30 @@ before the clock tree are with ideal clocks.
      -
      - 0 after 3 iterations
      - 41,692 cells
+   * - ``equivalence-1``
+     - tile, forcepipe
+     - equivalence proofs of the six surviving mutants: 10 of 10 pass, 4 of them non-equivalent changes caught
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``rebuild-1``
+     - tile
+     - GDS from a clean checkout, whole sign-off run: SIGNOFF PASS
+     - +17.2 ps
+     - 0
+     - +15.2 ps
+     - 0
+     - 0
+     - 3,189 um2 of cells, 93.15 x 62.10 um, 58.5%
+   * - ``rebuild-1``
+     - forcepipe
+     - detailed route, stopped (10 to 25 violations for 18 iterations)
+     - +23.2 ps at global route
+     - 0
+     - +10.0 ps at global route
+     - 0
+     - 12 after 7 iterations
+     - 41,709 cells, 434.70 x 217.35 um

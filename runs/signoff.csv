@@ -18,15 +18,15 @@ forcepipe,wire_length_um,487478
 tile,bench_lane_cycles_per_interaction,48
 tile,bench_pass_overhead_cycles,131.3
 tile,bench_sustained_interactions_per_second,1.25179e+08
-tile,cell_area_um2,3219.02
-tile,core_area_um2,5260.32
-tile,die_area_um2,5585.16
+tile,cell_area_um2,3189.04
+tile,core_area_um2,5453.94
+tile,die_area_um2,5784.61
 tile,excepted_endpoints,0
 tile,exceptions,3
-tile,hold_slack_ns,0.010434
+tile,hold_slack_ns,0.015174
 tile,period_ns,1.25
-tile,power_mw,3.78258
-tile,setup_slack_ns,0.015655
+tile,power_mw,3.76638
+tile,setup_slack_ns,0.017242
 tile,synth_cells,20514
 tile,timed_endpoints,19987
-tile,wire_length_um,116964
+tile,wire_length_um,116152

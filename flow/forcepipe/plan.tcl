@@ -135,9 +135,12 @@ proc forcepipe_plan {} {
 
   # Microcode SRAM at the west end, in the upper part of the spine two halos below the tiles,
   # and facing east to the sequencer: 154.17 - 4 - 42 rounds down to 108. The west pins stay
-  # below it.
+  # below it. Like the buffers it drops onto the M4 track grid. On the rows alone it stood at
+  # 109.08 um in run rebuild-1, 24 nm off the tracks, and the router left twelve shorts at its
+  # pins after 25 iterations.
   set ucode_x [expr {$core_x + [plan_up $halo $site_w]}]
   set ucode_y [plan_down [expr {$band + $spine - 2 * $halo - $ucode_h}] $row_h]
+  set ucode_y [plan_down $ucode_y $track_pitch]
   dict set plan ucode [list $ucode_x $ucode_y MY]
   dict set plan ucode_w $ucode_w
   dict set plan ucode_h $ucode_h
