@@ -165,8 +165,10 @@ endif
 export EXTRACT_TCL      = $(PROJECT)/flow/tile/extract.tcl
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN  = 10
-# Markers of sign-off's DRC whose cells' nets are routed again (x y in um); none on this build
+# Markers of sign-off's DRC whose cells' nets are routed again (x y in um), and port registers
+# that move to another clock leaf (register and leaf net); none on this build
 export ECO_DRC_MARKERS  =
+export ECO_CLOCK_MOVES  =
 
 # Final report
 

@@ -34,12 +34,11 @@ remove_fillers
 global_route -start_incremental
 
 # Port registers that the tree clocked too far from the port registers' mean move to a free leaf
-# beside them. res_data[61] hung on a leaf of the late quadrant, 64 ps after the mean at SS, which
-# missed the port skew limit and hold from its FIFO entry; the leaf that clocks most of res_data
-# lies 20 um away.
-set clock_moves {
-  {u_result_port/res_data[61]$_DFFE_PP_} clkleaf_clk_free_95_net
-}
+# beside them (ECO_CLOCK_MOVES, register and leaf net in pairs). In run top-eco-1 res_data[61]
+# hung on a leaf of the late quadrant, 64 ps after the mean at SS, and moved to the leaf that
+# clocked most of res_data, 20 um away. Leaf names change with every tree, so the list belongs
+# to one build.
+set clock_moves $::env(ECO_CLOCK_MOVES)
 foreach {name leaf} $clock_moves {
   set inst [sta::sta_to_db_inst [get_cells $name]]
   set net [$block findNet $leaf]
