@@ -149,7 +149,8 @@ dict for {name net} $touched {
 }
 puts $report "[dict size $touched] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 set left [llength [lsearch -all [split [exec cat $::env(REPORTS_DIR)/5_4_eco_drc.rpt] \n] "violation type:*"]]
 puts $report "detailed route after the ECO: $left violations"
 
