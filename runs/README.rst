@@ -143,3 +143,12 @@ before the clock tree are with ideal clocks.
      - 0
      - 12 after 7 iterations
      - 41,709 cells, 434.70 x 217.35 um
+   * - ``top-final-1``
+     - forcepipe
+     - GDS from rebuild-1's global route, whole sign-off run: SIGNOFF FAIL (routing and LVS at the microcode SRAM's pins, record)
+     - +54.8 ps
+     - 0
+     - +5.7 ps
+     - 0
+     - 12 after 8 iterations and after the ECO
+     - 94,482 um2, 434.70 x 217.35 um

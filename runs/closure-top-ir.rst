@@ -40,3 +40,24 @@ rail              ``top-eco-1`` (sign-off)    new grid, estimate
 VDD               9.01 mV, 1.43%              5.86 mV, 0.93%
 VSS               15.58 mV, 2.47%             8.48 mV, 1.35%
 ================  ==========================  ==========================
+
+Result
+------
+
+Run ``top-final-1`` (the top of run ``rebuild-1`` with the new grid, taken on from its global
+route at commit d39ca96), sign-off's static drop at SS::
+
+    VDD  Worstcase IR drop: 5.68e-03 V   Percentage drop  : 0.90 %
+    VSS  Worstcase IR drop: 8.60e-03 V   (1.37%)
+
+================  ==========================  ==========================  ====================
+rail              ``top-eco-1``               new grid, estimate          ``top-final-1``
+================  ==========================  ==========================  ====================
+VDD               9.01 mV, 1.43%              5.86 mV, 0.93%              5.68 mV, 0.90%
+VSS               15.58 mV, 2.47%             8.48 mV, 1.35%              8.60 mV, 1.37%
+================  ==========================  ==========================  ====================
+
+Both rails are now within the top's 2.25% share. VSS stays about 3 mV worse than VDD because the
+VSS bumps stand 20 um further from the west end than the VDD ones. The layout of ``top-final-1``
+is not clean (record ``rebuild-1``), but its grid and its cells are those of the next build: the
+microcode SRAM moves by 24 nm.

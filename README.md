@@ -10,41 +10,45 @@ microcode arrive over a 32-bit AHB-Lite port on its own clock.
 
 ![The routed top, M4 to M7: tiles in two rows, the spine with the j-buffers between them](runs/forcepipe-final.png)
 
-The block is **not signed off**. The tile passes its whole sign-off run on its final routed
-database (SIGNOFF PASS, run `tile-final-1`). The top is routed to GDS and has had two whole
-sign-off runs. After the timing ECO (run `top-eco-1`) setup and hold pass in both modes at every
-corner, and DRC, LVS, equivalence and gate-level simulation pass. Two items fail on the design:
-8 pins over their slew limit and the VSS drop at the microcode SRAM (2.47% against the top's
-2.25% share). That run's verdict was SIGNOFF FAIL, also because the pending rows of the unrouted
-top, with nothing left under them, were still listed; they are removed now, and the run has not
-been repeated with the new list. Every open item stands in `signoff/pending` with its
-figure. The RTL is frozen at commit b018a4b: a later RTL change needs a reason from a report, a
-review or a failing test.
+The block is **not signed off**. The last rebuild from a clean checkout (run `rebuild-1`, commit
+f3351d1) built the tile to GDS at 58.5% utilization, and the tile passed its whole sign-off run
+(SIGNOFF PASS). The top's detailed route of that run left 12 shorts at the pins of the microcode
+SRAM, which the new outline had put 24 nm off the M4 track grid; the route was stopped, run again
+from the same global route with the flow's later fixes and taken on through the timing ECO, GDS
+and a whole sign-off run (run `top-final-1`, commit d39ca96), which shows what the fixes of the
+top's VSS drop, slew and clock tree achieve. The floorplan now puts the SRAM on the track grid,
+and the next clean rebuild is the one that can sign the block off. Every open item stands in
+`signoff/pending` with its figure. The RTL is frozen at commit b018a4b: a later RTL change needs
+a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Each row names the run that made its figure, and `runs/` describes the runs.
+Each row names the run that made its figure and the commit that the run was built from, and
+`runs/` describes the runs. Run `rebuild-1` is `make signoff` from a clean checkout; run
+`top-final-1` takes the top of that rebuild on from its global route (record `rebuild-1`).
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Clock `clk` | 800 MHz (1.25 ns) | tile: +15.7 ps setup at SS, +10.4 ps hold at FF, both modes, extracted parasitics | tile-final-1 |
-| | | top: +23.8 ps setup at SS, +2.5 ps hold at FF (shift; +9.0 ps in func), both modes, extracted parasitics, tiles by their views | top-eco-1 |
-| | | flat, both netlists and every tile copy's parasitics: +15.7 ps setup at SS, +2.5 ps hold at FF (shift; +9.0 ps in func), both modes | top-eco-1 |
-| Kernel rate | at most 48 cycles per interaction per lane | 48.000 | bench workload run |
-| Sustained rate over 336-record passes | (reported) | 125.2 million interactions per second, 131.3 cycles of overhead per pass | bench workload run |
-| Bench on RTL | every run passes; coverage 90% | 12 of 12 runs; 98.92% of lines, 97.78% of branches | sign-off `--only lock,design,bench,coverage,mutants` at commit f26a945 |
-| Mutants | 85% and 70% | top: 30 of 30 and 19 of 20 caught; tile: 26 of 30 and 16 of 20 in its whole run, 30 of 30 and 15 of 20 with the custom-kernel scenario | same, tile-final-1 and `--only mutants` on the tile |
-| Tile size | 28,000 cells planned, 1 or 2 lanes | 20,514 cells at one lane after synthesis (38,649 at two), 21,273 in the final database | tile-synth-lanes, tile-final-1 |
-| Top size | 16,000 cells planned | 32,839 cells after synthesis, 32,665 after placement, 41,692 in the final database | top-route-2, top-eco-1 |
-| Tile utilization | 58% | 58.68% after placement, 61.6% in the final database (repair and 1,083 hold buffers) | tile-place-1, tile-final-1 |
-| Tile outline | 1.5 : 1, pins on one long edge | 91.53 x 61.02 um, all 268 pins on the north edge | tile-place-1 |
-| Top outline and channels | 2 : 1, channels at most 12 um | 430.38 x 215.19 um, channels 11.718 um, spine 93.15 um | top-cts-1 |
-| Vt mix, each level | SLVT at most 35%, RVT at least 30% | tile 1.48% SLVT, 98.28% RVT; top 20.66% SLVT, 67.79% RVT (final databases) | tile-final-1, top-eco-1 |
-| Tile clock tree | latency and skew as low as the kit allows | view insertion delay 201.5 ps at SS, 149.3 at TT, 119.1 at FF; port-register skew 13.6 ps at SS, 9.1 ps at FF; clock slew 48.5 ps at TT | tile-final-1 |
-| Top clock tree | balanced to the tiles (R12), SRAM hold (R13) | mean arrival 657.9 ps at SS; registers 581 to 707 ps at SS and 360 to 456 ps at FF after the tree; every tile within 20 ps of its goal; SRAM inputs +42.8 ps hold; port-register skew 86.9 ps; clock slew 59.4 ps at TT (limit 60) | top-route-2, top-eco-1 |
-| Static IR drop | 3% per rail (0.75% tile, 2.25% top) | tile 0.11% on VDD and 0.13% on VSS; top 1.43% on VDD and 2.47% on VSS (over its share, at the microcode SRAM); sum 1.54% on VDD and 2.60% on VSS | tile-final-1, top-eco-1 |
-| DRC, LVS, antennas | clean | both levels: DRC and LVS pass in sign-off (the top's DRC on 194 of 968 windows), no antenna rules in the kit | tile-final-1, top-eco-1 |
-| Power | (reported) | tile 3.78 mW at SS on the workload; top 100.1 mW, of which 93.8 mW in the macros (each tile at its own 3.78 mW, the SRAMs as their views and budgets state) | tile-final-1, top-eco-1 |
+| Target | Limit | Result | Run | Commit |
+|---|---|---|---|---|
+| Clock `clk` | 800 MHz (1.25 ns) | tile: +17.2 ps setup at SS, +15.2 ps hold at FF, both modes, extracted parasitics | rebuild-1 | f3351d1 |
+| | | top: +54.8 ps setup at SS, +5.7 ps hold at FF (worst at `res_data[61]`), both modes, extracted parasitics, tiles by their views | top-final-1 | d39ca96 |
+| | | flat, both netlists and every tile copy's parasitics: +17.3 ps setup at SS, +5.7 ps hold at FF | top-final-1 | d39ca96 |
+| Tile control inputs | at least 25 ps after the tile's mean clock arrival at FF (tile SDC) | **missed** at FF: the earliest `jword` bit of `u_tile_6` comes 3.2 ps after its mean arrival, `ucode` 7.9 ps, `rst_n` of `u_tile_5` 17.5 ps; hold there is +40.4 ps and more. `u_tile_6`'s clock pin hangs 36.8 ps after its goal | top-final-1 | d39ca96 |
+| Kernel rate | at most 48 cycles per interaction per lane | 48.000 | bench workload run in sign-off | f3351d1 |
+| Sustained rate over 336-record passes | (reported) | 125.2 million interactions per second, 131.3 cycles of overhead per pass | bench workload run in sign-off | f3351d1 |
+| Bench on RTL | every run passes; coverage 90% | 12 of 12 runs; coverage passes (98.92% of lines, 97.78% of branches at commit f26a945) | rebuild-1, top-final-1 | f3351d1, d39ca96 |
+| Mutants | 85% and 70% | top: 30 of 30 and 19 of 20 caught; tile: 30 of 30 and 15 of 20; the six survivors proved equivalent under the interface (`make equivalence`) | rebuild-1, equivalence-1 | f3351d1, 82f7f19 |
+| Tile size | 28,000 cells planned, 1 or 2 lanes | 20,514 cells at one lane after synthesis (38,649 at two), 20,856 in the final database (taps and fill left out) | tile-synth-lanes, rebuild-1 | f3351d1 |
+| Top size | 16,000 cells planned | 32,923 cells after placement (taps left out) | rebuild-1 | f3351d1 |
+| Tile utilization | 58% | 56.63% after placement, 58.5% of the core in the final database (3,189 um2 of cells, sign-off), 58.9% with taps (own check, within 1 point) | rebuild-1 | f3351d1 |
+| Tile outline | 1.5 : 1, pins on one long edge; goal at most 5,900 um2 | 93.15 x 62.10 um (5,785 um2), all 268 pins on the north edge | rebuild-1 | f3351d1 |
+| Top outline and channels | 2 : 1, channels at most 12 um; goal at most 97,000 um2 | 434.70 x 217.35 um (94,482 um2), channels 11.826 um, spine 93.15 um | rebuild-1 | f3351d1 |
+| Vt mix, each level | SLVT at most 35%, RVT at least 30% | tile 1.49% SLVT, 98.25% RVT; top 20.53% SLVT, 67.64% RVT | rebuild-1, top-final-1 | f3351d1, d39ca96 |
+| Tile clock tree | latency and skew as low as the kit allows | view insertion delay 197.5 ps at SS, 145.4 at TT, 115.7 at FF; port-register skew 9.5 ps at SS, 6.5 ps at FF; clock slew 48.0 ps at TT | rebuild-1 | f3351d1 |
+| Top clock tree | balanced to the tiles (R12), SRAM hold (R13) | registers 621 to 710 ps at SS and 379 to 452 ps at FF after the tree (581 to 707 and 350 to 456 before the delay stages); every tile pin within 37 ps of its goal; port-register skew 61.9 ps at SS at `res_data[61]` (limit 62.5); clock slew 38.6 ps at TT | rebuild-1, top-final-1 | f3351d1, d39ca96 |
+| Static IR drop | 3% per rail (0.75% tile, 2.25% top) | tile 0.11% on VDD and 0.09% on VSS; top 0.90% on VDD and 1.37% on VSS; sum 1.01% on VDD and 1.46% on VSS | rebuild-1, top-final-1 | f3351d1, d39ca96 |
+| Slew, load, fanout | the kit's limits | tile and top pass (top: 8 pins over 320 ps in run top-eco-1) | rebuild-1, top-final-1 | f3351d1, d39ca96 |
+| DRC, LVS, antennas | clean | tile: DRC (36 of 70 windows) and LVS pass; top: DRC passes in the sampled windows; routing and LVS **fail** on 12 violations at the microcode SRAM's pins, one a short between `ucode_wd[6]` and `ucode_wd[7]` (the SRAM stood 24 nm off the M4 tracks; the floorplan is fixed, not yet rebuilt); no antenna rules in the kit | rebuild-1, top-final-1 | f3351d1, d39ca96 |
+| Power | (reported) | tile 3.77 mW at SS on the workload; top 100.5 mW at SS on the workload | rebuild-1, top-final-1 | f3351d1, d39ca96 |
 
 ## Verification
 
@@ -63,37 +67,45 @@ Each row names the run that made its figure, and `runs/` describes the runs.
   chains and the top's twelve: the top's own four are simulated flop by flop, and the eight that
   run through the tiles are checked by connectivity from port to port, each tile's part being the
   tile's simulated chains.
-- `make signoff` rebuilds both levels to GDS, runs `signoff run` on each and then the own checks;
-  `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC. `make signoff` has not been
-  run from a clean checkout; its stages were run one by one (runs `tile-final-1`, `top-route-2`,
-  `top-eco-1`).
-  `make handoff` collected its 25 files from the final databases and the runs `tile-final-1`
-  and `top-eco-1`.
+- `make signoff` rebuilds both levels to GDS, runs `signoff run --record` on each (the tile's
+  beside the top's build) and then the own checks, and logs its wall time and thread counts. From a
+  clean checkout (run `rebuild-1`) it built and signed off the tile in 1 h 28 min and stopped in
+  the top's detailed route; it has not yet run to its end. `make equivalence` runs the mutant
+  proofs (20 minutes), outside CI.
+- `make handoff` collects GDS, LEF, Liberty at SS, TT and FF, the routed netlist and the one for
+  simulation, SPEF and SDC of both levels, the Vt and IR reports and a generated manifest, and
+  `make check-views` reads every view with the kit's libraries alone and times the top's Liberty
+  view against its netlist and SPEF (9 checks passed on the views of run `top-eco-1`).
+- Own checks on the databases of runs `rebuild-1` and `top-final-1`: xcheck 6 of 6, scan shift 18
+  of 18 chains (the top's eight through the tiles by connectivity), Vt shares, layout figures 13
+  of 13, IR per level and summed 6 of 6; flat timing passes setup and hold in both modes at SS and
+  FF, and fails its check of the tile's control inputs at FF (table above).
 
 ## Known weaknesses
 
 - One lane per tile: the first synthesis put the two-lane tile at 38,649 cells, so the block runs
   8 interactions per 48 cycles, half the plan's rate (design review R19).
-- The top's own logic is 32,665 cells after placement against the estimate of 16,000; the
+- The top's own logic is 32,923 cells after placement against the estimate of 16,000; the
   reduction, the result FIFO and the descriptor registers are the largest parts.
-- The top's timing ECO runs `repair_design` without wire estimates on the nets that it changes
-  (EST-0027), so two of its own buffers and the clock-gate enables of `g_entry[25]` in the result
-  port stay over the 320 ps slew limit (8 pins, run `top-eco-1`).
-- The top's VSS drop at the microcode SRAM on the west edge is 2.47%, over the top's 2.25% share;
-  tile and top together stay within 3% (run `top-eco-1`).
-- The top's placement stage last ran with an intermediate SDC that left `test_mode` untimed
-  instead of held at 0; the tree stage and all after it read the committed SDC (run
-  `top-route-2`). A rebuild from the committed files has not been run.
-- Sign-off's DRC runs on a sample of the top's windows (194 of 968); the others have not been
-  checked.
-- The tile's final utilization is 61.6%, over the 58% target, from repair and hold buffers.
-- Mutant 92 of the top survives (shown equivalent by a scratch proof), and tile mutants 90, 94, 95,
-  105 and 107 survive: each only changes state that the interface leaves unspecified after `rst_n`.
+- The top's last layout (run `top-final-1`) has 12 routing violations at the microcode SRAM's
+  pins, among them one short; the fix (the SRAM on the M4 track grid) is committed but not built.
+- The tile's control inputs are budgeted 25 ps after its mean clock arrival at FF, but the top's
+  tree puts a tile's clock pin up to 37 ps after its goal, because a tile hangs on the nearest
+  trunk net within 120 um; flat timing reads 3.2 ps at `u_tile_6`. Hold still holds there with
+  +40 ps, since the tile keeps hold buffers on most of those inputs.
+- The port-register skew of `clk` is 61.9 ps against 62.5 at `res_data[61]`, and the worst hold
+  of the top (+5.7 ps at FF) is on the same register (run `top-final-1`).
+- The top's clock tree still spreads its registers over 73 to 88 ps at SS: about a tenth of the
+  gates and branch buffers stay late at their largest size.
+- `runs/signoff.csv` holds the top's figures of run `top-eco-1`; run `top-final-1` was not
+  recorded, because its layout is not clean.
+- Sign-off's DRC runs on a sample of the top's windows; the others have not been checked.
+- The mutant proofs share the register-file and nearest-neighbour content between both copies and
+  assume eight quiet cycles after `rst_n` from the top's interface (record `equivalence-1`).
 - `ahb_hreadyout` is combinational from the `hresetn` pin during the reset (R18).
-- Some bench reset pulses are shorter than the specified minimum of four hclk cycles, which tests
-  the design beyond its specification but not at it.
-- 702 of the tile's hold buffers sit on its `ucode` and `jword` inputs, because their minimum
-  input delay is 0 ps from the mean clock arrival.
+- The hand-off views leave out on-chip variation, give each output one clock-to-output table
+  from its latest path, list VDD and VSS as plain pins, and come from an extraction without via
+  resistance (mean `clk` arrival 643.0 ps at SS against sign-off's 657.9 ps in run `top-eco-1`).
 
 ## Tools
 
@@ -105,7 +117,7 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, and Python 3 with NumPy a
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `microcode/` | reference model, kernel scheduler and assembler, kernel image |
 | `tb/`, `tests/` | top-level bench, vectors and generators, unit benches, own checks |
