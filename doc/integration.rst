@@ -11,15 +11,15 @@ array through its own M8 and M9 mesh. What happens at the ports is specified in
 the Interface, and the design behind them in the Specification. These notes
 give what the chip needs to place, route, power, time and test the block.
 
-The block is **not signed off**. Its final routed database passes setup and
-hold in both modes at every corner, DRC and LVS, but 8 pins exceed the slew
-limit and the VSS drop at the microcode SRAM exceeds the top's share (section
-Known weaknesses).
-
-Every figure below names the run that made it. The databases will be rebuilt
-with a new tile outline and a new power grid of the top, and the figures of
-these notes are kept in their tables and in the generated pin tables so that
-they can be replaced there.
+The block is **not signed off**. The tile passes its whole sign-off run on a
+database rebuilt from a clean checkout (run ``rebuild-1``, 93.15 x 62.10 um). The
+top was rebuilt on that tile (run ``top-final-1``, 434.70 x 217.35 um) and passes
+timing in both modes at every corner, slew, IR and DRC in sign-off, but its route
+has 12 violations at the microcode SRAM's pins, which stood 24 nm off the M4
+track grid. The figures below are those of the runs named in each table. Where
+a table names ``tile-final-1``, ``top-route-2`` or ``top-eco-1``, the figure is
+of the earlier outline (tile 91.53 x 61.02 um, top 430.38 x 215.19 um) and is
+replaced when the block is rebuilt and signed off.
 
 .. list-table::
    :header-rows: 1
@@ -141,11 +141,12 @@ power on the bench's workload                  100.1 mW, of which 93.8 mW in    
                                                the tiles and SRAMs
 average current                                159 mA, 2.4 mA per VDD bump and   top-eco-1
                                                3.2 mA per VSS bump
-static drop of the top (share 2.25%)           VDD 1.43% (9.01 mV) at            top-eco-1
-                                               ``u_jbuf_0``, VSS 2.47%
-                                               (15.6 mV) at ``u_ucode``
-static drop of the tile (share 0.75%)          VDD 0.11%, VSS 0.13%              tile-final-1
-drop of tile and top (limit 3%, 18.9 mV)       VDD 1.54%, VSS 2.60%              top-eco-1
+static drop of the top (share 2.25%)           VDD 0.90% (5.68 mV), VSS 1.37%    top-final-1
+                                               (8.60 mV), with a second M7
+                                               strap of the other rail on
+                                               every mesh line
+static drop of the tile (share 0.75%)          VDD 0.11%, VSS 0.09%              rebuild-1
+drop of tile and top (limit 3%, 18.9 mV)       VDD 1.01%, VSS 1.46%              top-final-1
 =============================================  ================================  ==============
 
 The currents are averages over the workload, with each tile at its own 3.78 mW
@@ -418,11 +419,12 @@ Three more limits of the views must be known to the chip's timing:
 Known weaknesses
 ================
 
-* The block is not signed off. After the timing ECO, 8 pins stay over the
-  320 ps slew limit (the clock-gate enables of ``g_entry[25]`` in the result
-  port and two ECO buffers, worst 377 ps), and the top's VSS drop at the
-  microcode SRAM on the west edge is 2.47% against its 2.25% share (run
-  ``top-eco-1``). Tile and top together stay within 3% on both rails.
+* The block is not signed off. The top's last route has 12 violations at the
+  microcode SRAM's pins, one of them a short (run ``top-final-1``); the
+  floorplan fix is not yet built. The tile's control inputs at ``u_tile_6``
+  reach it 3.2 ps after its mean clock arrival at FF, against the 25 ps that
+  the tile's constraints assume, because the tile's clock pin hangs 36.8 ps
+  after its goal; hold there is +40 ps.
 * One lane per tile, so the block computes 8 interactions per 48 cycles, half
   the planned rate, and 125 million interactions per second sustained on
   passes of 336 records (bench workload run).
