@@ -12,9 +12,9 @@ flow's estimate.
 stage                               threads       minutes
 ==================================  ============  ==========
 tile, synthesis to GDS              8             59
-tile, views                         4             4
+tile, views                         4             2
 tile, sign-off (beside the top)     4             29
-top, synthesis to placement         8             15
+top, synthesis to placement         8             17
 top, clock tree                     8             19
 top, global route                   8             17
 top, detailed route                 8             stopped
