@@ -117,6 +117,12 @@ export CLOCK_TAP_REACH        = 60
 export CLOCK_TILE_TAP_REACH   = 120
 # Delay stage for early branches: about 20 ps, the mean of SS and FF, so a branch takes one when
 # it is more than 10 ps early
+# A tile's clock pin aims 5 ps before its goal (post_cts.tcl), from the best of four taps by the
+# timer, and is trimmed up to it in BUFx2 stages (about 10 ps each at FF)
+export CLOCK_TILE_LEAD        = 5
+export CLOCK_TILE_TAP_TRIES   = 4
+export CLOCK_TILE_TRIM_BUFFER = BUFx2_ASAP7_75t_R
+export CLOCK_TILE_TRIM_STAGES = 6
 export CLOCK_DELAY_BUFFER     = BUFx4f_ASAP7_75t_R
 export CLOCK_DELAY_STEP       = 20
 export SCAN_REORDER_TCL       = $(COMMON)/scan_reorder.tcl

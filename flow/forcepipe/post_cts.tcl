@@ -146,10 +146,10 @@ set latency [dict create fast [tile_latency_ps fast] slow [tile_latency_ps slow]
 puts $report [format "Tile insertion delay from its views: %.1f ps at SS, %.1f ps at FF" \
   [dict get $latency slow] [dict get $latency fast]]
 
-# The best tap {cost net arrival distance} for a pin at x y that should be clocked at goal
-proc tap_choose {candidates goal x y buffer_delay wire_delay reach} {
+# Taps {cost net arrival distance} for a pin at x y that should be clocked at goal, best first
+proc tap_ranked {candidates goal x y buffer_delay wire_delay reach} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set best ""
+  set ranked {}
   dict for {tap_name driver} $candidates {
     set arrival [clock_arrival_ps $driver fast]
     if {$arrival eq ""} {
@@ -170,11 +170,14 @@ proc tap_choose {candidates goal x y buffer_delay wire_delay reach} {
     }
     set expected [expr {$arrival + $buffer_delay + $wire_delay * $distance}]
     set cost [expr {abs($expected - $goal) + $wire_delay * $distance}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $tap_name $expected $distance]
-    }
+    lappend ranked [list $cost $tap_name $expected $distance]
   }
-  return $best
+  return [lsort -real -index 0 $ranked]
+}
+
+# The best tap {cost net arrival distance}, or nothing
+proc tap_choose {candidates goal x y buffer_delay wire_delay reach} {
+  return [lindex [tap_ranked $candidates $goal $x $y $buffer_delay $wire_delay $reach] 0]
 }
 
 set macros {}
@@ -245,6 +248,101 @@ if {$moved} {
   detailed_placement
   estimate_parasitics -placement
 }
+# A tile's pin must not be clocked after its goal. The tile's control inputs are budgeted to
+# arrive at least 25 ps after its mean clock arrival at FF (its SDC), and the estimate above left
+# u_tile_6 36.8 ps after its goal in run top-final-1, so its jword inputs came 3.2 ps after the
+# tile's clock. A tile that lands after an aim CLOCK_TILE_LEAD ps before its goal therefore tries
+# its CLOCK_TILE_TAP_TRIES best taps by the timer and keeps the one that lands nearest to the aim
+# without passing it; then every tile takes CLOCK_TILE_TRIM_BUFFER stages before its buffer as
+# long as one more stage still lands at or before the aim. The pin so ends within about one stage
+# before the aim.
+proc tile_pin_error {name aim} {
+  estimate_parasitics -placement
+  return [expr {[clock_arrival_ps [get_pins $name/clk] fast] - $aim}]
+}
+
+# A tap that lands at or before the aim beats every tap that lands after it
+proc tile_tap_score {error} {
+  return [expr {$error > 0 ? 1000.0 + $error : -$error}]
+}
+
+set trim_master [[ord::get_db] findMaster $::env(CLOCK_TILE_TRIM_BUFFER)]
+if {$trim_master eq "NULL"} {
+  error "post_cts: no cell $::env(CLOCK_TILE_TRIM_BUFFER)"
+}
+set trimmed 0
+foreach entry $macros {
+  lassign $entry name goal buffer candidates pin_x pin_y distance reach
+  if {[[[$block findInst $name] getMaster] getName] ne "tile"} {
+    continue
+  }
+  set aim [expr {$goal - $::env(CLOCK_TILE_LEAD)}]
+  set input [$buffer findITerm A]
+  set delay [expr {[clock_arrival_ps [get_pins $name/clk] fast] - [clock_arrival_ps [get_pins [$buffer getName]/A] fast]
+    - $wire_delay * $distance}]
+  set best_net [[$input getNet] getName]
+  set best_error [tile_pin_error $name $aim]
+  set first_error $best_error
+  set tries {}
+  if {$best_error > 0} {
+    set tries [lrange [tap_ranked $candidates $aim $pin_x $pin_y $delay $wire_delay $reach] 0 \
+      [expr {$::env(CLOCK_TILE_TAP_TRIES) - 1}]]
+  }
+  foreach try $tries {
+    set tap_name [lindex $try 1]
+    if {$tap_name eq $best_net} {
+      continue
+    }
+    $input disconnect
+    $input connect [$block findNet $tap_name]
+    set error [tile_pin_error $name $aim]
+    if {[tile_tap_score $error] < [tile_tap_score $best_error]} {
+      set best_net $tap_name
+      set best_error $error
+    }
+  }
+  if {[[$input getNet] getName] ne $best_net} {
+    $input disconnect
+    $input connect [$block findNet $best_net]
+    set best_error [tile_pin_error $name $aim]
+  }
+  set tap [$block findNet $best_net]
+  set head $buffer
+  set stages 0
+  lassign [$buffer getLocation] buffer_x buffer_y
+  while {$best_error < 0 && $stages < $::env(CLOCK_TILE_TRIM_STAGES)} {
+    set trim_name "[$buffer getName]_trim_$stages"
+    set trim [odb::dbInst_create $block $trim_master $trim_name]
+    $trim setLocation $buffer_x $buffer_y
+    $trim setPlacementStatus PLACED
+    set trim_net [odb::dbNet_create $block "${trim_name}_net"]
+    $trim_net setSigType CLOCK
+    [$head findITerm A] disconnect
+    [$trim findITerm A] connect $tap
+    [$trim findITerm Y] connect $trim_net
+    [$head findITerm A] connect $trim_net
+    set error [tile_pin_error $name $aim]
+    if {$error > 0} {
+      [$head findITerm A] disconnect
+      [$trim findITerm A] disconnect
+      [$trim findITerm Y] disconnect
+      odb::dbInst_destroy $trim
+      odb::dbNet_destroy $trim_net
+      [$head findITerm A] connect $tap
+      set best_error [tile_pin_error $name $aim]
+      break
+    }
+    set best_error $error
+    set head $trim
+    incr stages
+  }
+  incr trimmed $stages
+  puts $report [format "  %-22s aim %6.1f: %+6.1f from it by the estimate's tap, %+6.1f from %s with %d trim stages" \
+    $name $aim $first_error $best_error $best_net $stages]
+}
+detailed_placement
+estimate_parasitics -placement
+
 foreach entry $macros {
   lassign $entry name goal buffer
   set arrival [clock_arrival_ps [get_pins $name/clk] fast]
