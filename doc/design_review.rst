@@ -2,10 +2,9 @@
 Design review of the plan
 =========================
 
-The plan of the block was reviewed before design work by reviewers who had no
-part in it and who had only the requirements and the plan. They worked concrete
-cases through it step by step, recomputed its budgets, and reported only faults
-they could show with a failing case. Each finding in the table was accepted,
+The plan of the block was reviewed before design work against the requirements
+and the plan alone. The review worked concrete cases through it step by step,
+recomputed its budgets, and reports only faults that a failing case shows. Each finding in the table was accepted,
 and the Specification and the Interface carry its fix. Rows R14 to R16 were
 found later, while the interfaces between the parts of the design were fixed,
 and are given with their failing case and fix in the same form. Rows R20 to

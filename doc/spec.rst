@@ -647,7 +647,7 @@ a 2:1 outline is then 3 H + 18 um tall. Two tile rows take 2 H of it, which
 leaves a spine of H + 18 um.
 
 The spine must hold an upright j-buffer of 84 um with a 2 um halo above and
-below, 88 um in all. We keep a band of at least 5 um of standard-cell rows
+below, 88 um in all. The floorplan keeps a band of at least 5 um of standard-cell rows
 beside the buffers, where the feeder, reduction and control-word registers of
 one column reach the next on the layers that the buffers block (M1 to M4). The
 spine is therefore never less than 93 um, which the formula gives for
@@ -747,7 +747,7 @@ Tile boundary
 
 Tile inputs go straight to registers and tile outputs come straight from
 registers. The registers sit behind the tile's clock tree, whose insertion
-delay we estimated at about 200 ps at SS and 90 ps at FF. The routed tile's views
+delay the plan estimated at about 200 ps at SS and 90 ps at FF. The routed tile's views
 carry 201.5 ps at SS, 149.3 ps at TT and 119.1 ps at FF (run ``tile-final-1``).
 If the top clocked its
 spine registers at the time the clock reaches the tile's pin, a spine register

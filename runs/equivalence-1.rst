@@ -7,7 +7,7 @@ the bench's ``reset_clk`` and ``reset_ahb`` scenarios with their new steps.
 
 Sign-off's mutant draw leaves five tile mutants and one of the top's alive. Its whole runs still
 pass the mutant bars (tile 30 of 30 and 15 of 20, top 30 of 30 and 19 of 20), but each survivor
-needs either a test that sees it or a proof that nothing can. We read each change in sign-off's
+needs either a test that sees it or a proof that nothing can. Each change was read in sign-off's
 ``mutated.v``. The five tile mutants drop the reset of one stage of a write-enable, a
 nearest-neighbour or a drain pipeline, so the stage keeps its value while ``rst_n`` is low. The
 extra register-file write, nearest-neighbour update or ``psum`` load that follows can only happen
