@@ -152,3 +152,21 @@ before the clock tree are with ideal clocks.
      - 0
      - 12 after 8 iterations and after the ECO
      - 94,482 um2, 434.70 x 217.35 um
+   * - ``rebuild-2``
+     - tile
+     - GDS from a clean checkout, whole sign-off run: SIGNOFF PASS (equal to ``rebuild-1``)
+     - +17.2 ps
+     - 0
+     - +15.2 ps
+     - 0
+     - 0
+     - 3,189 um2 of cells, 93.15 x 62.10 um, 58.5%
+   * - ``rebuild-2``
+     - forcepipe
+     - GDS from a clean checkout, timing ECO, whole sign-off run: SIGNOFF PASS
+     - +40.6 ps
+     - 0
+     - +6.4 ps
+     - 0
+     - 0 after 7 iterations and after the ECO
+     - 94,482 um2, 434.70 x 217.35 um

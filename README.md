@@ -10,45 +10,43 @@ microcode arrive over a 32-bit AHB-Lite port on its own clock.
 
 ![The routed top, M4 to M7: tiles in two rows, the spine with the j-buffers between them](runs/forcepipe-final.png)
 
-The block is **not signed off**. The last rebuild from a clean checkout (run `rebuild-1`, commit
-f3351d1) built the tile to GDS at 58.5% utilization, and the tile passed its whole sign-off run
-(SIGNOFF PASS). The top's detailed route of that run left 12 shorts at the pins of the microcode
-SRAM, which the new outline had put 24 nm off the M4 track grid; the route was stopped, run again
-from the same global route with the flow's later fixes and taken on through the timing ECO, GDS
-and a whole sign-off run (run `top-final-1`, commit d39ca96), which shows what the fixes of the
-top's VSS drop, slew and clock tree achieve. The floorplan now puts the SRAM on the track grid,
-and the next clean rebuild is the one that can sign the block off. Every open item stands in
-`signoff/pending` with its figure. The RTL is frozen at commit b018a4b: a later RTL change needs
-a reason from a report, a review or a failing test.
+Both levels pass sign-off (SIGNOFF PASS) on the databases that `make signoff` rebuilt from a clean
+checkout of commit 0e3ab6d (run `rebuild-2`), with the Vt mix met, the tile at 58.5% utilization and
+both area goals met. The block is not yet released: one own check, flat timing, fails at FF, with
+-1.0 ps of hold from `u_tile_6`'s `psum[33]` into the reduction and the tile's `ucode` inputs 18.3
+ps after its clock against the 25 ps its constraints assume. Every open item stands in
+`signoff/pending` with its figure. The RTL is frozen at commit b018a4b: a later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
 Each row names the run that made its figure and the commit that the run was built from, and
-`runs/` describes the runs. Run `rebuild-1` is `make signoff` from a clean checkout; run
-`top-final-1` takes the top of that rebuild on from its global route (record `rebuild-1`).
+`runs/` describes the runs. Run `rebuild-2` is `make signoff` from a clean checkout: both levels
+built to GDS, signed off with `--record` and checked by the project's own scripts, in one command
+(record `rebuild-2`).
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Clock `clk` | 800 MHz (1.25 ns) | tile: +17.2 ps setup at SS, +15.2 ps hold at FF, both modes, extracted parasitics | rebuild-1 | f3351d1 |
-| | | top: +54.8 ps setup at SS, +5.7 ps hold at FF (worst at `res_data[61]`), both modes, extracted parasitics, tiles by their views | top-final-1 | d39ca96 |
-| | | flat, both netlists and every tile copy's parasitics: +17.3 ps setup at SS, +5.7 ps hold at FF | top-final-1 | d39ca96 |
-| Tile control inputs | at least 25 ps after the tile's mean clock arrival at FF (tile SDC) | **missed** at FF: the earliest `jword` bit of `u_tile_6` comes 3.2 ps after its mean arrival, `ucode` 7.9 ps, `rst_n` of `u_tile_5` 17.5 ps; hold there is +40.4 ps and more. `u_tile_6`'s clock pin hangs 36.8 ps after its goal | top-final-1 | d39ca96 |
-| Kernel rate | at most 48 cycles per interaction per lane | 48.000 | bench workload run in sign-off | f3351d1 |
-| Sustained rate over 336-record passes | (reported) | 125.2 million interactions per second, 131.3 cycles of overhead per pass | bench workload run in sign-off | f3351d1 |
-| Bench on RTL | every run passes; coverage 90% | 12 of 12 runs; coverage passes (98.92% of lines, 97.78% of branches at commit f26a945) | rebuild-1, top-final-1 | f3351d1, d39ca96 |
-| Mutants | 85% and 70% | top: 30 of 30 and 19 of 20 caught; tile: 30 of 30 and 15 of 20; the six survivors proved equivalent under the interface (`make equivalence`) | rebuild-1, equivalence-1 | f3351d1, 82f7f19 |
-| Tile size | 28,000 cells planned, 1 or 2 lanes | 20,514 cells at one lane after synthesis (38,649 at two), 20,856 in the final database (taps and fill left out) | tile-synth-lanes, rebuild-1 | f3351d1 |
-| Top size | 16,000 cells planned | 32,923 cells after placement (taps left out) | rebuild-1 | f3351d1 |
-| Tile utilization | 58% | 56.63% after placement, 58.5% of the core in the final database (3,189 um2 of cells, sign-off), 58.9% with taps (own check, within 1 point) | rebuild-1 | f3351d1 |
-| Tile outline | 1.5 : 1, pins on one long edge; goal at most 5,900 um2 | 93.15 x 62.10 um (5,785 um2), all 268 pins on the north edge | rebuild-1 | f3351d1 |
-| Top outline and channels | 2 : 1, channels at most 12 um; goal at most 97,000 um2 | 434.70 x 217.35 um (94,482 um2), channels 11.826 um, spine 93.15 um | rebuild-1 | f3351d1 |
-| Vt mix, each level | SLVT at most 35%, RVT at least 30% | tile 1.49% SLVT, 98.25% RVT; top 20.53% SLVT, 67.64% RVT | rebuild-1, top-final-1 | f3351d1, d39ca96 |
-| Tile clock tree | latency and skew as low as the kit allows | view insertion delay 197.5 ps at SS, 145.4 at TT, 115.7 at FF; port-register skew 9.5 ps at SS, 6.5 ps at FF; clock slew 48.0 ps at TT | rebuild-1 | f3351d1 |
-| Top clock tree | balanced to the tiles (R12), SRAM hold (R13) | registers 621 to 710 ps at SS and 379 to 452 ps at FF after the tree (581 to 707 and 350 to 456 before the delay stages); every tile pin within 37 ps of its goal; port-register skew 61.9 ps at SS at `res_data[61]` (limit 62.5); clock slew 38.6 ps at TT | rebuild-1, top-final-1 | f3351d1, d39ca96 |
-| Static IR drop | 3% per rail (0.75% tile, 2.25% top) | tile 0.11% on VDD and 0.09% on VSS; top 0.90% on VDD and 1.37% on VSS; sum 1.01% on VDD and 1.46% on VSS | rebuild-1, top-final-1 | f3351d1, d39ca96 |
-| Slew, load, fanout | the kit's limits | tile and top pass (top: 8 pins over 320 ps in run top-eco-1) | rebuild-1, top-final-1 | f3351d1, d39ca96 |
-| DRC, LVS, antennas | clean | tile: DRC (36 of 70 windows) and LVS pass; top: DRC passes in the sampled windows; routing and LVS **fail** on 12 violations at the microcode SRAM's pins, one a short between `ucode_wd[6]` and `ucode_wd[7]` (the SRAM stood 24 nm off the M4 tracks; the floorplan is fixed, not yet rebuilt); no antenna rules in the kit | rebuild-1, top-final-1 | f3351d1, d39ca96 |
-| Power | (reported) | tile 3.77 mW at SS on the workload; top 100.5 mW at SS on the workload | rebuild-1, top-final-1 | f3351d1, d39ca96 |
+| Clock `clk` | 800 MHz (1.25 ns) | tile: +17.2 ps setup at SS, +15.2 ps hold at FF, both modes, extracted parasitics | rebuild-2 | 0e3ab6d |
+| | | top: +40.6 ps setup at SS, +6.4 ps hold at FF, both modes, extracted parasitics, tiles by their views | rebuild-2 | 0e3ab6d |
+| | | flat, both netlists and every tile copy's parasitics: +17.2 ps setup at SS; hold at FF **-1.0 ps** from `u_tile_6/psum[33]` into `u_reduction_2` (the top's sign-off, on the tile's view, reads +6.4 ps), in both modes | rebuild-2 | 0e3ab6d |
+| Tile control inputs | at least 25 ps after the tile's mean clock arrival at FF (tile SDC) | **missed** at FF: `ucode` of `u_tile_4` comes 18.3 ps after its mean arrival (`jword` 40.6 ps, `rst_n` 71.5 ps); hold there is +46.0 ps. `u_tile_4`'s clock pin lands 12.7 ps after its goal | rebuild-2 | 0e3ab6d |
+| Kernel rate | at most 48 cycles per interaction per lane | 48.000 | bench workload run in sign-off | 0e3ab6d |
+| Sustained rate over 336-record passes | (reported) | 125.2 million interactions per second, 131.3 cycles of overhead per pass | bench workload run in sign-off | 0e3ab6d |
+| Bench on RTL | every run passes; coverage 90% | 12 of 12 runs; coverage passes (top 98.91% of lines, 97.78% of branches; tile 99.65% and 99.18%) | rebuild-2 | 0e3ab6d |
+| Mutants | 85% and 70% | top: 30 of 30 and 19 of 20 caught; tile: 30 of 30 and 15 of 20; the six survivors proved equivalent under the interface (`make equivalence`) | rebuild-2, equivalence-1 | 0e3ab6d, 82f7f19 |
+| Tile size | 28,000 cells planned, 1 or 2 lanes | 20,514 cells at one lane after synthesis (38,649 at two), 20,856 in the final database (taps and fill left out) | tile-synth-lanes, rebuild-2 | 0e3ab6d |
+| Top size | 16,000 cells planned | 32,839 cells after synthesis, 36,238 in the final database (taps and fill left out) | rebuild-2 | 0e3ab6d |
+| Tile utilization | 58% | 58.5% of the core in the final database (3,189 um2 of cells, sign-off), 58.9% with taps (own check, within 1 point) | rebuild-2 | 0e3ab6d |
+| Tile outline | 1.5 : 1, pins on one long edge; goal at most 5,900 um2 | 93.15 x 62.10 um (5,785 um2), all 268 pins on the north edge | rebuild-2 | 0e3ab6d |
+| Top outline and channels | 2 : 1, channels at most 12 um; goal at most 97,000 um2 | 434.70 x 217.35 um (94,482 um2), channels 11.83 um, spine 93.15 um | rebuild-2 | 0e3ab6d |
+| Vt mix, each level | SLVT at most 35%, RVT at least 30% | tile 1.49% SLVT, 98.25% RVT; top 20.45% SLVT, 67.69% RVT | rebuild-2 | 0e3ab6d |
+| Tile clock tree | latency and skew as low as the kit allows | mean arrival 213.2 ps at SS, 155.9 at TT, 123.0 at FF (sign-off); view insertion delay 201.1 ps at SS, 115.6 ps at FF; port-register skew 9.5 ps at SS, 6.5 ps at FF; clock slew 48.0 ps at TT | rebuild-2 | 0e3ab6d |
+| Top clock tree | balanced to the tiles (R12), SRAM hold (R13) | mean `clk` arrival 631.9 ps at SS, 389.0 ps at FF; tile pins -10.8 to +12.7 ps from their goals at the tree stage; port-register skew of `clk` 45.1 ps at SS, 48.9 ps at FF (limit 62.5); clock slew 35.7 ps at TT | rebuild-2 | 0e3ab6d |
+| Static IR drop | 3% per rail (0.75% tile, 2.25% top) | tile 0.11% on VDD and 0.09% on VSS; top 0.90% on VDD and 1.36% on VSS; sum 1.01% on VDD and 1.46% on VSS | rebuild-2 | 0e3ab6d |
+| Slew, load, fanout | the kit's limits | tile and top pass (top: 0 pins over, worst 306.9 ps against 320) | rebuild-2 | 0e3ab6d |
+| DRC, LVS, antennas | clean | tile and top: DRC (tile 36 of 70 windows, top 194 of 968) and LVS pass, the top's route clean after 7 iterations; no antenna rules in the kit | rebuild-2 | 0e3ab6d |
+| Power | (reported) | tile 3.77 mW at SS on the workload; top 99.9 mW at SS on the workload, 93.7 mW of it in the SRAMs | rebuild-2 | 0e3ab6d |
 
 ## Verification
 
@@ -69,43 +67,49 @@ Each row names the run that made its figure and the commit that the run was buil
   tile's simulated chains.
 - `make signoff` rebuilds both levels to GDS, runs `signoff run --record` on each (the tile's
   beside the top's build) and then the own checks, and logs its wall time and thread counts. From a
-  clean checkout (run `rebuild-1`) it built and signed off the tile in 1 h 28 min and stopped in
-  the top's detailed route; it has not yet run to its end. `make equivalence` runs the mutant
-  proofs (20 minutes), outside CI.
+  clean checkout of commit 0e3ab6d (run `rebuild-2`) it built both levels and signed them off
+  (SIGNOFF PASS each) in 4 h 36 min; it then ran the own checks, of which flat timing fails (below),
+  so the command ends with a failure. `make equivalence` runs the mutant proofs (20 minutes),
+  outside CI.
 - `make handoff` collects GDS, LEF, Liberty at SS, TT and FF, the routed netlist and the one for
   simulation, SPEF and SDC of both levels, the Vt and IR reports and a generated manifest, and
   `make check-views` reads every view with the kit's libraries alone and times the top's Liberty
-  view against its netlist and SPEF (9 checks passed on the views of run `top-eco-1`).
-- Own checks on the databases of runs `rebuild-1` and `top-final-1`: xcheck 6 of 6, scan shift 18
-  of 18 chains (the top's eight through the tiles by connectivity), Vt shares, layout figures 13
-  of 13, IR per level and summed 6 of 6; flat timing passes setup and hold in both modes at SS and
-  FF, and fails its check of the tile's control inputs at FF (table above).
+  view against its netlist and SPEF. On the hand-off of run `rebuild-2` (28 files) it passes 6 of 9
+  checks: the top's Liberty arcs differ from its netlist and SPEF by more than the 5 ps tolerance
+  on 925 arcs at SS (worst -8.9 ps, `host_data` setup) and on some AHB arcs at FF, since these
+  views are the first written with bare ports; 9 of 9 passed on the views of run `top-eco-1`.
+- Own checks on the databases of run `rebuild-2`: xcheck 6 of 6, scan shift 18 of 18 chains (the
+  top's eight through the tiles by connectivity), Vt shares 4 of 4, layout figures 13 of 13, IR
+  per level and summed 6 of 6 (sum 1.01% on VDD, 1.46% on VSS); flat timing passes setup in both modes at SS and FF (+17.2 ps) and fails at FF: hold -1.0 ps on one path from a tile's `psum` into the reduction, and the tile's `ucode` inputs 18.3 ps after its clock against 25 ps (table above).
 
 ## Known weaknesses
 
 - One lane per tile: the first synthesis put the two-lane tile at 38,649 cells, so the block runs
   8 interactions per 48 cycles, half the plan's rate (design review R19).
-- The top's own logic is 32,923 cells after placement against the estimate of 16,000; the
+- The top's own logic is 32,839 cells after synthesis against the estimate of 16,000; the
   reduction, the result FIFO and the descriptor registers are the largest parts.
-- The top's last layout (run `top-final-1`) has 12 routing violations at the microcode SRAM's
-  pins, among them one short; the fix (the SRAM on the M4 track grid) is committed but not built.
 - The tile's control inputs are budgeted 25 ps after its mean clock arrival at FF, but the top's
-  tree puts a tile's clock pin up to 37 ps after its goal, because a tile hangs on the nearest
-  trunk net within 120 um; flat timing reads 3.2 ps at `u_tile_6`. Hold still holds there with
-  +40 ps, since the tile keeps hold buffers on most of those inputs.
-- The port-register skew of `clk` is 61.9 ps against 62.5 at `res_data[61]`, and the worst hold
-  of the top (+5.7 ps at FF) is on the same register (run `top-final-1`).
-- The top's clock tree still spreads its registers over 73 to 88 ps at SS: about a tenth of the
-  gates and branch buffers stay late at their largest size.
-- `runs/signoff.csv` holds the top's figures of run `top-eco-1`; run `top-final-1` was not
-  recorded, because its layout is not clean.
-- Sign-off's DRC runs on a sample of the top's windows; the others have not been checked.
+  tree stage lands the tiles' clock pins from 10.8 ps before to 12.7 ps after their goals (run
+  `rebuild-2`), so `ucode` reaches `u_tile_4` 18.3 ps after its mean arrival in flat timing. Hold
+  still holds there with +46.0 ps, since the tile keeps hold buffers on most of those inputs.
+  The fit measures four taps of each late tile; one tile's choice loads its neighbours' taps
+  (record `closure-tile-clock`).
+- Flat timing at FF reads -1.0 ps of hold from `u_tile_6/psum[33]` into `u_reduction_2`, where
+  the top's sign-off, with each tile as its Liberty view, reads at least +6.4 ps: the view gives
+  each output one clock-to-output table from its latest path, so the top's repair does not see
+  the tile's earliest outputs. Flat timing also reads +0.7 ps from `res_ready` into
+  `res_data[61]`, inside the top, against sign-off's +6.4 ps or more; the difference has not
+  been analysed (run `rebuild-2`). The port-register skew of `clk` is 48.9 ps against 62.5.
+- Sign-off's DRC runs on a sample of each level's windows (the top's 194 of 968, the tile's 36
+  of 70); the others have not been checked.
 - The mutant proofs share the register-file and nearest-neighbour content between both copies and
   assume eight quiet cycles after `rst_n` from the top's interface (record `equivalence-1`).
 - `ahb_hreadyout` is combinational from the `hresetn` pin during the reset (R18).
 - The hand-off views leave out on-chip variation, give each output one clock-to-output table
   from its latest path, list VDD and VSS as plain pins, and come from an extraction without via
   resistance (mean `clk` arrival 643.0 ps at SS against sign-off's 657.9 ps in run `top-eco-1`).
+- Release 1.0 is not made: `signoff run --release` needs nothing open, and the flat timing row
+  is.
 
 ## Tools
 
