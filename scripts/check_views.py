@@ -28,7 +28,7 @@ MODES = ("func", "shift")
 # Specification, section Levels, clocks and modes (ps)
 PERIODS = {"func": {"clk": 1250.0, "hclk": 2500.0}, "shift": {"clk": 10000.0, "hclk": 10000.0}}
 
-# Port environment of the top's SDC, which the views were written under
+# Port environment of the top's SDC. The views are written without it, and both sides of the comparison get it.
 DRIVING_CELL = "BUFx2_ASAP7_75t_R"
 OUTPUT_LOAD_FF = 5.0
 
@@ -264,15 +264,23 @@ def time_reference(files, corner, arguments):
     found = re.findall(r"Found (\d+) (?:unannotated|partially unannotated) drivers", annotation)
     if len(found) != 2:
         raise ViewError(f"unparsed annotation report in {work}")
-    # One driver without parasitics is expected: ahb_htrans[0], which drives nothing
-    if int(found[0]) > 1 or int(found[1]):
-        problems.append(f"{found[0]} drivers without parasitics and {found[1]} partly annotated in the reference")
+    listed = re.findall(r"^views_unannotated (\S+) (\d+)$", output, re.MULTILINE)
+    if len(listed) != int(found[0]) + int(found[1]):
+        raise ViewError(f"{len(listed)} drivers listed for {found[0]} unannotated and {found[1]} partly annotated "
+                        f"in {work}")
+    # A driver whose net has no load has no parasitics to annotate (ahb_htrans[0], which the block
+    # does not read, and a buffer that repair left without loads)
+    loaded = [name for name, loads in listed if int(loads)]
+    if loaded:
+        problems.append(f"{len(loaded)} drivers with loads but not fully annotated in the reference: "
+                        + ", ".join(loaded[:4]))
     return port_values(output), problems
 
 
-def time_view(liberty, corner, netlist, work, arguments, integrator=False):
-    """The view in its harness. The view's input constraints already hold the SDC's driving cell and its output
-    tables the SDC's load, so the view is timed bare. With integrator set, it is timed as a chip would time it."""
+def time_view(liberty, corner, netlist, work, arguments):
+    """The view in its harness, in the port environment of the netlist's timing: the SDC's driving cell on the
+    inputs and its load on the outputs. The view was written without either (its input arcs at the slews that
+    the cell gives, its output tables over the load), so the harness adds them as a chip would."""
     os.makedirs(work, exist_ok=True)
     environment = liberty_environment([corner], lambda c: [liberty])
     for name in list(environment):
@@ -280,8 +288,7 @@ def time_view(liberty, corner, netlist, work, arguments, integrator=False):
             environment[name] = " ".join(path for path in environment[name].split()
                                          if "INVBUF_RVT" in path or path == liberty)
     environment.update(VIEWS_NETLIST=harness(netlist, os.path.join(work, "harness.v")),
-                       VIEWS_DRIVE=DRIVING_CELL if integrator else "",
-                       VIEWS_LOAD=str(OUTPUT_LOAD_FF if integrator else 0.0), **clock_periods())
+                       VIEWS_DRIVE=DRIVING_CELL, VIEWS_LOAD=str(OUTPUT_LOAD_FF), **clock_periods())
     output, problems = run_session("sta", "model", work, environment, 1, arguments.timeout)
     return port_values(output), problems
 
@@ -418,9 +425,6 @@ def main():
             liberty = files[("forcepipe", "liberty", corner)]
             jobs[pool.submit(time_view, liberty, corner, netlist, os.path.join(arguments.work, "ports", corner, "view"),
                              arguments)] = ("view", corner, "")
-            jobs[pool.submit(time_view, liberty, corner, netlist,
-                             os.path.join(arguments.work, "ports", corner, "integrator"), arguments, True)] = \
-                ("integrator", corner, "")
         damaged_work = os.path.join(arguments.work, "ports", "SS", "damaged")
         os.makedirs(damaged_work, exist_ok=True)
         try:
@@ -470,18 +474,9 @@ def main():
                 (f"{sum(len(items) for key, items in deviations.items() if judged(key[1]))} setup, hold and "
                  f"clock-to-output arcs within {TOLERANCE_PS:g} ps of the netlist" if not failed
                  else "; ".join(failed[:6]) + (f" and {len(failed) - 6} more" if len(failed) > 6 else "")))
-        print("  early output: the view has one clock-to-output table, the late one; the netlist's earliest "
-              "arrival is not in the view (not judged)")
-
-        integrator = done[("integrator", corner, "")]
-        if isinstance(integrator, Exception):
-            outcome(False, f"port arcs at {corner} as a chip times them: {integrator}")
-        else:
-            deviations, _ = compare(reference[0], integrator[0], directions)
-            lines, _ = summary(deviations, TOLERANCE_PS)
-            print(f"  as a chip times the view, with {DRIVING_CELL} on the inputs and {OUTPUT_LOAD_FF:g} fF on the "
-                  f"outputs (not judged):")
-            print("\n".join(line.replace("PASS", "within").replace("FAIL", "outside") for line in lines))
+        print(f"  both sides with {DRIVING_CELL} on the inputs and {OUTPUT_LOAD_FF:g} fF on the outputs; early "
+              "output: the view has one clock-to-output table, the late one, so the netlist's earliest arrival "
+              "is not in the view (not judged)")
 
     # Damaged view
     result = done.get(("damaged", "SS", ""))

@@ -122,7 +122,30 @@ if {$step eq "reference"} {
   link_design forcepipe
   # The SPEF copy has '/' as divider again (see check_views.py)
   read_spef $env(VIEWS_SPEF)
-  report_parasitic_annotation > $env(VIEWS_WORK)/annotation.txt
+  report_parasitic_annotation -report_unannotated > $env(VIEWS_WORK)/annotation.txt
+  # Each listed driver with the count of the loads on its net: extraction writes no net for a
+  # driver whose net has no load
+  set channel [open $env(VIEWS_WORK)/annotation.txt]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      set pin [sta::get_port_pin_error pin $name]
+    }
+    set loads 0
+    set pins [$pin connected_pin_iterator]
+    while {[$pins has_next]} {
+      set other [$pins next]
+      if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+        incr loads
+      }
+    }
+    $pins finish
+    puts "views_unannotated $name $loads"
+  }
+  close $channel
   port_constraints
   report_ports
 }

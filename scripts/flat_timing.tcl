@@ -78,14 +78,63 @@ if {$env(FLAT_TOP_SPEF) ne ""} {
   puts "flat_annotation $missing(unannotated) $missing(partially)"
 }
 
+# The tile copy that a pin belongs to, or top
+proc owner {pin} {
+  set name [get_full_name $pin]
+  foreach tile $::tiles {
+    if {[string match $tile/* $name]} {
+      return $tile
+    }
+  }
+  return top
+}
+
 # constraints
-# The SDC takes its port budgets from the built tree, as it does in sign-off after routing
+# The SDC takes its port budgets from the built tree, as it does in sign-off after routing. Its
+# budgets count from the register nearest the mean clock arrival of the top's registers; sign-off
+# reads the tiles as macros, which are no sinks there. Here the tiles' registers are plain cells,
+# so while the SDC is read, the mean leaves them out too. In run rebuild-2 it took a register of
+# u_tile_4 instead of sign-off's register in u_result_port, and hold from res_ready read +0.7 ps
+# where sign-off found +6.4 ps or more.
+namespace eval ::flat {
+  variable reading_sdc 0
+}
+rename source ::flat::plain_source
+proc source {args} {
+  set result [uplevel 1 [list ::flat::plain_source {*}$args]]
+  if {$::flat::reading_sdc && [file tail [lindex $args end]] eq "sdc.tcl"} {
+    catch {rename ::clock_arrival::all_latencies_flat ""}
+    rename ::clock_arrival::latencies ::clock_arrival::all_latencies_flat
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set found {}
+      dict for {clock pins} [::clock_arrival::all_latencies_flat $skip] {
+        dict for {pin corners} $pins {
+          if {[::owner $pin] eq "top"} {
+            dict set found $clock $pin $corners
+          }
+        }
+      }
+      return $found
+    }
+  }
+  return $result
+}
+proc ::flat::restore_latencies {} {
+  if {[info commands ::clock_arrival::all_latencies_flat] ne ""} {
+    rename ::clock_arrival::latencies ""
+    rename ::clock_arrival::all_latencies_flat ::clock_arrival::latencies
+  }
+}
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $env(SIGNOFF_MODE)
 set ::SIGNOFF_CORNER $env(FLAT_CORNER)
+set ::flat::reading_sdc 1
 foreach sdc $env(FLAT_SDC) {
+  # each SDC sources the arrival procedures again
   source $sdc
+  ::flat::restore_latencies
 }
+set ::flat::reading_sdc 0
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $reports/effective.sdc
 
@@ -119,15 +168,6 @@ foreach tile $tiles {
   }
 }
 
-proc owner {pin} {
-  set name [get_full_name $pin]
-  foreach tile $::tiles {
-    if {[string match $tile/* $name]} {
-      return $tile
-    }
-  }
-  return top
-}
 
 # Paths between two tiles (scan chains through the spine) also cross tile ports, so the tile
 # class keeps only paths that stay in one copy.

@@ -24,7 +24,7 @@ $(FORCEPIPE_BUILD)/forcepipe_flow.sdc: flow/constraints/forcepipe.sdc flow/const
 
 # Tile views from the tile's latest placed database, again whenever one of its stages is newer
 FORCEPIPE_TILE_STAGES = $(wildcard $(CURDIR)/build/tile/results/asap7/tile/base/[3-6]_*.odb)
-$(addprefix $(FORCEPIPE_BUILD)/tile_views/,tile.lef tile_slow.lib tile_typical.lib tile_fast.lib) &: $(FORCEPIPE_TILE_STAGES)
+$(addprefix $(FORCEPIPE_BUILD)/tile_views/,tile.lef tile_slow.lib tile_typical.lib tile_fast.lib tile_slow.clock tile_typical.clock tile_fast.clock) &: $(FORCEPIPE_TILE_STAGES)
 	flow/forcepipe/tile_abstract.sh $(FORCEPIPE_BUILD)/tile_views
 
 top-tile-views:

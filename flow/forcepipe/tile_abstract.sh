@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Tile views for the top (LEF, slow, typical and fast Liberty) from the tile's latest placed database
+# Tile views for the top (LEF, slow, typical and fast Liberty, and the mean clock arrival at each corner)
 # Usage: tile_abstract.sh [OUTPUT_DIR]   (TILE_WORK, TILE_VARIANT and TILE_STAGE name the tile's flow)
 set -euo pipefail
 
@@ -11,11 +11,18 @@ variant=${TILE_VARIANT:-base}
 tile_results=$tile_work/results/asap7/tile/$variant
 
 # The tile's own flow writes its routed views into build/tile/views (make tile-views); once all
-# four are there they are taken as they are
+# seven are there they are taken as they are
 delivered=${TILE_DELIVERED:-$tile_work/views}
-if [[ -z ${TILE_STAGE:-} && -f $delivered/tile.lef && -f $delivered/tile_slow.lib && -f $delivered/tile_typical.lib && -f $delivered/tile_fast.lib ]]; then
+views=(tile.lef tile_slow.lib tile_typical.lib tile_fast.lib tile_slow.clock tile_typical.clock tile_fast.clock)
+complete=1
+for view in "${views[@]}"; do
+  [[ -f $delivered/$view ]] || complete=0
+done
+if [[ -z ${TILE_STAGE:-} && $complete == 1 ]]; then
   mkdir -p "$output"
-  cp "$delivered"/tile.lef "$delivered"/tile_slow.lib "$delivered"/tile_typical.lib "$delivered"/tile_fast.lib "$output"/
+  for view in "${views[@]}"; do
+    cp "$delivered/$view" "$output"/
+  done
   echo "tile_abstract: views of the tile's own flow from $delivered in $output"
   exit 0
 fi

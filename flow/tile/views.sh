@@ -23,4 +23,4 @@ for corner in slow typical fast; do
     > "$output/views_$corner.log" 2>&1 || { tail -20 "$output/views_$corner.log" >&2; exit 1; }
   grep -h "^Tile view" "$output/views_$corner.log"
 done
-echo "views: tile.lef and tile_{slow,typical,fast}.lib of $database in $output"
+echo "views: tile.lef, tile_{slow,typical,fast}.lib and tile_{slow,typical,fast}.clock of $database in $output"
