@@ -175,6 +175,17 @@ export ECO_HOLD_MARGIN  = 10
 # that move to another clock leaf (register and leaf net); none on this build
 export ECO_DRC_MARKERS  =
 export ECO_CLOCK_MOVES  =
+# Tile control inputs get a BUFx2 stage (ECO_TILE_INPUT_BUFFER) a round, up to ECO_TILE_INPUT_ROUNDS - 1
+# rounds, until each arrives ECO_TILE_INPUT_MIN ps after its tile's mean clock arrival: the tile's
+# SDC assumes 25 ps, and 5 ps more cover the wire from the pin to the tile's first cell and the
+# difference between the tile's view and flat timing.
+# Outputs whose driver stands more than ECO_PORT_REACH um from the pin get ECO_PORT_BUFFER beside it
+export ECO_PORT_REACH        = 40
+export ECO_PORT_BUFFER       = BUFx4f_ASAP7_75t_R
+export ECO_TILE_VIEWS        = $(TILE_VIEWS)
+export ECO_TILE_INPUT_MIN    = 30
+export ECO_TILE_INPUT_BUFFER = BUFx2_ASAP7_75t_R
+export ECO_TILE_INPUT_ROUNDS = 5
 
 # Final report
 

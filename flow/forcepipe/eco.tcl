@@ -57,6 +57,58 @@ foreach {name leaf} $clock_moves {
   puts $report "$name: clock from [$old getName] to $leaf"
 }
 
+# Outputs driven from afar. The placer pulls a port's output buffer toward its register: in run
+# rebuild-2 eleven outputs were driven from 65 to 125 um away over one wire (res_data[47], [61]
+# and [63], and eight scan_out), and res_data[47] came to 307 ps of slew at SS, where the top's
+# view, with one table an output, missed its netlist by 5.0 ps at FF. Such an output gets a
+# buffer beside its pin, and another midway when its driver is more than twice ECO_PORT_REACH away.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+set reach [expr {$::env(ECO_PORT_REACH) * $dbu}]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [eco_driver [$bterm getNet]]
+  if {$driver eq ""} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [$driver getAvgXY] found x y
+  set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  if {!$found || $distance <= $reach} {
+    continue
+  }
+  # beside the pin, inside the core, on the pin's edge
+  set inward [expr {$pin_x - [$die xMin] < [$die xMax] - $pin_x ? 2 * $dbu : -2 * $dbu}]
+  set inner_x [expr {$pin_x + $inward}]
+  insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [[$bterm getNet] getName] \
+    -location [list [expr {double($inner_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name eco_port_${buffered}_pin -net_name eco_port_${buffered}_pin
+  set stages 1
+  if {$distance > 2 * $reach} {
+    insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [[$driver getNet] getName] \
+      -location [list [expr {($x + $inner_x) / 2.0 / $dbu}] [expr {($y + $pin_y) / 2.0 / $dbu}]] \
+      -buffer_name eco_port_${buffered}_mid -net_name eco_port_${buffered}_mid
+    incr stages
+  }
+  puts $report [format "output %s: driven from %.1f um away, %d buffers" [$bterm getName] \
+    [expr {double($distance) / $dbu}] $stages]
+  incr buffered
+}
+puts $report "$buffered outputs buffered beside their pins"
+
 # A buffer that the repair adds has no extracted wire, so slew and load are repaired on the
 # placement estimate of every net, with the flow's margins. The timing repair then reads the
 # extraction again, and only the new nets keep their estimate.
@@ -71,6 +123,118 @@ foreach corner [sta::scenes] {
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 eco_slack $report "repaired, wires of the routed cells"
+
+# Tile control inputs. The tile's SDC lets ucode, jword and rst_n arrive no earlier than 25 ps after
+# the tile's mean clock arrival, and the tile's hold is repaired only to that. The top's tree puts
+# a tile's clock pin up to about 13 ps after its goal (run rebuild-2: ucode came 18.3 ps after the
+# mean of u_tile_4), so where a pin gets its data sooner than ECO_TILE_INPUT_MIN after the tile's
+# mean, a BUFx2 stage goes in front of that pin, one a round, and the round is timed again. The
+# tile's mean is its clock pin's arrival here plus its own mean insertion delay from its view
+# session (tile_CORNER.clock), both midway between early and late as the SDC takes them.
+proc eco_corner_arrivals {pin side} {
+  # {corner ps}: the earliest (min) or latest (max) data arrival at a pin, rise or fall
+  set found {}
+  set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) } [$path tag] -> corner]} {
+        error "eco: no corner in the path tag '[$path tag]' at $pin"
+      }
+      set time [sta::time_sta_ui [$path arrival]]
+      if {![dict exists $found $corner] || ($side eq "min" ? $time < [dict get $found $corner] : $time > [dict get $found $corner])} {
+        dict set found $corner $time
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+source /opt/signoff/sdc.tcl
+set tile_means {}
+foreach corner [sta::scenes] {
+  set channel [open $::env(ECO_TILE_VIEWS)/tile_$corner.clock]
+  set value ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*([0-9.]+)\s*$} $line -> value]} {
+      break
+    }
+  }
+  close $channel
+  if {$value eq ""} {
+    error "eco: no mean clock arrival in $::env(ECO_TILE_VIEWS)/tile_$corner.clock"
+  }
+  dict set tile_means $corner $value
+}
+proc eco_tile_input_margins {} {
+  # {pin {margin corner}} of every tile control pin: data arrival after the tile's mean clock
+  global tile_means
+  # arrivals searched again after the last round's buffers
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set margins {}
+  foreach tile [get_cells -filter "ref_name == tile" *] {
+    set clock_pin [sta::find_pin [get_full_name $tile]/clk]
+    set clock [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1] clk]
+    foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
+      if {![regexp {/(ucode|jword)\[\d+\]$|/rst_n$} [get_full_name $pin]]} {
+        continue
+      }
+      dict for {corner arrival} [eco_corner_arrivals [get_full_name $pin] min] {
+        set mean [expr {[sta::time_sta_ui [dict get $clock $corner]] + [dict get $tile_means $corner]}]
+        set margin [expr {$arrival - $mean}]
+        if {![dict exists $margins [get_full_name $pin]] || $margin < [lindex [dict get $margins [get_full_name $pin]] 0]} {
+          dict set margins [get_full_name $pin] [list $margin $corner]
+        }
+      }
+    }
+  }
+  return $margins
+}
+for {set round 1} {$round <= $::env(ECO_TILE_INPUT_ROUNDS)} {incr round} {
+  set short {}
+  set worst ""
+  dict for {pin entry} [eco_tile_input_margins] {
+    lassign $entry margin corner
+    if {$worst eq "" || $margin < [lindex $worst 0]} {
+      set worst [list $margin $corner $pin]
+    }
+    if {$margin < $::env(ECO_TILE_INPUT_MIN)} {
+      lappend short $pin
+    }
+  }
+  puts $report [format "tile control inputs, round %d: earliest %.1f ps after the tile's mean at %s (%s), %d pins under %s ps" \
+    $round {*}$worst [llength $short] $::env(ECO_TILE_INPUT_MIN)]
+  if {![llength $short]} {
+    break
+  }
+  if {$round == $::env(ECO_TILE_INPUT_ROUNDS)} {
+    error "eco: [llength $short] tile control pins still under $::env(ECO_TILE_INPUT_MIN) ps after $round rounds"
+  }
+  set count 0
+  foreach pin $short {
+    incr count
+    set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+    }
+    insert_buffer -buffer_cell $::env(ECO_TILE_INPUT_BUFFER) -net [$net getName] -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_tile_input_${round}_$count -net_name eco_tile_input_${round}_$count
+  }
+  # The net before each new stage drives less load and gets faster, so hold is repaired again
+  estimate_parasitics -placement
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+}
+eco_slack $report "tile control inputs delayed"
 
 # Only new and resized cells move while the rest stay locked
 set kept {}
