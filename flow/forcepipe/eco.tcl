@@ -109,21 +109,6 @@ foreach bterm [$block getBTerms] {
 }
 puts $report "$buffered outputs buffered beside their pins"
 
-# A buffer that the repair adds has no extracted wire, so slew and load are repaired on the
-# placement estimate of every net, with the flow's margins. The timing repair then reads the
-# extraction again, and only the new nets keep their estimate.
-# The net of test_mode, which the flow holds at 0, is repaired with the case released.
-estimate_parasitics -placement
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-set_case_analysis 0 [get_ports test_mode]
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $spef
-}
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
-eco_slack $report "repaired, wires of the routed cells"
-
 # Tile control inputs. The tile's SDC lets ucode, jword and rst_n arrive no earlier than 25 ps after
 # the tile's mean clock arrival, and the tile's hold is repaired only to that. The top's tree puts
 # a tile's clock pin up to about 13 ps after its goal (run rebuild-2: ucode came 18.3 ps after the
@@ -227,14 +212,26 @@ for {set round 1} {$round <= $::env(ECO_TILE_INPUT_ROUNDS)} {incr round} {
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_tile_input_${round}_$count -net_name eco_tile_input_${round}_$count
   }
-  # The net before each new stage drives less load and gets faster, so hold is repaired again
-  estimate_parasitics -placement
-  foreach corner [sta::scenes] {
-    read_spef -corner $corner $spef
-  }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 }
-eco_slack $report "tile control inputs delayed"
+
+# Timing repair on the extraction. Every net that the routed database has keeps its extracted
+# wires, and a net that this ECO adds has none until it is routed. The repair runs before any
+# placement estimate: in a first try of run top-eco-2 it ran after estimate_parasitics and
+# repair_design, read a psum net of u_tile_2 with its placement estimate (15.9 fF, 10.3 fF of it
+# wire) where sign-off extracts 12.3 fF, passed a hold path there that sign-off then found at
+# +0.4 ps, and left it unbuffered.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+eco_slack $report "repaired, wires of the routed cells"
+
+# Slew and load last, on the placement estimate of every net with the flow's margins, because a
+# buffer that this ECO adds has no extracted wire. The net of test_mode, which the flow holds at
+# 0, is repaired with the case released.
+estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
+eco_slack $report "slew and load repaired, placement estimate"
 
 # Only new and resized cells move while the rest stay locked
 set kept {}
