@@ -215,7 +215,8 @@ for {set round 1} {$round <= $::env(ECO_TILE_INPUT_ROUNDS)} {incr round} {
 }
 
 # Timing repair on the extraction. Every net that the routed database has keeps its extracted
-# wires, and a net that this ECO adds has none until it is routed. The repair runs before any
+# wires, and a net that this ECO adds has none until it is routed, so the repair takes a wire load
+# model for it (EST-0027). The repair runs before any
 # placement estimate: in a first try of run top-eco-2 it ran after estimate_parasitics and
 # repair_design, read a psum net of u_tile_2 with its placement estimate (15.9 fF, 10.3 fF of it
 # wire) where sign-off extracts 12.3 fF, passed a hold path there that sign-off then found at
@@ -226,12 +227,16 @@ eco_slack $report "repaired, wires of the routed cells"
 
 # Slew and load last, on the placement estimate of every net with the flow's margins, because a
 # buffer that this ECO adds has no extracted wire. The net of test_mode, which the flow holds at
-# 0, is repaired with the case released.
+# 0, is repaired with the case released. The report after it reads the extraction again, where a
+# routed net has one.
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports test_mode]
-eco_slack $report "slew and load repaired, placement estimate"
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $spef
+}
+eco_slack $report "slew and load repaired"
 
 # Only new and resized cells move while the rest stay locked
 set kept {}
