@@ -2,19 +2,19 @@ name,figure,value
 forcepipe,bench_lane_cycles_per_interaction,48
 forcepipe,bench_pass_overhead_cycles,131.3
 forcepipe,bench_sustained_interactions_per_second,1.25179e+08
-forcepipe,cell_area_um2,5382.88
+forcepipe,cell_area_um2,5392.34
 forcepipe,core_area_um2,94482
 forcepipe,die_area_um2,94482
 forcepipe,excepted_endpoints,27296
 forcepipe,exceptions,11
-forcepipe,hold_slack_ns,0.006375
+forcepipe,hold_slack_ns,0.009615
 forcepipe,max_delays_ns,13.75
 forcepipe,period_ns,1.25
-forcepipe,power_mw,99.8604
-forcepipe,setup_slack_ns,0.040641
+forcepipe,power_mw,99.8609
+forcepipe,setup_slack_ns,0.042325
 forcepipe,synth_cells,32839
 forcepipe,timed_endpoints,39556
-forcepipe,wire_length_um,489881
+forcepipe,wire_length_um,490589
 tile,bench_lane_cycles_per_interaction,48
 tile,bench_pass_overhead_cycles,131.3
 tile,bench_sustained_interactions_per_second,1.25179e+08
