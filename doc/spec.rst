@@ -570,7 +570,7 @@ has a prologue of 5 words (three i-loads, the parameter word and the clear), a
 ``loop_extra`` of 2 and an epilogue of 15 words (six zero words before the
 first drain, then 9 drains), and the east end adds its latency. The sustained
 workload of the bench runs three back-to-back passes of 336 records and, in
-the sign-off run of the bench (run ``top-eco-1``), measures 131.3 cycles per pass beyond 48 cycles per round, of which the two
+the sign-off run of the bench (run ``rebuild-3``), measures 131.3 cycles per pass beyond 48 cycles per round, of which the two
 extra iterations take 96. A pass of 336 records therefore takes about 2,147
 cycles for 336 interactions, or 125 million interactions per second sustained
 against 133 million for the kernel rate (Design review, R10). The next pass's
@@ -585,7 +585,7 @@ Tile outline
 ------------
 
 The one-lane tile synthesizes to 20,514 cells and 2,820 um² (run
-``tile-synth-lanes``), of which 3,939
+``rebuild-3``), of which 3,939
 cells are flops. The outline is sized for the cells as global placement sees
 them, which differ from the synthesized ones in three ways. Every flop is
 replaced by its scan twin (``SDFHx1``), the buffers of synthesis are removed
@@ -609,10 +609,12 @@ At 1.5:1 a core of 5,257 um² is sqrt(1.5 x 5,257) = 88.8 um wide and
 margin of 1.08 um on each side, and rounds the core to whole rows of 0.27 um
 and sites of 0.054 um. The core is therefore 89.37 x 58.86 um (218 rows) and
 the die 91.53 x 61.02 um, at 1.5:1 and 57.97% utilization. The clock tree and
-the repair buffers are placed in the rest of the core. The placed tile came to
-58.68% (run ``tile-place-1``). The final database holds 21,273 cells of
-3,219 um², 61.6% of the core, because repair and 1,083 hold buffers were added
-after placement (run ``tile-final-1``). For comparison, the
+the repair buffers are placed in the rest of the core. The flow adds 4% to
+the cells to place for their growth after placement, so the tile of run
+``rebuild-3`` has a die of 93.15 x 62.10 um and a core of 90.99 x 59.94 um. It
+came to 56.6% when placed. Its final database holds 20,856 cells of 3,189 um²,
+which fill 58.9% of the core with the tap cells, after the repair and 654 hold
+buffers that were added after placement (run ``rebuild-3``). For comparison, the
 two-lane tile (5,281 um² after synthesis) comes to a die of 123.55 x 82.35 um.
 
 All pins stand on the north edge, which is a long edge. The 268 signal pins
@@ -658,15 +660,15 @@ top is widened instead. Its height is 2 H + 93 and its width 4 H + 186, which
 is 150 - 2 H more than the columns need. That extra width becomes a west-end
 section for the sequencer, the AHB slave and the microcode SRAM.
 
-The one-lane tile of 91.53 x 61.02 um is such a case. Its pins on M5 must meet
-the top's M5 tracks, so the tiles stand on a grid of 0.432 um, the least common
-multiple of the site width and the M5 pitch (run ``top-cts-1``). The column
-pitch, a tile and a channel of at most 12 um on that grid, is 103.248 um, which
-gives channels of 11.718 um, and the columns take 3 x 103.248 + 91.53 =
-401.27 um, from x = 28.944 um to 0.162 um short of the east edge. A 2:1
-outline over them would leave a spine of 79 um, so the floor sets the spine at
-93.15 um (345 rows). The top is 2 x 61.02 + 93.15 = 215.19 um tall and
-430.38 um wide, and the west section is 28.944 um wide. It
+The one-lane tile of 93.15 x 62.10 um (run ``rebuild-3``) is such a case. Its
+pins on M5 must meet the top's M5 tracks, so the tiles stand on a grid of
+0.432 um, the least common multiple of the site width and the M5 pitch (run
+``top-cts-1``). The column pitch, a tile and a channel of at most 12 um on that
+grid, is 104.976 um, which gives channels of 11.826 um, and the columns take
+3 x 104.976 + 93.15 = 408.08 um, from x = 26.352 um to 0.27 um short of the
+east edge. A 2:1 outline over them would leave a spine of 80 um, so the floor
+sets the spine at 93.15 um (345 rows). The top is 2 x 62.10 + 93.15 =
+217.35 um tall and 434.70 um wide, and the west section is 26.352 um wide. It
 holds the 16.72 x 42 um microcode SRAM with its 2 um halos (20.72 um).
 
 The two 16.72 x 84 um buffers of a column stand upright in its spine section,
@@ -678,10 +680,10 @@ height of the spine, because the north and south edges are the backs of the
 tiles.
 
 The spine is sized by the buffers, not by the logic. The plan counted 16,000
-cells for the top's own logic. Synthesis gave 32,839 (run ``top-route-2``),
+cells for the top's own logic. Synthesis gave 32,839 (run ``rebuild-3``),
 mostly in the reduction, the result FIFO and the descriptor registers, and the
-final database holds 41,692 standard cells of 5,367 um² with the clock trees,
-repair and hold buffers (run ``top-eco-1``). That is still a fifth of the about
+final database holds 36,357 standard cells of 5,392 um² with the clock trees,
+repair and hold buffers (run ``rebuild-3``). That is still a fifth of the about
 24,500 um² of spine outside the macros and halos.
 
 Layers
@@ -692,9 +694,9 @@ if needed) and their supply pins on the M6 straps. The top routes signals on M2
 to M7. The chip reserves a third of the M7 tracks over the whole block for its
 own buses, and the top blocks them with a regular pattern of routing
 obstructions. The top's nets stay in the spine, where M7 serves mostly power
-vias. M8 and M9 carry power. As laid out, the reservation blocks 2,253 of the
-6,725 M7 tracks (33.5%, run ``top-route-2``), and the top routes 6,912 um of
-wire on M7 (run ``top-eco-1``). The bands are given in the integration notes
+vias. M8 and M9 carry power. As laid out, the reservation blocks 2,273 of the
+6,792 M7 tracks (33.5%), and the top routes 8,957 um of wire on M7 (run
+``rebuild-3``). The bands are given in the integration notes
 (Integration notes, section Routing over the block).
 
 
@@ -748,7 +750,7 @@ Tile boundary
 Tile inputs go straight to registers and tile outputs come straight from
 registers. The registers sit behind the tile's clock tree, whose insertion
 delay the plan estimated at about 200 ps at SS and 90 ps at FF. The routed tile's views
-carry 201.5 ps at SS, 149.3 ps at TT and 119.1 ps at FF (run ``tile-final-1``).
+carry 197.5 ps at SS, 145.4 ps at TT and 115.7 ps at FF (run ``rebuild-3``).
 If the top clocked its
 spine registers at the time the clock reaches the tile's pin, a spine register
 would launch a whole insertion delay early, and the short wire into a tile input
@@ -794,10 +796,11 @@ rounded down to 25 ps, and flat timing measures it on every build. The first
 routed tile counted 0 ps there and spent 702 of its 1,083 hold buffers on these
 inputs (run ``tile-final-1``); the top's tree of that run clocked some spine
 registers up to 60 ps ahead of the tiles, and flat timing read the earliest
-``ucode`` bit 13.6 ps after the tile's mean arrival. Across the boundary, the flat timing of both
-netlists with every tile copy's parasitics leaves +172.0 ps of setup at SS and
-+14.7 ps of hold at FF on the worst boundary path in ``func`` (run
-``top-eco-1``).
+``ucode`` bit 13.6 ps after the tile's mean arrival. The flat timing of both
+netlists with every tile copy's parasitics now reads the earliest ``ucode`` bit
+27.6 ps after the tile's mean arrival at FF, and leaves +180.1 ps of setup at
+SS and +14.8 ps of hold at FF on the worst boundary path in ``func`` (run
+``rebuild-3``).
 
 SRAM hold
 ---------
@@ -817,34 +820,35 @@ clock-to-output, 20 ps wire and 55 ps derated setup), so they can give up the
 130 ps. The read side gains the same amount, since the read data (218 ps from
 the clock in the typical model, 240 ps derated) leaves earlier. Hold buffers
 cover only what remains after the tap, and they are counted in the top's size.
-After routing every SRAM input keeps at least +42.8 ps of hold at FF (run
-``top-route-2``).
+On the final database every SRAM input keeps at least +24.0 ps of hold at FF,
+the least at ``ce_in`` of ``u_jbuf_5`` (run ``rebuild-3``).
 
 Clock trees as built
 --------------------
 
 Each level has its own clock tree script. The tile's tree balances its
-registers to 168.8 ps at placement (run ``tile-final-1``), and its views carry
+registers to 169.3 ps at placement (run ``rebuild-3``), and its views carry
 the insertion delays of section Tile boundary. The top builds one tree for ``clk`` and one for
 ``hclk``. The tiles' clock pins hang on taps chosen so that each tile's
 registers are clocked with the spine registers they talk to (every tile within
-20 ps of its goal), and each SRAM's clock pin on a tap ahead of its input
-registers (run ``top-route-2``).
+12.7 ps of its goal at FF by the placement estimate), and each SRAM's clock pin
+on a tap ahead of its input registers (run ``rebuild-3``).
 
 ======  ======  ============================  ==========================
 Corner  Clock   Mean arrival at registers     Port-register skew, func
 ======  ======  ============================  ==========================
-SS      clk     657.9 ps                      24.8 ps
-SS      hclk    255.2 ps                      10.0 ps
-FF      clk     413.5 ps                      25.2 ps
-FF      hclk    137.5 ps                      6.4 ps
+SS      clk     635.3 ps                      42.3 ps
+SS      hclk    256.9 ps                      12.0 ps
+FF      clk     391.6 ps                      47.1 ps
+FF      hclk    138.2 ps                      7.9 ps
 ======  ======  ============================  ==========================
 
-The figures are sign-off's, on the final database (run ``top-eco-1``). The
-``clk`` registers of the top arrive between 581 and 707 ps at SS and between
-360 and 456 ps at FF after the tree (run ``top-route-2``), and the worst clock
-slew is 59.4 ps at TT (run ``top-eco-1``). The integration notes give the
-figures at every corner (Integration notes, section Clocks).
+The figures are sign-off's, on the final database (run ``rebuild-3``). By the
+placement estimate after the tree, the top's own ``clk`` registers arrive
+between 628 and 681 ps at SS and between 386 and 431 ps at FF, and the tiles'
+registers between 578 and 629 ps at SS and between 373 and 400 ps at FF. The
+worst clock slew is 34.6 ps at TT (run ``rebuild-3``). The integration notes
+give the figures at every corner (Integration notes, section Clocks).
 
 
 Power
@@ -870,17 +874,18 @@ sum    3%      18.9 mV
 
 The top is fed where a micro-bump array with a pitch of 40 um per rail lands on
 the M9 straps. VDD and VSS are staggered, the VSS array offset by 20 um in both
-directions. On the top of 430.38 x 215.19 um that is 66 VDD bumps (11 x 6) and
-50 VSS bumps (10 x 5) (run ``top-route-2``), and no cell is more than 28 um
-across from a bump of each rail. The bump pitch
+directions. On the top of 434.70 x 217.35 um that is 66 VDD bumps (11 x 6) and
+50 VSS bumps (10 x 5) (run ``rebuild-3``). Inside the arrays no cell is more
+than 28 um across from a bump of each rail, and at the corners of the block the
+nearest VSS bump is up to 54 um away (south-east corner). The bump pitch
 is an assumption about the chip's bump array. For the analysis each
 ``fakeram_256x128`` counts 5 mW and the ``fakeram_256x64`` 3 mW, 43 mW in all.
 The mesh has M7 straps of 0.544 um and M8 and M9 straps of 1.6 um, every 10 um
-(run ``top-route-2``). On the final databases the drop is 0.11% on VDD and
-0.13% on VSS in the tile (run ``tile-final-1``), and 1.43% on VDD and 2.47% on
-VSS in the top (run ``top-eco-1``). The top's VSS drop is over its share, at
-the microcode SRAM on the west edge, while the sum of both levels, 2.60%, stays
-within 3%.
+(run ``rebuild-3``). On the final databases of that run the drop is 0.11% on
+VDD and 0.09% on VSS in the tile, and 0.90% on VDD and 1.36% on VSS in the top,
+so each level stays within its share. The top's worst drop is at the microcode
+SRAM on the west edge. The sum of both levels, 1.01% on VDD and 1.46% on VSS,
+stays within 3%.
 
 
 Vt mix, scan and clock gating
@@ -889,16 +894,15 @@ Vt mix, scan and clock gating
 Flops and clock buffers are RVT, and synthesis and repair may use LVT and
 SLVT. A step after routing returns every cell with enough slack to RVT. The
 shares are counted on the final database of each level, against at most 35%
-SLVT and at least 30% RVT of the cells. The tile has 1.48% SLVT and 98.28% RVT
-(run ``tile-final-1``) and the top 20.66% SLVT and 67.79% RVT (run
-``top-eco-1``).
+SLVT and at least 30% RVT of the cells. The tile has 1.49% SLVT and 98.25% RVT
+and the top 20.39% SLVT and 67.80% RVT (run ``rebuild-3``).
 
 Scan is inserted at both levels by a script of the project, which swaps flops
 for ``SDFHx1`` after the floorplan and stitches chains by placement after global
 placement. The tile has four chains of 984 or 985 flops on ``scan_in[3:0]``
-and ``scan_out[3:0]`` (run ``tile-final-1``), and the top has four chains of its
-own, three of 1,912 or 1,913 ``clk`` flops and one of the 875 ``hclk`` flops of
-the AHB slave (run ``top-eco-1``). A chain never mixes clk and hclk flops, so no
+and ``scan_out[3:0]``, and the top has four chains of its own, three of 1,912
+or 1,913 ``clk`` flops and one of the 875 ``hclk`` flops of the AHB slave (run
+``rebuild-3``). A chain never mixes clk and hclk flops, so no
 lockup latches are needed. The top has twelve chains: chains 0 to 3 are its
 own, chain 4 + c runs through chain c of tiles 0 to 3 in turn, and chain 8 + c
 through tiles 4 to 7, so a tile chain is four tiles long (3,936 to 3,940

@@ -170,3 +170,21 @@ before the clock tree are with ideal clocks.
      - 0
      - 0 after 7 iterations and after the ECO
      - 94,482 um2, 434.70 x 217.35 um
+   * - ``rebuild-3``
+     - tile
+     - GDS from a clean checkout, whole sign-off run: SIGNOFF PASS (equal to ``rebuild-2``); ``--release``: SIGNOFF PASS
+     - +17.2 ps
+     - 0
+     - +15.2 ps
+     - 0
+     - 0
+     - 3,189 um2 of cells, 93.15 x 62.10 um, 58.5%
+   * - ``rebuild-3``
+     - forcepipe
+     - GDS from a clean checkout, timing ECO, whole sign-off run: SIGNOFF PASS; own checks and view check pass
+     - +42.3 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0 after 8 iterations and 0 after the ECO
+     - 94,482 um2, 434.70 x 217.35 um
