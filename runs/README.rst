@@ -181,7 +181,7 @@ before the clock tree are with ideal clocks.
      - 3,189 um2 of cells, 93.15 x 62.10 um, 58.5%
    * - ``rebuild-3``
      - forcepipe
-     - GDS from a clean checkout, timing ECO, whole sign-off run: SIGNOFF PASS; own checks and view check pass
+     - GDS from a clean checkout, timing ECO, whole sign-off run: SIGNOFF PASS; own checks and view check pass; ``--release``: SIGNOFF PASS
      - +42.3 ps
      - 0
      - +9.6 ps
