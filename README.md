@@ -10,13 +10,13 @@ microcode arrive over a 32-bit AHB-Lite port on its own clock.
 
 ![The routed top, M4 to M7: tiles in two rows, the spine with the j-buffers between them](runs/forcepipe-final.png)
 
-Release 1.0 is commit 09cd2ef. From a clean checkout of it, `make signoff` rebuilt both levels to
+Release 1.0 is commit 09cd2ef (tag `release-1.0`). From a clean checkout of it, `make signoff` rebuilt both levels to
 GDS in one command (run `rebuild-3`, 240 minutes). Both levels pass sign-off (SIGNOFF PASS) on
 those databases, and every own check passes, with the Vt mix met, the tile at 58.5% utilization
 and both area goals met. `signoff run --release` passes on both levels on the same databases
 (record `release-1.0`), and nothing stands in `signoff/pending`. The commits after 09cd2ef
-change only records, documents and `runs/signoff.csv`, which is the file that run wrote, so a
-clean checkout of this commit rebuilds the same databases. The RTL is frozen at commit b018a4b:
+change only records, documents, the emptied pending list and `runs/signoff.csv`, which is the
+file that run wrote, so a clean checkout of any of them rebuilds the same databases. The RTL is frozen at commit b018a4b:
 a later RTL change needs a reason from a report, a review or a failing test. The release note is
 `doc/release.rst`, and the weaknesses that remain are listed below.
 
