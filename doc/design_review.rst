@@ -122,9 +122,9 @@ and the pin counts on the tile edge and on the top's west and east edges.
      - Static drop is analysed at SS at both levels and split into 0.75%
        (4.7 mV) for the tile and 2.25% (14.2 mV) for the top.
      - Static IR runs of the tile and the top at SS, summed per rail against
-       18.9 mV by ``scripts/ir_budget.py``: 1.54% on VDD and 2.60% on VSS
-       (runs ``tile-final-1`` and ``top-eco-1``). The top's own VSS drop of
-       2.47% is over its 2.25% share and stays open.
+       18.9 mV by ``scripts/ir_budget.py``: 1.01% on VDD and 1.46% on VSS
+       (run ``rebuild-3``). The top's own drop is 0.90% on VDD and 1.36% on
+       VSS, each within its 2.25% share.
    * - R9
      - Tiles 0 and 4 both saturate lane 0's x acceleration. The column adds
        1 + 1, and the flag word shows bit 1 instead of bit 0.
@@ -142,7 +142,7 @@ and the pin counts on the tile edge and on the top's west and east edges.
        reports the sustained rate and the overhead per pass. The next
        descriptor is queued early, so its i-load and fill overlap the running
        pass.
-     - Scenario ``workload`` in sign-off's bench (run ``top-eco-1``): 48.0
+     - Scenario ``workload`` in sign-off's bench (run ``rebuild-3``): 48.0
        cycles per interaction per lane, 131.3 cycles of overhead per pass.
    * - R11
      - With capture in ``func`` (``test_mode`` = 0), every top register takes
@@ -162,9 +162,11 @@ and the pin counts on the tile edge and on the top's west and east edges.
      - The tile's views carry its insertion delay, the top's tree balances the
        spine registers against it, and the tile's port budgets are derived on
        that basis.
-     - Sign-off's hold at FF with the tiles by their views (+9.0 ps in
-       ``func``), and ``scripts/flat_timing.py`` across the hierarchy (+14.7 ps
-       of hold at FF on the worst boundary path), both on run ``top-eco-1``.
+     - Sign-off's hold at FF with the tiles by their views (+9.6 ps in both
+       modes), and ``scripts/flat_timing.py`` across the hierarchy (+14.8 ps
+       of hold at FF on the worst boundary path, and the earliest ``ucode``
+       bit 27.6 ps after the tile's mean clock arrival against the 25 ps that
+       the tile's constraints assume), both on run ``rebuild-3``.
    * - R13
      - The SRAM hold is a flat 50 ps at every corner, and an RVT scan flop that
        drives the pin directly misses it at FF by 8 to 16 ps on all 1,178 SRAM
@@ -174,8 +176,8 @@ and the pin counts on the tile edge and on the top's west and east edges.
        about 60 ps at FF. Hold buffers cover only the rest and are counted in
        the top's size.
      - The top's FF hold after the tree, at the SRAM pins: at least +42.8 ps
-       (run ``top-route-2``). Sign-off's hold at FF covers them on run
-       ``top-eco-1``.
+       (run ``top-route-2``). In sign-off's hold at FF of run ``rebuild-3`` the
+       worst of the 1,178 SRAM inputs has +24.0 ps (``u_jbuf_5``, ``ce_in``).
    * - R14
      - The plan lists the multiplier and adder result registers as operand
        sources. With the two read ports, the front end, four staged fields,
