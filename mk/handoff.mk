@@ -19,9 +19,8 @@ HANDOFF_TOP_RUN_NAME  ?= not named
 HANDOFF_FILES = \
   tile:tile/tile.gds:$(TILE_RESULTS)/6_final.gds \
   tile:tile/tile.lef:$(TILE_VIEWS_DIR)/tile.lef \
-  tile:tile/tile_SS.lib:$(TILE_VIEWS_DIR)/tile_slow.lib \
-  tile:tile/tile_TT.lib:$(TILE_VIEWS_DIR)/tile_typical.lib \
-  tile:tile/tile_FF.lib:$(TILE_VIEWS_DIR)/tile_fast.lib \
+  $(foreach side,late early,$(foreach corner,SS:slow TT:typical FF:fast,\
+    tile:tile/tile_$(firstword $(subst :, ,$(corner)))_$(side).lib:$(TILE_VIEWS_DIR)/tile_$(lastword $(subst :, ,$(corner)))_$(side).lib)) \
   tile:tile/tile.v:$(HANDOFF_TILE_RUN)/layout/final.v \
   tile:tile/tile_routed.v:$(HANDOFF_WORK)/tile_routed.v \
   $(foreach corner,SS TT FF,tile:tile/tile_$(corner).spef:$(HANDOFF_TILE_RUN)/parasitics/$(corner).spef) \
@@ -29,9 +28,8 @@ HANDOFF_FILES = \
   tile:tile/tile_vt_share.txt:$(SIGNOFF_OWN)/vt-share-tile.log \
   forcepipe:forcepipe/forcepipe.gds:$(FORCEPIPE_RESULTS)/6_final.gds \
   forcepipe:forcepipe/forcepipe.lef:$(TOP_VIEWS_DIR)/forcepipe.lef \
-  forcepipe:forcepipe/forcepipe_SS.lib:$(TOP_VIEWS_DIR)/forcepipe_slow.lib \
-  forcepipe:forcepipe/forcepipe_TT.lib:$(TOP_VIEWS_DIR)/forcepipe_typical.lib \
-  forcepipe:forcepipe/forcepipe_FF.lib:$(TOP_VIEWS_DIR)/forcepipe_fast.lib \
+  $(foreach side,late early,$(foreach corner,SS:slow TT:typical FF:fast,\
+    forcepipe:forcepipe/forcepipe_$(firstword $(subst :, ,$(corner)))_$(side).lib:$(TOP_VIEWS_DIR)/forcepipe_$(lastword $(subst :, ,$(corner)))_$(side).lib)) \
   forcepipe:forcepipe/forcepipe.v:$(HANDOFF_TOP_RUN)/layout/final.v \
   forcepipe:forcepipe/forcepipe_routed.v:$(HANDOFF_WORK)/forcepipe_routed.v \
   $(foreach corner,SS TT FF,forcepipe:forcepipe/forcepipe_$(corner).spef:$(HANDOFF_TOP_RUN)/parasitics/$(corner).spef) \

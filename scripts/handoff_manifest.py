@@ -39,7 +39,8 @@ def main():
             print(f"handoff_manifest: no database {database}", file=sys.stderr)
             return 1
         lines.append(f"# {level}: run {runs.get(level, 'not named')}, database {database} sha256 {sha256(database)}")
-    lines.append("file\tbytes\tsha256\tlevel\tsource")
+    rows = []
+    parasitics = {}
     for entry in arguments.entry:
         level, rest = entry.split(":", 1)
         target, source = rest.split(":", 1)
@@ -47,7 +48,20 @@ def main():
         if not os.path.isfile(path):
             print(f"handoff_manifest: {path} was not copied", file=sys.stderr)
             return 1
-        lines.append(f"{target}\t{os.path.getsize(path)}\t{sha256(path)}\t{level}\t{source}")
+        digest = sha256(path)
+        rows.append(f"{target}\t{os.path.getsize(path)}\t{digest}\t{level}\t{source}")
+        if target.endswith(".spef"):
+            parasitics.setdefault(level, []).append((os.path.basename(target), digest))
+
+    # Sign-off extracts one RC corner, and each corner's SPEF is a copy of it
+    for level, found in sorted(parasitics.items()):
+        names = ", ".join(name for name, _ in found)
+        if len({digest for _, digest in found}) == 1:
+            lines.append(f"# {level}: {names} are one extraction at a single RC corner, equal byte for byte")
+        else:
+            lines.append(f"# {level}: {names} differ; they are not one extraction")
+    lines.append("file\tbytes\tsha256\tlevel\tsource")
+    lines += rows
     with open(os.path.join(arguments.handoff, "MANIFEST"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"handoff_manifest: {len(arguments.entry)} files in {arguments.handoff}/MANIFEST")

@@ -24,7 +24,9 @@ $(FORCEPIPE_BUILD)/forcepipe_flow.sdc: flow/constraints/forcepipe.sdc flow/const
 
 # Tile views from the tile's latest placed database, again whenever one of its stages is newer
 FORCEPIPE_TILE_STAGES = $(wildcard $(CURDIR)/build/tile/results/asap7/tile/base/[3-6]_*.odb)
-$(addprefix $(FORCEPIPE_BUILD)/tile_views/,tile.lef tile_slow.lib tile_typical.lib tile_fast.lib tile_slow.clock tile_typical.clock tile_fast.clock) &: $(FORCEPIPE_TILE_STAGES)
+FORCEPIPE_TILE_VIEW_FILES = tile.lef tile_slow.lib tile_typical.lib tile_fast.lib tile_slow.clock tile_typical.clock tile_fast.clock \
+  $(foreach corner,slow typical fast,tile_$(corner)_late.lib tile_$(corner)_early.lib) tile.v tile.spef
+$(addprefix $(FORCEPIPE_BUILD)/tile_views/,$(FORCEPIPE_TILE_VIEW_FILES)) &: $(FORCEPIPE_TILE_STAGES)
 	flow/forcepipe/tile_abstract.sh $(FORCEPIPE_BUILD)/tile_views
 
 top-tile-views:

@@ -11,9 +11,11 @@ variant=${TILE_VARIANT:-base}
 tile_results=$tile_work/results/asap7/tile/$variant
 
 # The tile's own flow writes its routed views into build/tile/views (make tile-views); once all
-# seven are there they are taken as they are
+# fifteen are there they are taken as they are
 delivered=${TILE_DELIVERED:-$tile_work/views}
-views=(tile.lef tile_slow.lib tile_typical.lib tile_fast.lib tile_slow.clock tile_typical.clock tile_fast.clock)
+views=(tile.lef tile_slow.lib tile_typical.lib tile_fast.lib tile_slow.clock tile_typical.clock tile_fast.clock
+  tile_slow_late.lib tile_slow_early.lib tile_typical_late.lib tile_typical_early.lib tile_fast_late.lib tile_fast_early.lib
+  tile.v tile.spef)
 complete=1
 for view in "${views[@]}"; do
   [[ -f $delivered/$view ]] || complete=0

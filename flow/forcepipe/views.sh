@@ -11,15 +11,27 @@ flow_home=${FLOW_HOME:-/opt/orfs/flow}
 mkdir -p "$output"
 cd "$project"
 
-# Two sessions a corner: the first extracts and takes the inputs' slews, the second writes the view
-for corner in slow typical fast; do
-  for step in slews model; do
-    VIEW_CORNER=$corner VIEW_STEP=$step VIEW_DB=$database VIEW_DIR=$output VIEW_TILE_VIEWS=$tile_views \
-      VIEW_SDC=$project/flow/constraints/forcepipe.sdc VIEW_SCAN_SDC=$project/flow/constraints/forcepipe_scan.sdc \
-      PLATFORM_DIR=$flow_home/platforms/asap7 \
-      openroad -exit -no_init -no_splash -threads "${NUM_CORES:-4}" flow/forcepipe/views.tcl \
-      > "$output/views_${corner}_$step.log" 2>&1 || { tail -20 "$output/views_${corner}_$step.log" >&2; exit 1; }
-    grep -h "^Top view" "$output/views_${corner}_$step.log"
+# Three sessions a corner: the database session extracts, writes the netlist and takes the inputs'
+# slews, the model session times the top flat with its tiles and writes the views, and the
+# boundary session corrects their input arcs for the chip's lumped view of each input net
+for corner in ${VIEW_CORNERS:-slow typical fast}; do
+  settings=(VIEW_CORNER=$corner VIEW_DB=$database VIEW_DIR=$output VIEW_TILE_VIEWS=$tile_views
+    VIEW_SDC=$project/flow/constraints/forcepipe.sdc VIEW_SCAN_SDC=$project/flow/constraints/forcepipe_scan.sdc
+    PLATFORM_DIR=$flow_home/platforms/asap7)
+  for step in database model boundary; do
+    if [[ $step == database ]]; then
+      command=(openroad -exit -no_init -no_splash -threads "${NUM_CORES:-4}" flow/forcepipe/views.tcl)
+    else
+      command=(sta -exit -no_init -no_splash -threads "${NUM_CORES:-4}" flow/forcepipe/views_$step.tcl)
+    fi
+    log=$output/views_${corner}_$step.log
+    env "${settings[@]}" "${command[@]}" > "$log" 2>&1 || { tail -20 "$log" >&2; exit 1; }
+    # sta goes on to the exit after an error in the script
+    if grep -q "^Error" "$log"; then
+      grep "^Error" "$log" >&2
+      exit 1
+    fi
+    grep -h "^Top view" "$log"
   done
 done
-echo "views: forcepipe.lef and forcepipe_{slow,typical,fast}.lib of $database in $output"
+echo "views: forcepipe.lef and forcepipe_{slow,typical,fast}_{late,early}.lib of $database in $output"
