@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Hand-off views of the tile and the top read with the kit's libraries alone, and the top's Liberty view
-timed against its own netlist and parasitics."""
+"""Hand-off views of the tile and the top read with the kit's libraries alone, and the late and early Liberty
+views of both levels timed against their netlists and parasitics."""
 
 import argparse
 import concurrent.futures
@@ -22,8 +22,10 @@ SESSION_SCRIPT = os.path.join(ROOT, "scripts", "check_views.tcl")
 KIT_LEF = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
            "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef", "fakeram_256x64.lef"]
 CORNERS = ("SS", "TT", "FF")
-TIMED_CORNERS = ("SS", "FF")
+SIDES = ("late", "early")
+LEVELS = ("tile", "forcepipe")
 MODES = ("func", "shift")
+TILES = [f"u_tile_{index}" for index in range(8)]
 
 # Specification, section Levels, clocks and modes (ps)
 PERIODS = {"func": {"clk": 1250.0, "hclk": 2500.0}, "shift": {"clk": 10000.0, "hclk": 10000.0}}
@@ -32,10 +34,11 @@ PERIODS = {"func": {"clk": 1250.0, "hclk": 2500.0}, "shift": {"clk": 10000.0, "h
 DRIVING_CELL = "BUFx2_ASAP7_75t_R"
 OUTPUT_LOAD_FF = 5.0
 
-# The view and its reference come from the same routed database, extraction rules and cell
-# libraries, so they differ only by the view's table interpolation between load points, which
-# stays under 2 ps. 5 ps leaves room for that and is an eighth of the 40 ps setup uncertainty.
-# A view from another database, corner or SDC moves these arcs by tens of ps.
+# The view and its reference come from the same routed database and cell libraries, so they differ
+# by the view's table interpolation (under 2 ps) and by the two extractions, the views' own and
+# sign-off's. Those differ most on the long input nets of scan_in[8] to [11] (4.9 ps at SS in run
+# views-1.1). 5 ps is an eighth of the 40 ps setup uncertainty. A view from another database,
+# corner or SDC moves these arcs by tens of ps.
 TOLERANCE_PS = 5.0
 
 # Warnings that the kit's own files give in any session
@@ -45,7 +48,21 @@ KNOWN_WARNINGS = {
     "STA-1212": "the kit's Liberty has timing groups on output ports",
 }
 
-GROUPS = ("host_", "res_", "ahb_")
+# Clock of each port by the interface tables: chain 3 and the AHB side run on hclk, scan_en
+# reaches registers of both clocks
+CLOCKS = {"tile": {"clk": 1250.0}, "forcepipe": {"clk": 1250.0, "hclk": 2500.0}}
+HELD_PORTS = ("test_mode",)
+ASYNCHRONOUS = {"tile": (), "forcepipe": ("rst_n", "hresetn")}
+
+
+def port_clocks(level, port):
+    if level == "tile":
+        return ["clk"]
+    if port == "scan_en":
+        return ["clk", "hclk"]
+    if port.startswith("ahb_") or port in ("hresetn", "scan_in[3]", "scan_out[3]"):
+        return ["hclk"]
+    return ["clk"]
 
 
 class ViewError(Exception):
@@ -55,16 +72,16 @@ class ViewError(Exception):
 def handoff_files(handoff):
     """{(level, kind, key): path} of every view that the check reads."""
     files = {}
-    for level in ("tile", "forcepipe"):
+    for level in LEVELS:
         folder = os.path.join(handoff, level)
         files[(level, "lef", "")] = os.path.join(folder, f"{level}.lef")
         files[(level, "netlist", "")] = os.path.join(folder, f"{level}.v")
         for corner in CORNERS:
-            files[(level, "liberty", corner)] = os.path.join(folder, f"{level}_{corner}.lib")
+            for side in SIDES:
+                files[(level, "liberty", (corner, side))] = os.path.join(folder, f"{level}_{corner}_{side}.lib")
+            files[(level, "spef", corner)] = os.path.join(folder, f"{level}_{corner}.spef")
         for mode in MODES:
             files[(level, "sdc", mode)] = os.path.join(folder, f"{level}_{mode}.sdc")
-    for corner in TIMED_CORNERS:
-        files[("forcepipe", "spef", corner)] = os.path.join(handoff, "forcepipe", f"forcepipe_{corner}.spef")
     return files
 
 
@@ -130,11 +147,13 @@ def pin_problems(files, level):
         wrong = sorted(name for name in set(signals) | set(ports) if signals.get(name) != ports.get(name))
         problems.append(f"{level}: LEF and netlist differ at {len(wrong)} pins, first {wrong[:4]}")
     for corner in CORNERS:
-        path = files[(level, "liberty", corner)]
-        liberty = {name: direction for name, direction in liberty_pins(path).items() if name not in supplies}
-        if liberty != ports:
-            wrong = sorted(name for name in set(liberty) | set(ports) if liberty.get(name) != ports.get(name))
-            problems.append(f"{level}: {os.path.basename(path)} and netlist differ at {len(wrong)} pins, first {wrong[:4]}")
+        for side in SIDES:
+            path = files[(level, "liberty", (corner, side))]
+            liberty = {name: direction for name, direction in liberty_pins(path).items() if name not in supplies}
+            if liberty != ports:
+                wrong = sorted(name for name in set(liberty) | set(ports) if liberty.get(name) != ports.get(name))
+                problems.append(f"{level}: {os.path.basename(path)} and netlist differ at {len(wrong)} pins, "
+                                f"first {wrong[:4]}")
     return problems, len(ports), sorted(supplies)
 
 
@@ -171,10 +190,17 @@ def run_session(tool, step, work, environment, threads, timeout):
     return output, problems
 
 
-def liberty_environment(corners, level_views):
+def liberty_environment(corners, files=None, level=None, plain=None):
+    """Kit libraries of each corner, and a level's late and early views as its -max and -min libraries."""
     environment = {"VIEWS_CORNERS": " ".join(corners)}
     for corner in corners:
-        environment[f"VIEWS_LIBERTY_{corner}"] = " ".join(flat_timing.liberty_files(corner) + level_views(corner))
+        libraries = flat_timing.liberty_files(corner)
+        if plain is not None:
+            libraries = [path for path in libraries if plain(path)]
+        environment[f"VIEWS_LIBERTY_{corner}"] = " ".join(libraries)
+        if level is not None:
+            environment[f"VIEWS_LIBERTY_MAX_{corner}"] = files[(level, "liberty", (corner, "late"))]
+            environment[f"VIEWS_LIBERTY_MIN_{corner}"] = files[(level, "liberty", (corner, "early"))]
     return environment
 
 
@@ -183,10 +209,9 @@ def read_level(files, level, mode, arguments):
     lef = kit_lef() + [files[("tile", "lef", "")]]
     if level == "forcepipe":
         lef.append(files[("forcepipe", "lef", "")])
-        views = lambda corner: [files[("tile", "liberty", corner)]]  # noqa: E731
+        environment = liberty_environment(CORNERS, files, "tile")
     else:
-        views = lambda corner: []  # noqa: E731
-    environment = liberty_environment(CORNERS, views)
+        environment = liberty_environment(CORNERS)
     environment.update(VIEWS_LEF=" ".join(lef), VIEWS_NETLIST=files[(level, "netlist", "")], VIEWS_TOP=level,
                        VIEWS_SDC=files[(level, "sdc", mode)])
     work = os.path.join(arguments.work, "read", f"{level}_{mode}")
@@ -217,19 +242,50 @@ def read_level(files, level, mode, arguments):
     return instances, clocks, problems
 
 
-# Port arcs of the top
+# Port arcs
 
-def harness(netlist, target):
-    """A wrapper of the top's ports around one forcepipe instance, so that the Liberty view is timed alone."""
-    _, declarations = verilog_ports(netlist, "forcepipe")
+def harness(netlist, level, target):
+    """A wrapper of a level's ports around one instance, so that its Liberty views are timed alone."""
+    _, declarations = verilog_ports(netlist, level)
     names = [name for _, _, _, name in declarations]
-    lines = ["// Generated by scripts/check_views.py from the ports of the top's netlist",
-             f"module forcepipe_harness ({', '.join(names)});"]
+    lines = [f"// Generated by scripts/check_views.py from the ports of the {level} netlist",
+             f"module {level}_harness ({', '.join(names)});"]
     for direction, high, low, name in declarations:
         width = f"[{high}:{low}] " if high else ""
         lines.append(f"  {direction} {width}{name};")
-    lines.append(f"  forcepipe u_block ({', '.join(f'.{name}({name})' for name in names)});")
+    lines.append(f"  {level} u_block ({', '.join(f'.{name}({name})' for name in names)});")
     lines.append("endmodule")
+    with open(target, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return target
+
+
+def port_constraints(level, netlist, target):
+    """The port environment of both sides: clocks, the static control held, BUFx2 on the inputs, 5 fF on the
+    outputs and every port at zero delay from its clock. The top's SDC has no hold check on its asynchronous
+    resets, so neither side has one."""
+    ports, _ = verilog_ports(netlist, level)
+    clocks = CLOCKS[level]
+    lines = [f"# Generated by scripts/check_views.py: port environment of the {level} view check"]
+    for clock, period in clocks.items():
+        lines.append(f"create_clock -name {clock} -period {period:g} [get_ports {clock}]")
+    lines.append("set_propagated_clock [all_clocks]")
+    for port in HELD_PORTS:
+        lines.append(f"set_case_analysis 0 [get_ports {port}]")
+    lines.append(f"set_driving_cell -lib_cell {DRIVING_CELL} -pin Y [all_inputs -no_clocks]")
+    lines.append(f"set_load {OUTPUT_LOAD_FF:g} [all_outputs]")
+    for port, direction in sorted(ports.items()):
+        if port in clocks or port in HELD_PORTS:
+            continue
+        command = "set_input_delay" if direction == "input" else "set_output_delay"
+        for index, clock in enumerate(port_clocks(level, port)):
+            extra = " -add_delay" if index else ""
+            lines.append(f"{command} 0 -clock {clock}{extra} [get_ports {{{port}}}]")
+    for port in ASYNCHRONOUS[level]:
+        lines.append(f"set_false_path -hold -from [get_ports {port}]")
+    periods = " ".join(f"{{{port}}} {clocks[port_clocks(level, port)[0]]:g}" for port in sorted(ports)
+                       if port not in clocks and port not in HELD_PORTS)
+    lines.append(f"set ::port_periods [dict create {periods}]")
     with open(target, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return target
@@ -243,7 +299,7 @@ def port_values(output):
             continue
         if len(fields) == 5 and fields[4] == "none":
             values[(fields[1], fields[2], fields[3])] = None
-        elif len(fields) == 6:
+        elif len(fields) == 5:
             values[(fields[1], fields[2], fields[3])] = float(fields[4])
         else:
             raise ViewError(f"unparsed line {line!r}")
@@ -252,13 +308,30 @@ def port_values(output):
     return values
 
 
-def time_reference(files, corner, arguments):
-    work = os.path.join(arguments.work, "ports", corner)
+def tile_instances(netlist):
+    found = re.findall(r"^\s*tile\s+(\S+)\s*\(", open(netlist).read(), re.M)
+    if sorted(found) != sorted(TILES):
+        raise ViewError(f"{netlist}: tile instances {found}, expected {TILES}")
+    return found
+
+
+def time_reference(files, level, corner, arguments):
+    """The level's netlist with its extraction. The top is timed flat, with each tile copy's netlist and
+    extraction, so that its reference does not rest on the tile's views."""
+    work = os.path.join(arguments.work, "ports", level, corner)
     os.makedirs(work, exist_ok=True)
-    spef = flat_timing.netlist_spef(files[("forcepipe", "spef", corner)], os.path.join(work, "forcepipe.spef"))
-    environment = liberty_environment([corner], lambda c: [files[("tile", "liberty", c)]])
-    environment.update(VIEWS_NETLIST=files[("forcepipe", "netlist", "")], VIEWS_SPEF=spef,
-                       VIEWS_DRIVE=DRIVING_CELL, VIEWS_LOAD=str(OUTPUT_LOAD_FF), **clock_periods())
+    netlist = files[(level, "netlist", "")]
+    spef = flat_timing.netlist_spef(files[(level, "spef", corner)], os.path.join(work, f"{level}.spef"))
+    environment = liberty_environment([corner])
+    environment.update(VIEWS_TOP=level, VIEWS_NETLIST=netlist, VIEWS_SPEF=spef, VIEWS_INSTANCES="",
+                       VIEWS_INSTANCE_SPEF="",
+                       VIEWS_PORTS=port_constraints(level, netlist, os.path.join(work, "ports.sdc")))
+    if level == "forcepipe":
+        environment.update(
+            VIEWS_NETLIST=f"{files[('tile', 'netlist', '')]} {netlist}",
+            VIEWS_INSTANCES=" ".join(tile_instances(netlist)),
+            VIEWS_INSTANCE_SPEF=flat_timing.netlist_spef(files[("tile", "spef", corner)],
+                                                         os.path.join(work, "tile.spef")))
     output, problems = run_session("sta", "reference", work, environment, arguments.threads, arguments.timeout)
     annotation = open(os.path.join(work, "annotation.txt")).read()
     found = re.findall(r"Found (\d+) (?:unannotated|partially unannotated) drivers", annotation)
@@ -274,27 +347,28 @@ def time_reference(files, corner, arguments):
     if loaded:
         problems.append(f"{len(loaded)} drivers with loads but not fully annotated in the reference: "
                         + ", ".join(loaded[:4]))
-    return port_values(output), problems
+    macros = re.findall(r"^views_macro_cells (\d+)$", output, re.M)
+    if len(macros) != 1:
+        raise ViewError(f"no count of SRAMs in {work}")
+    through = re.findall(r"^views_macro_path (\S+)$", output, re.M)
+    return port_values(output), problems, (int(macros[0]), through)
 
 
-def time_view(liberty, corner, netlist, work, arguments):
-    """The view in its harness, in the port environment of the netlist's timing: the SDC's driving cell on the
-    inputs and its load on the outputs. The view was written without either (its input arcs at the slews that
-    the cell gives, its output tables over the load), so the harness adds them as a chip would."""
+def time_view(files, level, corner, work, arguments, late=None, early=None):
+    """The late view as -max and the early view as -min library in the harness, in the same port
+    environment as the reference. The views were written without driving cells and loads, so the harness
+    adds them as a chip would."""
     os.makedirs(work, exist_ok=True)
-    environment = liberty_environment([corner], lambda c: [liberty])
-    for name in list(environment):
-        if name.startswith("VIEWS_LIBERTY_"):
-            environment[name] = " ".join(path for path in environment[name].split()
-                                         if "INVBUF_RVT" in path or path == liberty)
-    environment.update(VIEWS_NETLIST=harness(netlist, os.path.join(work, "harness.v")),
-                       VIEWS_DRIVE=DRIVING_CELL, VIEWS_LOAD=str(OUTPUT_LOAD_FF), **clock_periods())
+    netlist = files[(level, "netlist", "")]
+    environment = liberty_environment([corner], files, level, plain=lambda path: "INVBUF_RVT" in path)
+    if late:
+        environment[f"VIEWS_LIBERTY_MAX_{corner}"] = late
+    if early:
+        environment[f"VIEWS_LIBERTY_MIN_{corner}"] = early
+    environment.update(VIEWS_TOP=f"{level}_harness", VIEWS_NETLIST=harness(netlist, level, os.path.join(work, "harness.v")),
+                       VIEWS_PORTS=port_constraints(level, netlist, os.path.join(work, "ports.sdc")))
     output, problems = run_session("sta", "model", work, environment, 1, arguments.timeout)
     return port_values(output), problems
-
-
-def clock_periods():
-    return {"VIEWS_CLK_PERIOD": str(PERIODS["func"]["clk"]), "VIEWS_HCLK_PERIOD": str(PERIODS["func"]["hclk"])}
 
 
 def kind(side, direction):
@@ -303,31 +377,48 @@ def kind(side, direction):
     return "clock-to-output" if side == "max" else "early output"
 
 
+def group_of(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
 def compare(reference, view, directions):
-    """{(group, kind): [(deviation, port, edge)]} and the ports with an arc on one side only."""
+    """{(group, kind): [(deviation, port, edge)]} and the arcs on one side only."""
     deviations = {}
     one_sided = []
     for (port, side, edge), value in reference.items():
-        if not port.startswith(GROUPS):
-            continue
         other = view.get((port, side, edge))
         if value is None and other is None:
             continue
         if value is None or other is None:
-            one_sided.append(f"{port} {side} {edge}: {'view only' if value is None else 'netlist only'}")
+            one_sided.append(f"{port} {kind(side, directions[port])} {edge}: "
+                             f"{'view only' if value is None else 'netlist only'}")
             continue
-        group = re.sub(r"\[\d+\]$", "", port)
-        deviations.setdefault((group, kind(side, directions[port]), ), []).append((other - value, port, edge))
-    missing = [key for key in view if key not in reference and key[0].startswith(GROUPS)]
-    one_sided += [f"{port} {side} {edge}: not timed on the netlist" for port, side, edge in missing]
+        deviations.setdefault((group_of(port), kind(side, directions[port])), []).append((other - value, port, edge))
+    one_sided += [f"{port} {side} {edge}: not timed on the netlist" for port, side, edge in view
+                  if (port, side, edge) not in reference]
     return deviations, one_sided
 
 
-def judged(kind_name):
-    return kind_name != "early output"
+def summary(deviations, tolerance):
+    """Lines of the comparison table, the failures and the worst arc of each kind."""
+    lines = []
+    failures = []
+    worst_kinds = {}
+    for (group, kind_name), items in sorted(deviations.items()):
+        worst = max(items, key=lambda item: abs(item[0]))
+        low = min(item[0] for item in items)
+        high = max(item[0] for item in items)
+        over = [item for item in items if abs(item[0]) > tolerance]
+        verdict = "PASS" if not over else f"FAIL {len(over)} over {tolerance:g} ps"
+        failures += [f"{port} {kind_name} ({edge}) off by {value:+.1f} ps" for value, port, edge in over]
+        lines.append(f"  {group:14} {kind_name:16} {len(items):4}  {low:+8.1f} {high:+8.1f}  "
+                     f"worst {worst[1]} {worst[2]}  {verdict}")
+        if kind_name not in worst_kinds or abs(worst[0]) > abs(worst_kinds[kind_name][0]):
+            worst_kinds[kind_name] = worst
+    return lines, failures, worst_kinds
 
 
-def damage(source, target, port, factor):
+def damage(source, target, port, factor, side):
     """A copy of a Liberty view with the clock-to-output tables of one output scaled."""
     text = open(source).read()
     start = text.find(f'pin("{port}")')
@@ -342,40 +433,23 @@ def damage(source, target, port, factor):
     if count != 2:
         raise ViewError(f"{source}: {count} delay tables at {port}, expected 2")
     with open(target, "w") as handle:
-        handle.write(f"/* Generated by scripts/check_views.py: {os.path.basename(source)} with the clock-to-output "
-                     f"of {port} scaled by {factor} */\n")
+        handle.write(f"/* Generated by scripts/check_views.py: {os.path.basename(source)} with the {side} "
+                     f"clock-to-output of {port} scaled by {factor} */\n")
         handle.write(text[:start] + scaled + text[end:])
     return target
-
-
-def summary(deviations, tolerance):
-    """Lines of the comparison table and the failures."""
-    lines = []
-    failures = []
-    for (group, kind_name), items in sorted(deviations.items()):
-        worst = max(items, key=lambda item: abs(item[0]))
-        low = min(item[0] for item in items)
-        high = max(item[0] for item in items)
-        if judged(kind_name):
-            over = [item for item in items if abs(item[0]) > tolerance]
-            verdict = "PASS" if not over else f"FAIL {len(over)} over {tolerance:g} ps"
-            failures += [f"{port} {kind_name} ({edge}) off by {value:+.1f} ps" for value, port, edge in over]
-        else:
-            verdict = "not judged"
-        lines.append(f"  {group:14} {kind_name:16} {len(items):4}  {low:+8.1f} {high:+8.1f}  "
-                     f"worst {worst[1]} {worst[2]}  {verdict}")
-    return lines, failures
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", default=os.path.join(ROOT, "build", "handoff"), help="the hand-off folder")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "check_views"))
-    parser.add_argument("--threads", type=int, default=1, help="threads of each session")
-    parser.add_argument("--jobs", type=int, default=2, help="sessions at a time")
+    parser.add_argument("--threads", type=int, default=4, help="threads of each reference session")
+    parser.add_argument("--jobs", type=int, default=3, help="sessions at a time")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each session")
     parser.add_argument("--damage", default="res_data[5]:1.10",
-                        help="output and factor of the damaged SS view that must be caught")
+                        help="output and factor of the damaged late view at SS that must be caught")
+    parser.add_argument("--damage-early", default="res_data[5]:0.90",
+                        help="output and factor of the damaged early view at FF that must be caught")
     arguments = parser.parse_args()
 
     results = []
@@ -402,38 +476,45 @@ def main():
         return 1
 
     # Pin lists
-    for level in ("tile", "forcepipe"):
+    for level in LEVELS:
         try:
             problems, count, supplies = pin_problems(files, level)
         except (ViewError, OSError) as error:
             outcome(False, f"{level} pins: {error}")
             continue
-        outcome(not problems, f"{level} pins: LEF, netlist and Liberty at {', '.join(CORNERS)} list the same "
-                              f"{count} signal pins and directions; supplies {', '.join(supplies)}"
+        outcome(not problems, f"{level} pins: LEF, netlist and the late and early Liberty at {', '.join(CORNERS)} "
+                              f"list the same {count} signal pins and directions; supplies {', '.join(supplies)}"
                 if not problems else f"{level} pins: " + "; ".join(problems))
 
-    damaged_port, damaged_factor = arguments.damage.rsplit(":", 1)
-    damaged_factor = float(damaged_factor)
+    # Damaged views: (name, level, corner, side, port, factor, kind)
+    damaged_cases = []
+    for option, corner, side, kind_name in ((arguments.damage, "SS", "late", "clock-to-output"),
+                                            (arguments.damage_early, "FF", "early", "early output")):
+        port, factor = option.rsplit(":", 1)
+        damaged_cases.append((f"{side}_{corner}", "forcepipe", corner, side, port, float(factor), kind_name))
+
     jobs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        for level in ("tile", "forcepipe"):
+        for level in LEVELS:
+            for corner in CORNERS:
+                jobs[pool.submit(time_reference, files, level, corner, arguments)] = ("reference", level, corner)
+        for level in LEVELS:
             for mode in MODES:
                 jobs[pool.submit(read_level, files, level, mode, arguments)] = ("read", level, mode)
-        for corner in TIMED_CORNERS:
-            jobs[pool.submit(time_reference, files, corner, arguments)] = ("reference", corner, "")
-            netlist = files[("forcepipe", "netlist", "")]
-            liberty = files[("forcepipe", "liberty", corner)]
-            jobs[pool.submit(time_view, liberty, corner, netlist, os.path.join(arguments.work, "ports", corner, "view"),
-                             arguments)] = ("view", corner, "")
-        damaged_work = os.path.join(arguments.work, "ports", "SS", "damaged")
-        os.makedirs(damaged_work, exist_ok=True)
-        try:
-            damaged = damage(files[("forcepipe", "liberty", "SS")], os.path.join(damaged_work, "forcepipe_SS.lib"),
-                             damaged_port, damaged_factor)
-            jobs[pool.submit(time_view, damaged, "SS", files[("forcepipe", "netlist", "")], damaged_work,
-                             arguments)] = ("damaged", "SS", "")
-        except (ViewError, OSError) as error:
-            outcome(False, f"damaged view: {error}")
+            for corner in CORNERS:
+                work = os.path.join(arguments.work, "ports", level, corner, "view")
+                jobs[pool.submit(time_view, files, level, corner, work, arguments)] = ("view", level, corner)
+        for name, level, corner, side, port, factor, _ in damaged_cases:
+            work = os.path.join(arguments.work, "ports", level, corner, f"damaged_{side}")
+            os.makedirs(work, exist_ok=True)
+            try:
+                source = files[(level, "liberty", (corner, side))]
+                damaged = damage(source, os.path.join(work, os.path.basename(source)), port, factor, side)
+            except (ViewError, OSError) as error:
+                outcome(False, f"damaged {side} view: {error}")
+                continue
+            views = {"late": damaged} if side == "late" else {"early": damaged}
+            jobs[pool.submit(time_view, files, level, corner, work, arguments, **views)] = ("damaged", name, "")
         done = {}
         for future in concurrent.futures.as_completed(jobs):
             try:
@@ -442,7 +523,7 @@ def main():
                 done[jobs[future]] = error
 
     # Reading
-    for level in ("tile", "forcepipe"):
+    for level in LEVELS:
         for mode in MODES:
             result = done[("read", level, mode)]
             if isinstance(result, Exception):
@@ -455,43 +536,70 @@ def main():
             outcome(not problems, text if not problems else text + ": " + "; ".join(problems[:6]))
 
     # Port arcs
-    directions, _ = verilog_ports(files[("forcepipe", "netlist", "")], "forcepipe")
-    for corner in TIMED_CORNERS:
-        reference = done[("reference", corner, "")]
-        view = done[("view", corner, "")]
-        if isinstance(reference, Exception) or isinstance(view, Exception):
-            error = reference if isinstance(reference, Exception) else view
-            outcome(False, f"port arcs at {corner}: {error}")
+    worst_overall = {}
+    for level in LEVELS:
+        directions, _ = verilog_ports(files[(level, "netlist", "")], level)
+        for corner in CORNERS:
+            reference = done[("reference", level, corner)]
+            view = done[("view", level, corner)]
+            if isinstance(reference, Exception) or isinstance(view, Exception):
+                error = reference if isinstance(reference, Exception) else view
+                outcome(False, f"{level} port arcs at {corner}: {error}")
+                continue
+            problems = reference[1] + view[1]
+            deviations, one_sided = compare(reference[0], view[0], directions)
+            lines, failures, worst_kinds = summary(deviations, TOLERANCE_PS)
+            print(f"\n{level} port arcs at {corner}, late and early view minus netlist (ps), tolerance "
+                  f"{TOLERANCE_PS:g} ps:")
+            print(f"  {'ports':14} {'arc':16} {'arcs':>4}  {'lowest':>8} {'highest':>8}  (rise and fall apart)")
+            print("\n".join(lines))
+            for kind_name, (value, port, edge) in sorted(worst_kinds.items()):
+                print(f"  worst {kind_name}: {port} {edge} {value:+.1f} ps")
+                previous = worst_overall.get((level, kind_name))
+                if previous is None or abs(value) > abs(previous[0]):
+                    worst_overall[(level, kind_name)] = (value, port, edge, corner)
+            failed = problems + one_sided + failures
+            count = sum(len(items) for items in deviations.values())
+            outcome(not failed, f"{level} port arcs at {corner}: " +
+                    (f"{count} setup, hold, clock-to-output and early output arcs within {TOLERANCE_PS:g} ps "
+                     f"of the netlist" if not failed
+                     else "; ".join(failed[:6]) + (f" and {len(failed) - 6} more" if len(failed) > 6 else "")))
+    # The views' arcs carry no derate, and a port arc through an SRAM would need the SRAMs' larger one
+    for corner in CORNERS:
+        reference = done[("reference", "forcepipe", corner)]
+        if isinstance(reference, Exception):
             continue
-        problems = reference[1] + view[1]
-        deviations, one_sided = compare(reference[0], view[0], directions)
-        lines, failures = summary(deviations, TOLERANCE_PS)
-        print(f"\nport arcs in func at {corner}, view minus netlist (ps), tolerance {TOLERANCE_PS:g} ps:")
-        print(f"  {'ports':14} {'arc':16} {'arcs':>4}  {'lowest':>8} {'highest':>8}  (rise and fall apart)")
-        print("\n".join(lines))
-        failed = problems + one_sided + failures
-        outcome(not failed, f"port arcs at {corner}: " +
-                (f"{sum(len(items) for key, items in deviations.items() if judged(key[1]))} setup, hold and "
-                 f"clock-to-output arcs within {TOLERANCE_PS:g} ps of the netlist" if not failed
-                 else "; ".join(failed[:6]) + (f" and {len(failed) - 6} more" if len(failed) > 6 else "")))
-        print(f"  both sides with {DRIVING_CELL} on the inputs and {OUTPUT_LOAD_FF:g} fF on the outputs; early "
-              "output: the view has one clock-to-output table, the late one, so the netlist's earliest arrival "
-              "is not in the view (not judged)")
+        count, through = reference[2]
+        if count == 0:
+            outcome(False, f"forcepipe SRAM paths at {corner}: no SRAM found in the netlist")
+        else:
+            outcome(not through, f"forcepipe SRAM paths at {corner}: " +
+                    (f"no port arc passes through the {count} SRAMs" if not through else
+                     f"{len(through)} ports have arcs through an SRAM, first {', '.join(through[:4])}"))
 
-    # Damaged view
-    result = done.get(("damaged", "SS", ""))
-    reference = done.get(("reference", "SS", ""))
-    if result is not None and not isinstance(result, Exception) and not isinstance(reference, Exception):
+    print(f"\nboth sides with {DRIVING_CELL} on the inputs and {OUTPUT_LOAD_FF:g} fF on the outputs; the view "
+          "side reads the late view with read_liberty -max and the early one with -min")
+    for (level, kind_name), (value, port, edge, corner) in sorted(worst_overall.items()):
+        print(f"  worst {level} {kind_name}: {port} {edge} at {corner}, {value:+.1f} ps")
+
+    # Damaged views
+    for name, level, corner, side, port, factor, kind_name in damaged_cases:
+        result = done.get(("damaged", name, ""))
+        reference = done.get(("reference", level, corner))
+        label = f"damaged {side} view ({port} {kind_name} x {factor:g} at {corner})"
+        if result is None:
+            continue
+        if isinstance(result, Exception) or isinstance(reference, Exception):
+            outcome(False, f"{label}: {result if isinstance(result, Exception) else reference}")
+            continue
+        directions, _ = verilog_ports(files[(level, "netlist", "")], level)
         deviations, _ = compare(reference[0], result[0], directions)
-        _, failures = summary(deviations, TOLERANCE_PS)
-        caught = [failure for failure in failures if failure.startswith(f"{damaged_port} clock-to-output")]
-        others = [failure for failure in failures if not failure.startswith(f"{damaged_port} ")]
+        _, failures, _ = summary(deviations, TOLERANCE_PS)
+        caught = [failure for failure in failures if failure.startswith(f"{port} {kind_name} ")]
+        others = [failure for failure in failures if not failure.startswith(f"{port} {kind_name} ")]
         outcome(bool(caught) and not others,
-                f"damaged view ({damaged_port} clock-to-output x {damaged_factor:g} at SS): " +
-                (f"caught, {caught[0]}" if caught and not others else
-                 "not caught" if not caught else f"caught, but also {others[0]}"))
-    elif isinstance(result, Exception):
-        outcome(False, f"damaged view: {result}")
+                f"{label}: " + (f"caught, {caught[0]}" if caught and not others else
+                                "not caught" if not caught else f"caught, but also {others[0]}"))
 
     print(f"\n{results.count(True)} passed, {results.count(False)} failed")
     return 0 if all(results) else 1

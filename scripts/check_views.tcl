@@ -5,65 +5,86 @@ set step $env(VIEWS_STEP)
 # The kit's Liberty has timing groups on output ports, which the timer ignores
 suppress_msg 1212
 
+# Plain libraries of each corner, then a level's late and early views as its -max and -min ones
 proc read_libraries {} {
-  foreach corner $::env(VIEWS_CORNERS) {
+  set corners $::env(VIEWS_CORNERS)
+  foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
     foreach library $::env(VIEWS_LIBERTY_$corner) {
-      if {[llength $::env(VIEWS_CORNERS)] > 1} {
-        read_liberty -corner $corner $library
-      } else {
-        read_liberty $library
+      read_liberty {*}$scope $library
+    }
+    foreach {side flag} {MAX -max MIN -min} {
+      if {[info exists ::env(VIEWS_LIBERTY_${side}_$corner)]} {
+        foreach library $::env(VIEWS_LIBERTY_${side}_$corner) {
+          read_liberty {*}$scope $flag $library
+        }
       }
     }
   }
 }
 
-# Port environment of the comparison, the same on both sides. No derate and no uncertainty,
-# because the view carries neither, and each port is timed from a zero delay at its own clock.
-proc port_constraints {} {
-  create_clock -name clk -period $::env(VIEWS_CLK_PERIOD) [get_ports clk]
-  create_clock -name hclk -period $::env(VIEWS_HCLK_PERIOD) [get_ports hclk]
-  set_propagated_clock [all_clocks]
-  set_case_analysis 0 [get_ports test_mode]
-  set_case_analysis 0 [get_ports scan_en]
-  if {$::env(VIEWS_DRIVE) ne ""} {
-    set_driving_cell -lib_cell $::env(VIEWS_DRIVE) -pin Y [all_inputs -no_clocks]
+# Flattened names hold slashes, so each SPEF is read with its own divider
+proc read_parasitics {spef args} {
+  set channel [open $spef]
+  set divider /
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+      break
+    }
   }
-  set_load $::env(VIEWS_LOAD) [all_outputs]
-  set_input_delay 0 -clock clk [get_ports {host_valid host_data[*] res_ready}]
-  set_input_delay 0 -clock hclk [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-  set_output_delay 0 -clock clk [get_ports {host_ready res_valid res_last res_data[*]}]
-  set_output_delay 0 -clock hclk [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+  close $channel
+  sta::set_path_divider $divider
+  read_spef {*}$args $spef
+  sta::set_path_divider /
 }
 
-# Setup and hold of each input, latest and earliest arrival of each output, rise and fall apart
+# Setup and hold of each input, latest and earliest arrival of each output, rise and fall apart.
+# The port environment (clocks, case analysis, driving cell, load and zero port delays) comes from
+# the constraints file that check_views.py writes for the level, the same on both sides. Every path
+# through a port starts or ends there, so the port's own slack is that of its worst path; one
+# search serves every port, where a search a port took over 15 minutes a corner on the flat top.
+proc load_count {pin} {
+  set count 0
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+      incr count
+    }
+  }
+  $pins finish
+  return $count
+}
+
 proc report_ports {} {
-  set inputs [get_ports {host_valid host_data[*] res_ready ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-  set outputs [get_ports {host_ready res_valid res_last res_data[*] ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
-  foreach port [concat $inputs $outputs] {
-    set name [get_full_name $port]
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  dict for {name period} $::port_periods {
+    set port [get_ports $name]
     set input [expr {[get_property $port direction] eq "input"}]
+    set pin [sta::get_port_pin_error pin $name]
     foreach side {max min} {
       foreach edge {rise fall} {
+        # An input without loads has a zero slack that times nothing
         if {$input} {
-          set paths [find_timing_paths -${edge}_from $port -path_delay $side]
+          set found [load_count $pin]
         } else {
-          set paths [find_timing_paths -${edge}_to $port -path_delay $side]
+          set paths [[lindex [$pin vertices] 0] path_iterator $edge $side]
+          set found [$paths has_next]
+          $paths finish
         }
-        if {![llength $paths]} {
+        set slack [get_property $pin slack_${side}_$edge]
+        if {!$found || $slack eq "" || abs($slack) > 1e9} {
           puts "views_port $name $side $edge none"
           continue
         }
-        set path [lindex $paths 0]
-        set clock [get_full_name [get_property $path endpoint_clock]]
-        set period [get_property [get_clocks $clock] period]
         # Inputs: the setup or hold requirement at the port. Outputs: the arrival at the port.
-        set slack [get_property $path slack]
         if {$input} {
           set value [expr {$side eq "max" ? $period - $slack : -$slack}]
         } else {
           set value [expr {$side eq "max" ? $period - $slack : $slack}]
         }
-        puts [format "views_port %s %s %s %.3f %s" $name $side $edge $value $clock]
+        puts [format "views_port %s %s %s %.3f" $name $side $edge $value]
       }
     }
   }
@@ -115,13 +136,17 @@ if {$step eq "read"} {
   puts "views_instances $count"
 }
 
-# The top's own netlist and parasitics with the tiles' Liberty views
+# The level's own netlist and parasitics; the top's with every tile copy's netlist and parasitics
 if {$step eq "reference"} {
   read_libraries
-  read_verilog $env(VIEWS_NETLIST)
-  link_design forcepipe
-  # The SPEF copy has '/' as divider again (see check_views.py)
-  read_spef $env(VIEWS_SPEF)
+  foreach netlist $env(VIEWS_NETLIST) {
+    read_verilog $netlist
+  }
+  link_design $env(VIEWS_TOP)
+  read_parasitics $env(VIEWS_SPEF)
+  foreach instance $env(VIEWS_INSTANCES) {
+    read_parasitics $env(VIEWS_INSTANCE_SPEF) -path $instance
+  }
   report_parasitic_annotation -report_unannotated > $env(VIEWS_WORK)/annotation.txt
   # Each listed driver with the count of the loads on its net: extraction writes no net for a
   # driver whose net has no load
@@ -134,28 +159,36 @@ if {$step eq "reference"} {
     if {$pin eq "NULL"} {
       set pin [sta::get_port_pin_error pin $name]
     }
-    set loads 0
-    set pins [$pin connected_pin_iterator]
-    while {[$pins has_next]} {
-      set other [$pins next]
-      if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
-        incr loads
-      }
-    }
-    $pins finish
-    puts "views_unannotated $name $loads"
+    puts "views_unannotated $name [load_count $pin]"
   }
   close $channel
-  port_constraints
+  source $env(VIEWS_PORTS)
   report_ports
+
+  # Port arcs through the SRAMs, whose view is typical only
+  set macros [get_cells -quiet -filter "ref_name =~ fakeram*" *]
+  puts "views_macro_cells [llength $macros]"
+  if {[llength $macros]} {
+    set pins [get_pins -of_objects $macros]
+    foreach port [all_inputs -no_clocks] {
+      if {[llength [find_timing_paths -from $port -to $pins -path_delay min_max]]} {
+        puts "views_macro_path [get_full_name $port]"
+      }
+    }
+    foreach port [all_outputs] {
+      if {[llength [find_timing_paths -from $pins -to $port -path_delay min_max]]} {
+        puts "views_macro_path [get_full_name $port]"
+      }
+    }
+  }
 }
 
-# The top's Liberty view in a wrapper of the same ports
+# The level's late and early views in a wrapper of the same ports
 if {$step eq "model"} {
   read_libraries
   read_verilog $env(VIEWS_NETLIST)
-  link_design forcepipe_harness
-  port_constraints
+  link_design $env(VIEWS_TOP)
+  source $env(VIEWS_PORTS)
   report_ports
 }
 
