@@ -57,6 +57,18 @@ foreach inst [$block getInsts] {{
   }}
 }}
 puts "figure_cells $count $cells $fill"
+set signal 0
+set routed 0
+foreach net [$block getNets] {{
+  if {{[$net getSigType] in {{POWER GROUND}} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2}} {{
+    continue
+  }}
+  incr signal
+  if {{[$net getWire] ne "NULL"}} {{
+    incr routed
+  }}
+}}
+puts "figure_nets $signal $routed"
 foreach port {{clk hclk}} {{
   set bterm [$block findBTerm $port]
   if {{$bterm ne "NULL" && [$bterm getNet] ne "NULL"}} {{
@@ -66,14 +78,35 @@ foreach port {{clk hclk}} {{
 puts "figure_end"
 """
 
+# The rules file holds one corner, so one extraction serves both corners' sessions
+EXTRACTION_SCRIPT = """read_db {{{odb}}}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file {{{platform}/rcx_patterns.rules}}
+write_spef {{{spef}}}
+puts "figure_end"
+"""
+
+PLACEMENT_PARASITICS = """source {{{platform}/setRC.tcl}}
+estimate_parasitics -placement
+"""
+
+# The timer takes extracted parasitics only from a SPEF
+EXTRACTED_PARASITICS = """read_spef {{{spef}}}
+report_parasitic_annotation
+"""
+
 CLOCK_SCRIPT = """foreach library {{{libraries}}} {{
   read_liberty $library
 }}
 read_db {{{odb}}}
 read_sdc {{{sdc}}}
 set_propagated_clock [all_clocks]
-source {{{platform}/setRC.tcl}}
-estimate_parasitics -placement
+{parasitics}
+foreach clock [all_clocks] {{
+  if {{[llength [get_property $clock sources]] > 0}} {{
+    puts "figure_clock [get_name $clock]"
+  }}
+}}
 puts "figure_latency_begin"
 report_clock_latency -digits 1
 puts "figure_skew_begin"
@@ -81,6 +114,10 @@ puts "figure_skew_begin"
 report_clock_skew -setup -digits 1
 puts "figure_end"
 """
+
+# A few drivers without parasitics are ports on unloaded nets. A SPEF whose names missed the
+# design leaves nearly every driver bare, and the figures would then leave out the wires.
+UNANNOTATED_MAX_FRACTION = 0.01
 
 
 class FigureError(Exception):
@@ -126,7 +163,9 @@ def geometry(odb, work, name, timeout):
             data["cell_count"], data["cell_area"], data["fill_area"] = int(fields[1]), float(fields[2]), float(fields[3])
         elif fields[0] == "figure_clock_port":
             data["clock_ports"][fields[1]] = int(fields[2])
-    for key in ("dbu", "core", "die", "cell_area"):
+        elif fields[0] == "figure_nets":
+            data["signal_nets"], data["routed_nets"] = int(fields[1]), int(fields[2])
+    for key in ("dbu", "core", "die", "cell_area", "signal_nets"):
         if key not in data:
             raise FigureError(f"no {key} in the geometry of {odb}")
     return data
@@ -149,13 +188,42 @@ def corner_libraries(corner, level, tile_views):
     return libraries
 
 
-def clock_figures(odb, sdc, corner, level, tile_views, work, timeout):
-    """Per clock: minimum and maximum insertion delay and the setup skew, in the library's unit (ps)."""
+def extract(odb, level, work, timeout):
+    """Parasitics of the routed wires, as a SPEF in the work folder."""
+    spef = os.path.join(work, f"{level}_extracted.spef")
+    if os.path.exists(spef):
+        os.remove(spef)
+    run_openroad(EXTRACTION_SCRIPT.format(odb=odb, platform=PLATFORM, spef=spef), work, f"{level}_extraction", timeout)
+    if not os.path.isfile(spef) or os.path.getsize(spef) == 0:
+        raise FigureError(f"extraction wrote no SPEF, see {os.path.join(work, level + '_extraction.log')}")
+    return spef
+
+
+def clock_figures(odb, sdc, corner, level, tile_views, spef, signal_nets, work, timeout):
+    """Per clock: minimum and maximum insertion delay and the setup skew, in the library's unit (ps).
+
+    With a SPEF the timer reads the extraction, without one it estimates the wires from placement.
+    """
+    if spef:
+        parasitics = EXTRACTED_PARASITICS.format(spef=spef)
+    else:
+        parasitics = PLACEMENT_PARASITICS.format(platform=PLATFORM)
     script = CLOCK_SCRIPT.format(libraries=" ".join(corner_libraries(corner, level, tile_views)), odb=odb, sdc=sdc,
-                                 platform=PLATFORM)
+                                 parasitics=parasitics)
     output = run_openroad(script, work, f"{level}_clocks_{corner}", timeout)
+
+    if spef:
+        bare = re.search(r"^Found (\d+) unannotated drivers\.$", output, re.M)
+        partial = re.search(r"^Found (\d+) partially unannotated drivers\.$", output, re.M)
+        if bare is None or partial is None:
+            raise FigureError(f"no parasitic annotation report at {corner}")
+        if int(bare.group(1)) + int(partial.group(1)) > UNANNOTATED_MAX_FRACTION * signal_nets:
+            raise FigureError(f"{bare.group(1)} drivers without and {partial.group(1)} partly without extracted "
+                              f"parasitics at {corner}, of {signal_nets} signal nets")
+
+    clocks = set(re.findall(r"^figure_clock (\S+)$", output, re.M))
     match = re.search(r"^figure_latency_begin\n(.*)^figure_skew_begin\n(.*)^figure_end", output, re.M | re.S)
-    if match is None:
+    if match is None or not clocks:
         raise FigureError(f"no clock reports at {corner}")
     latencies = {}
     for name, text in re.findall(r"^Clock (\S+)\n(.*?)(?=^Clock |\Z)", match.group(1), re.M | re.S):
@@ -169,8 +237,9 @@ def clock_figures(odb, sdc, corner, level, tile_views, work, timeout):
         if skew is None:
             raise FigureError(f"unparsed skew report of {name} at {corner}")
         skews[name] = float(skew.group(1))
-    if not latencies or set(latencies) != set(skews):
-        raise FigureError(f"latency reports for {sorted(latencies)} and skew reports for {sorted(skews)} at {corner}")
+    if set(latencies) != clocks or set(skews) != clocks:
+        raise FigureError(f"clocks {sorted(clocks)}, latency reports for {sorted(latencies)} and skew reports for "
+                          f"{sorted(skews)} at {corner}")
     return {name: latencies[name] + (skews[name],) for name in latencies}
 
 
@@ -199,15 +268,20 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
-    counts = {"passed": 0, "failed": 0, "skipped": 0}
+    # Figures without a target are reported, and count neither as passed nor as failed
+    counts = {"passed": 0, "failed": 0, "skipped": 0, "reported": 0}
 
     def outcome(verdict, text):
         counts[verdict] += 1
-        print({"passed": "PASS ", "failed": "FAIL ", "skipped": "SKIP "}[verdict] + text)
+        print({"passed": "PASS ", "failed": "FAIL ", "skipped": "SKIP ", "reported": "INFO "}[verdict] + text)
+
+    def summary():
+        print(f"{counts['passed']} passed, {counts['failed']} failed, {counts['skipped']} skipped, "
+              f"{counts['reported']} reported")
 
     if shutil.which("openroad") is None:
         outcome("failed", "openroad not found")
-        print("0 passed, 1 failed")
+        summary()
         return 1
 
     if args.tile_views is None:
@@ -259,21 +333,41 @@ def main():
             outcome("skipped", f"{level} clock skew and insertion delay: no clock tree in this database "
                                f"(clock ports drive {', '.join(f'{p} {n}' for p, n in sorted(roots.items()))} loads)")
             continue
+        spef = None
         try:
             sdc = database_sdc(odb)
             print(f"{level} clocks: {sdc}" + (f", tile views in {args.tile_views}" if level == "forcepipe" else ""))
+
+            # Parasitics by routing state
+            signal, routed = data["signal_nets"], data["routed_nets"]
+            if routed == 0:
+                parasitics = "placement parasitics"
+                print(f"{level} parasitics: estimated from placement, none of {signal} signal nets routed")
+            elif routed == signal:
+                spef = extract(odb, level, args.work, args.timeout)
+                parasitics = "extracted parasitics"
+                print(f"{level} parasitics: extracted from {routed} routed signal nets")
+            else:
+                raise FigureError(f"{routed} of {signal} signal nets routed, a partly routed database fits "
+                                  f"neither extraction nor placement estimates")
+
             for corner in ("SS", "FF"):
-                figures = clock_figures(odb, sdc, corner, level, args.tile_views, args.work, args.timeout)
+                figures = clock_figures(odb, sdc, corner, level, args.tile_views, spef, signal, args.work,
+                                        args.timeout)
                 for clock, (earliest, latest, skew) in sorted(figures.items()):
                     estimate = ""
                     if level == "tile" and clock == "clk":
                         estimate = f", specification estimate {TILE_INSERTION_ESTIMATE_PS[corner]:.0f} ps"
-                    outcome("passed", f"{level} {clock} at {corner}: insertion delay {earliest:.1f} to {latest:.1f} ps"
-                                      f"{estimate}, setup skew {skew:.1f} ps (placement parasitics, no target)")
+                    outcome("reported", f"{level} {clock} at {corner}: insertion delay {earliest:.1f} to "
+                                        f"{latest:.1f} ps{estimate}, setup skew {skew:.1f} ps "
+                                        f"({parasitics}, no target)")
         except (FigureError, OSError, subprocess.TimeoutExpired) as error:
             outcome("failed", f"{level} clocks: {error}")
+        finally:
+            if spef and os.path.exists(spef):
+                os.remove(spef)
 
-    print(f"{counts['passed']} passed, {counts['failed']} failed, {counts['skipped']} skipped")
+    summary()
     return 0 if counts["failed"] == 0 and counts["passed"] > 0 else 1
 
 
