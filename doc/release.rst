@@ -1,22 +1,50 @@
-=================================================
-Release 1.0 of the Hermite gravity pipeline block
-=================================================
+==============================================
+Releases of the Hermite gravity pipeline block
+==============================================
 
-Release 1.0 is the forcepipe block at commit 09cd2ef: eight one-lane FP32 tiles, hardened once
-as ``tile`` and placed eight times, and the top ``forcepipe`` with its spine, nine SRAMs and two
-clocks (``clk`` at 800 MHz, ``hclk`` at 400 MHz), in ASAP7. The RTL is frozen at commit b018a4b.
+The forcepipe block holds eight one-lane FP32 tiles, hardened once as ``tile`` and placed eight
+times, and the top ``forcepipe`` with its spine, nine SRAMs and two clocks (``clk`` at 800 MHz,
+``hclk`` at 400 MHz), in ASAP7. The RTL is frozen at commit b018a4b.
 
-A clean checkout of 09cd2ef rebuilds both levels to GDS with ``make signoff`` in about four hours
-(run ``rebuild-3``, 240 minutes on 15 cores). On those databases both levels pass ``signoff
-run`` and ``signoff run --release``, and every check of the project's own passes. Later commits
-change only records, documents and the recorded sign-off figures, so a clean checkout of any of
-them rebuilds the same databases and figures.
+Release 1.1
+===========
+
+Release 1.1 is commit 2cb64da (tag ``release-1.1``). It corrects the hand-off timing views
+and changes nothing in the design. Its databases are those of release 1.0, from run ``rebuild-3``.
+
+Release 1.0 shipped one Liberty view a corner, whose outputs had the clock-to-output of their
+latest paths only, so the chip could not time hold at the registers that receive the block's
+outputs. Release 1.1 ships a late and an early view a corner for each level. They are read with
+``read_liberty -max`` and ``-min`` and differ only at the outputs, where the early view gives the
+earliest paths. The integration notes, section Timing views, say which file serves which
+analysis. Along with that:
+
+* The top's views are timed flat, with each tile copy's own netlist and extraction, where 1.0
+  timed the tiles by their views.
+* The top's input arcs hold BUFx2's delay into the block's extracted input net, which a chip's
+  timer would otherwise take into the pin's lumped capacitance.
+* ``scan_en`` has setup and hold arcs to both clocks, for the chip's shift mode.
+* The tile's hand-off views are written at the input slews that BUFx2 gives, as the top's are.
+  The tile views that the top's flow reads are unchanged, byte for byte.
+* ``make check-views`` times the late and early views of both levels at SS, TT and FF against
+  their netlists and sign-off's extraction, and judges all four kinds of arc within 5 ps. Its
+  damaged-view test has a second case, on an early arc.
+* ``scripts/layout_figures.py`` reports its clock figures from the extraction of the routed
+  databases, as figures without a target, where it passed them on placement parasitics.
+* The manifest says that the three SPEF files of a level are one extraction.
+
+The databases stand because the top's flow reads only views that are byte for byte those of
+run ``rebuild-3``. Record ``handoff-1.1`` gives the SHA-256 of those views and of both final
+databases. ``signoff run --release`` passes on both levels on these databases at the release
+commit (record ``release-1.1``). ``make signoff`` was not run again from a clean checkout of
+release 1.1.
 
 What the release holds
 ======================
 
-The views of the hand-off come from ``make handoff`` on the databases of run ``rebuild-3``. The
-manifest lists each file with its source and SHA-256.
+The views of the hand-off come from ``make handoff`` at the release commit on the databases of
+run ``rebuild-3``, with the timing views of run ``views-1.1``. The manifest lists each file with
+its source and SHA-256.
 
 ==============================  ==========================================================
 View                            Contents
@@ -24,12 +52,13 @@ View                            Contents
 GDS                             tile, and the top with the tile's layout merged in
 LEF                             abstracts of both levels; the top's opens the M7 bands left
                                 to the chip
-Liberty                         SS, TT and FF for both levels, each written with one corner
-                                loaded and the clock ports undriven, with the insertion
-                                delay in the clock-to-output and setup arcs
+Liberty                         a late and an early view at SS, TT and FF for both levels,
+                                each corner written with one corner loaded and the clock
+                                ports undriven, with the insertion delay in the arcs
 Netlists                        the routed netlist with physical cells, and the netlist for
                                 simulation without them, for both levels
-SPEF                            both levels, from sign-off's extraction
+SPEF                            both levels, from sign-off's extraction, one RC corner
+                                copied to SS, TT and FF
 SDC                             ``func`` and ``shift`` of both levels, as sign-off read them
 Reports                         Vt shares of both levels, static IR drop per rail of each
                                 level and their sum
@@ -38,7 +67,8 @@ Reports                         Vt shares of both levels, static IR drop per rai
 Figures at release
 ==================
 
-Every figure comes from run ``rebuild-3`` unless a run is named.
+Releases 1.0 and 1.1 have the same databases, so they have the same figures. Every figure
+comes from run ``rebuild-3`` unless a run is named.
 
 ==================================  ====================================================
 Item                                Result
@@ -58,7 +88,19 @@ static IR drop, tile and top        VDD 1.01%, VSS 1.46% (limit 3%)
 power at SS on the workload         99.9 mW, of which 30.1 mW in the tiles
                                     and 63.6 mW in the SRAMs
 port-register skew of ``clk``       47.1 ps at FF (limit 62.5 ps)
+port arcs of the timing views       tile within 1.2 ps of its netlist, top within
+                                    1.6 ps and ``scan_in[8]`` to ``scan_in[11]``
+                                    within 4.9 ps, late and early at SS, TT and FF
+                                    (run ``views-1.1``)
 ==================================  ====================================================
+
+
+Release 1.0
+===========
+
+Release 1.0 is commit 09cd2ef (tag ``release-1.0``). A clean checkout of it rebuilds both levels to GDS with ``make signoff`` in about four hours
+(run ``rebuild-3``, 240 minutes on 15 cores). On those databases both levels pass ``signoff
+run`` and ``signoff run --release``, and every check of the project's own passes.
 
 Known weaknesses
 ================
@@ -67,12 +109,18 @@ Known weaknesses
 * The tile control inputs meet their budget through buffers that the top's timing ECO adds in
   front of the pins that come too early. The clock tree alone lands the tiles from 10.8 ps
   before to 12.7 ps after their goals.
-* The top's Liberty view has one clock-to-output table per output, from its latest path. The
-  earliest arrival is up to 213.6 ps earlier at SS (``res_valid``), so hold at the chip's
-  receiving registers must not be taken from the view. The views carry no on-chip variation and
-  list VDD and VSS as plain pins.
+* The views carry no on-chip variation, so the chip applies its own 5%, and they list VDD and
+  VSS as plain pins. Their input arcs are exact for a BUFx2 driver. On ``scan_in[8]`` to
+  ``scan_in[11]`` the views' hold requirement is up to 4.9 ps smaller than sign-off's netlist
+  gives at SS, so the chip should keep 5 ps of extra hold margin there.
+* The views are written with ``test_mode`` at 0, so the scan test's pass-through of the resets
+  is in no view.
 * Sign-off's DRC ran on a sample of windows (the top's 194 of 968, the tile's 36 of 70).
 * ``ahb_hreadyout`` is combinational from ``hresetn`` during the reset (Design review, R18).
-* The SRAMs are timed and powered from their typical views, so paths through them and their
-  share of power and IR drop are estimates. Sign-off adds the specification's 5 or 3 mW an SRAM
-  to the power of its Liberty, so the SRAMs' 63.6 mW may count about 20 mW twice.
+* The SRAMs are timed from their typical views with 10% of derate. Sign-off adds each SRAM's
+  ``macro_mw`` (the specification's 5 or 3 mW) to its Liberty power, as the key is documented
+  (``signoff help layout``, section power), and the static IR analysis runs at that same power
+  (section ir). The SRAMs' 63.6 mW and their share of the IR drop are therefore upper estimates.
+
+Release 1.0 had one more: its Liberty views gave each output the clock-to-output of its latest
+path only, so hold at the chip's receiving registers could not be taken from them.

@@ -188,3 +188,12 @@ before the clock tree are with ideal clocks.
      - 0
      - 0 after 8 iterations and 0 after the ECO
      - 94,482 um2, 434.70 x 217.35 um
+   * - ``views-1.1``
+     - both
+     - timing views written again on the databases of ``rebuild-3``, view check 17 of 17; ``--release``: SIGNOFF PASS on both levels
+     -
+     -
+     -
+     -
+     -
+     - databases of ``rebuild-3``, unchanged

@@ -10,15 +10,22 @@ microcode arrive over a 32-bit AHB-Lite port on its own clock.
 
 ![The routed top, M4 to M7: tiles in two rows, the spine with the j-buffers between them](runs/forcepipe-final.png)
 
+Release 1.1 is commit 2cb64da (tag `release-1.1`). It corrects the hand-off timing views and
+changes nothing in the design: each level now ships a late and an early Liberty view at SS, TT
+and FF, so that the chip can time setup and hold at every port, and `make check-views` judges
+every arc of both levels against their netlists and extractions at all three corners (record
+`handoff-1.1`). The databases are those of release 1.0: the views that the top's flow reads are
+byte for byte those of run `rebuild-3`, so its databases stand, and `signoff run --release`
+passes on both levels on them again (record `release-1.1`). The release note is
+`doc/release.rst`.
+
 Release 1.0 is commit 09cd2ef (tag `release-1.0`). From a clean checkout of it, `make signoff` rebuilt both levels to
 GDS in one command (run `rebuild-3`, 240 minutes). Both levels pass sign-off (SIGNOFF PASS) on
 those databases, and every own check passes, with the Vt mix met, the tile at 58.5% utilization
 and both area goals met. `signoff run --release` passes on both levels on the same databases
-(record `release-1.0`), and nothing stands in `signoff/pending`. The commits after 09cd2ef
-change only records, documents, the emptied pending list and `runs/signoff.csv`, which is the
-file that run wrote, so a clean checkout of any of them rebuilds the same databases. The RTL is frozen at commit b018a4b:
-a later RTL change needs a reason from a report, a review or a failing test. The release note is
-`doc/release.rst`, and the weaknesses that remain are listed below.
+(record `release-1.0`), and nothing stands in `signoff/pending`. The RTL is frozen at commit b018a4b:
+a later RTL change needs a reason from a report, a review or a failing test. The weaknesses that
+remain are listed below.
 
 ## Targets and results
 
@@ -49,7 +56,7 @@ built to GDS, signed off with `--record` and checked by the project's own script
 | Slew, load, fanout | the kit's limits | tile and top pass (top: 0 pins over, worst 302.3 ps against 320) | rebuild-3 | 09cd2ef |
 | DRC, LVS, antennas | clean | tile and top: DRC (tile 36 of 70 windows, top 194 of 968) and LVS pass, the top's route clean after 8 iterations and after the ECO; no antenna rules in the kit | rebuild-3 | 09cd2ef |
 | Power | (reported) | tile 3.77 mW at SS on the workload; top 99.9 mW at SS on the workload, of which 93.7 mW in the macros: 30.1 mW in the eight tiles (each by its own run) and 63.6 mW in the nine SRAMs (20.6 mW from their Liberty and 43.0 mW from the specification's 5 and 3 mW each) | rebuild-3 | 09cd2ef |
-| Hand-off views | port arcs of the top's view within 5 ps of its netlist | 942 arcs at SS and 942 at FF within 1.6 ps; every view read with the kit's libraries alone; damaged view caught (`make check-views`, 9 of 9) | rebuild-3 | 09cd2ef |
+| Hand-off views | late and early arcs of every port of both levels within 5 ps of their netlists at SS, TT and FF | tile: 1,052 arcs a corner within 1.2 ps; top: 1,247 a corner within 1.6 ps, `scan_in[8]` to `scan_in[11]` within 4.9 ps; every view read with the kit's libraries alone; both damaged views caught (`make check-views`, 17 of 17) | views-1.1 | 2cb64da |
 
 ## Verification
 
@@ -75,17 +82,18 @@ built to GDS, signed off with `--record` and checked by the project's own script
   sign-off on 4 beside the top's flow, the top's sign-off on 13 and the own checks on 2 x 4.
   `make equivalence` runs the mutant proofs (20 minutes), outside CI.
 - Own checks on the databases of run `rebuild-3`: xcheck 6 of 6, scan shift 18 of 18 chains (the
-  top's eight through the tiles by connectivity), Vt shares 4 of 4, layout figures 13 of 13, IR
+  top's eight through the tiles by connectivity), Vt shares 4 of 4, layout figures 13 of 13 (7 passed
+  and 6 clock figures reported with the script of release 1.1, run `views-1.1`), IR
   per level and summed 6 of 6 (sum 1.01% on VDD, 1.46% on VSS), flat timing 4 of 4 (both modes at
   SS and FF, and the tile control inputs against their 25 ps budget).
-- `make handoff` collects GDS, LEF, Liberty at SS, TT and FF, the routed netlist and the one for
-  simulation, SPEF and SDC of both levels, the Vt and IR reports and a generated manifest, and
-  `make check-views` reads every view with the kit's libraries alone and times the top's Liberty
-  view against its netlist and SPEF. On the hand-off of run `rebuild-3` (28 files) it passes 9 of
-  9 checks, every one of the 942 port arcs at SS and at FF within 1.6 ps of the netlist (record
-  `handoff-rebuild-3`).
-- `signoff run --release` passes on both levels on the databases of run `rebuild-3` (record
-  `release-1.0`).
+- `make handoff` collects GDS, LEF, late and early Liberty at SS, TT and FF, the routed netlist and
+  the one for simulation, SPEF and SDC of both levels, the Vt and IR reports and a generated
+  manifest. `make check-views` reads every view with the kit's libraries alone and times both
+  levels' late and early views against their netlists and sign-off's extraction at SS, TT and FF,
+  the top flat with every tile copy. On the hand-off of release 1.1 (33 files) it passes 17 of
+  17 checks (record `handoff-1.1`).
+- `signoff run --release` passes on both levels on the databases of run `rebuild-3`, at commit
+  09cd2ef (record `release-1.0`) and again at commit 2cb64da (record `release-1.1`).
 
 ## Known weaknesses
 
@@ -101,16 +109,21 @@ built to GDS, signed off with `--record` and checked by the project's own script
 - The top's timing ECO adds 158 hold buffers to the routed database (run `rebuild-3`), where the
   extraction read -10.4 ps of hold at FF. Their nets are routed by the ECO's own detailed route,
   which took six passes to come clean.
-- The hand-off views leave out on-chip variation and list VDD and VSS as plain pins. The top's
-  view gives each output one clock-to-output table from its latest path, so the earliest arrival
-  at an output is up to 213.6 ps earlier at SS (`res_valid`) than the view says, and the chip must
-  not take hold at its receiving registers from the view. The top's input arcs are written at the
-  slew that BUFx2 gives each port. The tile's fast view takes its earliest paths instead.
-- The SPEF of the three corners is one file: sign-off extracts one RC corner and reads it at SS,
-  TT and FF.
-- Sign-off's power figure adds, for each SRAM, the specification's 5 or 3 mW to the power of its
-  Liberty (about 2.3 mW), so the top's 99.9 mW may count about 20 mW twice. Power is reported,
-  with no limit. Whether the IR analysis takes the same sum has not been checked.
+- The hand-off views leave out on-chip variation, so the chip applies its own 5%, and list VDD
+  and VSS as plain pins. Their input arcs are exact for a BUFx2 driver. On `scan_in[8]` to
+  `scan_in[11]`, whose nets run far to their first buffer, the views' extraction and sign-off's
+  differ, and the views' hold requirement is up to 4.9 ps smaller than sign-off's netlist gives at
+  SS, so the chip should keep 5 ps of extra hold margin on those four inputs (record
+  `handoff-1.1`).
+- The views are written with `test_mode` at 0, so the scan test's pass-through of `rst_n` and
+  `hresetn` through the reset synchronizers is in no view.
+- The SPEF of the three corners is one extraction: sign-off extracts one RC corner and reads it at
+  SS, TT and FF. The manifest says so.
+- Sign-off adds each SRAM's `macro_mw` (the specification's 5 or 3 mW) to that SRAM's Liberty
+  power, as the key is documented (`signoff help layout`, section power), and the static IR
+  analysis runs at that same power (section ir). The requirements give 5 and 3 mW an SRAM for
+  the IR analysis, and the Liberty adds about 2.3 mW to each, so the SRAMs' 63.6 mW of the top's
+  99.9 mW and their share of the drop are upper estimates. Power is reported, with no limit.
 - Sign-off's DRC runs on a sample of each level's windows (the top's 194 of 968, the tile's 36
   of 70); the others have not been checked.
 - The mutant proofs share the register-file and nearest-neighbour content between both copies and
