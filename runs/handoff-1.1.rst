@@ -86,7 +86,7 @@ fail 8 of 17 items; the views of run ``views-1.1`` pass 17 of 17::
 
 The TT and FF lines read alike. Some rows of the top at SS::
 
-    host_data      hold              256      -0.3     -0.0  worst host_data[46] rise  PASS
+    host_data      hold              256      -0.5     -0.0  worst host_data[46] rise  PASS
     res_valid      early output        2      -0.2     -0.2  worst res_valid rise  PASS
     scan_in        hold               24      -4.9     -0.1  worst scan_in[11] fall  PASS
     scan_in        setup              24      +0.1     +4.9  worst scan_in[11] fall  PASS
