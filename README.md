@@ -16,8 +16,9 @@ and FF, so that the chip can time setup and hold at every port, and `make check-
 every arc of both levels against their netlists and extractions at all three corners (record
 `handoff-1.1`). The databases are those of release 1.0: the views that the top's flow reads are
 byte for byte those of run `rebuild-3`, so its databases stand, and `signoff run --release`
-passes on both levels on them again (record `release-1.1`). The release note is
-`doc/release.rst`.
+passes on both levels on them again (record `release-1.1`). `make signoff` has not been run
+from a clean checkout of release 1.1. The commits after 2cb64da change only documents and
+records. The release note is `doc/release.rst`.
 
 Release 1.0 is commit 09cd2ef (tag `release-1.0`). From a clean checkout of it, `make signoff` rebuilt both levels to
 GDS in one command (run `rebuild-3`, 240 minutes). Both levels pass sign-off (SIGNOFF PASS) on
