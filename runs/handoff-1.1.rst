@@ -34,6 +34,12 @@ Three more changes came from the check itself:
   and hold arcs by the difference to its delay into the extracted net: up to 7.9 ps at SS. The
   remaining 4.9 ps is where the views' extraction and sign-off's differ on those long nets.
 
+A second run of ``flow/forcepipe/views.sh`` as committed, the corners one after another as
+``make top-views`` runs them, took 19 minutes on 4 threads and gave the same views. The LEF and
+both FF views came out byte for byte equal. At SS and TT the views hold the same timing groups,
+but ``write_timing_model`` wrote the groups of the two ports with arcs to both clocks (``rst_n``
+and ``scan_en``) in the other order.
+
 The views that the top's flow reads are unchanged, so the databases of run ``rebuild-3`` stand.
 SHA-256 of the new build against the build folder of run ``rebuild-3``::
 
