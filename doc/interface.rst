@@ -67,11 +67,9 @@ In ``func`` the bench ties ``test_mode`` and ``scan_en`` to 0 and leaves
 ``scan_in`` at 0. ``host_ready``, ``res_valid``, ``res_last``,
 ``ahb_hreadyout`` and ``ahb_hresp`` come from registers (gated low by
 ``rst_n`` where noted below) and never depend in the same cycle on an input of
-their interface. The one exception is ``ahb_hreadyout`` during ``hresetn``: it
-follows the inverted ``hresetn`` pin until the slave's synchronized reset has
-released, so it is high while the reset is asserted and low from the release
-until the second hclk edge after it. A transfer that starts in that time is held
-rather than lost (section Resets at the ports).
+their interface. ``ahb_hreadyout`` comes from its register through one
+inverter and the output buffer, as ``ahb_hresp`` does, so it changes only at a
+rising edge of hclk, during ``hresetn`` too (section Resets at the ports).
 
 Chain 3 is on ``hclk`` and its ``scan_out[3]`` stands on the west edge. In
 ``func`` the scan ports keep 40% of the period outside. Scan chains 0 to 3 hold
@@ -374,7 +372,8 @@ Port                While the reset is low            After the reset
 ``res_valid``       ``rst_n``: low from the moment    low until a pass has results
                     it falls
 ``res_last``        ``rst_n``: low                    high only with a flag word
-``ahb_hreadyout``   ``hresetn``: high                 as for any transfer
+``ahb_hreadyout``   ``hresetn``: high from the first  as for any transfer
+                    hclk edge, with the bus idle
 ``ahb_hresp``       ``hresetn``: low (OKAY)           as for any transfer
 ==================  ================================  ==============================
 
@@ -385,19 +384,35 @@ The testbench checks that ``host_ready`` and ``res_valid`` are low whenever
 after ``hresetn``.
 
 During ``hresetn`` the master must keep the bus idle, as AHB-Lite requires, and
-the slave ignores it. The slave's own reset ends at the second hclk edge after
-``hresetn`` rises, and ``ahb_hreadyout`` is low from the rise until that edge.
-A master may start in the first cycle after ``hresetn`` rises, and its transfer
-is served in one of two ways:
+the slave ignores it. ``ahb_hreadyout`` comes from an hclk register, so it
+changes only at a rising edge of hclk, never with ``hresetn`` alone. The slave's
+reset asserts as soon as ``hresetn`` falls, and ``ahb_hreadyout`` is high from
+the first hclk edge after the fall, or from the second if the fall meets the
+first. Until that edge it keeps the value it had, which is low if the reset
+came during a wait state.
 
-* When ``ahb_hready`` comes from this slave, the address phase is held by the
-  low ``ahb_hready`` at the second edge and taken at the third, as any other
-  transfer.
-* When ``ahb_hready`` comes from another slave or from the interconnect and is
-  high at the second edge, the slave takes the address phase there although
-  it is still in reset. ``ahb_hreadyout`` is then low in the cycle after that
-  edge, one wait state, and the transfer is served as usual from the third
-  edge on.
+The slave cannot tell an edge of its reset from the edge that ends it, because
+it reads only the synchronizer's output. An address phase offered while
+``hresetn`` is low, which AHB-Lite forbids, is therefore answered as one at
+that last edge would be: ``ahb_hreadyout`` is low in the next cycle and high
+again at the edge after it, and the transfer is dropped while the reset goes
+on. With the bus idle, ``ahb_hreadyout`` stays high through the whole reset.
+
+The slave's own reset ends at the second hclk edge after ``hresetn`` rises, and
+``ahb_hreadyout`` stays high until that edge. A master may start in the first
+cycle after ``hresetn`` rises, so that its address phase is at the second edge.
+It is served the same way whether ``ahb_hready`` comes from this slave or from
+another slave or the interconnect. The slave takes the address phase at the
+second edge although it is still in reset, ``ahb_hreadyout`` is low in the
+cycle after that edge (one wait state), and the transfer is served as usual
+from the third edge on. If ``ahb_hready`` is low at the second edge, the
+address phase is taken at a later edge as any other transfer.
+
+Release 1.1 differs here. Its ``ahb_hreadyout`` passed through a gate from the
+``hresetn`` pin, so it rose the moment ``hresetn`` fell and fell the moment it
+rose, and stayed low until the second edge. With ``ahb_hready`` from this slave,
+the first address phase after the reset was then held at the second edge and
+taken at the third without a wait state (Design review, R18).
 
 An address phase sampled while ``hresetn`` is low, or at the first edge after it
 rises, is ignored. If a request was crossing to the clk domain when ``hresetn``

@@ -131,11 +131,19 @@ stream and the result port go on undisturbed.
 No port accepts a transfer while the logic behind it is in reset. The one
 address phase that the AHB slave keeps is the one it samples at the last edge
 of its own reset, and it holds that transfer's data phase with a wait state
-until the reset has ended, then serves it. A master whose ``ahb_hready`` comes
-from another slave can therefore start in the first cycle after ``hresetn``
-rises (Design review, R23). The port values during and after each reset, and
-the outcome of an access in the first cycles after one, are given in the
-Interface, section Resets at the ports.
+until the reset has ended, then serves it. A master can therefore start in the
+first cycle after ``hresetn`` rises, whichever slave drives its ``ahb_hready``
+(Design review, R23). ``ahb_hreadyout`` comes from the slave's register alone,
+which is set at every hclk edge of the reset, so the port changes only at a
+rising edge of hclk and no path runs from ``hresetn`` to it. The port values
+during and after each reset, and the outcome of an access in the first cycles
+after one, are given in the Interface, section Resets at the ports.
+
+Release 1.2 brought the register in as an ECO of the routed top (Design review,
+R18). In release 1.1 a gate drove ``ahb_hreadyout`` high from the ``hresetn``
+pin during the reset and low until the slave's reset ended, so a transfer whose
+``ahb_hready`` came from this slave was taken one edge later, without the wait
+state.
 
 
 Units

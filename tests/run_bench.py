@@ -14,16 +14,17 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 
 
-def design_files():
-    design = json.loads((ROOT / "design.json").read_text())
+def design_files(design_path):
+    design = json.loads(design_path.read_text())
     files = []
     for pattern in design["files"]:
         found = sorted(glob.glob(str(ROOT / pattern)))
         if not found:
-            raise RuntimeError(f"design.json names {pattern}, which matches no file")
+            raise RuntimeError(f"{design_path.name} names {pattern}, which matches no file")
         files += found
     period = design["clocks"][0]["period_ns"]
-    return files, period
+    folders = sorted({str(Path(path).parent) for path in files}) + [str(ROOT / path) for path in design["inc"]]
+    return files, folders, period
 
 
 def kit_models(folder):
@@ -47,8 +48,8 @@ def kit_models(folder):
     return models, cells
 
 
-def build(bench, folder, jobs):
-    files, period = design_files()
+def build(design_path, bench, folder, jobs):
+    files, folders, period = design_files(design_path)
     models, cells = kit_models(folder / "models")
     command = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps"),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
@@ -57,7 +58,7 @@ def build(bench, folder, jobs):
                "--output-groups", str(jobs), "--output-split-cfuncs", "1000",
                "--build-jobs", str(jobs), "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1"]
     command += [f"-I{ROOT / path}" for path in bench.get("inc", [])]
-    command += [f"-I{ROOT / 'rtl'}"]
+    command += [f"-I{path}" for path in folders]
     command += files + models + [str(ROOT / path) for path in bench["files"]]
     for cell in cells:
         command += ["-v", cell]
@@ -107,7 +108,7 @@ def main():
         print("0 passed, 1 failed")
         return 1
     try:
-        program, period = build(bench, args.out, args.jobs)
+        program, period = build(args.design, bench, args.out, args.jobs)
     except (RuntimeError, OSError, KeyError) as problem:
         print(f"FAIL build: {problem}")
         print(f"0 passed, {len(runs)} failed")

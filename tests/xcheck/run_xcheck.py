@@ -28,14 +28,17 @@ class SetupError(Exception):
     pass
 
 
+DESIGN = os.path.join(ROOT, "design.json")
+
+
 def rtl_files():
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(DESIGN) as handle:
         patterns = json.load(handle)["files"]
     files = []
     for pattern in patterns:
         matched = sorted(glob.glob(os.path.join(ROOT, pattern)))
         if not matched:
-            raise SetupError(f"design.json names {pattern}, which matches no file")
+            raise SetupError(f"{DESIGN} names {pattern}, which matches no file")
         files.extend(matched)
     return files
 
@@ -137,7 +140,10 @@ def scope_path(scopes, handle_id):
 
 def flops_of(module):
     """Variables that the module's always_ff blocks assign."""
-    path = os.path.join(ROOT, "rtl", f"{module}.sv")
+    found = [path for path in rtl_files() if os.path.basename(path) == f"{module}.sv"]
+    if len(found) != 1:
+        raise SetupError(f"{DESIGN}: {len(found)} files named {module}.sv")
+    path = found[0]
     with open(path) as handle:
         text = re.sub(r"//[^\n]*", "", handle.read())
     names = []
@@ -225,13 +231,16 @@ def bench_verdict(code, output):
 
 
 def main():
+    global DESIGN
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "xcheck"))
+    parser.add_argument("--design", default=DESIGN, help="design file that names the RTL")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each simulation")
     parser.add_argument("--capture-cycles", type=int, nargs="+", default=[330, 520],
                         help="clk cycles from power-on at which the capture cycle is taken")
     args = parser.parse_args()
+    DESIGN = os.path.abspath(args.design)
 
     passed = 0
     failed = 0

@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+"""Patched copy of the RTL and testbench for the ECO, and a design file that names it."""
+
+import argparse
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+COPIED = ("rtl", "tb")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--patches", nargs="+", required=True, help="unified diffs for patch -p1, applied in order")
+    parser.add_argument("--out", required=True, help="folder of the copy, under the project's root")
+    parser.add_argument("--design", required=True, help="design file to write")
+    arguments = parser.parse_args()
+
+    # The build folder may be a link, so the copy is named by its path under the root
+    relative = Path(arguments.out)
+    if relative.is_absolute() or ".." in relative.parts:
+        sys.exit(f"eco_source: {relative} is not a path under the project's root")
+    out = ROOT / relative
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+    for folder in COPIED:
+        shutil.copytree(ROOT / folder, out / folder)
+
+    # Every hunk must apply exactly: no fuzz, no offset is taken silently
+    for patch in arguments.patches:
+        result = subprocess.run(["patch", "-p1", "--fuzz=0", "--no-backup-if-mismatch", "-d", str(out),
+                                 "-i", str((ROOT / patch).resolve())], capture_output=True, text=True)
+        sys.stdout.write(result.stdout)
+        if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
+            sys.exit(f"eco_source: {patch} does not apply cleanly:\n{result.stderr}")
+
+    design = json.loads((ROOT / "design.json").read_text())
+
+    def moved(path):
+        head = Path(path).parts[0]
+        return str(relative / path) if head in COPIED else path
+
+    design["files"] = [moved(path) for path in design["files"]]
+    design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+    design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
+    design["inc"] = [moved(path) for path in design["inc"]]
+    Path(arguments.design).parent.mkdir(parents=True, exist_ok=True)
+    Path(arguments.design).write_text(json.dumps(design, indent=2) + "\n")
+    print(f"eco_source: {len(arguments.patches)} patch(es) applied to a copy in {relative}, design file {arguments.design}")
+
+
+if __name__ == "__main__":
+    main()
