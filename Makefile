@@ -63,3 +63,4 @@ tile-signoff:
 -include mk/ci.mk
 -include mk/signoff.mk
 -include mk/handoff.mk
+-include mk/eco.mk

@@ -1,8 +1,8 @@
 # Continuous integration, run by .ci/run on a clean clone
 
-.PHONY: ci ci-model ci-units ci-bench ci-tile ci-early ci-floorplan equivalence
+.PHONY: ci ci-model ci-units ci-bench ci-tile ci-early ci-floorplan ci-eco equivalence
 
-ci: ci-model ci-units ci-bench ci-tile ci-early ci-floorplan
+ci: ci-model ci-units ci-bench ci-tile ci-early ci-floorplan ci-eco
 
 # Model, assembler and kernel
 ci-model:
@@ -27,6 +27,9 @@ ci-early: tile-place top-synth
 
 # Floorplan and scan targets of the placed tile
 ci-floorplan: check-floorplan
+
+# The ECO's patch applies to the frozen RTL and bench without fuzz. Its bench runs in make signoff.
+ci-eco: eco-source
 
 # Equivalence proofs of the mutants that no port shows, with the changes they must catch. They take about
 # twenty minutes one after another, so they run outside ci.

@@ -2,9 +2,9 @@
 
 HANDOFF          := build/handoff
 HANDOFF_TILE_RUN := build/signoff/tile
-HANDOFF_TOP_RUN  := build/signoff/forcepipe
+HANDOFF_TOP_RUN  := build/signoff/forcepipe_eco
 TILE_VIEWS_DIR   := build/tile/views
-TOP_VIEWS_DIR    := build/forcepipe/views
+TOP_VIEWS_DIR    := build/forcepipe/views_eco
 
 HANDOFF_WORK     := build/handoff_work
 
@@ -26,7 +26,7 @@ HANDOFF_FILES = \
   $(foreach corner,SS TT FF,tile:tile/tile_$(corner).spef:$(HANDOFF_TILE_RUN)/parasitics/$(corner).spef) \
   $(foreach mode,func shift,tile:tile/tile_$(mode).sdc:$(HANDOFF_TILE_RUN)/timing/$(mode)/SS/effective.sdc) \
   tile:tile/tile_vt_share.txt:$(SIGNOFF_OWN)/vt-share-tile.log \
-  forcepipe:forcepipe/forcepipe.gds:$(FORCEPIPE_RESULTS)/6_final.gds \
+  forcepipe:forcepipe/forcepipe.gds:$(ECO_RESULTS)/6_final.gds \
   forcepipe:forcepipe/forcepipe.lef:$(TOP_VIEWS_DIR)/forcepipe.lef \
   $(foreach side,late early,$(foreach corner,SS:slow TT:typical FF:fast,\
     forcepipe:forcepipe/forcepipe_$(firstword $(subst :, ,$(corner)))_$(side).lib:$(TOP_VIEWS_DIR)/forcepipe_$(lastword $(subst :, ,$(corner)))_$(side).lib)) \

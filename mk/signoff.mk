@@ -1,11 +1,13 @@
-# Sign-off of both levels from a clean checkout, and the project's own checks on the final databases
+# Sign-off of the tile and of the top's ECO from a clean checkout, and the project's own checks on
+# the final databases
 
 SIGNOFF_OWN    := build/signoff/own
 SIGNOFF_ARGS   ?=
 TILE_FINAL_ODB  = $(TILE_RESULTS)/6_final.odb
-TOP_FINAL_ODB   = $(FORCEPIPE_RESULTS)/6_final.odb
+TOP_FINAL_ODB   = $(ECO_RESULTS)/6_final.odb
+TOP_SIGNOFF_RUN = build/signoff/forcepipe_eco
 
-OWN_CHECKS := xcheck scan-shift vt-share-tile vt-share-forcepipe layout-figures flat-timing ir-budget
+OWN_CHECKS := xcheck scan-shift vt-share-tile vt-share-forcepipe layout-figures flat-timing ir-budget port-paths
 
 .PHONY: signoff signoff-tile signoff-forcepipe own-checks $(addprefix own-,$(OWN_CHECKS))
 
@@ -29,7 +31,7 @@ signoff:
 	for step in signoff-forcepipe own-checks; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	for level in tile forcepipe; do \
+	for level in tile forcepipe_eco; do \
 	  report=build/signoff/$$level/report.json; \
 	  if [ -f $$report ]; then echo "$$level: $$(grep -o '"verdict": *"[A-Z]*"' $$report)"; else echo "$$level: no sign-off report"; fi; \
 	done | tee -a $(SIGNOFF_LOG); \
@@ -38,9 +40,10 @@ signoff:
 	echo "make signoff: every step passed" | tee -a $(SIGNOFF_LOG)
 
 # Layouts to GDS. The top's stages after placement each start from the database of the stage
-# before, so they are called in flow order.
+# before, so they are called in flow order. The released top is built as release 1.1 built it, and
+# its ECO round and views follow.
 SIGNOFF_BUILD_TILE := tile-final tile-views
-SIGNOFF_BUILD_TOP  := top-tile-views top-place top-cts top-grt top-route top-eco top-final top-views
+SIGNOFF_BUILD_TOP  := top-tile-views top-place top-cts top-grt top-route top-eco top-final eco-route eco-final eco-views
 
 .PHONY: signoff-build signoff-build-tile signoff-build-top
 
@@ -57,7 +60,7 @@ signoff-tile:
 	signoff run signoff/tile.toml --record -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-forcepipe:
-	signoff run signoff/forcepipe.toml --record -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/forcepipe_eco.toml --record -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS)
 
 # The top's run is most of the time of make signoff, and nothing else runs beside it
 SIGNOFF_TOP_JOBS ?= 13
@@ -74,7 +77,7 @@ own-checks:
 OWN_LOGGED = mkdir -p $(SIGNOFF_OWN) && set -o pipefail &&
 
 own-xcheck:
-	$(OWN_LOGGED) python3 tests/xcheck/run_xcheck.py 2>&1 | tee $(SIGNOFF_OWN)/xcheck.log
+	$(OWN_LOGGED) python3 tests/xcheck/run_xcheck.py --design $(ECO_DESIGN) 2>&1 | tee $(SIGNOFF_OWN)/xcheck.log
 
 own-scan-shift:
 	$(OWN_LOGGED) python3 tests/scan/run_scan_shift.py --levels tile forcepipe \
@@ -93,7 +96,16 @@ own-layout-figures:
 
 # Both modes at SS and FF, from the sign-off runs' netlists and parasitics
 own-flat-timing:
-	$(OWN_LOGGED) python3 scripts/flat_timing.py --modes func shift --corners SS FF --jobs 2 --threads 4 2>&1 | tee $(SIGNOFF_OWN)/flat-timing.log
+	$(OWN_LOGGED) python3 scripts/flat_timing.py --top-run $(TOP_SIGNOFF_RUN) --modes func shift --corners SS FF --jobs 2 --threads 4 \
+	  2>&1 | tee $(SIGNOFF_OWN)/flat-timing.log
 
 own-ir-budget:
-	$(OWN_LOGGED) python3 scripts/ir_budget.py 2>&1 | tee $(SIGNOFF_OWN)/ir-budget.log
+	$(OWN_LOGGED) python3 scripts/ir_budget.py --top-report $(TOP_SIGNOFF_RUN)/report.json 2>&1 | tee $(SIGNOFF_OWN)/ir-budget.log
+
+# Combinational paths from input to output ports, on each level's sign-off netlist in func. Both
+# levels run even when the first fails.
+own-port-paths:
+	$(OWN_LOGGED) { status=0; for level in tile forcepipe; do \
+	  netlist=build/signoff/tile/layout/final.v; [ $$level = tile ] || netlist=$(TOP_SIGNOFF_RUN)/layout/final.v; \
+	  python3 scripts/port_paths.py --level $$level --netlist $$netlist --tile-lib $(FORCEPIPE_TILE_VIEWS)/tile_slow.lib || status=1; \
+	done; exit $$status; } 2>&1 | tee $(SIGNOFF_OWN)/port-paths.log

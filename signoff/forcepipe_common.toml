@@ -1,0 +1,95 @@
+# Top of the force pipeline: sign-off settings shared by the released top and its ECO
+# (signoff/forcepipe.toml and signoff/forcepipe_eco.toml)
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/forcepipe.sdc", "flow/constraints/forcepipe_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/forcepipe.sdc", "flow/constraints/forcepipe_scan.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# The hardened tile, from its own flow; its views are written one corner to a session
+[[macro]]
+name = "tile"
+lef = "build/forcepipe/tile_views/tile.lef"
+gds = "build/tile/results/asap7/tile/base/6_final.gds"
+lib = { slow = "build/forcepipe/tile_views/tile_slow.lib", typical = "build/forcepipe/tile_views/tile_typical.lib", fast = "build/forcepipe/tile_views/tile_fast.lib" }
+
+# Scan ports in func are held by case analysis; the tester's side takes 40% of the period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# In shift every port keeps at least the functional budgets of the host stream and results
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.5]
+
+[[rebuilt]]
+committed = "signoff/forcepipe_bumps.toml"
+built = "build/forcepipe/power_sources.toml"
+
+# Clock-domain crossings: one four-phase handshake between hclk and clk, and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_crossing.request", "u_clk_crossing.acknowledge"]
+reason = "request and acknowledge of the four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_clk_reset_sync.stage1_n", "u_clk_reset_sync.stage2_n", "u_clk_crossing.u_clk_reset_sync.stage1_n", "u_clk_crossing.u_clk_reset_sync.stage2_n"]
+reason = "rst_n asserts asynchronously and is released through its synchronizer in clk, and again in hclk so that the AHB side sees the clk domain in reset"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["hresetn"]
+to = ["u_hclk_reset_sync.stage1_n", "u_hclk_reset_sync.stage2_n"]
+reason = "hresetn asserts asynchronously and is released through its synchronizer in hclk"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "hresetn", "u_clk_crossing.command_op"]
+reason = "in test mode the reset synchronizers pass the ports through, so the tester drives both resets as synchronous inputs, and both clocks run from one tester clock at 100 MHz"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.g_staging[*].value", "u_ahb_slave.stage_eps2"]
+to = ["u_pass_queue.g_entry[*].*"]
+reason = "the descriptor is held in hclk staging registers while START crosses; the clk side copies it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_clk_crossing.command_op", "u_clk_crossing.command_addr", "u_clk_crossing.command_data"]
+reason = "command registers without reset, held while the request crosses and read only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_clk_crossing.response_error_hold", "u_clk_crossing.response_data_hold"]
+reason = "response registers held in clk until the acknowledge has crossed, read in hclk only on the synchronized acknowledge"
+
+# HTRANS[0] tells SEQ from NONSEQ; a slave that takes every transfer alone does not need it
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite HTRANS[0] separates sequential from non-sequential transfers, which this slave treats alike"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops become scan flops after the floorplan and its chains are stitched after global placement"
