@@ -240,15 +240,22 @@ and the pin counts on the tile edge and on the top's west and east edges.
    * - R18
      - ``ahb_hreadyout`` follows the inverted ``hresetn`` pin until the slave's
        synchronized reset releases, so the port has a combinational path from
-       an asynchronous input.
+       an asynchronous input, and a glitch on ``hresetn`` reaches the
+       interconnect's HREADY multiplexer.
      - minor
-     - Kept, because a transfer in the two cycles after the release is held
-       instead of lost. A register cannot tell those cycles from the reset
-       itself without reading the first flop of the ``hresetn`` synchronizer
-       as data, which is the hazard of R20. The path is bounded by the reset's
-       ``set_max_delay``.
-     - Scenario ``ahb_first_cycle_after_reset`` of the top-level
-       testbench.
+     - Fixed in release 1.2 by an ECO of the routed top. ``ahb_hreadyout``
+       comes from its register alone, which every hclk edge of the slave's
+       reset sets. The register needs no view of the synchronizer's first
+       flop: it stays high until the edge that ends the reset, and the slave
+       takes an address phase at that edge into its held state with one wait
+       state, whichever slave drives ``ahb_hready``. Release 1.1 kept the
+       gate, bounded by the reset's ``set_max_delay``.
+     - Scenarios ``ahb_first_cycle_after_reset``, ``reset_ahb`` and
+       ``hresetn_start_sweep`` of the ECO's testbench, whose assertion that
+       ``ahb_hreadyout`` changes only at a rising hclk edge fails on release
+       1.1's RTL. The port-path check (``make own-port-paths``) finds no path
+       from an input to an output of the ECO's netlist and finds ``hresetn``
+       to ``ahb_hreadyout`` in release 1.1's.
    * - R19
      - The one-lane tile holds the same four-stage arithmetic for one lane, so
        the block delivers 8 interactions per 48 cycles instead of 16. The

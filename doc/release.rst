@@ -9,7 +9,7 @@ times, and the top ``forcepipe`` with its spine, nine SRAMs and two clocks (``cl
 Release 1.1
 ===========
 
-Release 1.1 is commit 2cb64da (tag ``release-1.1``). It corrects the hand-off timing views
+Release 1.1 is commit 2cb64da. It corrects the hand-off timing views
 and changes nothing in the design. Its databases are those of release 1.0, from run ``rebuild-3``.
 
 Release 1.0 shipped one Liberty view a corner, whose outputs had the clock-to-output of their
@@ -98,7 +98,7 @@ port arcs of the timing views       tile within 1.2 ps of its netlist, top withi
 Release 1.0
 ===========
 
-Release 1.0 is commit 09cd2ef (tag ``release-1.0``). A clean checkout of it rebuilds both levels to GDS with ``make signoff`` in about four hours
+Release 1.0 is commit 09cd2ef. A clean checkout of it rebuilds both levels to GDS with ``make signoff`` in about four hours
 (run ``rebuild-3``, 240 minutes on 15 cores). On those databases both levels pass ``signoff
 run`` and ``signoff run --release``, and every check of the project's own passes.
 

@@ -1,8 +1,8 @@
 Release 1.1: signoff run --release on both levels
 =================================================
 
-``signoff run signoff/LEVEL.toml --release`` ran on both levels at commit 2cb64da (tag
-``release-1.1``), in a clean worktree of that commit whose build folder holds the databases of
+``signoff run signoff/LEVEL.toml --release`` ran on both levels at commit 2cb64da, in a clean
+worktree of that commit whose build folder holds the databases of
 run ``rebuild-3`` (their SHA-256 in record ``handoff-1.1``), each with its own output folder. The
 tile's ran with ``-j 3`` and the top's with ``-j 8``, side by side, while the view check and a CI
 run shared the machine. Both pass, and ``record`` compares each figure with ``runs/signoff.csv``

@@ -10,7 +10,7 @@ microcode arrive over a 32-bit AHB-Lite port on its own clock.
 
 ![The routed top, M4 to M7: tiles in two rows, the spine with the j-buffers between them](runs/forcepipe-final.png)
 
-Release 1.1 is commit 2cb64da (tag `release-1.1`). It corrects the hand-off timing views and
+Release 1.1 is commit 2cb64da. It corrects the hand-off timing views and
 changes nothing in the design: each level now ships a late and an early Liberty view at SS, TT
 and FF, so that the chip can time setup and hold at every port, and `make check-views` judges
 every arc of both levels against their netlists and extractions at all three corners (record
@@ -20,7 +20,7 @@ passes on both levels on them again (record `release-1.1`). `make signoff` has n
 from a clean checkout of release 1.1. The commits after 2cb64da change only documents and
 records. The release note is `doc/release.rst`.
 
-Release 1.0 is commit 09cd2ef (tag `release-1.0`). From a clean checkout of it, `make signoff` rebuilt both levels to
+Release 1.0 is commit 09cd2ef. From a clean checkout of it, `make signoff` rebuilt both levels to
 GDS in one command (run `rebuild-3`, 240 minutes). Both levels pass sign-off (SIGNOFF PASS) on
 those databases, and every own check passes, with the Vt mix met, the tile at 58.5% utilization
 and both area goals met. `signoff run --release` passes on both levels on the same databases
