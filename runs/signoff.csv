@@ -15,6 +15,22 @@ forcepipe,setup_slack_ns,0.042325
 forcepipe,synth_cells,32839
 forcepipe,timed_endpoints,39556
 forcepipe,wire_length_um,490589
+forcepipe_eco,bench_lane_cycles_per_interaction,48
+forcepipe_eco,bench_pass_overhead_cycles,131.3
+forcepipe_eco,bench_sustained_interactions_per_second,1.25179e+08
+forcepipe_eco,cell_area_um2,5392.65
+forcepipe_eco,core_area_um2,94482
+forcepipe_eco,die_area_um2,94482
+forcepipe_eco,excepted_endpoints,27292
+forcepipe_eco,exceptions,11
+forcepipe_eco,hold_slack_ns,0.009615
+forcepipe_eco,max_delays_ns,13.75
+forcepipe_eco,period_ns,1.25
+forcepipe_eco,power_mw,99.8616
+forcepipe_eco,setup_slack_ns,0.044154
+forcepipe_eco,synth_cells,32765
+forcepipe_eco,timed_endpoints,39556
+forcepipe_eco,wire_length_um,490594
 tile,bench_lane_cycles_per_interaction,48
 tile,bench_pass_overhead_cycles,131.3
 tile,bench_sustained_interactions_per_second,1.25179e+08
