@@ -22,9 +22,7 @@ $(ECO_DESIGN): $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv) scripts/e
 eco-source: $(ECO_DESIGN)
 
 # Synthesis of the patched RTL, by the top's own synthesis settings. It runs inside the copy, so
-# that the source names in the netlist read as the frozen design's (rtl/NAME.sv). Those names
-# order Yosys's work: from the project's root, one unchanged reduction column came out mapped
-# another way.
+# that the source names in the netlist read as the frozen design's (rtl/NAME.sv).
 eco-synth: $(ECO_DESIGN) $(FORCEPIPE_BUILD)/forcepipe_flow.sdc
 	cd $(realpath $(ECO_SOURCE)) && $(ECO_ORFS) VERILOG_FILES='$(foreach file,$(ECO_VERILOG_FILES),$(realpath $(file)))' synth
 

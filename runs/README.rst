@@ -197,3 +197,30 @@ before the clock tree are with ideal clocks.
      -
      -
      - databases of ``rebuild-3``, unchanged
+   * - ``eco-1``
+     - forcepipe
+     - functional ECO on the database of ``rebuild-3``: routed clean, but the scan input buffers landed 16 um from their pins; not signed off
+     -
+     -
+     -
+     -
+     - 0 after 4 passes
+     - 94,482 um2, unchanged
+   * - ``eco-2``
+     - forcepipe
+     - functional ECO on the database of ``rebuild-3``, whole sign-off run as ``forcepipe_eco``: 30 passed, frozen failed on its except list alone and passed on its own run after the list was fixed; own checks pass
+     - +44.2 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0 after 3 passes
+     - 94,482 um2, unchanged; 5 cells added, 2 removed, 14 nets rerouted
+   * - ``views-1.2``
+     - forcepipe
+     - timing views of ``eco-2``, hand-off and view check 17 of 17
+     -
+     -
+     -
+     -
+     -
+     - database of ``eco-2``
