@@ -6,6 +6,38 @@ The forcepipe block holds eight one-lane FP32 tiles, hardened once as ``tile`` a
 times, and the top ``forcepipe`` with its spine, nine SRAMs and two clocks (``clk`` at 800 MHz,
 ``hclk`` at 400 MHz), in ASAP7. The RTL is frozen at commit b018a4b.
 
+Release 1.2
+===========
+
+Release 1.2 is commit eecc626. It is a functional ECO of the top on the routed database of
+release 1.1, made by the rules for an ECO of a frozen design: ``rtl/``, ``tb/``, the tile and the
+released top's flow and constraints stay those of release 1.1, so that make still rebuilds its
+databases, and the change is applied to a copy and to the released database.
+
+* ``ahb_hreadyout`` comes from the AHB slave's register alone, through one inverter and the
+  output buffer as ``ahb_hresp`` does. In release 1.1 a gate drove it from the ``hresetn`` pin,
+  so the top had a path from an asynchronous input to an output (Design review, R18). The port
+  now changes only at a rising hclk edge. It is high from the first hclk edge of an
+  ``hresetn`` reset, and an access that a master starts in the first cycle after the reset is
+  held with one wait state and served, whichever slave drives ``ahb_hready``. The Interface,
+  section Resets at the ports, gives the cycles and how release 1.1 differed.
+* ``scan_in[8]`` to ``scan_in[11]`` have a BUFx4f beside their pins. Their nets ran 110 um to
+  the first buffer, so the views' lumped pins and the extraction differed by up to 4.9 ps.
+* ``eco/hreadyout_register.patch`` and ``eco/hreadyout_bench.patch`` change the RTL and the
+  testbench. The bench asserts that ``ahb_hreadyout`` changes only at a rising hclk edge, which
+  release 1.1's RTL fails in scenarios ``reset_ahb`` and ``hresetn_start_sweep``.
+* ``make eco-route`` synthesises the patched copy, copies the changed output's cone into the
+  released database, sweeps the old gates, places the new cells with every other cell locked
+  and routes the changed nets again. ``signoff/forcepipe_eco.toml`` signs the result off with
+  the released top's limits and a ``[frozen]`` table that keeps its ports, pins, pin order,
+  outline, placement and clock tree.
+* ``make own-port-paths`` finds every path from an input port to an output port of a level's
+  netlist. It finds ``hresetn`` to ``ahb_hreadyout`` on release 1.1's top and none on the ECO's.
+
+The top's figures after the ECO are release 1.1's within 2 ps (run ``eco-2``, record
+``eco-1.2``). ``signoff run --release`` passes on the tile and on ``forcepipe_eco`` at the
+release commit (record ``release-1.2``).
+
 Release 1.1
 ===========
 
@@ -42,9 +74,9 @@ release 1.1.
 What the release holds
 ======================
 
-The views of the hand-off come from ``make handoff`` at the release commit on the databases of
-run ``rebuild-3``, with the timing views of run ``views-1.1``. The manifest lists each file with
-its source and SHA-256.
+The views of release 1.2's hand-off come from ``make handoff`` on the tile's database of run
+``rebuild-3`` and the top's of run ``eco-2``, with the tile's timing views of run ``views-1.1``
+and the top's of run ``views-1.2``. The manifest lists each file with its source and SHA-256.
 
 ==============================  ==========================================================
 View                            Contents
@@ -67,13 +99,15 @@ Reports                         Vt shares of both levels, static IR drop per rai
 Figures at release
 ==================
 
-Releases 1.0 and 1.1 have the same databases, so they have the same figures. Every figure
-comes from run ``rebuild-3`` unless a run is named.
+Releases 1.0 and 1.1 have the same databases, so they have the same figures. Release 1.2 has
+the tile of both and the top after its ECO. Every figure comes from run ``eco-2`` for the top and
+from run ``rebuild-3`` for the tile, unless a run is named.
 
 ==================================  ====================================================
 Item                                Result
 ==================================  ====================================================
-setup at SS, extracted              tile +17.2 ps, top +42.3 ps, flat +17.2 ps
+setup at SS, extracted              tile +17.2 ps, top +44.2 ps (+42.3 ps before the
+                                    ECO), flat +17.2 ps
 hold at FF, extracted               tile +15.2 ps, top +9.6 ps, flat +9.6 ps
 tile control inputs at FF           ``ucode`` 27.6 ps after the tile's mean clock
                                     arrival, against 25 ps
@@ -89,9 +123,12 @@ power at SS on the workload         99.9 mW, of which 30.1 mW in the tiles
                                     and 63.6 mW in the SRAMs
 port-register skew of ``clk``       47.1 ps at FF (limit 62.5 ps)
 port arcs of the timing views       tile within 1.2 ps of its netlist, top within
-                                    1.6 ps and ``scan_in[8]`` to ``scan_in[11]``
-                                    within 4.9 ps, late and early at SS, TT and FF
-                                    (run ``views-1.1``)
+                                    1.6 ps, late and early at SS, TT and FF (run
+                                    ``views-1.2``; ``scan_in[8]`` to ``scan_in[11]``
+                                    within 4.9 ps before the ECO)
+paths from input to output ports    none (``hresetn`` to ``ahb_hreadyout`` before the
+                                    ECO)
+cells of the ECO                    5 added, 2 removed, 14 nets routed again
 ==================================  ====================================================
 
 
@@ -110,13 +147,16 @@ Known weaknesses
   front of the pins that come too early. The clock tree alone lands the tiles from 10.8 ps
   before to 12.7 ps after their goals.
 * The views carry no on-chip variation, so the chip applies its own 5%, and they list VDD and
-  VSS as plain pins. Their input arcs are exact for a BUFx2 driver. On ``scan_in[8]`` to
-  ``scan_in[11]`` the views' hold requirement is up to 4.9 ps smaller than sign-off's netlist
-  gives at SS, so the chip should keep 5 ps of extra hold margin there.
+  VSS as plain pins. Their input arcs are exact for a BUFx2 driver. Releases 1.0 and 1.1 asked
+  for 5 ps of extra hold margin on ``scan_in[8]`` to ``scan_in[11]``, which release 1.2 no
+  longer needs.
 * The views are written with ``test_mode`` at 0, so the scan test's pass-through of the resets
   is in no view.
 * Sign-off's DRC ran on a sample of windows (the top's 194 of 968, the tile's 36 of 70).
-* ``ahb_hreadyout`` is combinational from ``hresetn`` during the reset (Design review, R18).
+* ``ahb_hreadyout`` was combinational from ``hresetn`` during the reset in releases 1.0 and 1.1
+  (Design review, R18). In release 1.2 it is high from the first hclk edge of the reset, or the
+  second if the fall of ``hresetn`` meets the first, and an address phase that a master offers
+  during the reset, which AHB-Lite forbids, pulls it low for one cycle.
 * The SRAMs are timed from their typical views with 10% of derate. Sign-off adds each SRAM's
   ``macro_mw`` (the specification's 5 or 3 mW) to its Liberty power, as the key is documented
   (``signoff help layout``, section power), and the static IR analysis runs at that same power

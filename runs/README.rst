@@ -224,3 +224,12 @@ before the clock tree are with ideal clocks.
      -
      -
      - database of ``eco-2``
+   * - ``release-1.2``
+     - both
+     - ``--release`` at eecc626 on the tile of ``rebuild-3`` and the top of ``eco-2``: SIGNOFF PASS, tile 28 checks, ``forcepipe_eco`` 32
+     - +44.2 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0
+     - databases of ``rebuild-3`` and ``eco-2``, unchanged

@@ -8,7 +8,18 @@ the top (module `forcepipe`) feeds them from eight j-buffers, sums their partial
 fixed point and sends the results out on a 64-bit stream. Configuration, the i-particle and the
 microcode arrive over a 32-bit AHB-Lite port on its own clock.
 
-![The routed top, M4 to M7: tiles in two rows, the spine with the j-buffers between them](runs/forcepipe-final.png)
+![The routed top after the ECO of release 1.2 (run eco-2), M4 to M7: tiles in two rows, the spine with the j-buffers between them](runs/forcepipe-final.png)
+
+Release 1.2 is commit eecc626, a functional ECO of the top on the routed database of release 1.1.
+`ahb_hreadyout` now comes from its hclk register alone, so the top has no path from an input to
+an output and the port changes only at a rising hclk edge (design review, R18). A buffer beside
+each of `scan_in[8]` to `scan_in[11]` brings the views of those inputs within 1 ps of sign-off's
+netlist. The RTL and bench change is a patch in `eco/` that make applies to a copy, so `rtl/`,
+`tb/`, the tile and the released top's flow are those of release 1.1, and `make eco-route`
+rebuilds the change on the released database: one inverter and four buffers added, two gates
+removed, 14 nets routed again, with every other cell, the pins, the outline and the clock tree
+unchanged (sign-off's frozen check). The ECO'd top passes sign-off as `forcepipe_eco` (run
+`eco-2`), and the hand-off delivers it. The release note is `doc/release.rst`.
 
 Release 1.1 is commit 2cb64da. It corrects the hand-off timing views and
 changes nothing in the design: each level now ships a late and an early Liberty view at SS, TT
@@ -16,9 +27,7 @@ and FF, so that the chip can time setup and hold at every port, and `make check-
 every arc of both levels against their netlists and extractions at all three corners (record
 `handoff-1.1`). The databases are those of release 1.0: the views that the top's flow reads are
 byte for byte those of run `rebuild-3`, so its databases stand, and `signoff run --release`
-passes on both levels on them again (record `release-1.1`). `make signoff` has not been run
-from a clean checkout of release 1.1. The commits after 2cb64da change only documents and
-records. The release note is `doc/release.rst`.
+passes on both levels on them again (record `release-1.1`).
 
 Release 1.0 is commit 09cd2ef. From a clean checkout of it, `make signoff` rebuilt both levels to
 GDS in one command (run `rebuild-3`, 240 minutes). Both levels pass sign-off (SIGNOFF PASS) on
@@ -33,55 +42,71 @@ remain are listed below.
 Each row names the run that made its figure and the commit that the run was built from, and
 `runs/` describes the runs. Run `rebuild-3` is `make signoff` from a clean checkout: both levels
 built to GDS, signed off with `--record` and checked by the project's own scripts, in one command
-(record `rebuild-3`).
+(record `rebuild-3`). Run `eco-2` is the top's ECO of release 1.2 on that database, signed off
+as `forcepipe_eco` and checked by the same scripts (record `eco-1.2`). The tile's rows are
+release 1.1's, since the ECO leaves the tile unchanged.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
 | Clock `clk` | 800 MHz (1.25 ns) | tile: +17.2 ps setup at SS, +15.2 ps hold at FF, both modes, extracted parasitics | rebuild-3 | 09cd2ef |
-| | | top: +42.3 ps setup at SS, +9.6 ps hold at FF, both modes, extracted parasitics, tiles by their views | rebuild-3 | 09cd2ef |
-| | | flat, both netlists and every tile copy's parasitics: +17.2 ps setup at SS, +9.6 ps hold at FF, both modes; between tile and top +14.8 ps hold at FF | rebuild-3 | 09cd2ef |
-| Tile control inputs | at least 25 ps after the tile's mean clock arrival at FF (tile SDC) | `ucode` 27.6 ps (`u_tile_2`), `jword` 40.4 ps, `rst_n` 70.0 ps; hold there +56.5 ps or more | rebuild-3 | 09cd2ef |
+| | | top: +44.2 ps setup at SS, +9.6 ps hold at FF, both modes, extracted parasitics, tiles by their views | eco-2 | eecc626 |
+| | | flat, both netlists and every tile copy's parasitics: +17.2 ps setup at SS, +9.6 ps hold at FF, both modes; between tile and top +14.8 ps hold at FF | eco-2 | eecc626 |
+| Tile control inputs | at least 25 ps after the tile's mean clock arrival at FF (tile SDC) | `ucode` 27.6 ps (`u_tile_2`), `jword` 40.4 ps, `rst_n` 70.0 ps; hold there +56.5 ps or more | eco-2 | eecc626 |
 | Kernel rate | at most 48 cycles per interaction per lane | 48.000 | bench workload run in sign-off | 09cd2ef |
 | Sustained rate over 336-record passes | (reported) | 125.2 million interactions per second, 131.3 cycles of overhead per pass | bench workload run in sign-off | 09cd2ef |
-| Bench on RTL | every run passes; coverage 90% | 12 of 12 runs; coverage passes (top 98.91% of lines, 97.78% of branches; tile 99.65% and 99.18%) | rebuild-3 | 09cd2ef |
-| Mutants | 85% and 70% | top: 30 of 30 and 20 of 20 caught (sign-off set two aside by its rule and drew others); tile: 30 of 30 and 15 of 20, the five survivors proved equivalent under the interface (`make equivalence`) | rebuild-3, equivalence-1 | 09cd2ef, 82f7f19 |
+| Bench on RTL | every run passes; coverage 90% | patched RTL and bench: 12 of 12 runs, top 98.91% of lines, 97.77% of branches; tile 99.65% and 99.18% (release 1.1) | eco-2, rebuild-3 | eecc626, 09cd2ef |
+| Mutants | 85% and 70% | top on the patched RTL: 30 of 30 and 19 of 20 caught, the survivor (`frontend_load` stuck at 1) proved equivalent under the interface; tile: 30 of 30 and 15 of 20, the five survivors proved equivalent under the interface (`make equivalence`) | eco-2, rebuild-3, equivalence-1 | eecc626, 09cd2ef, 82f7f19 |
 | Tile size | 28,000 cells planned, 1 or 2 lanes | 20,514 cells at one lane after synthesis (38,649 at two), 20,856 in the final database (taps and fill left out) | tile-synth-lanes, rebuild-3 | 09cd2ef |
-| Top size | 16,000 cells planned | 32,839 cells after synthesis, 36,357 in the final database (taps and fill left out) | rebuild-3 | 09cd2ef |
+| Top size | 16,000 cells planned | 32,765 cells after synthesis of the patched RTL, 36,360 in the final database (taps and fill left out) | eco-2 | eecc626 |
 | Tile utilization | 58% | 58.5% of the core in the final database (3,189 um2 of cells, sign-off), 58.9% with taps (own check, within 1 point) | rebuild-3 | 09cd2ef |
 | Tile outline | 1.5 : 1, pins on one long edge; goal at most 5,900 um2 | 93.15 x 62.10 um (5,785 um2), all 268 pins on the north edge | rebuild-3 | 09cd2ef |
 | Top outline and channels | 2 : 1, channels at most 12 um; goal at most 97,000 um2 | 434.70 x 217.35 um (94,482 um2), channels 11.83 um, spine 93.15 um | rebuild-3 | 09cd2ef |
 | Vt mix, each level | SLVT at most 35%, RVT at least 30% | tile 1.49% SLVT, 98.25% RVT; top 20.39% SLVT, 67.80% RVT | rebuild-3 | 09cd2ef |
 | Tile clock tree | latency and skew as low as the kit allows | mean arrival 213.2 ps at SS, 155.9 at TT, 123.0 at FF (sign-off); port-register skew 9.5 ps at SS, 6.5 ps at FF; clock slew 48.0 ps at TT | rebuild-3 | 09cd2ef |
-| Top clock tree | balanced to the tiles (R12), SRAM hold (R13) | mean `clk` arrival 635.3 ps at SS, 391.6 ps at FF; tile pins -10.8 to +12.7 ps from their goals at the tree stage; port-register skew of `clk` 42.3 ps at SS, 47.1 ps at FF (limit 62.5); clock slew 34.6 ps at TT | rebuild-3 | 09cd2ef |
-| Static IR drop | 3% per rail (0.75% tile, 2.25% top) | tile 0.11% on VDD and 0.09% on VSS; top 0.90% on VDD and 1.36% on VSS; sum 1.01% on VDD and 1.46% on VSS | rebuild-3 | 09cd2ef |
-| Slew, load, fanout | the kit's limits | tile and top pass (top: 0 pins over, worst 302.3 ps against 320) | rebuild-3 | 09cd2ef |
-| DRC, LVS, antennas | clean | tile and top: DRC (tile 36 of 70 windows, top 194 of 968) and LVS pass, the top's route clean after 8 iterations and after the ECO; no antenna rules in the kit | rebuild-3 | 09cd2ef |
-| Power | (reported) | tile 3.77 mW at SS on the workload; top 99.9 mW at SS on the workload, of which 93.7 mW in the macros: 30.1 mW in the eight tiles (each by its own run) and 63.6 mW in the nine SRAMs (20.6 mW from their Liberty and 43.0 mW from the specification's 5 and 3 mW each) | rebuild-3 | 09cd2ef |
-| Hand-off views | late and early arcs of every port of both levels within 5 ps of their netlists at SS, TT and FF | tile: 1,052 arcs a corner within 1.2 ps; top: 1,247 a corner within 1.6 ps, `scan_in[8]` to `scan_in[11]` within 4.9 ps; every view read with the kit's libraries alone; both damaged views caught (`make check-views`, 17 of 17) | views-1.1 | 2cb64da |
+| Top clock tree | balanced to the tiles (R12), SRAM hold (R13) | mean `clk` arrival 635.3 ps at SS, 391.6 ps at FF; tile pins -10.8 to +12.7 ps from their goals at the tree stage; port-register skew of `clk` 42.2 ps at SS, 47.1 ps at FF (limit 62.5); clock slew 34.6 ps at TT | rebuild-3, eco-2 | 09cd2ef, eecc626 |
+| Static IR drop | 3% per rail (0.75% tile, 2.25% top) | tile 0.11% on VDD and 0.09% on VSS; top 0.90% on VDD and 1.36% on VSS; sum 1.01% on VDD and 1.46% on VSS | eco-2 | eecc626 |
+| Slew, load, fanout | the kit's limits | tile and top pass (top: 0 pins over, worst 302.3 ps against 320) | eco-2 | eecc626 |
+| DRC, LVS, antennas | clean | tile and top: DRC (tile 36 of 70 windows, top 194 of 968) and LVS pass, the top's route clean after 8 iterations, after its timing ECO and after the functional ECO (3 passes); no antenna rules in the kit | rebuild-3, eco-2 | 09cd2ef, eecc626 |
+| Power | (reported) | tile 3.77 mW at SS on the workload; top 99.9 mW at SS on the workload, of which 93.7 mW in the macros: 30.1 mW in the eight tiles (each by its own run) and 63.6 mW in the nine SRAMs (20.6 mW from their Liberty and 43.0 mW from the specification's 5 and 3 mW each) | eco-2 | eecc626 |
+| Hand-off views | late and early arcs of every port of both levels within 5 ps of their netlists at SS, TT and FF | tile: 1,052 arcs a corner within 1.2 ps; top: 1,246 a corner within 1.6 ps, `scan_in[8]` to `scan_in[11]` too; every view read with the kit's libraries alone; both damaged views caught (`make check-views`, 17 of 17) | views-1.2 | eecc626 |
+| Paths from input to output ports | none (AHB outputs from registers) | none on either level's netlist (`make own-port-paths`); release 1.1's top had `hresetn` to `ahb_hreadyout` | eco-2 | eecc626 |
+| ECO of release 1.2 | only the patch's cells change; goals 5 cells added, 2 removed, 39 nets rerouted at most | frozen passes (ports, pins, pin order, outline, placement, clock tree); 5 added, 2 removed, 14 nets rerouted | eco-2 | eecc626 |
 
 ## Verification
 
 - `make ci` is the test command: model, assembler and kernel tests, the bit-exact unit benches of the
   arithmetic and of the tile, `signoff run` on the sources and bench with coverage and mutants, the tile flow
-  through global placement, `signoff run --early` on both levels and the floorplan check.
+  through global placement, `signoff run --early` on both levels, the floorplan check and a check
+  that the ECO's patches apply without fuzz. Its bench runs are those of `signoff/forcepipe.toml`,
+  the released RTL and bench; the ECO's patched bench runs in `make signoff` and in the ECO's
+  sign-off runs.
 - The top-level bench (`tb/forcepipe_tb.sv`) is written from the specification and checks every
   result word bit for bit against the model (`model/forcepipe_model.py`). Its twelve runs hold
   eighteen scenarios, each from a full reset of both domains, among them the reset, first-cycle
   and queue cases of the design review (R17, R20 to R24) and a custom kernel that reaches operand
-  sources and register-file rows the shipped kernel leaves unused.
+  sources and register-file rows the shipped kernel leaves unused. The ECO's bench patch brings
+  it to the registered `ahb_hreadyout` and asserts in every scenario that the port changes only
+  at a rising hclk edge. Release 1.1's RTL fails that assertion in `reset_ahb` and
+  `hresetn_start_sweep` (record `eco-1.2`).
 - Own checks beside the sign-off command: `tests/xcheck` (four-state Icarus run with the R11 capture
   cycle, 6 of 6 pass), `tests/scan` (scan shift through every chain), `scripts/vt_share.py`,
-  `scripts/layout_figures.py`, `scripts/flat_timing.py`, `scripts/ir_budget.py` and
+  `scripts/layout_figures.py`, `scripts/flat_timing.py`, `scripts/ir_budget.py`,
+  `scripts/port_paths.py` (no path from an input to an output port, in `func`) and
   `scripts/check_floorplan.py`. On the final databases the scan shift passes on the tile's four
   chains and the top's twelve: the top's own four are simulated flop by flop, and the eight that
   run through the tiles are checked by connectivity from port to port, each tile's part being the
   tile's simulated chains.
-- `make signoff` rebuilds both levels to GDS, runs `signoff run --record` on each (the tile's
-  beside the top's build) and then the own checks, and logs its wall time and thread counts. From a
+- `make signoff` rebuilds both levels to GDS and the top's ECO on its database, runs `signoff run
+  --record` on the tile (beside the top's build) and on `forcepipe_eco`, and then the own checks
+  on the ECO'd database, and logs its wall time and thread counts. Until release 1.1 it signed
+  off the released top as `forcepipe`. From a
   clean checkout of commit 09cd2ef (run `rebuild-3`) it built both levels, signed them off (SIGNOFF
   PASS each) and passed every own check in 240 minutes, with the flows on 8 threads, the tile's
   sign-off on 4 beside the top's flow, the top's sign-off on 13 and the own checks on 2 x 4.
   `make equivalence` runs the mutant proofs (20 minutes), outside CI.
+- Own checks on the database of run `eco-2`: xcheck 6 of 6 on the patched RTL, scan shift 18 of
+  18, Vt shares 4 of 4, layout figures 7 of 7 (and 6 reported), flat timing 4 of 4, IR 6 of 6 and
+  port paths 2 of 2 (record `eco-1.2`).
 - Own checks on the databases of run `rebuild-3`: xcheck 6 of 6, scan shift 18 of 18 chains (the
   top's eight through the tiles by connectivity), Vt shares 4 of 4, layout figures 13 of 13 (7 passed
   and 6 clock figures reported with the script of release 1.1, run `views-1.1`), IR
@@ -92,15 +117,18 @@ built to GDS, signed off with `--record` and checked by the project's own script
   manifest. `make check-views` reads every view with the kit's libraries alone and times both
   levels' late and early views against their netlists and sign-off's extraction at SS, TT and FF,
   the top flat with every tile copy. On the hand-off of release 1.1 (33 files) it passes 17 of
-  17 checks (record `handoff-1.1`).
+  17 checks (record `handoff-1.1`), and on the hand-off of release 1.2, with the ECO'd top, 17
+  of 17 again (run `views-1.2`, record `eco-1.2`).
 - `signoff run --release` passes on both levels on the databases of run `rebuild-3`, at commit
-  09cd2ef (record `release-1.0`) and again at commit 2cb64da (record `release-1.1`).
+  09cd2ef (record `release-1.0`) and again at commit 2cb64da (record `release-1.1`), and on the
+  tile and on `forcepipe_eco` at commit eecc626, on the databases of runs `rebuild-3` and `eco-2`
+  (record `release-1.2`).
 
 ## Known weaknesses
 
 - One lane per tile: the first synthesis put the two-lane tile at 38,649 cells, so the block runs
   8 interactions per 48 cycles, half the plan's rate (design review R19).
-- The top's own logic is 32,839 cells after synthesis against the estimate of 16,000. The
+- The top's own logic is 32,765 cells after synthesis (32,839 before the ECO) against the estimate of 16,000. The
   reduction, the result FIFO and the descriptor registers are the largest parts.
 - The tile control inputs meet their 25 ps budget because the top's timing ECO puts a BUFx2 in
   front of every pin under 30 ps (16 pins in run `rebuild-3`), not because the tree lands each
@@ -111,11 +139,7 @@ built to GDS, signed off with `--record` and checked by the project's own script
   extraction read -10.4 ps of hold at FF. Their nets are routed by the ECO's own detailed route,
   which took six passes to come clean.
 - The hand-off views leave out on-chip variation, so the chip applies its own 5%, and list VDD
-  and VSS as plain pins. Their input arcs are exact for a BUFx2 driver. On `scan_in[8]` to
-  `scan_in[11]`, whose nets run far to their first buffer, the views' extraction and sign-off's
-  differ, and the views' hold requirement is up to 4.9 ps smaller than sign-off's netlist gives at
-  SS, so the chip should keep 5 ps of extra hold margin on those four inputs (record
-  `handoff-1.1`).
+  and VSS as plain pins. Their input arcs are exact for a BUFx2 driver.
 - The views are written with `test_mode` at 0, so the scan test's pass-through of `rst_n` and
   `hresetn` through the reset synchronizers is in no view.
 - The SPEF of the three corners is one extraction: sign-off extracts one RC corner and reads it at
@@ -129,7 +153,13 @@ built to GDS, signed off with `--record` and checked by the project's own script
   of 70); the others have not been checked.
 - The mutant proofs share the register-file and nearest-neighbour content between both copies and
   assume eight quiet cycles after `rst_n` from the top's interface (record `equivalence-1`).
-- `ahb_hreadyout` is combinational from the `hresetn` pin during the reset (R18).
+- `ahb_hreadyout` is set by the slave's reset, which asserts the moment `hresetn` falls, at the
+  next hclk edge. A fall that meets that edge can leave the register undecided for that cycle,
+  so the port is high from the second edge at the latest. Release 1.1 drove it high at once,
+  through the gate that R18 removed.
+- An address phase offered while `hresetn` is low, which AHB-Lite forbids, pulls
+  `ahb_hreadyout` low for one cycle, since the slave cannot tell an edge of its reset from the
+  one that ends it. The transfer is dropped. With the bus idle the port stays high.
 
 ## Tools
 
