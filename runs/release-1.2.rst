@@ -5,7 +5,7 @@ Release 1.2: signoff run --release on the tile and on the ECO'd top
 eecc626, in a clean worktree of that commit whose build folder holds the tile's database of run
 ``rebuild-3`` and the top's of run ``eco-2``, each with its own output folder. The tile's ran
 with ``-j 2`` and the top's with ``-j 4``, from 02:33 UTC, beside the clean rebuild and a CI run,
-so the top's took 103 minutes, 100 of them in its DRC windows. Both pass, and ``record``
+so the top's took 108 minutes, 103 of them in its DRC windows. Both pass, and ``record``
 compares each figure with ``runs/signoff.csv`` as run ``eco-2`` wrote it for the top and run
 ``rebuild-3`` for the tile::
 
