@@ -36,7 +36,9 @@ databases, and the change is applied to a copy and to the released database.
 
 The top's figures after the ECO are release 1.1's within 2 ps (run ``eco-2``, record
 ``eco-1.2``). ``signoff run --release`` passes on the tile and on ``forcepipe_eco`` at the
-release commit (record ``release-1.2``).
+release commit (record ``release-1.2``). The steps of ``make signoff`` from a clean clone rebuilt
+every database of the release byte for byte and passed sign-off, every own check and the view
+check (run ``rebuild-4``, in two parts at two commits with the same flows).
 
 Release 1.1
 ===========

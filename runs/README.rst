@@ -233,3 +233,12 @@ before the clock tree are with ideal clocks.
      - 0
      - 0
      - databases of ``rebuild-3`` and ``eco-2``, unchanged
+   * - ``rebuild-4``
+     - both
+     - GDS from a clean clone in two parts (base at a9eb781, ECO at eecc626), ECO, whole sign-off runs: SIGNOFF PASS on the tile and ``forcepipe_eco``; own checks and view check pass; every database equal to ``rebuild-3`` and ``eco-2``
+     - +44.2 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0 after 3 passes of the ECO
+     - databases equal byte for byte

@@ -19,7 +19,12 @@ netlist. The RTL and bench change is a patch in `eco/` that make applies to a co
 rebuilds the change on the released database: one inverter and four buffers added, two gates
 removed, 14 nets routed again, with every other cell, the pins, the outline and the clock tree
 unchanged (sign-off's frozen check). The ECO'd top passes sign-off as `forcepipe_eco` (run
-`eco-2`), and the hand-off delivers it. The release note is `doc/release.rst`.
+`eco-2`), and the hand-off delivers it. `signoff run --release` passes on the tile and on
+`forcepipe_eco` at eecc626 (record `release-1.2`). The steps of `make signoff` from a clean clone
+rebuilt the tile, the released top and its ECO, signed off both (SIGNOFF PASS) and passed every
+own check and the view check, with every database equal byte for byte to those released (run
+`rebuild-4`, in two parts at two commits whose flows are the same, 321 minutes). The release
+note is `doc/release.rst`.
 
 Release 1.1 is commit 2cb64da. It corrects the hand-off timing views and
 changes nothing in the design: each level now ships a late and an early Liberty view at SS, TT
@@ -99,7 +104,9 @@ release 1.1's, since the ECO leaves the tile unchanged.
 - `make signoff` rebuilds both levels to GDS and the top's ECO on its database, runs `signoff run
   --record` on the tile (beside the top's build) and on `forcepipe_eco`, and then the own checks
   on the ECO'd database, and logs its wall time and thread counts. Until release 1.1 it signed
-  off the released top as `forcepipe`. From a
+  off the released top as `forcepipe`. Run `rebuild-4` ran its steps from a clean clone in
+  two parts (record `rebuild-4`): every database came out equal to release 1.2's, both levels
+  passed sign-off and every own check and the view check passed. From a
   clean checkout of commit 09cd2ef (run `rebuild-3`) it built both levels, signed them off (SIGNOFF
   PASS each) and passed every own check in 240 minutes, with the flows on 8 threads, the tile's
   sign-off on 4 beside the top's flow, the top's sign-off on 13 and the own checks on 2 x 4.
