@@ -64,3 +64,4 @@ tile-signoff:
 -include mk/signoff.mk
 -include mk/handoff.mk
 -include mk/eco.mk
+-include mk/dual.mk

@@ -8,6 +8,7 @@ import sys
 BODY_WORDS = 48
 PROGRAM_WORDS = 256
 REGISTERS = 32
+# lanes of a kernel without a .lanes directive
 LANES = 1
 HISTORY = 4
 
@@ -193,7 +194,8 @@ def parse_arith(unit, tokens, line):
 #   drain sum|min LANE.ITEM    drain or    clear    last    nop
 # Operands are r0..r31 or the names in SOURCES. The assembler puts the
 # registers on the read ports, the seed register on port A.
-def parse_word(text, line):
+def parse_word(text, line, lanes=None):
+    lanes = LANES if lanes is None else lanes
     word = Word(line)
     for slot in text.split(";"):
         tokens = slot.split()
@@ -233,7 +235,7 @@ def parse_word(text, line):
                 if len(item) != 2 or not all(t.isdigit() for t in item):
                     raise AsmError(f"line {line}: drain needs LANE.ITEM")
                 lane, index = int(item[0]), int(item[1])
-                if lane >= LANES or index > 7:
+                if lane >= lanes or index > 7:
                     raise AsmError(f"line {line}: drain item {tokens[2]} out of range")
                 word.dsel = (lane << 3) | index
         elif kind == "clear" and len(tokens) == 1:
@@ -265,6 +267,7 @@ class Program:
         self.loop_start = None
         self.loop_end = None
         self.loop_extra = None
+        self.lanes = LANES
 
     @property
     def prologue(self):
@@ -297,10 +300,14 @@ def parse(text):
                 program.loop_end = len(program.words) - 1
             elif tokens[0] == ".loop_extra" and len(tokens) == 2 and tokens[1].isdigit():
                 program.loop_extra = int(tokens[1])
+            elif tokens[0] == ".lanes" and len(tokens) == 2 and tokens[1] in ("1", "2"):
+                if program.words:
+                    raise AsmError(f"line {number}: .lanes must come before the first word")
+                program.lanes = int(tokens[1])
             else:
                 raise AsmError(f"line {number}: unknown directive {line!r}")
             continue
-        program.words.append(parse_word(line, number))
+        program.words.append(parse_word(line, number, program.lanes))
 
     if program.loop_start is None or program.loop_end is None:
         raise AsmError("the program has no .loop ... .end_loop")
@@ -496,7 +503,7 @@ class Checker:
 
         drains = [w for w in program.epilogue if w.drain]
         expected = []
-        for lane in range(LANES):
+        for lane in range(program.lanes):
             for item in range(8):
                 expected.append(("sum" if item < 7 else "min", (lane << 3) | item))
         expected.append(("or", 0))
@@ -548,7 +555,7 @@ class Checker:
                     return Value(exprs.make(name), frozenset([record]))
                 if name.startswith("i.") or name == "eps2":
                     needed = "param" if name == "eps2" else ("i0.1" if name != "i.vz" else "i0.2")
-                    lane1 = "param" if name == "eps2" or LANES == 1 else needed.replace("i0", "i1")
+                    lane1 = "param" if name == "eps2" or self.program.lanes == 1 else needed.replace("i0", "i1")
                     if needed not in loaded or lane1 not in loaded:
                         self.error(n, f"reads {name} before it is loaded")
                     return Value(exprs.make(name), frozenset())
@@ -586,7 +593,7 @@ class Checker:
                     field_word = "j1" if word.fe == "z" else "j0"
                     record = staging[field_word]
                     lane_word = "i0.1" if word.fe == "z" else "i0.0"
-                    other_lane = lane_word if LANES == 1 else lane_word.replace("i0", "i1")
+                    other_lane = lane_word if self.program.lanes == 1 else lane_word.replace("i0", "i1")
                     if lane_word not in loaded or other_lane not in loaded:
                         self.error(n, f"front end {word.fe} before the i-position is loaded")
                     if record is None:
@@ -743,7 +750,7 @@ def main(argv=None):
         print(f"{args.source}: rejected\n{error}", file=sys.stderr)
         return 1
 
-    print(f"{args.source}: {len(program.words)} words, body {len(program.body)}, "
+    print(f"{args.source}: {program.lanes} lane(s), {len(program.words)} words, body {len(program.body)}, "
           f"loop_extra {program.loop_extra}, {register_count(program)} registers, "
           f"PROG {prog_value(program):08x}")
     if not args.check:

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Patched copy of the RTL and testbench for the ECO, and a design file that names it."""
+"""Patched copy of the RTL and testbench, for the ECO and the dual-lane derivative, and a design file
+that names it."""
 
 import argparse
+import filecmp
 import json
 import shutil
 import subprocess
@@ -16,7 +18,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patches", nargs="+", required=True, help="unified diffs for patch -p1, applied in order")
     parser.add_argument("--out", required=True, help="folder of the copy, under the project's root")
-    parser.add_argument("--design", required=True, help="design file to write")
+    parser.add_argument("--design", help="design file to write from design.json, if any")
     arguments = parser.parse_args()
 
     # The build folder may be a link, so the copy is named by its path under the root
@@ -24,20 +26,42 @@ def main():
     if relative.is_absolute() or ".." in relative.parts:
         sys.exit(f"eco_source: {relative} is not a path under the project's root")
     out = ROOT / relative
-    if out.exists():
-        shutil.rmtree(out)
-    out.mkdir(parents=True)
+    staging = out.with_name(out.name + ".new")
+    if staging.exists():
+        shutil.rmtree(staging)
+    staging.mkdir(parents=True)
     for folder in COPIED:
-        shutil.copytree(ROOT / folder, out / folder)
+        shutil.copytree(ROOT / folder, staging / folder)
 
     # Every hunk must apply exactly: no fuzz, no offset is taken silently
     for patch in arguments.patches:
-        result = subprocess.run(["patch", "-p1", "--fuzz=0", "--no-backup-if-mismatch", "-d", str(out),
+        result = subprocess.run(["patch", "-p1", "--fuzz=0", "--no-backup-if-mismatch", "-d", str(staging),
                                  "-i", str((ROOT / patch).resolve())], capture_output=True, text=True)
         sys.stdout.write(result.stdout)
         if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
             sys.exit(f"eco_source: {patch} does not apply cleanly:\n{result.stderr}")
 
+    # Only files whose content changed are replaced, so that the flow's stages after the copy see
+    # their inputs' dates move only with their content
+    fresh = {path.relative_to(staging) for path in staging.rglob("*") if path.is_file()}
+    if out.exists():
+        for path in sorted(out.rglob("*"), reverse=True):
+            name = path.relative_to(out)
+            if path.is_file() and name not in fresh:
+                path.unlink()
+            elif path.is_dir() and not (staging / name).is_dir():
+                path.rmdir()
+    for name in sorted(fresh):
+        target = out / name
+        if target.is_file() and filecmp.cmp(target, staging / name, shallow=False):
+            continue
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy2(staging / name, target)
+    shutil.rmtree(staging)
+
+    if arguments.design is None:
+        print(f"eco_source: {len(arguments.patches)} patch(es) applied to a copy in {relative}")
+        return
     design = json.loads((ROOT / "design.json").read_text())
 
     def moved(path):

@@ -1,5 +1,5 @@
-# Top of the force pipeline: sign-off settings shared by the released top and its ECO
-# (signoff/forcepipe.toml and signoff/forcepipe_eco.toml)
+# Top of the force pipeline: sign-off settings shared by the released top, its ECO and the dual-lane
+# derivative (signoff/forcepipe.toml, signoff/forcepipe_eco.toml and signoff/forcepipe_dual.toml)
 
 [[mode]]
 name = "func"
@@ -15,13 +15,6 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
-# The hardened tile, from its own flow; its views are written one corner to a session
-[[macro]]
-name = "tile"
-lef = "build/forcepipe/tile_views/tile.lef"
-gds = "build/tile/results/asap7/tile/base/6_final.gds"
-lib = { slow = "build/forcepipe/tile_views/tile_slow.lib", typical = "build/forcepipe/tile_views/tile_typical.lib", fast = "build/forcepipe/tile_views/tile_fast.lib" }
-
 # Scan ports in func are held by case analysis; the tester's side takes 40% of the period
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
@@ -35,10 +28,6 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 0.56]
 output_ns = [0.0, 0.5]
-
-[[rebuilt]]
-committed = "signoff/forcepipe_bumps.toml"
-built = "build/forcepipe/power_sources.toml"
 
 # Clock-domain crossings: one four-phase handshake between hclk and clk, and the resets
 [[crossing]]
