@@ -8,18 +8,26 @@ j-records of the started passes into the block on ``clk``, and a consumer takes
 the 64-bit result words on ``clk``. The function behind the ports is described
 in the Specification. This document gives what a testbench sees.
 
+The dual-lane derivative (module ``forcepipe_dual``) has the same ports,
+registers and protocol. Its tiles have two lanes, so a pass computes the
+i-particles of ``I0`` and ``I1`` together and sends 17 result words instead of
+nine. It reads a different ``ID`` and needs its own kernel image (section Lane
+count and kernel image). Its pins stand on the same edges of a larger outline,
+541.08 x 270.54 um for the top and 126.36 x 84.24 um for the tile, as derived
+in the Specification, section Floorplan.
+
 A pass looks like this from the ports:
 
-1. After both resets, the master writes the microcode through the ``UCODE``
-   window, once, while no pass is queued, and clears ``RESET_SEEN`` in
-   ``STATUS``.
-2. The master writes ``PROG``, ``COUNT``, ``EPS2``, ``SCALE`` and ``I0`` and
-   then ``CTRL`` with ``START`` set. The transfer completes when the pass is
-   queued.
+1. After both resets, the master reads ``ID``, writes the kernel image built
+   for that lane count through the ``UCODE`` window, once, while no pass is
+   queued, and clears ``RESET_SEEN`` in ``STATUS``.
+2. The master writes ``PROG``, ``COUNT``, ``EPS2``, ``SCALE`` and ``I0`` (and
+   ``I1`` on the derivative) and then ``CTRL`` with ``START`` set. The transfer
+   completes when the pass is queued.
 3. ``host_ready`` rises, and the host sends 3 x ``COUNT`` words, the records of
    that pass in order.
-4. The block sends 9 result words, the last with ``res_last`` set, and
-   ``PASSES_DONE`` in ``STATUS`` counts up.
+4. The block sends 9 result words (17 on the derivative), the last with
+   ``res_last`` set, and ``PASSES_DONE`` in ``STATUS`` counts up.
 
 The next pass may be staged and started while one runs, and its records may
 follow the previous pass's records without a gap.
@@ -84,7 +92,8 @@ Ports of the tile
 All tile pins are on the north edge of the tile, on M5. The upper row is placed
 mirrored, so the pins of all tiles face the spine. Budgets count from the mean
 clock arrival at the tile's registers, as derived in the Specification,
-section Tile boundary.
+section Tile boundary. The derivative's tile (module ``tile_dual``) has the same
+ports on the north edge of its larger outline.
 
 ==============  ====  =====  =====  =====================================
 Port            Dir   Width  Clock  Budget outside, max at SS / min at FF
@@ -176,7 +185,8 @@ from the host. The sequencer puts the i-particle on the tiles' ``jword`` port
 in the layout of a j-record, with ``m`` and ``null`` ignored. The block is
 built with one lane (``LANES`` = 1), so only ``I0`` is used. ``I1`` reads and
 writes like the other staging registers and holds the i-particle of lane 1 in
-a two-lane build, which the shipped kernel never loads.
+a two-lane build, which the shipped kernel never loads. On the derivative the
+two-lane image loads ``I1`` into lane 1 of every tile.
 ``X_LO`` and ``X_HI`` form x, and likewise for y and z, ``VX`` to ``VZ`` are
 the FP32 velocities and ``INDEX`` is the i-index. The parameter word holds ``EPS2`` in bits
 [31:0] and ``SCALE`` [23:0] in bits [55:32], that is ``scale_acc`` [39:32],
@@ -193,8 +203,8 @@ A word moves on each rising edge of ``clk`` at which ``res_valid`` and
 ``rst_n`` falls. The consumer may hold ``res_ready`` low for as long as it
 likes, and nothing is lost.
 
-Each pass produces 8 x ``LANES`` + 1 words, 9 for the shipped block, in the
-order of the passes' ``START``:
+Each pass produces 8 x ``LANES`` + 1 words, 9 for the shipped block and 17
+for the derivative, in the order of the passes' ``START``:
 
 =====  ========================================  ==================  =========
 Word   Content                                   Scale               Across
@@ -211,8 +221,10 @@ Word   Content                                   Scale               Across
 8      flag word, with ``res_last`` = 1                              OR
 =====  ========================================  ==================  =========
 
-``res_last`` is high only with the flag word. A two-lane build sends the words
-of lane 1, in the order of words 0 to 7, before the flag word, 17 words in all.
+``res_last`` is high only with the flag word. A two-lane build, the
+derivative, sends the words of lane 1, in the order of words 0 to 7, before the
+flag word, 17 words in all. Words 8 to 15 then belong to ``I1`` and word 16 is
+the flag word.
 
 A sum word is a 64-bit two's complement value w standing for w x 2^-s, where s
 is its scale. It is the sum over the counted records of the converted products,
@@ -281,7 +293,8 @@ Bits not listed read as 0 and ignore writes.
 ================  ==========  ======  =============  ==================================
 Offset            Name        Access  Reset          Content
 ================  ==========  ======  =============  ==================================
-0x000             ID          RO      0x4650_0100    identification, writes ignored
+0x000             ID          RO      0x4650_0100    identification and lane count,
+                                                     writes ignored
 0x004             CTRL        WO      none           [0] ``START``, reads as 0
 0x008             STATUS      RW      0x0000_0008    see below, in the clk domain
 0x00C             PROG        RW      0              [7:0] ``loop_start``,
@@ -298,6 +311,16 @@ Offset            Name        Access  Reset          Content
                                                      unused with one lane
 0x400 to 0xBFF    UCODE       RW      not reset      microcode, in the clk domain
 ================  ==========  ======  =============  ==================================
+
+``ID`` tells the two blocks apart. Its reset value is its only value.
+
+=======  ==========================  ==============  ==============
+Bits     ID field                    One-lane block  Derivative
+=======  ==========================  ==============  ==============
+[31:4]   block identification        0x4650_010      0x4650_010
+[3:0]    lanes per tile minus one    0               1
+[31:0]   whole register              0x4650_0100     0x4650_0101
+=======  ==========================  ==============  ==============
 
 ``PROG`` to ``I1`` are the staging registers. ``hresetn`` clears them and
 ``rst_n`` leaves them alone. ``START`` copies them into the pass queue, and the
@@ -356,6 +379,40 @@ low-half write, whatever its address, and it is not reset. A read of either
 half reads the SRAM word and returns that half. Any ``UCODE`` access, a
 low-half write too, is decided in the clk domain and gets ERROR under the
 conditions above.
+
+
+Lane count and kernel image
+===========================
+
+Software must load the kernel image built for the block's lane count, which it
+reads in ``ID[3:0]`` (lanes minus one). The assembler writes each image with
+its ``PROG`` value, and both are committed in ``microcode/``.
+
+======================  ================================  ================================
+Item                    One-lane block                    Derivative
+======================  ================================  ================================
+top and tile modules    ``forcepipe``, ``tile``           ``forcepipe_dual``, ``tile_dual``
+``ID``                  0x4650_0100                       0x4650_0101
+image                   ``kernel.hex``                    ``kernel_dual.hex``
+``PROG``                0x0243_3405 (``kernel.prog``)     0x024E_3708 (``kernel_dual.prog``)
+i-particles a pass      ``I0``                            ``I0`` and ``I1``
+result words a pass     9                                 17
+flag bits in use        [6:0], [38:32]                    [6:0], [14:8], [38:32], [46:40]
+======================  ================================  ================================
+
+Both images have the same loop body and ``loop_extra`` of 2. The two-lane image
+adds three i-loads to the prologue (``loop_start`` 8 instead of 5) and eight
+drains to the epilogue (``prog_end`` 78 instead of 67).
+
+The block does not check the image. The sequencer reserves FIFO room for its
+own lane count but drains what the image asks for. A two-lane image on the
+one-lane block sends 17 words a pass, of which words 8 to 14 are 0 and word
+15, lane 1's nearest-neighbour word, is all ones. With ``res_ready`` held low,
+a second such pass overruns the result FIFO and a word is lost (Design review,
+D5). A one-lane image on the derivative sends 9 words. Lane 1 then computes
+with the i-particle that it held before, bits [14:8] of the flag word come
+from that lane, and its sums are never sent. A guard would change the released
+block's RTL, so this stays a known weakness of both blocks.
 
 
 Resets at the ports
@@ -470,7 +527,9 @@ Where requests meet
      - ``res_ready`` low holds the word at the port. A pass waits after its loop
        until the FIFO has room for its 9 words, then drains, so no word is lost.
        The 32-word FIFO holds three whole passes, and a fourth waits. The next pass waits behind it, and ``host_ready`` falls when
-       the ring is full. Scenario ``backpressure``.
+       the ring is full. On the derivative a pass waits for room for 17 words,
+       so the FIFO holds one whole pass and the second waits. Scenario
+       ``backpressure``.
    * - Staging write while a ``START`` is pending
      - The ``START`` is held with wait states until the clk domain has copied the
        descriptor. The next transfer waits in its address phase, so the write

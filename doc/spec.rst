@@ -25,6 +25,11 @@ most 48 cycles per interaction per lane is the limit that the bench measures at
 the ports. Each pass also costs a fixed overhead, which is given in section
 Throughput of a pass.
 
+The dual-lane derivative is the same block with two lanes in every tile. Its
+16 lanes give 16 interactions per 48 cycles, about 267 million a second. It is
+built from a copy of the released sources under names of its own, so that both
+blocks can stand in one library (section Dual-lane derivative).
+
 The RTL is frozen at commit b018a4b. A later change of the RTL needs a reason
 from a report, a review or a failing test, and the commit that makes it names
 that reason. Sizes and delays that were measured name their run, and the others
@@ -51,7 +56,8 @@ the throughput together. Nothing else in the design is scaled.
 comes nearest the 28,000 cells per tile of the requirements. That synthesis
 (run ``tile-synth-lanes``) gave 38,649 cells (5,281 um²) for two lanes and 20,514 cells (2,820 um²) for
 one, so the block is built with ``LANES`` = 1. The RTL and the model still
-support both values, and the tile's unit bench runs both.
+support both values, and the tile's unit bench runs both. The dual-lane
+derivative builds the tile with ``LANES`` = 2.
 
 =========  ==================  ===================  ==================================
 Clock      Period in ``func``  Period in ``shift``  Logic
@@ -421,7 +427,8 @@ Code  Source                 Code  Source
 The result registers of the multiplier and adder are not operand sources. All
 values reach an operand through the register file, which frees codes for the
 constants that the kernel needs (Design review, R14). With ``LANES`` = 1 the
-lane 1 loads do nothing.
+lane 1 loads do nothing, and a drain of a lane 1 item gives the cleared state
+of an empty lane (0, or all ones for item 7).
 
 Timing inside the tile
 ----------------------
@@ -484,6 +491,16 @@ write-backs in one word, a front-end read outside its window, a record age that
 does not match the schedule, and any schedule whose result would depend on the
 number of bubbles at the loop head. It also gives the ``PROG`` value of the
 kernel, including ``loop_extra``.
+
+A kernel source states its lane count with a ``.lanes`` line (1 or 2) ahead of
+its first word, and a source without one is a one-lane kernel. The count sets
+the drains that the assembler expects, lane 0's eight items, then lane 1's
+eight at two lanes, then the flag word. It refuses a drain of a lane 1 item in
+a one-lane kernel. At two lanes it also checks the i-particle reads against
+lane 1's loads, so a read of the i-position or an i-velocity before both lanes
+have loaded the word that holds it is refused. The scheduler writes both
+kernels from one schedule. The two-lane kernel has the same body and adds lane 1's three
+i-loads to the prologue and its eight drains to the epilogue.
 
 
 Pass lifecycle
@@ -562,9 +579,9 @@ column c runs c cycles behind column 0 and one register per column lines the
 partial words up. The east end clamps sums to 64 bits, pushes the word into the
 result FIFO with the ``last`` bit of its drain, and records the clamp in the
 flag word. The shipped kernel drains lane 0 items 0 to 7 and then the flag
-word, 9 words in all. A two-lane kernel drains lane 1 items 0 to 7 before the
-flag word, 17 words. The interface document gives the words and the port
-protocol (Interface, section Result port).
+word, 9 words in all. A two-lane kernel, the derivative's, drains lane 1 items
+0 to 7 before the flag word, 17 words. The interface document gives the words
+and the port protocol (Interface, section Result port).
 
 Throughput of a pass
 --------------------
@@ -622,12 +639,39 @@ the cells to place for their growth after placement, so the tile of run
 ``rebuild-3`` has a die of 93.15 x 62.10 um and a core of 90.99 x 59.94 um. It
 came to 56.6% when placed. Its final database holds 20,856 cells of 3,189 um²,
 which fill 58.9% of the core with the tap cells, after the repair and 654 hold
-buffers that were added after placement (run ``rebuild-3``). For comparison, the
-two-lane tile (5,281 um² after synthesis) comes to a die of 123.55 x 82.35 um.
+buffers that were added after placement (run ``rebuild-3``).
+
+The two-lane tile of the derivative follows the same steps from its synthesis
+(run ``tile-synth-lanes``), which has 7,162 flops. The scan swap costs the same
+0.073 um² a flop, the buffers of synthesis scale with the synthesized area,
+and the tap and end cells grow with the core. The flow's 4% growth is taken in
+from the start here.
+
+============================================  ==========
+Item, two lanes                               Area
+============================================  ==========
+cells after synthesis                         5,281 um²
+7,162 flops swapped for scan flops            +522 um²
+buffers of synthesis removed                  -204 um²
+buffers on 267 ports                          +20 um²
+tap and end cells                             +53 um²
+cells to place                                5,672 um²
+with 4% growth after placement                5,899 um²
+core at 58% utilization (5,899 / 0.58)        10,171 um²
+============================================  ==========
+
+With the ratio applied to the die, the margins of 1.08 um and whole rows, a
+core of 10,171 um² gives a die of 126.36 x 84.24 um (10,645 um², 312 rows)
+and a core of 124.20 x 82.08 um (10,194 um²), which the cells with their
+growth fill to 57.9%. Taking the core for the die would give 123.55 x 82.35 um,
+too small by the margins, with the cells at 60.6% of its core (Design review,
+D1). These figures are derived. The derivative's placed tile gives the
+measured ones.
 
 All pins stand on the north edge, which is a long edge. The 268 signal pins
 (``ucode``, ``jword``, ``psum``, clock, reset and test) need one M5 track in
-seven of the 1,906 on that edge.
+seven of the 1,906 on that edge. The two-lane tile has the same 268 pins, all
+on its north edge of 126.36 um.
 
 Top outline and spine
 ---------------------
@@ -678,6 +722,17 @@ east edge. A 2:1 outline over them would leave a spine of 80 um, so the floor
 sets the spine at 93.15 um (345 rows). The top is 2 x 62.10 + 93.15 =
 217.35 um tall and 434.70 um wide, and the west section is 26.352 um wide. It
 holds the 16.72 x 42 um microcode SRAM with its 2 um halos (20.72 um).
+
+The derivative's tile of 126.36 x 84.24 um is taller than 75 um, so the formula
+and not the floor sets its spine. On the same 0.432 um grid the column pitch is
+138.24 um, which gives channels of 11.88 um, and the columns take
+3 x 138.24 + 126.36 = 541.08 um, the whole width. At 2:1 the top is
+541.08 x 270.54 um (146,384 um², 1,002 rows), and the spine is
+270.54 - 2 x 84.24 = 102.06 um (378 rows), above the floor of 93 um. No west
+section is left, so the microcode SRAM stands at the west end of
+column 0's spine section, beside that column's two j-buffers, with the
+sequencer, the AHB slave and the distributor around it. The pins keep their
+edges. As for the tile, these figures are derived and not yet measured.
 
 The two 16.72 x 84 um buffers of a column stand upright in its spine section,
 one in R0 and one in MY, each with its pins toward its feeder. The
@@ -918,3 +973,99 @@ flops). Every ``scan_in`` is on the west edge, and every ``scan_out`` on the
 east edge but that of chain 3, which stays at the AHB slave on the west edge. Clock gates come from a wrapper
 around ``ICGx1_ASAP7_75t_R``, whose SE pin takes ``scan_en``. SRAMs, clock
 gates and synchronizers each stand behind a wrapper module.
+
+
+Dual-lane derivative
+====================
+
+The derivative is the block with two lanes in every tile, as the requirements
+first planned it. Each pass computes two i-particles against the j-stream, one
+per lane, and the 16 lanes give 16 interactions per 48 cycles. Only the lane
+count changes. The kernel body, the nine SRAMs, the clocks, modes, ports, port
+budgets and floorplan rules are those of the one-lane block, which keeps
+building as released.
+
+Names and sources
+-----------------
+
+The derivative's modules have names of their own, so that the views of both
+blocks can stand in one library. Clocks, modes, port names and the pin lists of
+tile and top are the one-lane block's.
+
+==================  ==============================  ==============================  ==================================
+Level and module    Contents                        Instances                       Sign-off configuration and limits
+==================  ==============================  ==============================  ==================================
+``tile_dual``       the tile at ``LANES`` = 2       ``u_tile_0`` to ``u_tile_7``    ``signoff/tile_dual.toml``,
+                    (instance ``u_tile``)           in ``forcepipe_dual``           ``signoff/tile_dual.limits.toml``
+``forcepipe_dual``  the top at two lanes, linking   one                             ``signoff/forcepipe_dual.toml``,
+                    ``tile_dual``                                                   ``signoff/forcepipe_dual.limits.toml``
+==================  ==============================  ==============================  ==================================
+
+``rtl/`` and ``tb/`` stay as released, because the one-lane databases must
+keep rebuilding from them. ``make dual-source`` copies both into
+``build/dual/source`` and applies the two patches of the release 1.2 ECO,
+which carry that release's function, and then the derivative's own patches
+from ``dual/``, each without fuzz or offset. The RTL patch sets the top's lane
+count to 2, names the top ``forcepipe_dual``, makes it link ``tile_dual``
+(elaboration stops at any other lane count), adds the ``tile_dual`` wrapper
+and passes the lane count to the AHB slave for ``ID``. Any later RTL change
+for the derivative goes into that patch. The design files of ``tile_dual`` and
+``forcepipe_dual`` list the copy's files.
+
+Identification
+--------------
+
+``ID[3:0]`` holds the lane count minus one. The one-lane block reads
+0x4650_0100 as before and the derivative 0x4650_0101. The field is a constant
+of the slave's lane parameter, which only the copy sets, so the released RTL
+is unchanged.
+
+Kernel and results
+------------------
+
+The derivative runs the two-lane kernel image. Its prologue loads ``I0`` into
+lane 0 and ``I1`` into lane 1 (8 words with the parameter word and the clear),
+the body is the one-lane kernel's, and the epilogue drains 17 words: lane 0's
+eight, lane 1's eight in the same order, then the flag word. Lane 1 owns flag
+bits [14:8] for its tile flags and [46:40] for its east-end clamps. Each lane
+skips the record that carries its own i-index.
+
+A pass of ``COUNT`` records takes the cycles given in section Throughput of a
+pass with a prologue of 8 words and an epilogue of 23 (six zero words and 17
+drains). The result FIFO of 32 words and the sequencer's credits for
+8 x ``LANES`` + 1 words are those of the one-lane RTL. The FIFO holds one
+17-word pass, and the next pass waits after its loop until 17 places are free,
+so back-to-back passes lose nothing while ``res_ready`` is low (Design review,
+D4).
+
+Matching the image to the block
+-------------------------------
+
+The sequencer takes its credits from the block's own lane count but drains
+whatever the image asks for, so software must load the image built for the
+block's lane count, which it reads in ``ID[3:0]``. A mismatched image goes
+wrong in these ways:
+
+* A two-lane image on the one-lane block drains 17 words against credits
+  for 9. Lane 0's words are right, and lane 1's eight are the empty lane's
+  cleared state (0, and all ones for the nearest-neighbour word). While
+  ``res_ready`` is low a second such pass overruns the FIFO, and a word is
+  lost (Design review, D5).
+* A one-lane image on the derivative drains only lane 0, 9 words. Lane 1 never
+  loads ``I1`` and computes with the i-particle that it held before, so bits
+  [14:8] of the flag word belong to that stale particle, and lane 1's sums are
+  never sent.
+
+A guard in hardware would change the released block's RTL, so the mismatched
+image stays a known weakness of both blocks. The model tests and the tile's
+unit bench run each image on tiles of the other lane count and check the words
+that they drain. The FIFO overrun at the top is not simulated.
+
+Outline and status
+------------------
+
+The tile outline (126.36 x 84.24 um) and the top's outline and spine
+(541.08 x 270.54 um, spine 102.06 um) are derived in section Floorplan. The
+tree goals, port budgets and IR shares are the one-lane block's. This document
+gives no measured figure of the derivative yet. Its sizes here are derived, and
+the figures of its synthesis, placement and bench belong to its runs.

@@ -195,6 +195,9 @@ class Tile:
                 for a in range(7):
                     if lane.flags[a]:
                         word |= 1 << (number * 8 + a)
+        elif (c.dsel >> 3) >= len(self.lanes):
+            # an absent lane drains its cleared state, as the RTL ties it off
+            word = fm.NN_INITIAL if c.dsel & 7 == 7 else 0
         else:
             lane = self.lanes[c.dsel >> 3]
             item = c.dsel & 7

@@ -14,6 +14,8 @@ from model import ucode_sim  # noqa: E402
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 KERNEL = os.path.join(ROOT, "microcode", "kernel.s")
+KERNEL_DUAL = os.path.join(ROOT, "microcode", "kernel_dual.s")
+KERNELS = {1: KERNEL, 2: KERNEL_DUAL}
 CASES = os.path.join(ROOT, "tests", "cases")
 
 
@@ -22,14 +24,16 @@ def read(path):
         return handle.read()
 
 
-# shipped kernel
+# shipped kernels
 
-def test_shipped_kernel_is_accepted():
-    program = asm.assemble(read(KERNEL))
+@pytest.mark.parametrize("lanes", sorted(KERNELS))
+def test_shipped_kernel_is_accepted(lanes):
+    program = asm.assemble(read(KERNELS[lanes]))
+    assert program.lanes == lanes
     assert len(program.body) == 48
     # clear, three i-loads per lane and the parameter word
-    assert program.loop_start == 3 * asm.LANES + 2
-    assert sum(1 for w in program.epilogue if w.drain) == 8 * asm.LANES + 1
+    assert program.loop_start == 3 * lanes + 2
+    assert sum(1 for w in program.epilogue if w.drain) == 8 * lanes + 1
     assert program.loop_extra == 2
     assert asm.register_count(program) <= asm.REGISTERS
     body_loads = [w.load for w in program.body if w.load]
@@ -45,26 +49,58 @@ def test_kernel_source_is_what_the_scheduler_writes():
     assert schedule.emit(nodes, times, registers) == read(KERNEL)
 
 
-def test_generated_images_are_current(tmp_path):
-    program = asm.assemble(read(KERNEL))
+@pytest.mark.parametrize("lanes", sorted(KERNELS))
+def test_kernel_sources_at_both_lane_counts(lanes, tmp_path):
+    nodes, times, registers = schedule.find_schedule()
+    assert schedule.emit(nodes, times, registers, lanes) == read(KERNELS[lanes])
+    output = tmp_path / "kernel.s"
+    assert schedule.main(["--lanes", str(lanes), "-o", str(output)]) == 0
+    assert output.read_text() == read(KERNELS[lanes])
+
+
+def test_two_lane_kernel_adds_lane_1_around_the_same_body():
+    one = asm.parse(read(KERNEL))
+    two = asm.parse(read(KERNEL_DUAL))
+    assert [asm.encode_word(w) for w in two.body] == [asm.encode_word(w) for w in one.body]
+    assert two.loop_extra == one.loop_extra
+    assert [w.load for w in two.prologue] == ["i0.0", "i0.1", "i0.2", "i1.0", "i1.1", "i1.2", "param", None]
+    assert two.prologue[-1].clear
+    # same gap before the first drain, then lane 1's eight items ahead of the flag word
+    gap = next(n for n, w in enumerate(one.epilogue) if w.drain)
+    assert next(n for n, w in enumerate(two.epilogue) if w.drain) == gap
+    drains = [(w.drain, w.dsel) for w in two.epilogue if w.drain]
+    assert drains[:8] == [(w.drain, w.dsel) for w in one.epilogue if w.drain][:8]
+    assert drains[8:16] == [("sum", 8 + item) for item in range(7)] + [("min", 15)]
+    assert drains[16] == ("or", 0) and two.epilogue[-1].last
+
+
+@pytest.mark.parametrize("lanes", sorted(KERNELS))
+def test_generated_images_are_current(lanes, tmp_path):
+    source = KERNELS[lanes]
+    base = os.path.splitext(source)[0]
+    program = asm.assemble(read(source))
     hex_path = tmp_path / "kernel.hex"
     prog_path = tmp_path / "kernel.prog"
-    asm.write_outputs(program, "microcode/kernel.s", hex_path, prog_path)
-    assert hex_path.read_text() == read(os.path.join(ROOT, "microcode", "kernel.hex"))
-    assert prog_path.read_text() == read(os.path.join(ROOT, "microcode", "kernel.prog"))
+    asm.write_outputs(program, os.path.relpath(source, ROOT), hex_path, prog_path)
+    assert hex_path.read_text() == read(base + ".hex")
+    assert prog_path.read_text() == read(base + ".prog")
 
 
-def test_image_format():
-    lines = read(os.path.join(ROOT, "microcode", "kernel.hex")).splitlines()
+@pytest.mark.parametrize("lanes", sorted(KERNELS))
+def test_image_format(lanes):
+    source = KERNELS[lanes]
+    base = os.path.splitext(source)[0]
+    lines = read(base + ".hex").splitlines()
     assert lines[0].startswith("//") and "model/asm.py" in lines[0]
+    assert os.path.relpath(source, ROOT) in lines[0]
     assert len(lines) == 257
     assert all(re.fullmatch(r"[0-9a-f]{16}", line) for line in lines[1:])
-    prog_lines = read(os.path.join(ROOT, "microcode", "kernel.prog")).splitlines()
+    prog_lines = read(base + ".prog").splitlines()
     assert prog_lines[0].startswith("//") and "model/asm.py" in prog_lines[0]
     words = [line for line in prog_lines if not line.startswith("//")]
     assert len(words) == 1 and re.fullmatch(r"[0-9a-f]{8}", words[0])
     prog = int(words[0], 16)
-    program = asm.parse(read(KERNEL))
+    program = asm.parse(read(source))
     assert prog & 0xFF == program.loop_start
     assert (prog >> 8) & 0xFF == program.loop_end
     assert (prog >> 16) & 0xFF == len(program.words) - 1
@@ -77,6 +113,53 @@ def test_command_line(capsys):
     assert asm.main(["--check", KERNEL]) == 0
     assert asm.main(["--check", os.path.join(CASES, "bad_schedule_wrong_age.s")]) == 1
     assert "rejected" in capsys.readouterr().err
+    assert asm.main(["--check", KERNEL_DUAL]) == 0
+    assert "2 lane(s), 79 words" in capsys.readouterr().out
+
+
+# lane count of an image
+
+def test_lanes_directive_defaults_to_one():
+    plain = asm.parse(read(KERNEL))
+    marked = asm.parse(read(KERNEL).replace(".loop_extra 2", ".loop_extra 2\n.lanes 1"))
+    assert plain.lanes == marked.lanes == 1
+    assert [asm.encode_word(w) for w in plain.words] == [asm.encode_word(w) for w in marked.words]
+
+
+@pytest.mark.parametrize("value", ["0", "3", "4", "two", "", "2 2", "-1"])
+def test_lanes_directive_takes_one_or_two(value):
+    text = read(KERNEL_DUAL).replace(".lanes 2", f".lanes {value}".strip())
+    with pytest.raises(asm.AsmError, match="unknown directive"):
+        asm.parse(text)
+
+
+@pytest.mark.parametrize("before", ["load i0.1", "clear", ".loop", "drain sum 1.0"])
+def test_lanes_directive_after_the_first_word_is_refused(before):
+    lines = read(KERNEL_DUAL).splitlines()
+    lines.remove(".lanes 2")
+    lines.insert(lines.index(before), ".lanes 2")
+    with pytest.raises(asm.AsmError, match="must come before the first word"):
+        asm.parse("\n".join(lines) + "\n")
+
+
+def test_lane_1_drain_is_refused_in_a_one_lane_image():
+    # the released kernel with its nearest-neighbour drain pointed at lane 1
+    text = read(KERNEL).replace("drain min 0.7", "drain min 1.7")
+    with pytest.raises(asm.AsmError, match=r"line \d+: drain item 1.7 out of range"):
+        asm.parse(text)
+    with pytest.raises(asm.AsmError, match="out of range"):
+        asm.parse_word("drain sum 1.0", 1, lanes=1)
+    assert asm.encode_word(asm.parse_word("drain sum 1.0", 1, lanes=2)) == (1 << 54) | (8 << 56)
+
+
+def test_one_lane_kernel_declared_two_lane_is_refused():
+    text = read(KERNEL).replace(".loop_extra 2", ".loop_extra 2\n.lanes 2")
+    with pytest.raises(asm.AsmError) as error:
+        asm.assemble(text)
+    message = str(error.value)
+    assert "the result order needs" in message
+    assert re.search(r"front end [xyz] before the i-position is loaded", message), message
+    assert re.search(r"reads i\.v[xyz] before it is loaded", message), message
 
 
 # bad schedules
@@ -92,6 +175,10 @@ BAD = {
     "early_drain": r"drain 2 words after an accumulator update \(needs 8\)",
     "loop_extra": r"ax is updated 0 times \(loop_extra 1\)",
     "read_ports": r"reads 4 registers, the file has two read ports",
+    "dual_missing_load": r"pass 0 iteration 0 body word \d+\): reads i\.vz before it is loaded",
+    "dual_late_load": r"pass 0 iteration 0 body word 1\): front end y before the i-position is loaded",
+    "dual_drain_order": r"the epilogue drains \[\('sum', 8\), .*the result order needs \[\('sum', 0\)",
+    "dual_without_lanes": r"line \d+: drain item 1\.0 out of range",
 }
 
 

@@ -9,18 +9,29 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 from model import asm  # noqa: E402
 from model import fp32  # noqa: E402
 from model import forcepipe_model as fm  # noqa: E402
-from model import schedule  # noqa: E402
 from model import ucode_sim  # noqa: E402
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 F = fp32.from_float
 
 
+KERNELS = {1: "kernel", 2: "kernel_dual"}
+MASK64 = (1 << 64) - 1
+
+
+def shipped_image(lanes):
+    base = os.path.join(ROOT, "microcode", KERNELS[lanes])
+    return ucode_sim.read_hex(base + ".hex"), ucode_sim.read_prog(base + ".prog")
+
+
 @pytest.fixture(scope="module")
 def kernel():
-    image = ucode_sim.read_hex(os.path.join(ROOT, "microcode", "kernel.hex"))
-    prog = ucode_sim.read_prog(os.path.join(ROOT, "microcode", "kernel.prog"))
-    return image, prog
+    return shipped_image(1)
+
+
+@pytest.fixture(scope="module")
+def kernels():
+    return {lanes: shipped_image(lanes) for lanes in KERNELS}
 
 
 def image_of(program):
@@ -42,17 +53,18 @@ def unchecked_image(path):
 
 @pytest.fixture(scope="module")
 def two_lane_kernel():
-    # The RTL still builds with two lanes, so we keep the scheduler's kernel for
-    # it assembled with every check and compared with the model.
-    shipped = asm.LANES
-    asm.LANES = 2
-    try:
-        nodes, times, registers = schedule.find_schedule()
-        program = asm.assemble(schedule.emit(nodes, times, registers))
-    finally:
-        asm.LANES = shipped
-    assert program.loop_start == 8
-    return image_of(program)
+    image, prog = shipped_image(2)
+    assert prog["loop_start"] == 8
+    return image, prog
+
+
+def test_shipped_images_are_the_assembled_sources(kernels):
+    # the images that the tests run are those that the assembler makes, with every check
+    for lanes, name in KERNELS.items():
+        with open(os.path.join(ROOT, "microcode", name + ".s")) as handle:
+            image, prog = image_of(asm.assemble(handle.read()))
+        assert kernels[lanes][0] == image + [0] * (256 - len(image))
+        assert kernels[lanes][1] == prog
 
 
 def fixed(v):
@@ -89,16 +101,17 @@ def workload(rng, count, iparts, lanes=fm.LANES):
     return records
 
 
+@pytest.mark.parametrize("lanes", sorted(KERNELS))
 @pytest.mark.parametrize("seed, count", [(1, 1), (2, 8), (3, 13), (4, 37), (5, 64)])
-def test_kernel_matches_model_with_bubbles(kernel, seed, count):
-    image, prog = kernel
+def test_kernel_matches_model_with_bubbles(kernels, lanes, seed, count):
+    image, prog = kernels[lanes]
     rng = random.Random(seed)
     iparts = [particle(rng, 7), particle(rng, 8)]
-    records = workload(rng, count, iparts)
+    records = workload(rng, count, iparts, lanes)
     eps2 = F(rng.choice([0.0001, 0.01, 1.0]))
     scales = (rng.randint(28, 44), rng.randint(28, 44), rng.randint(28, 44))
-    expected = fm.run_pass(iparts, records, eps2, scales)
-    got = ucode_sim.run_pass(image, prog, iparts, records, eps2, scales,
+    expected = fm.run_pass(iparts, records, eps2, scales, lanes)
+    got = ucode_sim.run_pass(image, prog, iparts, records, eps2, scales, lanes,
                              bubbles=ucode_sim.random_bubbles(rng))
     assert got == expected
 
@@ -170,28 +183,74 @@ def test_two_lane_kernel_matches_model(two_lane_kernel, seed, count):
     assert got == expected
 
 
-def test_results_do_not_depend_on_bubbles(kernel):
-    image, prog = kernel
+@pytest.mark.parametrize("lanes", sorted(KERNELS))
+def test_results_do_not_depend_on_bubbles(kernels, lanes):
+    image, prog = kernels[lanes]
     rng = random.Random(7)
     iparts = [particle(rng, 3), particle(rng, 4)]
-    records = workload(rng, 29, iparts)
-    args = (iparts, records, F(0.01), (36, 36, 40))
+    records = workload(rng, 29, iparts, lanes)
+    args = (iparts, records, F(0.01), (36, 36, 40), lanes)
     quiet = ucode_sim.run_pass(image, prog, *args)
     busy = ucode_sim.run_pass(image, prog, *args, bubbles=lambda: rng.randint(0, 60))
     assert quiet == busy == fm.run_pass(*args)
 
 
-def test_back_to_back_passes(kernel):
-    image, prog = kernel
+@pytest.mark.parametrize("lanes", sorted(KERNELS))
+def test_back_to_back_passes(kernels, lanes):
+    image, prog = kernels[lanes]
     rng = random.Random(8)
-    tiles = [ucode_sim.Tile() for _ in range(fm.TILES)]
+    tiles = [ucode_sim.Tile(lanes) for _ in range(fm.TILES)]
     for count in (21, 3, 16):
         iparts = [particle(rng, rng.randrange(1000)), particle(rng, rng.randrange(1000))]
-        records = workload(rng, count, iparts)
-        args = (iparts, records, F(0.05), (34, 33, 38))
+        records = workload(rng, count, iparts, lanes)
+        args = (iparts, records, F(0.05), (34, 33, 38), lanes)
         got = ucode_sim.run_pass(image, prog, *args, tiles=tiles,
                                  bubbles=ucode_sim.random_bubbles(rng))
         assert got == fm.run_pass(*args)
+
+
+# images on a block of the other lane count
+
+def mismatch_case():
+    """Lane 0 saturates ax in its tiles and at the east end, lane 1 sees NaN from a record on top of it."""
+    rng = random.Random(10)
+    iparts = [particle(rng, 1), particle(rng, 2)]
+    records = saturating_records(rng, iparts[0])
+    records.insert(5, dict(iparts[1], index=99, m=F(1.0)))
+    return iparts, records, 0, (61, 58, 62)
+
+
+def test_two_lane_image_on_one_lane_tiles(kernels):
+    # The sequencer trusts the image, so the one-lane block sends 17 words for a pass that it
+    # gave credits for 9. Lane 0's words are right and lane 1's are the absent lane's.
+    image, prog = kernels[2]
+    iparts, records, eps2, scales = mismatch_case()
+    one_lane = fm.run_pass(iparts, records, eps2, scales, lanes=1)
+    assert one_lane[-1] & 0x1 and one_lane[-1] >> 32 & 0x1
+    got = ucode_sim.run_pass(image, prog, iparts, records, eps2, scales, lanes=1,
+                             bubbles=ucode_sim.random_bubbles(random.Random(11)))
+    assert len(got) == 17
+    assert got[:8] == one_lane[:8]
+    assert got[8:16] == [0] * 7 + [MASK64]
+    assert got[16] == one_lane[8]
+
+
+def test_one_lane_image_on_two_lane_tiles(kernels):
+    # Only lane 0 is drained and its words are right. Lane 1 never gets its i-particle and computes
+    # with whatever its i-words held, here their reset value, so bits [14:8] of the flag word are
+    # not those of I1. Lane 1's sums never reach the east end, so bits [46:40] stay clear.
+    image, prog = kernels[1]
+    iparts, records, eps2, scales = mismatch_case()
+    two_lane = fm.run_pass(iparts, records, eps2, scales, lanes=2)
+    assert two_lane[16] & 0x7F00 == 0x7F00
+    got = ucode_sim.run_pass(image, prog, iparts, records, eps2, scales, lanes=2,
+                             bubbles=ucode_sim.random_bubbles(random.Random(12)))
+    assert len(got) == 9
+    assert got[:8] == two_lane[:8]
+    lane_0 = 0x7F | 0x7F << 32
+    assert got[8] & lane_0 == two_lane[16] & lane_0
+    assert got[8] & (0x7F << 8) != two_lane[16] & (0x7F << 8)
+    assert got[8] & (0x7F << 40) == 0
 
 
 @pytest.mark.parametrize("name", ["read_5_words", "loop_head", "wrong_age", "clobber"])
@@ -205,3 +264,19 @@ def test_refused_schedules_also_compute_wrong_results(name):
     args = (iparts, records, F(0.01), (36, 36, 40))
     got = ucode_sim.run_pass(image, prog, *args, bubbles=lambda: rng.randint(0, 3))
     assert got != fm.run_pass(*args)
+
+
+@pytest.mark.parametrize("name", ["dual_missing_load", "dual_late_load", "dual_drain_order"])
+def test_refused_two_lane_schedules_compute_wrong_results(name):
+    image, prog = unchecked_image(os.path.join(ROOT, "tests", "cases", f"bad_schedule_{name}.s"))
+    rng = random.Random(13)
+    iparts = [particle(rng, 5), particle(rng, 6)]
+    records = [particle(rng, 100 + n) for n in range(24)]
+    args = (iparts, records, F(0.01), (36, 36, 40), 2)
+    got = ucode_sim.run_pass(image, prog, *args, bubbles=lambda: rng.randint(0, 3))
+    expected = fm.run_pass(*args)
+    assert len(got) == len(expected) == 17
+    assert got[8:16] != expected[8:16]
+    # the load mutants leave lane 0 alone
+    if name != "dual_drain_order":
+        assert got[:8] == expected[:8]

@@ -219,6 +219,27 @@ def test_self_record_is_skipped_per_lane():
     assert words[15] & 0xFFFFFFFF in (20,) + tuple(range(8))
 
 
+def test_lanes_are_independent():
+    # A two-lane pass is two one-lane passes side by side, lane 1's flags eight bits up.
+    rng = random.Random(7)
+    iparts = [random_particle(rng, 40), random_particle(rng, 41)]
+    jrecs = [random_particle(rng, n) for n in range(30)]
+    jrecs[3] = dict(iparts[0], m=F(0.5))
+    jrecs[11] = dict(iparts[1], m=F(0.5))
+    # a close neighbour of each lane, which saturates a different accumulator in each
+    jrecs[17] = dict(iparts[0], index=60, m=F(1.0), x=iparts[0]["x"] + fixed(0.001))
+    jrecs[22] = dict(iparts[1], index=61, m=F(1.0), y=iparts[1]["y"] + fixed(0.001))
+    scales = (44, 30, 40)
+    two = fm.run_pass(iparts, jrecs, F(0.0), scales, lanes=2)
+    lane_0 = fm.run_pass(iparts[:1], jrecs, F(0.0), scales, lanes=1)
+    lane_1 = fm.run_pass(iparts[1:], jrecs, F(0.0), scales, lanes=1)
+    assert two[:8] == lane_0[:8]
+    assert two[8:16] == lane_1[:8]
+    assert two[16] == lane_0[8] | lane_1[8] << 8
+    assert lane_0[8] != lane_1[8] and lane_0[8] and lane_1[8]
+    assert two[7] & 0xFFFFFFFF == 60 and two[15] & 0xFFFFFFFF == 61
+
+
 def test_nearest_neighbour_ties_keep_lower_index():
     ip = particle(0, (0.0, 0.0, 0.0), (0.0, 0.0, 0.0))
     far = particle(1, (9.0, 0.0, 0.0), (0.0, 0.0, 0.0))

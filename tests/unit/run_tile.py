@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Tile unit bench: directed timing programs and the shipped kernel, psum compared bit for bit."""
+"""Tile unit bench: directed timing programs and the shipped kernels, psum compared bit for bit."""
 
 import argparse
 import os
@@ -12,10 +12,8 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, ROOT)
 
-from model import asm  # noqa: E402
 from model import fp32  # noqa: E402
 from model import forcepipe_model as fm  # noqa: E402
-from model import schedule  # noqa: E402
 
 RTL = ("arith_pkg.sv", "tile.sv", "lane.sv", "register_file.sv", "accumulator_bank.sv", "nearest_neighbor.sv",
        "clock_gate.sv", "fp32_mul.sv", "fp32_add.sv", "fp32_to_fixed.sv", "lane_frontend.sv",
@@ -437,9 +435,12 @@ DIRECTED = (program_register_distance, program_back_to_back, program_register_sw
 
 # Kernel passes, played as the sequencer issues them
 
-def read_kernel():
-    hex_path = os.path.join(ROOT, "microcode", "kernel.hex")
-    prog_path = os.path.join(ROOT, "microcode", "kernel.prog")
+KERNELS = {1: "kernel", 2: "kernel_dual"}
+
+
+def read_kernel(name):
+    hex_path = os.path.join(ROOT, "microcode", name + ".hex")
+    prog_path = os.path.join(ROOT, "microcode", name + ".prog")
     image = []
     with open(hex_path) as handle:
         for line in handle:
@@ -448,7 +449,7 @@ def read_kernel():
                 continue
             image.append(int(line, 16))
     if len(image) != 256:
-        raise ValueError(f"kernel.hex has {len(image)} words")
+        raise ValueError(f"{name}.hex has {len(image)} words")
     prog = None
     with open(prog_path) as handle:
         for line in handle:
@@ -458,7 +459,7 @@ def read_kernel():
             prog = int(line.split()[0], 16)
             break
     if prog is None:
-        raise ValueError("kernel.prog holds no PROG value")
+        raise ValueError(f"{name}.prog holds no PROG value")
     return image, prog_bounds(prog)
 
 
@@ -472,21 +473,12 @@ def prog_bounds(prog):
 
 
 def kernel_for(lanes):
-    """The shipped image when the lane count is the shipped one, else the scheduler's kernel for it."""
-    if lanes == asm.LANES:
-        return read_kernel()
-
-    # the assembler takes the lane count from its module, so we set it for this one build
-    shipped = asm.LANES
-    asm.LANES = lanes
-    try:
-        nodes, times, registers = schedule.find_schedule()
-        program = asm.assemble(schedule.emit(nodes, times, registers))
-    finally:
-        asm.LANES = shipped
-    image = [asm.encode_word(w) for w in program.words]
-    image += [0] * (256 - len(image))
-    return image, prog_bounds(asm.prog_value(program))
+    """The committed image built for this lane count."""
+    image, bounds = read_kernel(KERNELS[lanes])
+    drains = sum(1 for word in image[bounds["loop_end"] + 1:bounds["prog_end"] + 1] if decode(word)["drain"])
+    if bounds["loop_start"] != 3 * lanes + 2 or drains != 8 * lanes + 1:
+        raise ValueError(f"{KERNELS[lanes]}.hex is not a {lanes}-lane image")
+    return image, bounds
 
 
 def kernel_stimulus(rng, image, bounds, iparts, records, eps2, scales, max_bubbles, least_bubbles=0):
@@ -588,6 +580,12 @@ def kernel_case(rng, image, bounds, lanes, records_count, max_bubbles, extreme=F
         eps2 = fp32.from_float(rng.choice([0.01, 0.0625, 0.5]))
         scales = (40, 36, 40)
     stimulus = kernel_stimulus(rng, image, bounds, iparts, records, eps2, scales, max_bubbles, least_bubbles)
+
+    # A one-lane image never loads lane 1, which keeps the i-particle of an earlier pass and still
+    # computes with it. We load one ahead of the pass, so that lane 1's flags are known.
+    if bounds["loop_start"] < 3 * lanes + 2:
+        earlier = [(encode(load=LOAD_I[1][w]), word) for w, word in enumerate(fm.pack_record(iparts[1]))]
+        stimulus = earlier + stimulus
     expected = kernel_expected(image, bounds, iparts, records, eps2, scales, lanes, stimulus)
     return stimulus, expected
 
@@ -657,7 +655,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--lanes", type=int, nargs="+", default=[2, 1])
     parser.add_argument("--records", type=int, default=24, help="records of the tile per kernel pass")
-    parser.add_argument("--work", default=os.path.join(ROOT, "build", "tile", "unit"))
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "tile_unit"))
     parser.add_argument("--override", action="append", default=[],
                         help="use this file in place of the RTL file of the same name")
     args = parser.parse_args()
@@ -700,20 +698,25 @@ def main():
             cases.append((program.name, stimulus, expected))
 
         try:
-            image, bounds = kernel_for(lanes)
-        except (OSError, ValueError, asm.AsmError) as error:
+            own = kernel_for(lanes)
+            other = kernel_for(3 - lanes)
+        except (OSError, ValueError) as error:
             print(f"FAIL kernel LANES={lanes}: {error}")
             failed += 1
-            image = None
-        if image is not None:
-            plans = [("kernel_no_bubbles", args.records, 0, False),
-                     ("kernel_bubbles", args.records, 12, False),
-                     ("kernel_one_round", 1, 40, False),
-                     ("kernel_saturating", args.records, 5, True)]
+            own = None
+        if own is not None:
+            plans = [("kernel_no_bubbles", args.records, 0, False, own),
+                     ("kernel_bubbles", args.records, 12, False, own),
+                     ("kernel_one_round", 1, 40, False, own),
+                     ("kernel_saturating", args.records, 5, True, own)]
 
             # the same number of bubbles at every loop head, exactly one included
-            plans += [(f"kernel_bubbles_{n}", args.records, n, False) for n in (1, 2, 3, 7)]
-            for name, count, max_bubbles, extreme in plans:
+            plans += [(f"kernel_bubbles_{n}", args.records, n, False, own) for n in (1, 2, 3, 7)]
+
+            # The image of the other lane count, which software must not load. The tile drains
+            # an absent lane's cleared state, or leaves its own lane 1 undrained.
+            plans += [("kernel_other_image", args.records, 5, True, other)]
+            for name, count, max_bubbles, extreme, (image, bounds) in plans:
                 least = max_bubbles if name.startswith("kernel_bubbles_") else 0
                 stimulus, expected = kernel_case(rng, image, bounds, lanes, count, max_bubbles, extreme, least)
                 cases.append((name, stimulus, expected))
