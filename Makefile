@@ -65,3 +65,5 @@ tile-signoff:
 -include mk/handoff.mk
 -include mk/eco.mk
 -include mk/dual.mk
+-include mk/tile_dual.mk
+-include mk/forcepipe_dual.mk

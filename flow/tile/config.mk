@@ -1,7 +1,9 @@
 # Tile settings for OpenROAD-flow-scripts on asap7
 
-export DESIGN_NAME     = tile
-export DESIGN_NICKNAME = tile
+# Tile master, tile_dual for the dual-lane derivative
+TILE_MASTER ?= tile
+export DESIGN_NAME     = $(TILE_MASTER)
+export DESIGN_NICKNAME = $(TILE_MASTER)
 export PLATFORM        = asap7
 
 TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
