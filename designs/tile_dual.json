@@ -49,7 +49,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases",
+      "tests/cases/dual",
       "microcode"
     ],
     "seconds": 40,
@@ -59,7 +59,7 @@
       "+test=back_to_back +hclk_phase_ps=1531",
       "+test=reset_clk,start_after_reset_clk +seed=4,14 +hclk_phase_ps=1777,1867",
       "+test=reset_ahb,ahb_first_cycle_after_reset,hresetn_start_sweep +seed=5,16,17 +hclk_phase_ps=623,2203,1693",
-      "+test=backpressure +seed=6 +hclk_phase_ps=1163",
+      "+test=backpressure,two_lanes +seed=6,19 +hclk_phase_ps=1163,1613",
       "+test=values,custom_kernel +seed=7,18 +hclk_phase_ps=2341,1187",
       "+test=ahb_errors,start_queue_full +seed=8,15 +hclk_phase_ps=1009,431",
       "+test=mixed +seed=9 +hclk_ps=2511 +hclk_phase_ps=779",

@@ -13,7 +13,7 @@ registers and protocol. Its tiles have two lanes, so a pass computes the
 i-particles of ``I0`` and ``I1`` together and sends 17 result words instead of
 nine. It reads a different ``ID`` and needs its own kernel image (section Lane
 count and kernel image). Its pins stand on the same edges of a larger outline,
-541.08 x 270.54 um for the top and 126.36 x 84.24 um for the tile, as derived
+539.46 x 269.73 um for the top and 125.982 x 83.970 um for the tile, as derived
 in the Specification, section Floorplan.
 
 A pass looks like this from the ports:

@@ -641,37 +641,37 @@ came to 56.6% when placed. Its final database holds 20,856 cells of 3,189 um²,
 which fill 58.9% of the core with the tap cells, after the repair and 654 hold
 buffers that were added after placement (run ``rebuild-3``).
 
-The two-lane tile of the derivative follows the same steps from its synthesis
-(run ``tile-synth-lanes``), which has 7,162 flops. The scan swap costs the same
-0.073 um² a flop, the buffers of synthesis scale with the synthesized area,
-and the tap and end cells grow with the core. The flow's 4% growth is taken in
-from the start here.
+The two-lane tile of the derivative follows the same steps from its synthesis.
+The plan estimated its flops at 7,162 and scaled the buffers of synthesis with
+the area. The synthesized ``tile_dual`` (run ``tile_dual-place-1``) has the
+cells and area of run ``tile-synth-lanes`` and 6,937 flops, 941 at the tile
+level and 2,998 a lane, as the one-lane tile's 3,939 predict. The floorplan
+script reads the netlist, so it sizes the tile from the second column.
 
-============================================  ==========
-Item, two lanes                               Area
-============================================  ==========
-cells after synthesis                         5,281 um²
-7,162 flops swapped for scan flops            +522 um²
-buffers of synthesis removed                  -204 um²
-buffers on 267 ports                          +20 um²
-tap and end cells                             +53 um²
-cells to place                                5,672 um²
-with 4% growth after placement                5,899 um²
-core at 58% utilization (5,899 / 0.58)        10,171 um²
-============================================  ==========
+============================================  ================  ================
+Item, two lanes                               plan              synthesis
+============================================  ================  ================
+cells after synthesis                         5,281 um²         5,280.8 um²
+flops swapped for scan flops                  7,162, +522 um²   6,937, +505.7 um²
+buffers of synthesis removed                  -204 um²          -217.0 um²
+buffers on 267 ports                          +20 um²           +19.5 um²
+tap and end cells                             +53 um²           +53.0 um²
+cells to place                                5,672 um²         5,642.0 um²
+with 4% growth after placement                5,899 um²         5,867.7 um²
+core at 58% utilization                       10,171 um²        10,116.7 um²
+die, margins of 1.08 um and whole rows        126.36 x 84.24    125.982 x 83.970
+============================================  ================  ================
 
-With the ratio applied to the die, the margins of 1.08 um and whole rows, a
-core of 10,171 um² gives a die of 126.36 x 84.24 um (10,645 um², 312 rows)
-and a core of 124.20 x 82.08 um (10,194 um²), which the cells with their
-growth fill to 57.9%. Taking the core for the die would give 123.55 x 82.35 um,
-too small by the margins, with the cells at 60.6% of its core (Design review,
-D1). These figures are derived. The derivative's placed tile gives the
-measured ones.
+The derivative's tile is therefore 125.982 x 83.970 um (10,579 um², 1.5003 : 1)
+with a core of 123.822 x 81.810 um (303 rows). The plan's inputs give
+126.36 x 84.24 um. Taking the core for the die, as the plan first did, would
+give 123.55 x 82.35 um with the cells at 60.6% of its core (Design review,
+D1).
 
 All pins stand on the north edge, which is a long edge. The 268 signal pins
 (``ucode``, ``jword``, ``psum``, clock, reset and test) need one M5 track in
 seven of the 1,906 on that edge. The two-lane tile has the same 268 pins, all
-on its north edge of 126.36 um.
+on its north edge of 125.98 um.
 
 Top outline and spine
 ---------------------
@@ -723,16 +723,17 @@ sets the spine at 93.15 um (345 rows). The top is 2 x 62.10 + 93.15 =
 217.35 um tall and 434.70 um wide, and the west section is 26.352 um wide. It
 holds the 16.72 x 42 um microcode SRAM with its 2 um halos (20.72 um).
 
-The derivative's tile of 126.36 x 84.24 um is taller than 75 um, so the formula
-and not the floor sets its spine. On the same 0.432 um grid the column pitch is
-138.24 um, which gives channels of 11.88 um, and the columns take
-3 x 138.24 + 126.36 = 541.08 um, the whole width. At 2:1 the top is
-541.08 x 270.54 um (146,384 um², 1,002 rows), and the spine is
-270.54 - 2 x 84.24 = 102.06 um (378 rows), above the floor of 93 um. No west
-section is left, so the microcode SRAM stands at the west end of
+The derivative's tile of 125.982 x 83.970 um is taller than 75 um, so the
+formula and not the floor sets its spine. On the same 0.432 um grid the column
+pitch is 319 x 0.432 = 137.808 um, which gives channels of 11.826 um, and the
+columns take 3 x 137.808 + 125.982 = 539.406 um, the whole width. At 2:1 the top
+is 539.46 x 269.73 um (145,508 um²), and the spine is 269.73 - 2 x 83.97 =
+101.79 um (377 rows), above the floor of 93 um. The plan's tile of
+126.36 x 84.24 um gives 541.08 x 270.54 um and a spine of 102.06 um in the same
+way. No west section is left, so the microcode SRAM stands at the west end of
 column 0's spine section, beside that column's two j-buffers, with the
 sequencer, the AHB slave and the distributor around it. The pins keep their
-edges. As for the tile, these figures are derived and not yet measured.
+edges.
 
 The two 16.72 x 84 um buffers of a column stand upright in its spine section,
 one in R0 and one in MY, each with its pins toward its feeder. The
@@ -1064,8 +1065,9 @@ that they drain. The FIFO overrun at the top is not simulated.
 Outline and status
 ------------------
 
-The tile outline (126.36 x 84.24 um) and the top's outline and spine
-(541.08 x 270.54 um, spine 102.06 um) are derived in section Floorplan. The
-tree goals, port budgets and IR shares are the one-lane block's. This document
-gives no measured figure of the derivative yet. Its sizes here are derived, and
-the figures of its synthesis, placement and bench belong to its runs.
+The tile outline (125.982 x 83.970 um) and the top's outline and spine
+(539.46 x 269.73 um, spine 101.79 um) are derived in section Floorplan from the
+synthesized tile. The tree goals, port budgets and IR shares are the one-lane
+block's. The derivative has been synthesized, its tile placed and its top
+floorplanned (runs ``tile_dual-place-1`` and ``forcepipe_dual-floorplan-1``).
+Its clock trees, routing and sign-off are later work.
