@@ -1,8 +1,17 @@
 # Continuous integration, run by .ci/run on a clean clone
 
 .PHONY: ci ci-model ci-units ci-bench ci-tile ci-early ci-floorplan ci-eco equivalence
+.PHONY: ci-flows ci-benches ci-dual-source ci-dual-bench ci-dual-tile ci-dual-early ci-dual-floorplan
 
-ci: ci-model ci-units ci-bench ci-tile ci-early ci-floorplan ci-eco
+# The flows (8 threads) and the bench sign-offs (6 threads) run side by side, each group in order
+ci: ci-model ci-units ci-eco ci-dual-source
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-flows ci-benches
+
+ci-flows:
+	$(MAKE) --no-print-directory -j1 ci-tile ci-early ci-floorplan ci-dual-tile ci-dual-early ci-dual-floorplan
+
+ci-benches:
+	$(MAKE) --no-print-directory -j1 ci-bench ci-dual-bench
 
 # Model, assembler and kernel
 ci-model:
@@ -15,7 +24,7 @@ ci-units:
 
 # Sign-off of the sources and the bench, with coverage and mutants
 ci-bench:
-	signoff run signoff/forcepipe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
+	signoff run signoff/forcepipe.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-bench
 
 # The tile through global placement
 ci-tile: tile-place
@@ -30,6 +39,23 @@ ci-floorplan: check-floorplan
 
 # The ECO's patch applies to the frozen RTL and bench without fuzz. Its bench runs in make signoff.
 ci-eco: eco-source
+
+# Dual-lane derivative: its patches apply without fuzz or offset, the sign-off of its sources and
+# bench at both levels, its tile through global placement, the early sign-off of both levels and
+# the floorplan checks of its placed tile and its top's floorplan
+ci-dual-source: dual-source
+
+ci-dual-bench: dual-source
+	signoff run signoff/forcepipe_dual.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-dual-bench-forcepipe_dual
+	signoff run signoff/tile_dual.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-dual-bench-tile_dual
+
+ci-dual-tile: tile_dual-place
+
+ci-dual-early: tile_dual-place forcepipe_dual-synth
+	signoff run signoff/tile_dual.toml --early $(TILE_DUAL_PLACED) --out build/signoff/ci-early-tile_dual
+	signoff run signoff/forcepipe_dual.toml --early $(FORCEPIPE_DUAL_NETLIST) --out build/signoff/ci-early-forcepipe_dual
+
+ci-dual-floorplan: tile_dual-check-floorplan forcepipe_dual-check-floorplan
 
 # Equivalence proofs of the mutants that no port shows, with the changes they must catch. They take about
 # twenty minutes one after another, so they run outside ci.

@@ -5,7 +5,12 @@ SIGNOFF_OWN    := build/signoff/own
 SIGNOFF_ARGS   ?=
 TILE_FINAL_ODB  = $(TILE_RESULTS)/6_final.odb
 TOP_FINAL_ODB   = $(ECO_RESULTS)/6_final.odb
-TOP_SIGNOFF_RUN = build/signoff/forcepipe_eco
+
+# Modules of the two levels, and the top's sign-off configuration
+SIGNOFF_TILE       ?= tile
+SIGNOFF_TOP        ?= forcepipe
+SIGNOFF_TOP_CONFIG ?= forcepipe_eco
+TOP_SIGNOFF_RUN     = build/signoff/$(SIGNOFF_TOP_CONFIG)
 
 OWN_CHECKS := xcheck scan-shift vt-share-tile vt-share-forcepipe layout-figures flat-timing ir-budget port-paths
 
@@ -31,7 +36,7 @@ signoff:
 	for step in signoff-forcepipe own-checks; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	for level in tile forcepipe_eco; do \
+	for level in $(SIGNOFF_TILE) $(SIGNOFF_TOP_CONFIG); do \
 	  report=build/signoff/$$level/report.json; \
 	  if [ -f $$report ]; then echo "$$level: $$(grep -o '"verdict": *"[A-Z]*"' $$report)"; else echo "$$level: no sign-off report"; fi; \
 	done | tee -a $(SIGNOFF_LOG); \
@@ -57,10 +62,10 @@ signoff-build-top:
 	for stage in $(SIGNOFF_BUILD_TOP); do $(MAKE) -j 1 --no-print-directory $$stage || exit 1; done
 
 signoff-tile:
-	signoff run signoff/tile.toml --record -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/$(SIGNOFF_TILE).toml --record -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-forcepipe:
-	signoff run signoff/forcepipe_eco.toml --record -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/$(SIGNOFF_TOP_CONFIG).toml --record -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS)
 
 # The top's run is most of the time of make signoff, and nothing else runs beside it
 SIGNOFF_TOP_JOBS ?= 13
@@ -81,7 +86,7 @@ own-xcheck:
 
 own-scan-shift:
 	$(OWN_LOGGED) python3 tests/scan/run_scan_shift.py --levels tile forcepipe \
-	  --tile-odb $(TILE_FINAL_ODB) --tile-chains $(BUILD)/tile/scan_chains_cts.txt \
+	  --tile-odb $(TILE_FINAL_ODB) --tile-chains $(BUILD)/$(SIGNOFF_TILE)/scan_chains_cts.txt \
 	  --top-odb $(TOP_FINAL_ODB) --top-chains $(FORCEPIPE_BUILD)/scan_chains_cts.txt 2>&1 | tee $(SIGNOFF_OWN)/scan-shift.log
 
 own-vt-share-tile:
@@ -92,20 +97,23 @@ own-vt-share-forcepipe:
 
 own-layout-figures:
 	$(OWN_LOGGED) python3 scripts/layout_figures.py --tile-odb $(TILE_FINAL_ODB) --top-odb $(TOP_FINAL_ODB) \
-	  --tile-views $(FORCEPIPE_TILE_VIEWS) --clocks always 2>&1 | tee $(SIGNOFF_OWN)/layout-figures.log
+	  --tile-views $(FORCEPIPE_TILE_VIEWS) --tile-master $(SIGNOFF_TILE) --top $(SIGNOFF_TOP) --clocks always \
+	  2>&1 | tee $(SIGNOFF_OWN)/layout-figures.log
 
 # Both modes at SS and FF, from the sign-off runs' netlists and parasitics
 own-flat-timing:
 	$(OWN_LOGGED) python3 scripts/flat_timing.py --top-run $(TOP_SIGNOFF_RUN) --modes func shift --corners SS FF --jobs 2 --threads 4 \
-	  2>&1 | tee $(SIGNOFF_OWN)/flat-timing.log
+	  --top $(SIGNOFF_TOP) --tile-master $(SIGNOFF_TILE) 2>&1 | tee $(SIGNOFF_OWN)/flat-timing.log
 
 own-ir-budget:
-	$(OWN_LOGGED) python3 scripts/ir_budget.py --top-report $(TOP_SIGNOFF_RUN)/report.json 2>&1 | tee $(SIGNOFF_OWN)/ir-budget.log
+	$(OWN_LOGGED) python3 scripts/ir_budget.py --top-report $(TOP_SIGNOFF_RUN)/report.json --top $(SIGNOFF_TOP) \
+	  --tile-master $(SIGNOFF_TILE) 2>&1 | tee $(SIGNOFF_OWN)/ir-budget.log
 
 # Combinational paths from input to output ports, on each level's sign-off netlist in func. Both
 # levels run even when the first fails.
 own-port-paths:
-	$(OWN_LOGGED) { status=0; for level in tile forcepipe; do \
-	  netlist=build/signoff/tile/layout/final.v; [ $$level = tile ] || netlist=$(TOP_SIGNOFF_RUN)/layout/final.v; \
-	  python3 scripts/port_paths.py --level $$level --netlist $$netlist --tile-lib $(FORCEPIPE_TILE_VIEWS)/tile_slow.lib || status=1; \
+	$(OWN_LOGGED) { status=0; for level in $(SIGNOFF_TILE) $(SIGNOFF_TOP); do \
+	  netlist=build/signoff/$(SIGNOFF_TILE)/layout/final.v; [ $$level = $(SIGNOFF_TILE) ] || netlist=$(TOP_SIGNOFF_RUN)/layout/final.v; \
+	  python3 scripts/port_paths.py --level $$level --tile-master $(SIGNOFF_TILE) --netlist $$netlist \
+	    --tile-lib $(FORCEPIPE_TILE_VIEWS)/$(SIGNOFF_TILE)_slow.lib || status=1; \
 	done; exit $$status; } 2>&1 | tee $(SIGNOFF_OWN)/port-paths.log

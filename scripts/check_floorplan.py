@@ -6,6 +6,7 @@ It starts itself again under 'openroad -python' to read the database.
 """
 
 import argparse
+import math
 import os
 import re
 import subprocess
@@ -13,6 +14,7 @@ import sys
 from pathlib import Path
 
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+ROOT = Path(__file__).resolve().parents[1]
 
 # Floorplan and scan targets of the specification, section Floorplan, by level
 TARGETS = {
@@ -30,6 +32,25 @@ TARGETS = {
         "halo_um": None,
         "orientations": {},
         "channel_max_um": None,
+        "tile_master": None,
+    },
+    # The derivative's two-lane tile, from the tile's flow with its own master
+    "tile_dual": {
+        "config": "flow/tile/config.mk",
+        "flow_variables": {"TILE_MASTER": "tile_dual"},
+        "utilization_pct": (58.0, 2.0),
+        "aspect": (1.5, 0.01),
+        "pin_edges": {"north"},
+        "pin_layers": {"M5", "M3"},
+        "pin_order": ["ucode", "jword", "psum"],
+        "top_layer": "M6",
+        "chains": 4,
+        "unscanned": [],
+        "synchronizers": None,
+        "halo_um": None,
+        "orientations": {},
+        "channel_max_um": None,
+        "tile_master": None,
     },
     "forcepipe": {
         "config": "flow/forcepipe/config.mk",
@@ -54,6 +75,35 @@ TARGETS = {
             "fakeram_256x64": {"lower": ["R0", "MY"], "upper": ["R0", "MY"]},
         },
         "channel_max_um": 12.0,
+        "tile_master": "tile",
+    },
+    "forcepipe_dual": {
+        "config": "flow/forcepipe/config.mk",
+        "flow_variables": {"TOP_NAME": "forcepipe_dual", "TILE_MASTER": "tile_dual",
+                           "RTL_DIR": "build/dual/source/rtl"},
+        "utilization_pct": None,
+        "aspect": (2.0, 0.01),
+        "pin_edges": {"west", "east"},
+        "pin_layers": {"M4"},
+        "pin_order": [],
+        # host stream and AHB-Lite on the west edge, results on the east edge, all at the spine
+        "pin_sides": {"west": ["host_", "ahb_"], "east": ["res_"]},
+        "top_layer": "M7",
+        "chains": 4,
+        "unscanned": ["DFFASRHQN*"],
+        "synchronizers": {"module": "sync_2ff", "flops": 2, "count": 3, "masters": ["DFFHQNx1*"]},
+        "halo_um": 2.0,
+        "orientations": {
+            "tile_dual": {"lower": ["R0"], "upper": ["MX"]},
+            "fakeram_256x128": {"lower": ["R0", "MY"], "upper": ["R0", "MY"]},
+            "fakeram_256x64": {"lower": ["R0", "MY"], "upper": ["R0", "MY"]},
+        },
+        "channel_max_um": 12.0,
+        "tile_master": "tile_dual",
+        # Outline derived from the tile's size (Specification, section Floorplan): four columns on
+        # the grid of the sites and the M5 tracks, channels of at most 12 um, a spine of at least
+        # 93 um in whole rows, 2:1
+        "derived_outline": {"columns": 4, "spine_min_um": 93.0, "track_layer": "M5"},
     },
 }
 
@@ -70,9 +120,11 @@ class Report:
             self.failures += 1
 
 
-def flow_settings(config):
+def flow_settings(config, variables):
     """The flow's resolved settings, as ORFS's own make sees them."""
     command = ["make", "-s", "-f", str(FLOW_HOME / "Makefile"), f"DESIGN_CONFIG={config}"]
+    for name, value in (variables or {}).items():
+        command.append(f"{name}={ROOT / value if '/' in value else value}")
     command += [f"print-{name}" for name in SETTINGS]
     result = subprocess.run(command, capture_output=True, text=True, timeout=300)
     if result.returncode != 0:
@@ -361,8 +413,13 @@ def check_macros(block, target, report):
     die = block.getDieArea()
     middle = (die.yMin() + die.yMax()) / 2
     halo = round(target["halo_um"] * block.getDbUnitsPerMicron())
-    cells = [inst.getBBox() for inst in block.getInsts()
-             if not inst.getMaster().isBlock() and inst.isPlaced()]
+    standard = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    cells = [inst.getBBox() for inst in standard if inst.isPlaced()]
+    # Before global placement only the taps stand where the floorplan put them. The tie cells that
+    # it adds wait at the origin, where their unplaced loads are, so they are not judged yet.
+    if not all(inst.isPlaced() for inst in standard):
+        print("note: cells are not placed yet in this database, so only the taps are held to the keep-outs")
+        cells = [inst.getBBox() for inst in standard if inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER")]
     for macro in macros:
         box = macro.getBBox()
         name = macro.getName()
@@ -378,7 +435,7 @@ def check_macros(block, target, report):
         report.check(intruders == 0, f"{name}: keep-out of {target['halo_um']} um clear "
                      f"({intruders} cells inside)")
 
-    tiles = sorted((inst.getBBox() for inst in macros if inst.getMaster().getName() == "tile"),
+    tiles = sorted((inst.getBBox() for inst in macros if inst.getMaster().getName() == target.get("tile_master")),
                    key=lambda box: (box.yMin(), box.xMin()))
     rows = {}
     for box in tiles:
@@ -389,6 +446,106 @@ def check_macros(block, target, report):
             report.check(0 <= gap <= target["channel_max_um"],
                          f"channel of {gap:.2f} um between tiles at y = {um(block, y):.2f} um, "
                          f"at most {target['channel_max_um']} um")
+
+
+def grid_down(value, grid):
+    return value // grid * grid
+
+
+def grid_up(value, grid):
+    return -(-value // grid) * grid
+
+
+def check_derived_outline(database, block, tech, target, report):
+    """Outline, columns, spine and the microcode SRAM's place, derived from the tile's size."""
+    rule = target["derived_outline"]
+    dbu = block.getDbUnitsPerMicron()
+    halo = round(target["halo_um"] * dbu)
+    name = target["tile_master"]
+    master = database.findMaster(name)
+    rows = block.getRows()
+    if master is None or not rows:
+        report.check(False, f"outline: no master {name} or no rows to derive the outline from")
+        return
+    site = rows[0].getSite()
+    row_h = site.getHeight()
+    grid = math.lcm(site.getWidth(), tech.findLayer(rule["track_layer"]).getPitch())
+    tile_w = master.getWidth()
+    tile_h = master.getHeight()
+    columns = rule["columns"]
+    pitch = grid_down(tile_w + round(target["channel_max_um"] * dbu), grid)
+    columns_w = (columns - 1) * pitch + tile_w
+    band = grid_up(tile_h, row_h)
+    spine = grid_up(max(round(rule["spine_min_um"] * dbu), (columns_w + 1) // 2 - 2 * band), row_h)
+    die_h = 2 * band + spine
+    die_w = 2 * die_h
+    west = grid_down(die_w - columns_w, grid)
+    print(f"note: from {name} of {um(block, tile_w):.3f} x {um(block, tile_h):.3f} um: column pitch "
+          f"{um(block, pitch):.3f}, channel {um(block, pitch - tile_w):.3f}, outline {um(block, die_w):.3f} x "
+          f"{um(block, die_h):.3f}, spine {um(block, spine):.3f}, west section {um(block, west):.3f} um")
+
+    die = block.getDieArea()
+    report.check((die.xMin(), die.yMin(), die.dx(), die.dy()) == (0, 0, die_w, die_h),
+                 f"outline {um(block, die.dx()):.3f} x {um(block, die.dy()):.3f} um, derived "
+                 f"{um(block, die_w):.3f} x {um(block, die_h):.3f}")
+    report.check(die.dy() - 2 * band >= rule["spine_min_um"] * dbu,
+                 f"spine {um(block, die.dy() - 2 * band):.3f} um between the tile rows, "
+                 f"at least {rule['spine_min_um']} um")
+
+    # every tile on its column, the lower row on the south edge and the upper row on the spine
+    expected = {(west + column * pitch, y) for column in range(columns) for y in (0, band + spine)}
+    placed = {(inst.getBBox().xMin(), inst.getBBox().yMin()) for inst in block.getInsts()
+              if inst.getMaster().getName() == name}
+    stray = [f"({um(block, x):.3f}, {um(block, y):.3f})" for x, y in sorted(placed - expected)]
+    report.check(placed == expected,
+                 f"{len(placed)} {name} at the derived columns, x = {um(block, west):.3f} + n * "
+                 f"{um(block, pitch):.3f} um, and rows, y = 0 and {um(block, band + spine):.3f} um"
+                 + (f"; not: {', '.join(stray[:4])}" if stray else ""))
+
+    # SRAMs inside the spine. The microcode SRAM stands in the west section, or where there is
+    # none, at the west end of column 0's spine beside that column's two j-buffers.
+    spine_lo, spine_hi = band, band + spine
+    buffers = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x128"]
+    ucodes = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x64"]
+    outside = [box for box in buffers + ucodes if box.yMin() < spine_lo or box.yMax() > spine_hi]
+    report.check(len(buffers) == 8 and len(ucodes) == 1 and not outside,
+                 f"{len(buffers)} j-buffers and {len(ucodes)} microcode SRAM, {len(outside)} outside the spine")
+    if len(ucodes) != 1:
+        return
+    ucode = ucodes[0]
+    where = f"microcode SRAM at x = {um(block, ucode.xMin()):.3f} to {um(block, ucode.xMax()):.3f} um"
+    if west - halo >= 5 * dbu:
+        report.check(ucode.xMax() <= west, f"{where}, in the west section")
+        return
+    column_0 = [box for box in buffers if west <= (box.xMin() + box.xMax()) // 2 < west + tile_w]
+    beside = len(column_0) == 2 and ucode.xMin() >= west and all(
+        ucode.xMax() + 2 * halo <= box.xMin() for box in column_0)
+    first = min((box.xMin() for box in column_0), default=0)
+    report.check(beside, f"{where}, in column 0's spine west of its {len(column_0)} j-buffers "
+                 f"(from x = {um(block, first):.3f} um)")
+
+
+def check_pin_sides(block, target, report):
+    """Each interface on its own edge, within the spine's height."""
+    die = block.getDieArea()
+    tile_h = max((inst.getBBox().getDY() for inst in block.getInsts()
+                  if inst.getMaster().getName() == target["tile_master"]), default=0)
+    spine_lo, spine_hi = tile_h, die.yMax() - tile_h
+    for side, prefixes in target["pin_sides"].items():
+        names = []
+        wrong = []
+        for bterm in block.getBTerms():
+            name = bterm.getName()
+            if not name.startswith(tuple(prefixes)):
+                continue
+            names.append(name)
+            boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+            if not boxes or any(side not in pin_edge(block, box) or box.yMin() < spine_lo or box.yMax() > spine_hi
+                                for box in boxes):
+                wrong.append(name)
+        groups = ", ".join(prefix + "*" for prefix in prefixes)
+        report.check(names and not wrong, f"{len(names)} pins {groups} on the {side} edge at the spine"
+                     + (f"; not: {', '.join(wrong[:8])}" if wrong else ""))
 
 
 def main():
@@ -412,7 +569,7 @@ def main():
     except ImportError:
         rerun_in_openroad(sys.argv[1:])
 
-    settings = flow_settings(config)
+    settings = flow_settings(config, target.get("flow_variables"))
     database = odb.dbDatabase.create()
     odb.read_db(database, arguments.odb)
     block = database.getChip().getBlock()
@@ -426,6 +583,10 @@ def main():
     netlist = arguments.netlist or str(Path(arguments.odb).resolve().parent / "1_2_yosys.v")
     check_scan(block, target, report, netlist)
     check_macros(block, target, report)
+    if target.get("derived_outline"):
+        check_derived_outline(database, block, tech, target, report)
+    if target.get("pin_sides"):
+        check_pin_sides(block, target, report)
     print(f"check_floorplan: {'FAIL' if report.failures else 'PASS'} "
           f"({report.failures} failed)")
     sys.exit(1 if report.failures else 0)

@@ -137,14 +137,15 @@ def run_session(arguments, mode, corner):
     top_spef = tile_spef = ""
     if not arguments.no_spef:
         top_spef = netlist_spef(required(os.path.join(arguments.top_run, "parasitics", f"{corner}.spef"), "top parasitics"),
-                                os.path.join(work, "forcepipe.spef"))
+                                os.path.join(work, f"{arguments.top}.spef"))
         tile_spef = netlist_spef(required(os.path.join(arguments.tile_run, "parasitics", f"{corner}.spef"), "tile parasitics"),
-                                 os.path.join(work, "tile.spef"))
+                                 os.path.join(work, f"{arguments.tile_master}.spef"))
     environment = dict(os.environ,
                        FLAT_LIBERTY=" ".join(liberty_files(corner)),
                        FLAT_TILE_NETLIST=tile_netlist, FLAT_TOP_NETLIST=top_netlist,
                        FLAT_TOP_SPEF=top_spef, FLAT_TILE_SPEF=tile_spef,
                        FLAT_SDC=" ".join(os.path.abspath(path) for path in arguments.sdc),
+                       FLAT_TOP=arguments.top, FLAT_TILE_MASTER=arguments.tile_master,
                        FLAT_TILES=" ".join(TILES), FLAT_REPORTS=work, FLAT_CORNER=corner, SIGNOFF_MODE=mode)
     command = ["sta", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit", SESSION_SCRIPT]
     log = os.path.join(work, "sta.log")
@@ -250,10 +251,11 @@ def print_session(mode, corner, result):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--tile-run", default=os.path.join(ROOT, "build", "signoff", "tile"),
-                        help="the tile's sign-off run folder (layout/final.v, parasitics/CORNER.spef)")
-    parser.add_argument("--top-run", default=os.path.join(ROOT, "build", "signoff", "forcepipe"),
-                        help="the top's sign-off run folder")
+    parser.add_argument("--top", default="forcepipe", help="the top's module (forcepipe_dual for the derivative)")
+    parser.add_argument("--tile-master", default="tile", help="the tile's module (tile_dual for the derivative)")
+    parser.add_argument("--tile-run", help="the tile's sign-off run folder (layout/final.v, parasitics/CORNER.spef); "
+                        "default build/signoff/TILE_MASTER")
+    parser.add_argument("--top-run", help="the top's sign-off run folder; default build/signoff/TOP")
     parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
     parser.add_argument("--sdc", nargs="+", default=[os.path.join(ROOT, path) for path in SDC],
@@ -265,6 +267,8 @@ def main():
     parser.add_argument("--no-spef", action="store_true",
                         help="time the netlists without parasitics, as a trial; the verdict is then FAIL")
     arguments = parser.parse_args()
+    arguments.tile_run = arguments.tile_run or os.path.join(ROOT, "build", "signoff", arguments.tile_master)
+    arguments.top_run = arguments.top_run or os.path.join(ROOT, "build", "signoff", arguments.top)
 
     sessions = [(mode, corner) for mode in arguments.modes for corner in arguments.corners]
     results = {}

@@ -12,7 +12,7 @@ foreach library $env(FLAT_LIBERTY) {
 }
 read_verilog $env(FLAT_TILE_NETLIST)
 read_verilog $env(FLAT_TOP_NETLIST)
-link_design forcepipe
+link_design $env(FLAT_TOP)
 
 # parasitics
 # Flattened names hold slashes, so each SPEF is read with its own divider and the netlist's
@@ -156,7 +156,7 @@ set tile_cells {}
 foreach tile $tiles {
   lappend tile_cells {*}[get_cells $tile/*]
 }
-set top_cells [get_cells -filter "ref_name != tile" *]
+set top_cells [get_cells -filter "ref_name != $env(FLAT_TILE_MASTER)" *]
 set top_starts [concat [all_inputs -no_clocks] $top_cells]
 set top_ends [concat [all_outputs] $top_cells]
 set tile_ports {}

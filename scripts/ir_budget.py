@@ -76,18 +76,23 @@ def rail_figures(path, level):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--tile-report", default=os.path.join(ROOT, "build", "signoff", "tile", "report.json"))
-    parser.add_argument("--top-report", default=os.path.join(ROOT, "build", "signoff", "forcepipe", "report.json"))
+    parser.add_argument("--tile-master", default="tile", help="the tile's module (tile_dual for the derivative)")
+    parser.add_argument("--top", default="forcepipe", help="the top's module (forcepipe_dual for the derivative)")
+    parser.add_argument("--tile-report", help="default build/signoff/TILE_MASTER/report.json")
+    parser.add_argument("--top-report", help="default build/signoff/TOP/report.json")
     arguments = parser.parse_args()
 
-    reports = {"tile": arguments.tile_report, "forcepipe": arguments.top_report}
+    names = {"tile": arguments.tile_master, "forcepipe": arguments.top}
+    runs = os.path.join(ROOT, "build", "signoff")
+    reports = {"tile": arguments.tile_report or os.path.join(runs, arguments.tile_master, "report.json"),
+               "forcepipe": arguments.top_report or os.path.join(runs, arguments.top, "report.json")}
     drops = {}
     errors = []
     for level, path in reports.items():
         try:
-            drops[level] = rail_figures(path, level)
+            drops[level] = rail_figures(path, names[level])
         except (BudgetError, OSError, ValueError, TypeError, AttributeError) as error:
-            errors.append(f"{level}: {error}")
+            errors.append(f"{names[level]}: {error}")
     if errors:
         for error in errors:
             print(f"ir_budget: {error}")
@@ -108,7 +113,8 @@ def main():
         for level, share in SHARES_PCT.items():
             drop = drops[level][rail]
             results.append((drop <= share / 100.0 * SUPPLY_MV,
-                            f"{rail} {level} {drop:.2f} mV, its share is {share}% ({share / 100.0 * SUPPLY_MV:.2f} mV)"))
+                            f"{rail} {names[level]} {drop:.2f} mV, its share is {share}% "
+                            f"({share / 100.0 * SUPPLY_MV:.2f} mV)"))
         total = drops["tile"][rail] + drops["forcepipe"][rail]
         results.append((total <= limit, f"{rail} tile and top {total:.2f} mV, at most {LIMIT_PCT:g}% ({limit:.1f} mV)"))
         for good, text in results:

@@ -13,10 +13,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PLATFORM = os.path.join(FLOW_HOME, "platforms", "asap7")
 LIB_DIR = os.path.join(PLATFORM, "lib", "NLDM")
-RESULTS = {
-    "tile": os.path.join(ROOT, "build", "tile", "results", "asap7", "tile", "base"),
-    "forcepipe": os.path.join(ROOT, "build", "forcepipe", "results", "asap7", "forcepipe", "base"),
-}
+LEVELS = ("tile", "forcepipe")
 STAGES = ("6_final", "5_3_fillcell", "5_2_route", "5_1_grt", "4_cts", "3_place", "3_5_place_dp", "3_3_place_gp",
           "2_floorplan")
 
@@ -139,9 +136,13 @@ def run_openroad(script_text, work, name, timeout):
     return output
 
 
-def latest_database(level):
+def results_folder(name):
+    return os.path.join(ROOT, "build", name, "results", "asap7", name, "base")
+
+
+def latest_database(name):
     """The database written last; a later stage left from an earlier run is older and loses."""
-    found = [os.path.join(RESULTS[level], f"{stage}.odb") for stage in STAGES]
+    found = [os.path.join(results_folder(name), f"{stage}.odb") for stage in STAGES]
     found = [path for path in found if os.path.exists(path)]
     return max(found, key=os.path.getmtime) if found else None
 
@@ -171,7 +172,7 @@ def geometry(odb, work, name, timeout):
     return data
 
 
-def corner_libraries(corner, level, tile_views):
+def corner_libraries(corner, level, tile_views, tile_master):
     """The kit's cells of all three flavours at the corner, the SRAMs' typical view, and the tile's view."""
     tag = {"SS": "SS", "FF": "FF"}[corner]
     libraries = []
@@ -180,7 +181,7 @@ def corner_libraries(corner, level, tile_views):
         libraries += [path for path in found if "FAKE" not in path]
     if level == "forcepipe":
         libraries += [os.path.join(LIB_DIR, f"{name}.lib") for name in ("fakeram_256x128", "fakeram_256x64")]
-        view = os.path.join(tile_views, "tile_slow.lib" if corner == "SS" else "tile_fast.lib")
+        view = os.path.join(tile_views, f"{tile_master}_slow.lib" if corner == "SS" else f"{tile_master}_fast.lib")
         libraries.append(view)
     missing = [path for path in libraries if not os.path.exists(path)]
     if missing or not libraries:
@@ -199,7 +200,7 @@ def extract(odb, level, work, timeout):
     return spef
 
 
-def clock_figures(odb, sdc, corner, level, tile_views, spef, signal_nets, work, timeout):
+def clock_figures(odb, sdc, corner, level, name, tile_views, tile_master, spef, signal_nets, work, timeout):
     """Per clock: minimum and maximum insertion delay and the setup skew, in the library's unit (ps).
 
     With a SPEF the timer reads the extraction, without one it estimates the wires from placement.
@@ -208,9 +209,9 @@ def clock_figures(odb, sdc, corner, level, tile_views, spef, signal_nets, work, 
         parasitics = EXTRACTED_PARASITICS.format(spef=spef)
     else:
         parasitics = PLACEMENT_PARASITICS.format(platform=PLATFORM)
-    script = CLOCK_SCRIPT.format(libraries=" ".join(corner_libraries(corner, level, tile_views)), odb=odb, sdc=sdc,
-                                 parasitics=parasitics)
-    output = run_openroad(script, work, f"{level}_clocks_{corner}", timeout)
+    script = CLOCK_SCRIPT.format(libraries=" ".join(corner_libraries(corner, level, tile_views, tile_master)), odb=odb,
+                                 sdc=sdc, parasitics=parasitics)
+    output = run_openroad(script, work, f"{name}_clocks_{corner}", timeout)
 
     if spef:
         bare = re.search(r"^Found (\d+) unannotated drivers\.$", output, re.M)
@@ -257,11 +258,13 @@ def database_sdc(odb):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--levels", nargs="+", default=["tile", "forcepipe"], choices=sorted(RESULTS))
+    parser.add_argument("--levels", nargs="+", default=list(LEVELS), choices=sorted(LEVELS))
+    parser.add_argument("--tile-master", default="tile", help="the tile's module (tile_dual for the derivative)")
+    parser.add_argument("--top", default="forcepipe", help="the top's module (forcepipe_dual for the derivative)")
     parser.add_argument("--tile-odb", help="default: the latest stage in the tile's results")
     parser.add_argument("--top-odb", help="default: the latest stage in the top's results")
-    parser.add_argument("--tile-views", help="folder of the tile's tile_slow.lib and tile_fast.lib, for the top's "
-                        "clocks (default: the top's tile_views, else its tile_provisional)")
+    parser.add_argument("--tile-views", help="folder of the tile's TILE_MASTER_slow.lib and TILE_MASTER_fast.lib, for "
+                        "the top's clocks (default: the top's tile_views, else its tile_provisional)")
     parser.add_argument("--clocks", choices=["auto", "always", "never"], default="auto",
                         help="clock figures only where a tree is built (auto), or always")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "figures"))
@@ -285,21 +288,23 @@ def main():
         return 1
 
     if args.tile_views is None:
-        views = [os.path.join(ROOT, "build", "forcepipe", name) for name in ("tile_views", "tile_provisional")]
+        views = [os.path.join(ROOT, "build", args.top, name) for name in ("tile_views", "tile_provisional")]
         args.tile_views = next((path for path in views if os.path.isdir(path)), views[0])
 
-    databases = {"tile": args.tile_odb or latest_database("tile"),
-                 "forcepipe": args.top_odb or latest_database("forcepipe")}
+    names = {"tile": args.tile_master, "forcepipe": args.top}
+    databases = {"tile": args.tile_odb or latest_database(args.tile_master),
+                 "forcepipe": args.top_odb or latest_database(args.top)}
     for level in args.levels:
+        name = names[level]
         odb = databases[level]
         if odb is None or not os.path.exists(odb):
-            outcome("failed", f"{level}: no database ({odb or 'none in ' + RESULTS[level]})")
+            outcome("failed", f"{name}: no database ({odb or 'none in ' + results_folder(name)})")
             continue
-        print(f"{level}: {odb}")
+        print(f"{name}: {odb}")
         try:
-            data = geometry(odb, args.work, f"{level}_geometry", args.timeout)
+            data = geometry(odb, args.work, f"{name}_geometry", args.timeout)
         except (FigureError, OSError, subprocess.TimeoutExpired) as error:
-            outcome("failed", f"{level}: {error}")
+            outcome("failed", f"{name}: {error}")
             continue
         dbu = data["dbu"]
         core = data["core"]
@@ -309,18 +314,18 @@ def main():
             utilization = 100.0 * data["cell_area"] / dbu ** 2 / core_area
             verdict = abs(utilization - TILE_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_POINTS
             outcome("passed" if verdict else "failed",
-                    f"tile utilization {utilization:.1f}% ({data['cell_count']} cells with taps, "
+                    f"{name} utilization {utilization:.1f}% ({data['cell_count']} cells with taps, "
                     f"{data['cell_area'] / dbu ** 2:.0f} of {core_area:.0f} um2 of core; fill left out), "
                     f"target {TILE_UTILIZATION_PCT:.0f}% +- {UTILIZATION_TOLERANCE_POINTS:.0f} points")
 
         if level == "forcepipe":
-            tiles = [(name, box) for name, master, _, box in data["macros"] if master == "tile"]
+            tiles = [(macro, box) for macro, master, _, box in data["macros"] if master == args.tile_master]
             if len(tiles) != 8:
-                outcome("failed", f"forcepipe: {len(tiles)} tiles placed, not 8")
+                outcome("failed", f"{name}: {len(tiles)} tiles placed, not 8")
             else:
                 middle = (data["die"][1] + data["die"][3]) / 2
                 for row in ("lower", "upper"):
-                    members = sorted((box[0], name, box) for name, box in tiles
+                    members = sorted((box[0], macro, box) for macro, box in tiles
                                      if ((box[1] + box[3]) / 2 < middle) == (row == "lower"))
                     for (_, west, west_box), (_, east, east_box) in zip(members, members[1:]):
                         gap = (east_box[0] - west_box[2]) / dbu
@@ -330,39 +335,39 @@ def main():
         roots = data["clock_ports"]
         built = any(loads <= TREE_ROOT_MAX_LOADS for loads in roots.values())
         if args.clocks == "never" or (args.clocks == "auto" and not built):
-            outcome("skipped", f"{level} clock skew and insertion delay: no clock tree in this database "
+            outcome("skipped", f"{name} clock skew and insertion delay: no clock tree in this database "
                                f"(clock ports drive {', '.join(f'{p} {n}' for p, n in sorted(roots.items()))} loads)")
             continue
         spef = None
         try:
             sdc = database_sdc(odb)
-            print(f"{level} clocks: {sdc}" + (f", tile views in {args.tile_views}" if level == "forcepipe" else ""))
+            print(f"{name} clocks: {sdc}" + (f", tile views in {args.tile_views}" if level == "forcepipe" else ""))
 
             # Parasitics by routing state
             signal, routed = data["signal_nets"], data["routed_nets"]
             if routed == 0:
                 parasitics = "placement parasitics"
-                print(f"{level} parasitics: estimated from placement, none of {signal} signal nets routed")
+                print(f"{name} parasitics: estimated from placement, none of {signal} signal nets routed")
             elif routed == signal:
-                spef = extract(odb, level, args.work, args.timeout)
+                spef = extract(odb, name, args.work, args.timeout)
                 parasitics = "extracted parasitics"
-                print(f"{level} parasitics: extracted from {routed} routed signal nets")
+                print(f"{name} parasitics: extracted from {routed} routed signal nets")
             else:
                 raise FigureError(f"{routed} of {signal} signal nets routed, a partly routed database fits "
                                   f"neither extraction nor placement estimates")
 
             for corner in ("SS", "FF"):
-                figures = clock_figures(odb, sdc, corner, level, args.tile_views, spef, signal, args.work,
-                                        args.timeout)
+                figures = clock_figures(odb, sdc, corner, level, name, args.tile_views, args.tile_master, spef, signal,
+                                        args.work, args.timeout)
                 for clock, (earliest, latest, skew) in sorted(figures.items()):
                     estimate = ""
                     if level == "tile" and clock == "clk":
                         estimate = f", specification estimate {TILE_INSERTION_ESTIMATE_PS[corner]:.0f} ps"
-                    outcome("reported", f"{level} {clock} at {corner}: insertion delay {earliest:.1f} to "
+                    outcome("reported", f"{name} {clock} at {corner}: insertion delay {earliest:.1f} to "
                                         f"{latest:.1f} ps{estimate}, setup skew {skew:.1f} ps "
                                         f"({parasitics}, no target)")
         except (FigureError, OSError, subprocess.TimeoutExpired) as error:
-            outcome("failed", f"{level} clocks: {error}")
+            outcome("failed", f"{name} clocks: {error}")
         finally:
             if spef and os.path.exists(spef):
                 os.remove(spef)

@@ -11,7 +11,6 @@ import tomllib
 from flat_timing import ROOT, FlatError, liberty_files, required
 
 SESSION_SCRIPT = os.path.join(ROOT, "scripts", "port_paths.tcl")
-LEVELS = ("tile", "forcepipe")
 
 
 # The [[mode]] tables may stand in an included file
@@ -34,7 +33,7 @@ def mode_sdc(level, mode):
 
 def run_session(arguments):
     libraries = liberty_files("SS")
-    if arguments.level == "forcepipe":
+    if arguments.level != arguments.tile_master:
         # The tiles are macros at the top, timed through their slow view
         libraries.append(required(arguments.tile_lib, "tile Liberty view"))
     environment = dict(os.environ,
@@ -84,17 +83,21 @@ def parse_session(output):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", choices=LEVELS, required=True)
+    parser.add_argument("--level", required=True, help="the level's module: tile, forcepipe, or the derivative's "
+                        "tile_dual or forcepipe_dual")
+    parser.add_argument("--tile-master", default="tile", help="the tile's module; every other level is a top")
     parser.add_argument("--netlist", help="default: the sign-off run's build/signoff/LEVEL/layout/final.v")
     parser.add_argument("--sdc", nargs="+", help="default: the func mode's SDC files in signoff/LEVEL.toml")
-    parser.add_argument("--tile-lib", default=os.path.join(ROOT, "build", "forcepipe", "tile_views", "tile_slow.lib"),
-                        help="the tile's slow Liberty view, read at the top")
+    parser.add_argument("--tile-lib", help="the tile's slow Liberty view, read at the top "
+                        "(default build/LEVEL/tile_views/TILE_MASTER_slow.lib)")
     parser.add_argument("--out", help="work folder, default build/port_paths/LEVEL")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the sta session")
     arguments = parser.parse_args()
     level = arguments.level
     arguments.netlist = arguments.netlist or os.path.join(ROOT, "build", "signoff", level, "layout", "final.v")
     arguments.out = arguments.out or os.path.join(ROOT, "build", "port_paths", level)
+    arguments.tile_lib = arguments.tile_lib or os.path.join(ROOT, "build", level, "tile_views",
+                                                            f"{arguments.tile_master}_slow.lib")
 
     print(f"port_paths {level}: netlist {arguments.netlist}")
     try:

@@ -16,11 +16,12 @@ def design_files(top):
     return [PROJECT / name for name in json.loads(description.read_text())["files"]]
 
 
-def hierarchy_files(top):
+def hierarchy_files(top, folder=PROJECT / "rtl"):
     # one module per file, named as the file, so the level's own files are those reached from its top
-    sources = {path.stem: path for path in sorted((PROJECT / "rtl").glob("*.sv"))}
+    folder = Path(folder)
+    sources = {path.stem: path for path in sorted(folder.glob("*.sv"))}
     if top not in sources:
-        sys.exit(f"rtl_files: rtl/{top}.sv does not exist")
+        sys.exit(f"rtl_files: {folder / top}.sv does not exist")
     comments = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
     reached = []
     pending = [top]

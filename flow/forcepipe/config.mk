@@ -1,8 +1,12 @@
 # Top of the force pipeline for OpenROAD-flow-scripts on asap7
 
-export DESIGN_NAME     = forcepipe
-export DESIGN_NICKNAME = forcepipe
+# Level and tile master; the dual-lane derivative gives forcepipe_dual and tile_dual
+TOP_NAME    ?= forcepipe
+TILE_MASTER ?= tile
+export DESIGN_NAME     = $(TOP_NAME)
+export DESIGN_NICKNAME = $(TOP_NAME)
 export PLATFORM        = asap7
+export TILE_MASTER
 
 TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT  := $(abspath $(TOP_FLOW)/../..)
@@ -15,9 +19,12 @@ TOP_RESULTS   = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIA
 # Synthesis
 
 # The tile is a hardened macro, so its Liberty view stands for it and its own RTL stays out: the
-# top's files are those that its modules reach without passing through the tile
-TOP_RTL = import sys; sys.path.insert(0, "$(COMMON)"); from rtl_files import hierarchy_files as reach; \
-  tile = set(reach("tile")); own = [f for f in reach("$(DESIGN_NAME)") if f not in tile]; \
+# top's files are those that its modules reach without passing through the tile. The derivative's
+# RTL is the patched copy in build/dual/source.
+RTL_DIR ?= $(PROJECT)/rtl
+TOP_RTL = import sys; sys.path.insert(0, "$(COMMON)"); from rtl_files import hierarchy_files; \
+  reach = lambda top: hierarchy_files(top, "$(RTL_DIR)"); \
+  tile = set(reach("$(TILE_MASTER)")); own = [f for f in reach("$(DESIGN_NAME)") if f not in tile]; \
   print(" ".join(sorted({str(g) for f in own for g in ([f] if f.stem == "$(DESIGN_NAME)" else reach(f.stem))})))
 ifeq ($(origin VERILOG_FILES), undefined)
   export VERILOG_FILES := $(shell python3 -c '$(TOP_RTL)')
@@ -53,13 +60,13 @@ export SYNTH_ARGS     = -noabc
 
 # Hardened tile and SRAMs. The SRAMs have one typical view, used at both corners with the SDC's
 # 10% derate. The tile's views come from its own database (tile_abstract.sh), one corner each.
-TILE_VIEWS ?= $(PROJECT)/build/forcepipe/tile_views
+TILE_VIEWS ?= $(PROJECT)/build/$(TOP_NAME)/tile_views
 SRAM_LEFS   = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SRAM_LIBS   = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
-export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE_VIEWS)/tile.lef
-export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/tile_slow.lib
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/tile_slow.lib
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/tile_fast.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE_VIEWS)/$(TILE_MASTER).lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/$(TILE_MASTER)_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/$(TILE_MASTER)_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/$(TILE_MASTER)_fast.lib
 
 # Floorplan
 
@@ -159,11 +166,11 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # The tile's GDS from its own flow is merged into the top's. Until the tile is routed, the top
 # streams with the tile as an empty cell of its abstract.
-TILE_GDS ?= $(PROJECT)/build/tile/results/asap7/tile/base/6_final.gds
+TILE_GDS ?= $(PROJECT)/build/$(TILE_MASTER)/results/asap7/$(TILE_MASTER)/base/6_final.gds
 ifneq ($(wildcard $(TILE_GDS)),)
   export ADDITIONAL_GDS = $(TILE_GDS)
 else
-  export GDS_ALLOW_EMPTY = fakeram.*|tile
+  export GDS_ALLOW_EMPTY = fakeram.*|$(TILE_MASTER)
 endif
 
 # Timing ECO on the filled route (eco.tcl). Parasitics come from the routed wires, extracted in a
@@ -192,7 +199,7 @@ export ECO_TILE_INPUT_ROUNDS = 5
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/pre_final_report.tcl
 
 # Restart a stage when its own scripts change
-$(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(TILE_VIEWS)/tile.lef $(TILE_VIEWS)/tile_slow.lib
+$(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(TILE_VIEWS)/$(TILE_MASTER).lef $(TILE_VIEWS)/$(TILE_MASTER)_slow.lib
 $(TOP_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(TOP_FLOW)/plan.tcl $(SCAN_INSERT_TCL)
 $(TOP_RESULTS)/2_2_floorplan_macro.odb: $(TOP_FLOW)/plan.tcl
 $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(PRE_PDN_TCL) $(TOP_FLOW)/plan.tcl

@@ -139,7 +139,7 @@ proc eco_corner_arrivals {pin side} {
 source /opt/signoff/sdc.tcl
 set tile_means {}
 foreach corner [sta::scenes] {
-  set channel [open $::env(ECO_TILE_VIEWS)/tile_$corner.clock]
+  set channel [open $::env(ECO_TILE_VIEWS)/$::env(TILE_MASTER)_$corner.clock]
   set value ""
   while {[gets $channel line] >= 0} {
     if {[regexp {^\s*([0-9.]+)\s*$} $line -> value]} {
@@ -148,7 +148,7 @@ foreach corner [sta::scenes] {
   }
   close $channel
   if {$value eq ""} {
-    error "eco: no mean clock arrival in $::env(ECO_TILE_VIEWS)/tile_$corner.clock"
+    error "eco: no mean clock arrival in $::env(ECO_TILE_VIEWS)/$::env(TILE_MASTER)_$corner.clock"
   }
   dict set tile_means $corner $value
 }
@@ -159,7 +159,7 @@ proc eco_tile_input_margins {} {
   sta::worst_slack_cmd max
   sta::worst_slack_cmd min
   set margins {}
-  foreach tile [get_cells -filter "ref_name == tile" *] {
+  foreach tile [get_cells -filter "ref_name == $::env(TILE_MASTER)" *] {
     set clock_pin [sta::find_pin [get_full_name $tile]/clk]
     set clock [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1] clk]
     foreach pin [get_pins -of_objects $tile -filter "direction == input"] {

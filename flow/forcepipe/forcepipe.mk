@@ -1,19 +1,26 @@
 # Top of the force pipeline through global placement, included by the project's Makefile
 
-FORCEPIPE_BUILD := $(CURDIR)/build/forcepipe
+# Level, tile master, RTL folder and build folder. The dual-lane derivative sets all four
+# (mk/forcepipe_dual.mk); the defaults build the one-lane top.
+FORCEPIPE_TOP   ?= forcepipe
+FORCEPIPE_TILE  ?= tile
+FORCEPIPE_RTL   ?= $(CURDIR)/rtl
+FORCEPIPE_BUILD ?= $(CURDIR)/build/$(FORCEPIPE_TOP)
 FORCEPIPE_TILE_VIEWS ?= $(FORCEPIPE_BUILD)/tile_views
-FORCEPIPE_RESULTS = $(FORCEPIPE_BUILD)/results/asap7/forcepipe/base
-FORCEPIPE_REPORTS = $(FORCEPIPE_BUILD)/reports/asap7/forcepipe/base
+FORCEPIPE_RESULTS = $(FORCEPIPE_BUILD)/results/asap7/$(FORCEPIPE_TOP)/base
+FORCEPIPE_REPORTS = $(FORCEPIPE_BUILD)/reports/asap7/$(FORCEPIPE_TOP)/base
 
 # ORFS on the top with eight threads (FORCEPIPE_CORES). The platform sets DONT_USE_CELLS itself, so it is given here:
 # DFFHQx4 has no scan twin, and every other flop becomes SDFHx1 after the floorplan.
 FORCEPIPE_CORES ?= 8
 FORCEPIPE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/forcepipe/config.mk WORK_HOME=$(FORCEPIPE_BUILD) \
+  TOP_NAME=$(FORCEPIPE_TOP) TILE_MASTER=$(FORCEPIPE_TILE) RTL_DIR=$(FORCEPIPE_RTL) \
   TILE_VIEWS=$(FORCEPIPE_TILE_VIEWS) NUM_CORES=$(FORCEPIPE_CORES) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 
 .PHONY: top-synth top-floorplan top-place top-early top-tile-views top-cts top-grt top-route top-eco top-final top-check-floorplan top-views
+.PHONY: top-floorplan-picture
 
 # The flow reads one SDC, so a file in the build folder sources both of the top's
 $(FORCEPIPE_BUILD)/forcepipe_flow.sdc: flow/constraints/forcepipe.sdc flow/constraints/forcepipe_scan.sdc
@@ -22,17 +29,21 @@ $(FORCEPIPE_BUILD)/forcepipe_flow.sdc: flow/constraints/forcepipe.sdc flow/const
 	  'source $(CURDIR)/flow/constraints/forcepipe.sdc' \
 	  'source $(CURDIR)/flow/constraints/forcepipe_scan.sdc' > $@
 
-# Tile views from the tile's latest placed database, again whenever one of its stages is newer
-FORCEPIPE_TILE_STAGES = $(wildcard $(CURDIR)/build/tile/results/asap7/tile/base/[3-6]_*.odb)
-FORCEPIPE_TILE_VIEW_FILES = tile.lef tile_slow.lib tile_typical.lib tile_fast.lib tile_slow.clock tile_typical.clock tile_fast.clock \
-  $(foreach corner,slow typical fast,tile_$(corner)_late.lib tile_$(corner)_early.lib) tile.v tile.spef
+# Tile views from the tile's latest placed database, again whenever one of its stages is newer.
+# The extraction is no target, because a tile that is placed but not routed has none, and make
+# would then write the views again for every stage of the top.
+FORCEPIPE_TILE_BUILD ?= $(CURDIR)/build/$(FORCEPIPE_TILE)
+FORCEPIPE_TILE_STAGES = $(wildcard $(FORCEPIPE_TILE_BUILD)/results/asap7/$(FORCEPIPE_TILE)/base/[3-6]_*.odb)
+FORCEPIPE_TILE_VIEW_FILES = $(addprefix $(FORCEPIPE_TILE),.lef _slow.lib _typical.lib _fast.lib _slow.clock _typical.clock _fast.clock \
+  $(foreach corner,slow typical fast,_$(corner)_late.lib _$(corner)_early.lib) .v)
+FORCEPIPE_TILE_ABSTRACT = TILE_MASTER=$(FORCEPIPE_TILE) TILE_WORK=$(FORCEPIPE_TILE_BUILD) flow/forcepipe/tile_abstract.sh
 $(addprefix $(FORCEPIPE_BUILD)/tile_views/,$(FORCEPIPE_TILE_VIEW_FILES)) &: $(FORCEPIPE_TILE_STAGES)
-	flow/forcepipe/tile_abstract.sh $(FORCEPIPE_BUILD)/tile_views
+	$(FORCEPIPE_TILE_ABSTRACT) $(FORCEPIPE_BUILD)/tile_views
 
 top-tile-views:
-	flow/forcepipe/tile_abstract.sh $(FORCEPIPE_BUILD)/tile_views
+	$(FORCEPIPE_TILE_ABSTRACT) $(FORCEPIPE_BUILD)/tile_views
 
-top-synth: $(FORCEPIPE_BUILD)/forcepipe_flow.sdc $(FORCEPIPE_TILE_VIEWS)/tile.lef
+top-synth: $(FORCEPIPE_BUILD)/forcepipe_flow.sdc $(FORCEPIPE_TILE_VIEWS)/$(FORCEPIPE_TILE).lef
 	$(FORCEPIPE_ORFS) synth
 
 top-floorplan: top-synth
@@ -48,7 +59,13 @@ top-place: top-floorplan
 	cat $(FORCEPIPE_BUILD)/place_report.txt
 
 top-early: top-place
-	signoff run signoff/forcepipe.toml --early $(FORCEPIPE_BUILD)/placed.odb
+	signoff run signoff/$(FORCEPIPE_TOP).toml --early $(FORCEPIPE_BUILD)/placed.odb
+
+# Floorplan picture. The layout picture (picture.py) would show a macro without GDS, the tile
+# before it is routed and the SRAMs always, as an empty cell, so this one is taken in the GUI.
+top-floorplan-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(FORCEPIPE_RESULTS)/2_floorplan.odb PICTURE_PNG=$(FORCEPIPE_BUILD)/floorplan.png \
+	  openroad -exit -no_init -no_splash flow/forcepipe/plan_picture.tcl
 
 # Stages after placement. Each starts from the database that the stage before it saved, so a
 # change reruns only its own stage and those after it.
@@ -72,7 +89,7 @@ top-eco:
 
 # Floorplan and scan targets of the placed top
 top-check-floorplan:
-	python3 scripts/check_floorplan.py --level forcepipe --odb $(FORCEPIPE_RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --level $(FORCEPIPE_TOP) --odb $(FORCEPIPE_RESULTS)/3_place.odb
 
 # Fill, final report, GDS with the tile's merged in, Vt shares and the layout picture
 top-final:
@@ -83,4 +100,5 @@ top-final:
 
 # Hand-off views of the routed top, one corner a session
 top-views:
-	flow/forcepipe/views.sh $(FORCEPIPE_RESULTS)/6_final.odb $(FORCEPIPE_TILE_VIEWS) $(FORCEPIPE_BUILD)/views
+	TOP_NAME=$(FORCEPIPE_TOP) TILE_MASTER=$(FORCEPIPE_TILE) \
+	  flow/forcepipe/views.sh $(FORCEPIPE_RESULTS)/6_final.odb $(FORCEPIPE_TILE_VIEWS) $(FORCEPIPE_BUILD)/views

@@ -21,10 +21,13 @@ set tiles {}
 set buffers {}
 set ucodes {}
 foreach inst [$block getInsts] {
-  switch [[$inst getMaster] getName] {
-    tile { lappend tiles $inst }
-    fakeram_256x128 { lappend buffers $inst }
-    fakeram_256x64 { lappend ucodes $inst }
+  set master [[$inst getMaster] getName]
+  if {$master eq $::env(TILE_MASTER)} {
+    lappend tiles $inst
+  } elseif {$master eq "fakeram_256x128"} {
+    lappend buffers $inst
+  } elseif {$master eq "fakeram_256x64"} {
+    lappend ucodes $inst
   }
 }
 if {[llength $tiles] != 8 || [llength $buffers] != 8 || [llength $ucodes] != 1} {

@@ -21,7 +21,7 @@ set die_w [dict get $plan die_w]
 set die_h [dict get $plan die_h]
 set edges {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "tile"} {
+  if {[[$inst getMaster] getName] eq $::env(TILE_MASTER)} {
     lappend edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
   }
 }
@@ -78,7 +78,7 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles: their M6 supply pins meet the M7 straps
-define_pdn_grid -name tiles -macro -cells tile -halo {2 2 2 2} -voltage_domains CORE
+define_pdn_grid -name tiles -macro -cells $::env(TILE_MASTER) -halo {2 2 2 2} -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs: their M4 supply pins meet the spine's M5 straps

@@ -47,7 +47,7 @@ proc forcepipe_plan {} {
   set site_w [$site getWidth]
   set row_h [$site getHeight]
 
-  set tile [plan_master tile]
+  set tile [plan_master $::env(TILE_MASTER)]
   set tile_w [$tile getWidth]
   set tile_h [$tile getHeight]
   set buffer [plan_master fakeram_256x128]
@@ -67,7 +67,9 @@ proc forcepipe_plan {} {
   # router finds no access to an off-track clock pin (DRT-0073). Both grids start at the origin
   # in the tile and in the top, so a tile's x must be a multiple of the sites' 0.054 um and of
   # M5's 0.048 um pitch, 0.432 um. The placed tile of 91.53 x 61.02 um then gives a pitch of
-  # 239 * 0.432 = 103.248 (channel 11.718) and columns 3 * 103.248 + 91.53 = 401.274 wide.
+  # 239 * 0.432 = 103.248 (channel 11.718) and columns 3 * 103.248 + 91.53 = 401.274 wide. The
+  # placed two-lane tile of 125.982 x 83.97 um gives 319 * 0.432 = 137.808 (channel 11.826) and
+  # columns 539.406 wide.
   set track_pitch [[[ord::get_db_tech] findLayer M5] getPitch]
   set tile_grid [plan_lcm $site_w $track_pitch]
   set pitch [plan_down [expr {$tile_w + $channel_max}] $tile_grid]
@@ -75,14 +77,16 @@ proc forcepipe_plan {} {
 
   # Each tile row takes the tile's height in whole rows, and the spine the larger of 93 um and
   # what a 2:1 outline over the columns leaves: tile rows of 226 * 0.27 = 61.02, spine
-  # max(93, 401.274 / 2 - 2 * 61.02 = 78.597) = 93, or 345 rows = 93.15.
+  # max(93, 401.274 / 2 - 2 * 61.02 = 78.597) = 93, or 345 rows = 93.15. At two lanes the
+  # outline sets it: 539.406 / 2 - 2 * 83.97 = 101.763, or 377 rows = 101.79.
   set band [plan_up $tile_h $row_h]
   set spine [plan_up [expr {max($spine_min, $columns_w / 2.0 - 2 * $band)}] $row_h]
 
   # 2:1 outline: 2 * 61.02 + 93.15 = 215.19 high, 430.38 wide. What the columns leave over,
   # rounded down to the tiles' grid, is the west section, 28.944 of 29.106, so the east tiles
   # stand 0.162 from the east edge. A tile of the planned 112 x 75 um would leave
-  # almost none: 2 * (2 * 75.06 + 93.15) - 483.952 = 2.588.
+  # almost none: 2 * (2 * 75.06 + 93.15) - 483.952 = 2.588. At two lanes the columns fill the
+  # 539.46 x 269.73 outline but for 0.054, so no west section remains.
   set die_h [expr {2 * $band + $spine}]
   set die_w [expr {2 * $die_h}]
   set west [plan_down [expr {$die_w - $columns_w}] $tile_grid]
@@ -137,7 +141,8 @@ proc forcepipe_plan {} {
   # and facing east to the sequencer: 154.17 - 4 - 42 rounds down to 108. The west pins stay
   # below it. Like the buffers it drops onto the M4 track grid. On the rows alone it stood at
   # 109.08 um in run rebuild-1, 24 nm off the tracks, and the router left twelve shorts at its
-  # pins after 25 iterations.
+  # pins after 25 iterations. With no west section it stands in column 0's spine, 2.052 um from
+  # the west edge and 25.3 um west of that column's j-buffers at two lanes.
   set ucode_x [expr {$core_x + [plan_up $halo $site_w]}]
   set ucode_y [plan_down [expr {$band + $spine - 2 * $halo - $ucode_h}] $row_h]
   set ucode_y [plan_down $ucode_y $track_pitch]

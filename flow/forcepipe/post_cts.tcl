@@ -103,7 +103,7 @@ proc macro_registers {name kind} {
 # The tile's own insertion delay in ps at one corner, midway between the shortest and the longest
 # clock tree path of its Liberty view
 proc tile_latency_ps {corner} {
-  set library [lsearch -inline [set ::env([string toupper $corner]_LIB_FILES)] */tile_$corner.lib]
+  set library [lsearch -inline [set ::env([string toupper $corner]_LIB_FILES)] */$::env(TILE_MASTER)_$corner.lib]
   if {$library eq ""} {
     error "post_cts: no tile view for the $corner corner"
   }
@@ -273,7 +273,7 @@ if {$trim_master eq "NULL"} {
 set trimmed 0
 foreach entry $macros {
   lassign $entry name goal buffer candidates pin_x pin_y distance reach
-  if {[[[$block findInst $name] getMaster] getName] ne "tile"} {
+  if {[[[$block findInst $name] getMaster] getName] ne $::env(TILE_MASTER)} {
     continue
   }
   set aim [expr {$goal - $::env(CLOCK_TILE_LEAD)}]
@@ -439,7 +439,7 @@ proc register_clocks {nets direction depth} {
 # ahb_, and the spine registers whose outputs reach the tiles' control inputs.
 proc boundary_report {handle title latency} {
   puts $handle "\n$title"
-  foreach master {fakeram_256x128 fakeram_256x64 tile} {
+  foreach master [list fakeram_256x128 fakeram_256x64 $::env(TILE_MASTER)] {
     set worst ""
     set failing 0
     foreach pin [macro_pins $master input] {
@@ -473,7 +473,7 @@ proc boundary_report {handle title latency} {
   dict set groups port [dict merge [register_clocks $inputs forward 12] [register_clocks $outputs backward 12]]
   set feed {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "tile"} {
+    if {[[$inst getMaster] getName] ne $::env(TILE_MASTER)} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -500,7 +500,7 @@ proc boundary_report {handle title latency} {
           [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
       }
       if {$clock eq "clk"} {
-        set tiles [lmap pin [macro_pins tile clock] {expr {[clock_arrival_ps $pin $corner] + [dict get $latency $corner]}}]
+        set tiles [lmap pin [macro_pins $::env(TILE_MASTER) clock] {expr {[clock_arrival_ps $pin $corner] + [dict get $latency $corner]}}]
         append line [format ", tile registers %.1f to %.1f" [tcl::mathfunc::min {*}$tiles] [tcl::mathfunc::max {*}$tiles]]
         dict for {group members} $groups {
           set times {}

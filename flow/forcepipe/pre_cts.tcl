@@ -38,7 +38,7 @@ set ::forcepipe_macro_clocks {}
 set counts [dict create tile 0 fakeram 0]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  set kind [expr {$master eq "tile" ? "tile" : [string match fakeram_* $master] ? "fakeram" : ""}]
+  set kind [expr {$master eq $::env(TILE_MASTER) ? "tile" : [string match fakeram_* $master] ? "fakeram" : ""}]
   if {$kind eq ""} {
     continue
   }

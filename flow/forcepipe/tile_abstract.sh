@@ -1,21 +1,24 @@
 #!/usr/bin/env bash
 # Tile views for the top (LEF, slow, typical and fast Liberty, and the mean clock arrival at each corner)
-# Usage: tile_abstract.sh [OUTPUT_DIR]   (TILE_WORK, TILE_VARIANT and TILE_STAGE name the tile's flow)
+# Usage: tile_abstract.sh [OUTPUT_DIR]   (TILE_MASTER, TILE_WORK, TILE_VARIANT and TILE_STAGE name the tile's flow)
 set -euo pipefail
 
 project=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$project"
+export TILE_MASTER=${TILE_MASTER:-tile}
+master=$TILE_MASTER
 output=${1:-build/forcepipe/tile_views}
-tile_work=${TILE_WORK:-build/tile}
+tile_work=${TILE_WORK:-build/$master}
 variant=${TILE_VARIANT:-base}
-tile_results=$tile_work/results/asap7/tile/$variant
+tile_results=$tile_work/results/asap7/$master/$variant
 
-# The tile's own flow writes its routed views into build/tile/views (make tile-views); once all
+# The tile's own flow writes its routed views into its views folder (make tile-views); once all
 # fifteen are there they are taken as they are
 delivered=${TILE_DELIVERED:-$tile_work/views}
-views=(tile.lef tile_slow.lib tile_typical.lib tile_fast.lib tile_slow.clock tile_typical.clock tile_fast.clock
-  tile_slow_late.lib tile_slow_early.lib tile_typical_late.lib tile_typical_early.lib tile_fast_late.lib tile_fast_early.lib
-  tile.v tile.spef)
+views=($master.lef ${master}_slow.lib ${master}_typical.lib ${master}_fast.lib
+  ${master}_slow.clock ${master}_typical.clock ${master}_fast.clock
+  ${master}_slow_late.lib ${master}_slow_early.lib ${master}_typical_late.lib ${master}_typical_early.lib
+  ${master}_fast_late.lib ${master}_fast_early.lib $master.v $master.spef)
 complete=1
 for view in "${views[@]}"; do
   [[ -f $delivered/$view ]] || complete=0
@@ -47,4 +50,33 @@ fi
 # session and with the clock port undriven
 mkdir -p "$output"
 flow/tile/views.sh "$tile_results/$stem.odb" "$output"
+
+# flow/tile/views.tcl writes every view under the name tile, while the abstract, the netlist and
+# the extraction already carry the database's own. Another master's views are renamed here, and
+# its Liberty files get their library and cell names.
+if [[ $master != tile && -f $output/tile.lef ]]; then
+  for view in "${views[@]}"; do
+    written=$output/tile${view#"$master"}
+    if [[ ! -f $written ]]; then
+      continue
+    elif [[ $view == *.lib ]]; then
+      sed -e "1s/^library (tile_/library (${master}_/" -e "s/^  cell (\"tile\") {\$/  cell (\"$master\") {/" \
+        "$written" > "$output/$view"
+      rm "$written"
+      if [[ $(grep -c "^  cell (\"$master\") {\$" "$output/$view") != 1 ]]; then
+        echo "tile_abstract: no cell $master in $output/$view" >&2
+        exit 1
+      fi
+    else
+      mv "$written" "$output/$view"
+    fi
+  done
+fi
+# Only a routed database has an extraction
+for view in "${views[@]}"; do
+  if [[ ! -s $output/$view && $view != *.spef ]]; then
+    echo "tile_abstract: no $output/$view" >&2
+    exit 1
+  fi
+done
 echo "tile_abstract: views of $tile_results/$stem.odb in $output"

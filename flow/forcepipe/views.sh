@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Hand-off views of the routed top: LEF abstract and Liberty at SS, TT and FF
-# Usage: views.sh DATABASE TILE_VIEWS_DIR OUTPUT_DIR
+# Usage: views.sh DATABASE TILE_VIEWS_DIR OUTPUT_DIR   (TOP_NAME and TILE_MASTER name the level and the tile)
 set -euo pipefail
 
 project=$(cd "$(dirname "$0")/../.." && pwd)
@@ -14,8 +14,9 @@ cd "$project"
 # Three sessions a corner: the database session extracts, writes the netlist and takes the inputs'
 # slews, the model session times the top flat with its tiles and writes the views, and the
 # boundary session corrects their input arcs for the chip's lumped view of each input net
+top=${TOP_NAME:-forcepipe}
 for corner in ${VIEW_CORNERS:-slow typical fast}; do
-  settings=(VIEW_CORNER=$corner VIEW_DB=$database VIEW_DIR=$output VIEW_TILE_VIEWS=$tile_views
+  settings=(VIEW_CORNER=$corner VIEW_TOP=$top VIEW_TILE_MASTER=${TILE_MASTER:-tile} VIEW_DB=$database VIEW_DIR=$output VIEW_TILE_VIEWS=$tile_views
     VIEW_SDC=$project/flow/constraints/forcepipe.sdc VIEW_SCAN_SDC=$project/flow/constraints/forcepipe_scan.sdc
     PLATFORM_DIR=$flow_home/platforms/asap7)
   for step in database model boundary; do
@@ -34,4 +35,4 @@ for corner in ${VIEW_CORNERS:-slow typical fast}; do
     grep -h "^Top view" "$log"
   done
 done
-echo "views: forcepipe.lef and forcepipe_{slow,typical,fast}_{late,early}.lib of $database in $output"
+echo "views: $top.lef and ${top}_{slow,typical,fast}_{late,early}.lib of $database in $output"

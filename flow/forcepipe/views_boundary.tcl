@@ -5,14 +5,15 @@
 # arcs go up by that delay minus BUFx2's delay into the extracted net (views_model.tcl), in both
 # views.
 set corner $::env(VIEW_CORNER)
+set top $::env(VIEW_TOP)
 set tag [dict get {slow SS typical TT fast FF} $corner]
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
-set late $::env(VIEW_DIR)/forcepipe_${corner}_late.lib
-set early $::env(VIEW_DIR)/forcepipe_${corner}_early.lib
+set late $::env(VIEW_DIR)/${top}_${corner}_late.lib
+set early $::env(VIEW_DIR)/${top}_${corner}_early.lib
 read_liberty $late
-read_verilog $::env(VIEW_DIR)/forcepipe_$corner.harness.v
-link_design forcepipe_harness
+read_verilog $::env(VIEW_DIR)/${top}_$corner.harness.v
+link_design ${top}_harness
 
 create_clock -name clk -period 1250 [get_ports clk]
 set inputs [all_inputs -no_clocks]
@@ -22,7 +23,7 @@ source flow/common/timing_views.tcl
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 
-source $::env(VIEW_DIR)/forcepipe_$corner.drive.tcl
+source $::env(VIEW_DIR)/${top}_$corner.drive.tcl
 set corrections {}
 set largest 0.0
 set largest_at none
@@ -86,7 +87,7 @@ foreach view [list $late $early] {
   }
 }
 foreach suffix {spef v slews.tcl drive.tcl harness.v} {
-  file delete $::env(VIEW_DIR)/forcepipe_$corner.$suffix
+  file delete $::env(VIEW_DIR)/${top}_$corner.$suffix
 }
 puts [format "Top view %s: %d input constraints a view moved by BUFx2's delay into the lumped pin minus into the extracted net, up to %+.1f ps (%s)" \
   $corner $moved $largest $largest_at]
