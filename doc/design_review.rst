@@ -327,3 +327,104 @@ and the pin counts on the tile edge and on the top's west and east edges.
        bubbles forced from the host port), the tile's unit bench with 1, 2, 3
        and 7 bubbles at every loop head, and an assembler test that rejects a
        read whose source changes with exactly one bubble.
+
+Dual-lane derivative
+====================
+
+The plan of the dual-lane derivative, the block at two lanes per tile beside
+the released one-lane block, was reviewed once in the same way against the
+requirements, its plan, and the one-lane block's Specification, Interface,
+RTL, scripts and records. Each finding was accepted, and the plan carries its
+fix. The derivative's layout to sign-off is later work, so rows that name a
+routed database or a final netlist are still open, as the last column says.
+
+The review found these parts sound: the plan's outline arithmetic as written,
+268 pins on a 126 um edge, the RTL's readiness for a 17-word drain (item
+select, flag bits, lane 1's i-loads and its own self-skip history), the bench
+bound of 16 interactions per 48 cycles, the sustained rate of about 249
+million interactions per second, power of about 130 mW at a lower density
+than the one-lane top, the tile's IR drop, scan chains of about 1,800 flops,
+the 135 um column hop at 1.25 ns and the 25 ps hold budget at the tile inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan took the two-lane tile's core for its die. The
+       Specification's derivation gives 5,672 um2 to place, 5,899 um2 after
+       the 4% growth and a core of 10,171 um2 at 58%. Held at 123.55 x
+       82.35 um, the core is 9,734 um2 and the cells fill 60.6% of it, and the
+       top's outline, spine and the place of the microcode SRAM follow from
+       the wrong tile.
+     - serious
+     - The tile's outline comes from its synthesized cells by the one-lane
+       tile's script, about 126.4 x 84.2 um, and the top's from its floorplan
+       script, about 541 x 271 um with a spine above 101 um and no west
+       section, so the microcode SRAM stands at the west end of column 0's
+       spine.
+     - The floorplan check (``scripts/check_floorplan.py``, levels
+       ``tile_dual`` and ``forcepipe_dual``) on the first placement and
+       floorplan: the tile 125.982 x 83.970 um at 56.50% with taps before its
+       growth (run ``tile_dual-place-1``), the top 539.46 x 269.73 um with a
+       spine of 101.79 um and no west section (run
+       ``forcepipe_dual-floorplan-1``). The tile's final 58% within a point is
+       judged on its routed database, later work.
+   * - D2
+     - A wrapper cannot change the tile master. ``forcepipe`` instantiates
+       ``tile`` by name, so a ``forcepipe_dual`` around it links the one-lane
+       macro, whose 268 pins are the same, and nothing complains. If the top
+       names ``tile_dual`` instead, the floorplan, clock, grid and check
+       scripts stop, because they select the tile by the name ``tile``.
+     - serious
+     - The derivative's top links ``tile_dual`` for its lane count of 2 and
+       stops at elaboration for any other count. Every flow and check script
+       takes the master's name from one variable whose default is ``tile``.
+     - The synthesized ``forcepipe_dual`` links eight ``tile_dual``
+       instances with the two-lane tile's views, and the floorplan check finds
+       them by that master (run ``forcepipe_dual-floorplan-1``). The bench on
+       the derivative's RTL checks 17 words in every pass. The bench on its
+       final netlist is later work.
+   * - D3
+     - Folding the ECO into ``rtl/`` breaks the released block's rebuild. The
+       ECO's source script applies its patches without fuzz or offset, so a
+       folded patch no longer applies, and a line added above a hunk moves it.
+     - serious
+     - ``rtl/``, ``tb/`` and the released flows stay as released. The
+       derivative is a copy of them with the ECO's two patches and then its
+       own, in ``dual/`` (``make dual-source``).
+     - CI applies the derivative's patches without fuzz or offset
+       (``make dual-source``). The one-lane netlists and databases rebuilt by
+       the changed scripts equal release 1.2's by SHA-256 (record
+       ``one-lane-equality``).
+   * - D4
+     - A 17-word result FIFO drops the second pass. With 5-bit pointers and the
+       sequencer's depth of 32 for its credits, a second back-to-back pass
+       writes pointers 17 to 31, which enable no entry, and 15 of its 17 words
+       are lost.
+     - serious
+     - None in the RTL. The 32-word FIFO already holds a 17-word pass, and the
+       sequencer's credits follow ``RESULT_WORDS``.
+     - Scenario ``two_lanes`` of the derivative's bench: two
+       back-to-back passes with ``res_ready`` held low, then words taken until
+       the FIFO holds 32, then released, every word compared with the model.
+   * - D5
+     - The lane count is invisible at the ports. ``ID`` read the same in both
+       blocks and the sequencer trusts the image's drain count, so a two-lane
+       image on the one-lane block with ``res_ready`` low drains 34 words into
+       33 places and drops one.
+     - serious
+     - ``ID[3:0]`` holds the lane count minus one, so the one-lane ``ID`` is
+       unchanged, and the Interface says that software must load the image
+       built for that count. A mismatched image stays a known weakness of both
+       blocks, because a guard would change the released block's RTL.
+     - Scenario ``two_lanes`` reads ``ID``'s lane field on the
+       derivative (1), and the AHB scenarios of both benches read the whole
+       ``ID`` (0x4650_0101 and 0x4650_0100). The model tests and the tile's
+       unit bench run each image on tiles of the other lane count. The FIFO
+       overrun of a mismatched image at the top is not simulated.

@@ -242,3 +242,39 @@ before the clock tree are with ideal clocks.
      - 0
      - 0 after 3 passes of the ECO
      - databases equal byte for byte
+   * - ``dual-synth-1``
+     - tile_dual, forcepipe_dual
+     - synthesis of the derivative's copy
+     -
+     -
+     -
+     -
+     -
+     - tile 38,649 cells, 5,280.8 um2; top's own 32,802 cells, 4,316.8 um2
+   * - ``tile_dual-place-1``
+     - tile_dual
+     - global placement; floorplan check 17 of 17, early sign-off passes
+     - +116.0 ps
+     - 0
+     - +0.1 ps, before the tree
+     -
+     -
+     - 125.982 x 83.970 um, 56.50% with taps
+   * - ``forcepipe_dual-floorplan-1``
+     - forcepipe_dual
+     - floorplan; floorplan check 59 of 59, early sign-off passes
+     -
+     -
+     -
+     -
+     -
+     - 539.46 x 269.73 um, spine 101.79 um
+   * - ``one-lane-equality``
+     - tile, forcepipe
+     - synthesis to global placement (tile), floorplan (top), ECO synthesis, clock tree of the top, all with the scripts that serve the derivative: every file equal to release 1.2's
+     -
+     -
+     -
+     -
+     -
+     - databases equal byte for byte

@@ -42,6 +42,32 @@ and both area goals met. `signoff run --release` passes on both levels on the sa
 a later RTL change needs a reason from a report, a review or a failing test. The weaknesses that
 remain are listed below.
 
+## Dual-lane derivative
+
+The derivative is the block at two lanes per tile: eight `tile_dual` tiles (the tile at `LANES` =
+2) under the top `forcepipe_dual`, 16 interactions per 48 cycles. Its sources are a copy of
+`rtl/` and `tb/` with the ECO's two patches and its own patches in `dual/` (`make dual-source`),
+so the one-lane block and its flows stay as released. `ID[3:0]` holds the lane count minus one
+(0x4650_0101 on the derivative), and the derivative runs the two-lane kernel image
+`microcode/kernel_dual.hex`. Its sources, bench and first layout steps stand; its clock trees,
+routing, sign-off and views are not built yet, and it is not signed off.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Bench on RTL, both levels | every run passes; coverage 90%; mutants 26 of 30 and 14 of 20 | 12 of 12 runs; `forcepipe_dual` 99.17% of lines, 98.33% of branches, mutants 28 of 30 and 20 of 20; `tile_dual` 99.65% and 99.18%, 30 of 30 and 19 of 20 | bench sign-off at commit 8fc8647 |
+| Kernel rate | at most 48 cycles per lane, at least 16 interactions per 48 cycles | 48.000 and 16.000; sustained 249.1 million interactions per second, 142.3 cycles of overhead per pass | bench workload run |
+| Tile size | 56,000 cells at most | 38,649 cells, 5,280.8 um2 after synthesis | `dual-synth-1` |
+| Top size | 32,000 cells of its own | 32,802 cells after synthesis (30,316 logic cells by sign-off's count, which passes) | `dual-synth-1` |
+| Tile outline | 1.5 : 1, pins on the north edge; goal at most 10,900 um2 | 125.982 x 83.970 um (10,579 um2), all 268 pins north | `tile_dual-place-1` |
+| Tile placed timing | WNS no worse than -62.5 ps at SS | +116.0 ps at global placement | `tile_dual-place-1` |
+| Top outline | 2 : 1, channels at most 12 um; goal at most 150,000 um2 | 539.46 x 269.73 um (145,508 um2), channels 11.826 um, spine 101.79 um | `forcepipe_dual-floorplan-1` |
+| Early sign-off | passes | both levels SIGNOFF PARTIAL with nothing failed | `tile_dual-place-1`, `forcepipe_dual-floorplan-1` |
+| One-lane block unchanged | equal to release 1.2 | tile to global placement, top to floorplan and clock tree, ECO synthesis: equal by SHA-256 | `one-lane-equality` |
+
+The outlines follow the synthesized tile: its 6,937 flops are fewer than the 7,162 that the
+derivative's plan assumed, so the tile is 0.4 um narrower and 0.3 um lower than the plan's
+126.36 x 84.24 um, and the top 1.6 um narrower than its 541.08 x 270.54 um.
+
 ## Targets and results
 
 Each row names the run that made its figure and the commit that the run was built from, and
@@ -84,7 +110,21 @@ release 1.1's, since the ECO leaves the tile unchanged.
   through global placement, `signoff run --early` on both levels, the floorplan check and a check
   that the ECO's patches apply without fuzz. Its bench runs are those of `signoff/forcepipe.toml`,
   the released RTL and bench; the ECO's patched bench runs in `make signoff` and in the ECO's
-  sign-off runs.
+  sign-off runs. For the derivative it applies the patches of `dual/` without fuzz or offset,
+  runs the bench sign-off with coverage and mutants on `forcepipe_dual` and `tile_dual`, takes
+  `tile_dual` through global placement and `forcepipe_dual` through its floorplan, and runs
+  `signoff run --early` and the floorplan check on both. The flows and the bench sign-offs run
+  side by side.
+- The derivative's bench is the released bench with the ECO's bench patch and
+  `dual/lanes_bench.patch`, on two-lane cases in `tests/cases/dual`. Every scenario runs at two
+  lanes with lanes that differ in i-particle, skipped record, flags and nearest neighbour, and
+  scenario `two_lanes` reads `ID`'s lane field, saturates one accumulator from lane 1 alone in
+  both tiles of a column and runs back-to-back passes into a held result port (design review D4).
+  Two faults in `signoff/forcepipe_dual.toml`, swapped lane drains and lane 1 on lane 0's
+  i-particle, fail it (`signoff run --only faults`).
+- `make one-lane-equality` builds the one-lane tile through global placement, the released top
+  through its floorplan and the ECO's synthesis again with the changed scripts and checks them
+  against release 1.2's hashes (`tests/cases/one_lane_release_1.2.sha256`).
 - The top-level bench (`tb/forcepipe_tb.sv`) is written from the specification and checks every
   result word bit for bit against the model (`model/forcepipe_model.py`). Its twelve runs hold
   eighteen scenarios, each from a full reset of both domains, among them the reset, first-cycle
@@ -167,6 +207,28 @@ release 1.1's, since the ECO leaves the tile unchanged.
 - An address phase offered while `hresetn` is low, which AHB-Lite forbids, pulls
   `ahb_hreadyout` low for one cycle, since the slave cannot tell an edge of its reset from the
   one that ends it. The transfer is dropped. With the bus idle the port stays high.
+- The derivative's kernel image must match its lane count, and the block does not check it. A
+  two-lane image on the one-lane block overruns the result FIFO when a second pass meets a held
+  result port, and a one-lane image on the derivative leaves lane 1 on a stale i-particle
+  (design review D5, Interface section Lane count and kernel image). The overrun at the top is
+  not simulated.
+- The derivative's outlines come from its synthesized tile, 125.982 x 83.970 um and
+  539.46 x 269.73 um, not the plan's 126.36 x 84.24 um and 541.08 x 270.54 um. The floorplan
+  script's estimate leaves out the buffers that timing-driven placement adds (96.9 um2 in run
+  `tile_dual-place-1`), so whether the final tile lands at 58% within a point shows only on its
+  routed database.
+- The derivative's top takes `tile_dual`'s views from the tile's global placement, so its timing
+  figures before the tile is routed are estimates. The tile's view script still names its views
+  after `tile`, and the top's abstract step renames them and the Liberty cell to `tile_dual`.
+- The derivative's bench leaves three mutants alive, each a lost reset of a pipeline register
+  that only changes the register file or accumulators after a reset, which the Interface
+  leaves undefined: `forcepipe_dual` mutants 26 and 28, `tile_dual` mutant 90 (runs of the bench
+  sign-off at commit 8fc8647).
+- The released one-lane cases never set bit 12 of the accumulators' sticky flags, which the
+  two-lane cases now do after a tile mutant holding it at 0 survived there. The one-lane case
+  files stay as released, so the one-lane bench still has that gap.
+- The derivative's fault patches match the current lines of its copy and must follow any later
+  change of `dual/lanes_rtl.patch`.
 
 ## Tools
 
@@ -180,6 +242,7 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, and Python 3 with NumPy a
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
+| `dual/` | the dual-lane derivative's patches on the released RTL and bench |
 | `model/`, `microcode/` | reference model, kernel scheduler and assembler, kernel image |
 | `tb/`, `tests/` | top-level bench, vectors and generators, unit benches, own checks |
 | `flow/` | constraints and flow scripts of both levels |
