@@ -23,7 +23,7 @@ took 15 min 46 s beside a CI run and ended with every file OK::
 file                                            SHA-256 (first 16 digits)     against release 1.2
 ==============================================  ============================  =====================
 tile ``1_2_yosys.v``                            d9b6b86ce33b284c              equal
-tile ``1_synth.odb`` to ``3_3_place_gp.odb``    seven databases               equal
+tile ``1_synth.odb`` to ``3_3_place_gp.odb``    eight databases               equal
 top ``1_2_yosys.v``                             52b568da6396c930              equal
 top ``1_synth.odb`` to ``2_floorplan.odb``      six databases, bump list      equal
 ECO's top ``1_2_yosys.v`` (patched RTL)         666d88fc8ce95ad2              equal

@@ -2,6 +2,7 @@
 """Sequential equivalence of RTL changes that no output shows, proved with SymbiYosys."""
 
 import argparse
+import fcntl
 import json
 import re
 import shutil
@@ -17,6 +18,11 @@ LANE_FILES = ["arith_pkg.sv", "lane.sv", "register_file.sv", "accumulator_bank.s
               "fp32_mul.sv", "fp32_add.sv", "lane_frontend.sv", "rsqrt_seed_rom.sv", "fp32_to_fixed.sv",
               "clock_gate.sv"]
 TILE_FILES = ["tile.sv"] + LANE_FILES
+TILE_DUAL_FILES = ["tile_dual.sv"] + TILE_FILES
+
+RTL = ROOT / "rtl"
+# the derivative's copy, made again from the patches by make dual-source before its proofs
+DUAL_RTL = ROOT / "build" / "dual" / "source" / "rtl"
 
 # bench model of the kit's clock gate: an enable latch open while CLK is low, and an AND
 CLOCK_GATE_MODEL = ROOT / "tests" / "unit" / "ICGx1_ASAP7_75t_R.sv"
@@ -38,6 +44,7 @@ class Unit:
     unspecified: dict = field(default_factory=dict)
     # the tile's psum, compared in the cycle a drain word makes it meaningful
     psum: bool = False
+    source: Path = RTL
 
 
 # the lane with its arithmetic, front end and accumulators cut out; only the front end stays for the
@@ -50,6 +57,27 @@ LANE_FRONT_END = Unit("lane", LANE_FILES,
                       shared={"u_mul": "fp32_mul", "u_add": "fp32_add", "u_accumulators": "accumulator_bank",
                               "u_register_file": "register_file", "u_nearest": "nearest_neighbor"})
 TILE = Unit("tile", TILE_FILES, shared={r"g_lane[0].g_present.u_lane": "lane"}, psum=True)
+
+
+def dual_lane_cuts(modules):
+    return {f"u_tile.g_lane[{lane}].g_present.u_lane.{instance}": module
+            for lane in (0, 1) for instance, module in modules.items()}
+
+
+# tile_dual with both lanes in place and their arithmetic, front ends and storage cut out, as LANE does for one
+TILE_DUAL = Unit("tile_dual", TILE_DUAL_FILES,
+                 shared=dual_lane_cuts({"u_mul": "fp32_mul", "u_add": "fp32_add", "u_frontend": "lane_frontend",
+                                        "u_accumulators": "accumulator_bank"}),
+                 unspecified=dual_lane_cuts({"u_register_file": "register_file", "u_nearest": "nearest_neighbor"}),
+                 psum=True, source=DUAL_RTL)
+# the same with the accumulators and flags also unspecified after rst_n, for changes that act on them
+TILE_DUAL_ACCUMULATORS = Unit("tile_dual", TILE_DUAL_FILES,
+                              shared=dual_lane_cuts({"u_mul": "fp32_mul", "u_add": "fp32_add",
+                                                     "u_frontend": "lane_frontend"}),
+                              unspecified=dual_lane_cuts({"u_register_file": "register_file",
+                                                          "u_nearest": "nearest_neighbor",
+                                                          "u_accumulators": "accumulator_bank"}),
+                              psum=True, source=DUAL_RTL)
 
 
 @dataclass
@@ -112,6 +140,47 @@ PROOFS = [
           "  assign frontend_load = (fe >= 3'd1) && (fe <= 3'd4);\n",
           "  assign frontend_load = (fe >= 3'd1) && (fe <= 3'd3);\n",
           False, False, "seed op reads a stale operand"),
+
+    # Dual-lane derivative
+    # Sign-off mutates one lane of one tile, so each change here is limited to that lane by its LANE parameter.
+    Proof("forcepipe_dual_26", TILE_DUAL, "lane.sv",
+          "        write_enable_pipe[s] <= 1'b0;\n",
+          "        if (s != 3 || LANE != 0) write_enable_pipe[s] <= 1'b0;\n",
+          True, True, "lane 0 write-back enable, stage 3, keeps its value through rst_n"),
+    Proof("forcepipe_dual_28", TILE_DUAL, "lane.sv",
+          "        write_enable_pipe[s] <= 1'b0;\n",
+          "        if (s != 1 || LANE != 1) write_enable_pipe[s] <= 1'b0;\n",
+          True, True, "lane 1 write-back enable, stage 1, keeps its value through rst_n"),
+    Proof("tile_dual_90", TILE_DUAL_ACCUMULATORS, "lane.sv",
+          "        clear_pipe[s] <= 1'b0;\n",
+          "        if (s != 0 || LANE != 0) clear_pipe[s] <= 1'b0;\n",
+          True, True, "lane 0 clear keeps its value through rst_n"),
+
+    # changes that the derivative's harnesses must find
+    Proof("forcepipe_dual_26_short_quiet", TILE_DUAL, "lane.sv",
+          "        write_enable_pipe[s] <= 1'b0;\n",
+          "        if (s != 3 || LANE != 0) write_enable_pipe[s] <= 1'b0;\n",
+          True, False, "mutant 26 compared from the first cycle after rst_n, when its write lands", quiet=1),
+    Proof("forcepipe_dual_28_short_quiet", TILE_DUAL, "lane.sv",
+          "        write_enable_pipe[s] <= 1'b0;\n",
+          "        if (s != 1 || LANE != 1) write_enable_pipe[s] <= 1'b0;\n",
+          True, False, "mutant 28 compared from the third cycle after rst_n, when its write lands", quiet=3),
+    Proof("tile_dual_90_accumulators_compared", TILE_DUAL, "lane.sv",
+          "        clear_pipe[s] <= 1'b0;\n",
+          "        if (s != 0 || LANE != 0) clear_pipe[s] <= 1'b0;\n",
+          True, False, "mutant 90 with the accumulator inputs compared through rst_n"),
+    Proof("lane_0_stage_3_writes_lost", TILE_DUAL, "lane.sv",
+          "        write_enable_pipe[s] <= write_enable_pipe[s-1];\n",
+          "        write_enable_pipe[s] <= write_enable_pipe[s-1] && (s != 3 || LANE != 0);\n",
+          True, False, "lane 0 write-backs dropped at stage 3"),
+    Proof("lane_1_stage_1_writes_lost", TILE_DUAL, "lane.sv",
+          "        write_enable_pipe[s] <= write_enable_pipe[s-1];\n",
+          "        write_enable_pipe[s] <= write_enable_pipe[s-1] && (s != 1 || LANE != 1);\n",
+          True, False, "lane 1 write-backs dropped at stage 1"),
+    Proof("lane_0_clear_lost", TILE_DUAL_ACCUMULATORS, "lane.sv",
+          "      clear_pipe[0] <= clear;\n",
+          "      clear_pipe[0] <= clear && LANE != 0;\n",
+          True, False, "lane 0 accumulators and nearest neighbour never cleared"),
 ]
 
 
@@ -123,12 +192,12 @@ def mutated_copy(proof, folder):
     """Copies the unit's RTL and applies the change to the copy."""
     folder.mkdir(parents=True, exist_ok=True)
     for name in proof.unit.files:
-        shutil.copy(ROOT / "rtl" / name, folder / name)
+        shutil.copy(proof.unit.source / name, folder / name)
     target = folder / proof.file
     text = target.read_text()
     if text.count(proof.original) != 1:
         raise ProofError(f"{proof.name}: the line to change is found {text.count(proof.original)} times in "
-                         f"rtl/{proof.file}, not once")
+                         f"{(proof.unit.source / proof.file).relative_to(ROOT)}, not once")
     target.write_text(text.replace(proof.original, proof.changed))
 
 
@@ -151,7 +220,7 @@ def build_units(proof, folder):
     """Writes both copies with their cut instances turned into ports, and returns the ports."""
     gate = folder / "gate_rtl"
     mutated_copy(proof, gate)
-    gold_files = [ROOT / "rtl" / name for name in proof.unit.files]
+    gold_files = [proof.unit.source / name for name in proof.unit.files]
     gate_files = [gate / name for name in proof.unit.files]
     script = (read_unit(proof.unit, gold_files, "gold_unit") + read_unit(proof.unit, gate_files, "gate_unit")
               + "design -copy-from gold_unit gold_unit\n"
@@ -267,8 +336,30 @@ check -assert
 """
 
 
+DUAL_SOURCE_MADE = False
+
+
+def make_dual_source():
+    """Makes the derivative's copy from its patches once in this process, so a proof never reads a stale one."""
+    global DUAL_SOURCE_MADE
+    if DUAL_SOURCE_MADE:
+        return
+
+    # Two runs of this script side by side would build the copy's staging folder at the same time and break
+    # it, so they take turns under a lock on this file.
+    with open(__file__) as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        done = subprocess.run(["make", "--no-print-directory", "dual-source"], cwd=ROOT, stdout=subprocess.PIPE,
+                              stderr=subprocess.STDOUT, text=True)
+    if done.returncode:
+        raise ProofError(f"make dual-source failed:\n{done.stdout}")
+    DUAL_SOURCE_MADE = True
+
+
 def run(proof, out, timeout):
     """Returns 'proved', 'differs' or the reason that the proof did not decide."""
+    if proof.unit.source == DUAL_RTL:
+        make_dual_source()
     folder = out.resolve() / proof.name
     if folder.exists():
         shutil.rmtree(folder)
