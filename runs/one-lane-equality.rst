@@ -45,3 +45,16 @@ stages with the changed scripts. The own check scripts (``check_floorplan``, ``p
 ``layout_figures``, ``port_paths``, ``ir_budget``, ``flat_timing`` in ``func`` at SS and
 ``check_views``, 17 of 17) were run with their defaults on release 1.2's databases and printed
 the same results as the scripts of release 1.2.
+
+View script
+-----------
+
+The tile's view script (``flow/tile/views.sh`` and ``views.tcl``) later took the master's name from
+``TILE_MASTER``, so that it writes ``tile_dual``'s views under their own names, and the top's
+abstract step stopped renaming them. Both scripts, before and after the change, were run on the
+same databases, on a new build machine: the one-lane tile and ``tile_dual``, each rebuilt through
+global placement at commit e4979c8 (8 and 4 threads). The one-lane tile's nine files of the list
+above checked OK against release 1.2 there again. Each pair of view sets, 14 files (LEF, netlist,
+nine Liberty files, three clock files), was equal byte for byte under ``cmp``. The routed tile's
+views, with extraction, were not made with the changed script, because the routed tile was not
+rebuilt on that machine.

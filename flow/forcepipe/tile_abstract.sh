@@ -51,27 +51,6 @@ fi
 mkdir -p "$output"
 flow/tile/views.sh "$tile_results/$stem.odb" "$output"
 
-# flow/tile/views.tcl writes every view under the name tile, while the abstract, the netlist and
-# the extraction already carry the database's own. Another master's views are renamed here, and
-# its Liberty files get their library and cell names.
-if [[ $master != tile && -f $output/tile.lef ]]; then
-  for view in "${views[@]}"; do
-    written=$output/tile${view#"$master"}
-    if [[ ! -f $written ]]; then
-      continue
-    elif [[ $view == *.lib ]]; then
-      sed -e "1s/^library (tile_/library (${master}_/" -e "s/^  cell (\"tile\") {\$/  cell (\"$master\") {/" \
-        "$written" > "$output/$view"
-      rm "$written"
-      if [[ $(grep -c "^  cell (\"$master\") {\$" "$output/$view") != 1 ]]; then
-        echo "tile_abstract: no cell $master in $output/$view" >&2
-        exit 1
-      fi
-    else
-      mv "$written" "$output/$view"
-    fi
-  done
-fi
 # Only a routed database has an extraction
 for view in "${views[@]}"; do
   if [[ ! -s $output/$view && $view != *.spef ]]; then

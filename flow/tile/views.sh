@@ -18,13 +18,14 @@ esac
 
 # Two sessions a corner: the flow step writes the views that the top's flow reads, extracts and takes
 # the inputs' slews, and the hand-off step writes the late and early views with those slews
+master=${TILE_MASTER:-tile}
 for corner in slow typical fast; do
   for step in flow handoff; do
-    VIEW_CORNER=$corner VIEW_STEP=$step VIEW_DB=$database VIEW_DIR=$output VIEW_ROUTED=$routed \
+    VIEW_MASTER=$master VIEW_CORNER=$corner VIEW_STEP=$step VIEW_DB=$database VIEW_DIR=$output VIEW_ROUTED=$routed \
       VIEW_SDC=$project/flow/constraints/tile.sdc PLATFORM_DIR=$flow_home/platforms/asap7 \
       openroad -exit -no_init -no_splash -threads "${NUM_CORES:-4}" flow/tile/views.tcl \
       > "$output/views_${corner}_$step.log" 2>&1 || { tail -20 "$output/views_${corner}_$step.log" >&2; exit 1; }
     grep -h "^Tile view" "$output/views_${corner}_$step.log"
   done
 done
-echo "views: tile.lef, tile_{slow,typical,fast}{,_late,_early}.lib, tile_{slow,typical,fast}.clock, tile.v and tile.spef of $database in $output"
+echo "views: $master.lef, ${master}_{slow,typical,fast}{,_late,_early}.lib, ${master}_{slow,typical,fast}.clock, $master.v and $master.spef of $database in $output"

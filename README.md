@@ -218,8 +218,7 @@ release 1.1's, since the ECO leaves the tile unchanged.
   `tile_dual-place-1`), so whether the final tile lands at 58% within a point shows only on its
   routed database.
 - The derivative's top takes `tile_dual`'s views from the tile's global placement, so its timing
-  figures before the tile is routed are estimates. The tile's view script still names its views
-  after `tile`, and the top's abstract step renames them and the Liberty cell to `tile_dual`.
+  figures before the tile is routed are estimates.
 - The derivative's bench leaves three mutants alive, each a lost reset of a pipeline register
   that only changes the register file or accumulators after a reset, which the Interface
   leaves undefined: `forcepipe_dual` mutants 26 and 28, `tile_dual` mutant 90 (runs of the bench
