@@ -52,17 +52,17 @@ so the one-lane block and its flows stay as released. `ID[3:0]` holds the lane c
 `microcode/kernel_dual.hex`. Its sources, bench and first layout steps stand; its clock trees,
 routing, sign-off and views are not built yet, and it is not signed off.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Bench on RTL, both levels | every run passes; coverage 90%; mutants 26 of 30 and 14 of 20 | 12 of 12 runs; `forcepipe_dual` 99.17% of lines, 98.33% of branches, mutants 28 of 30 and 20 of 20; `tile_dual` 99.65% and 99.18%, 30 of 30 and 19 of 20 | bench sign-off at commit 8fc8647 |
-| Kernel rate | at most 48 cycles per lane, at least 16 interactions per 48 cycles | 48.000 and 16.000; sustained 249.1 million interactions per second, 142.3 cycles of overhead per pass | bench workload run |
-| Tile size | 56,000 cells at most | 38,649 cells, 5,280.8 um2 after synthesis | `dual-synth-1` |
-| Top size | 32,000 cells of its own | 32,802 cells after synthesis (30,316 logic cells by sign-off's count, which passes) | `dual-synth-1` |
-| Tile outline | 1.5 : 1, pins on the north edge; goal at most 10,900 um2 | 125.982 x 83.970 um (10,579 um2), all 268 pins north | `tile_dual-place-1` |
-| Tile placed timing | WNS no worse than -62.5 ps at SS | +116.0 ps at global placement | `tile_dual-place-1` |
-| Top outline | 2 : 1, channels at most 12 um; goal at most 150,000 um2 | 539.46 x 269.73 um (145,508 um2), channels 11.826 um, spine 101.79 um | `forcepipe_dual-floorplan-1` |
-| Early sign-off | passes | both levels SIGNOFF PARTIAL with nothing failed | `tile_dual-place-1`, `forcepipe_dual-floorplan-1` |
-| One-lane block unchanged | equal to release 1.2 | tile to global placement, top to floorplan and clock tree, ECO synthesis: equal by SHA-256 | `one-lane-equality` |
+| Target | Limit | Result | Run | Commit |
+|---|---|---|---|---|
+| Bench on RTL, both levels | every run passes; coverage 90%; mutants 26 of 30 and 14 of 20 | 12 of 12 runs; `forcepipe_dual` 99.17% of lines, 98.33% of branches, mutants 28 of 30 and 20 of 20; `tile_dual` 99.65% and 99.18%, 30 of 30 and 19 of 20 | bench sign-off | 8fc8647 |
+| Kernel rate | at most 48 cycles per lane, at least 16 interactions per 48 cycles | 48.000 and 16.000; sustained 249.1 million interactions per second, 142.3 cycles of overhead per pass | bench workload run in the bench sign-off | 8fc8647 |
+| Tile size | 56,000 cells at most | 38,649 cells, 5,280.8 um2 after synthesis | `dual-synth-1` | e3cbac2, a701c72 |
+| Top size | 32,000 cells of its own | 32,802 cells after synthesis (30,316 logic cells by sign-off's count, which passes) | `dual-synth-1` | e3cbac2, a701c72 |
+| Tile outline | 1.5 : 1, pins on the north edge; goal at most 10,900 um2 | 125.982 x 83.970 um (10,579 um2), all 268 pins north | `tile_dual-place-1` | e3cbac2 |
+| Tile placed timing | WNS no worse than -62.5 ps at SS | +116.0 ps at global placement | `tile_dual-place-1` | e3cbac2 |
+| Top outline | 2 : 1, channels at most 12 um; goal at most 150,000 um2 | 539.46 x 269.73 um (145,508 um2), channels 11.826 um, spine 101.79 um | `forcepipe_dual-floorplan-1` | a701c72 |
+| Early sign-off | passes | both levels SIGNOFF PARTIAL with nothing failed | `tile_dual-place-1`, `forcepipe_dual-floorplan-1` | e3cbac2, a701c72 |
+| One-lane block unchanged | equal to release 1.2 | tile to global placement, top to floorplan and clock tree, ECO synthesis: equal by SHA-256; placed tile's views by the changed view script equal the old script's | `one-lane-equality` | b73cba8, 6d6bd7c |
 
 The outlines follow the synthesized tile: its 6,937 flops are fewer than the 7,162 that the
 derivative's plan assumed, so the tile is 0.4 um narrower and 0.3 um lower than the plan's
