@@ -114,7 +114,8 @@ release 1.1's, since the ECO leaves the tile unchanged.
   runs the bench sign-off with coverage and mutants on `forcepipe_dual` and `tile_dual`, takes
   `tile_dual` through global placement and `forcepipe_dual` through its floorplan, and runs
   `signoff run --early` and the floorplan check on both. The flows and the bench sign-offs run
-  side by side.
+  side by side. `.ci/run` on a clean clone of commit 6d6bd7c, with an empty `HOME`, passed in
+  17 min 49 s on the 15-core build machine (7 SIGNOFF PARTIAL with nothing failed).
 - The derivative's bench is the released bench with the ECO's bench patch and
   `dual/lanes_bench.patch`, on two-lane cases in `tests/cases/dual`. Every scenario runs at two
   lanes with lanes that differ in i-particle, skipped record, flags and nearest neighbour, and
