@@ -271,10 +271,19 @@ before the clock tree are with ideal clocks.
      - 539.46 x 269.73 um, spine 101.79 um
    * - ``one-lane-equality``
      - tile, forcepipe
-     - synthesis to global placement (tile), floorplan (top), ECO synthesis, clock tree of the top, all with the scripts that serve the derivative: every file equal to release 1.2's
+     - synthesis to global placement (tile), floorplan (top), ECO synthesis, clock tree of the top, all with the scripts that serve the derivative: every file equal to release 1.2's; placed tile's views by the changed view script equal the old script's
      -
      -
      -
      -
      -
      - databases equal byte for byte
+   * - ``equivalence-2``
+     - tile_dual, forcepipe_dual
+     - equivalence proofs of the derivative's three surviving mutants with the six one-lane ones: 19 of 19 pass, 10 of them non-equivalent changes caught
+     -
+     -
+     -
+     -
+     -
+     -

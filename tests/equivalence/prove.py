@@ -45,6 +45,7 @@ class Unit:
     # the tile's psum, compared in the cycle a drain word makes it meaningful
     psum: bool = False
     source: Path = RTL
+    engine: str = "abc pdr"
 
 
 # the lane with its arithmetic, front end and accumulators cut out; only the front end stays for the
@@ -59,6 +60,13 @@ LANE_FRONT_END = Unit("lane", LANE_FILES,
 TILE = Unit("tile", TILE_FILES, shared={r"g_lane[0].g_present.u_lane": "lane"}, psum=True)
 
 
+# Plain PDR does not finish on two lanes within the time-out, so signal correspondence first merges every
+# register pair that induction shows equal from the initial state (all but about 30 of 5,945), and PDR
+# proves the rest. Only proved equalities are merged, so the reduced model fails an assert exactly when
+# the full one does.
+DUAL_ENGINE = "abc scorr; pdr"
+
+
 def dual_lane_cuts(modules):
     return {f"u_tile.g_lane[{lane}].g_present.u_lane.{instance}": module
             for lane in (0, 1) for instance, module in modules.items()}
@@ -69,7 +77,7 @@ TILE_DUAL = Unit("tile_dual", TILE_DUAL_FILES,
                  shared=dual_lane_cuts({"u_mul": "fp32_mul", "u_add": "fp32_add", "u_frontend": "lane_frontend",
                                         "u_accumulators": "accumulator_bank"}),
                  unspecified=dual_lane_cuts({"u_register_file": "register_file", "u_nearest": "nearest_neighbor"}),
-                 psum=True, source=DUAL_RTL)
+                 psum=True, source=DUAL_RTL, engine=DUAL_ENGINE)
 # the same with the accumulators and flags also unspecified after rst_n, for changes that act on them
 TILE_DUAL_ACCUMULATORS = Unit("tile_dual", TILE_DUAL_FILES,
                               shared=dual_lane_cuts({"u_mul": "fp32_mul", "u_add": "fp32_add",
@@ -77,7 +85,7 @@ TILE_DUAL_ACCUMULATORS = Unit("tile_dual", TILE_DUAL_FILES,
                               unspecified=dual_lane_cuts({"u_register_file": "register_file",
                                                           "u_nearest": "nearest_neighbor",
                                                           "u_accumulators": "accumulator_bank"}),
-                              psum=True, source=DUAL_RTL)
+                              psum=True, source=DUAL_RTL, engine=DUAL_ENGINE)
 
 
 @dataclass
@@ -146,11 +154,11 @@ PROOFS = [
     Proof("forcepipe_dual_26", TILE_DUAL, "lane.sv",
           "        write_enable_pipe[s] <= 1'b0;\n",
           "        if (s != 3 || LANE != 0) write_enable_pipe[s] <= 1'b0;\n",
-          True, True, "lane 0 write-back enable, stage 3, keeps its value through rst_n"),
+          True, True, "lane 0 write-back enable, stage 3, keeps its value through rst_n (its reset moved to stage 2)"),
     Proof("forcepipe_dual_28", TILE_DUAL, "lane.sv",
           "        write_enable_pipe[s] <= 1'b0;\n",
           "        if (s != 1 || LANE != 1) write_enable_pipe[s] <= 1'b0;\n",
-          True, True, "lane 1 write-back enable, stage 1, keeps its value through rst_n"),
+          True, True, "lane 1 write-back enable, stage 1, keeps its value through rst_n (its reset moved to stage 0)"),
     Proof("tile_dual_90", TILE_DUAL_ACCUMULATORS, "lane.sv",
           "        clear_pipe[s] <= 1'b0;\n",
           "        if (s != 0 || LANE != 0) clear_pipe[s] <= 1'b0;\n",
@@ -319,7 +327,7 @@ multiclock on
 timeout {timeout}
 
 [engines]
-abc pdr
+{engine}
 
 [script]
 read_rtlil units.il
@@ -366,7 +374,7 @@ def run(proof, out, timeout):
     folder.mkdir(parents=True)
     ports = build_units(proof, folder)
     (folder / "harness.sv").write_text(harness(proof, ports))
-    (folder / "proof.sby").write_text(SBY.format(timeout=timeout, folder=folder))
+    (folder / "proof.sby").write_text(SBY.format(timeout=timeout, folder=folder, engine=proof.unit.engine))
     done = subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, stdout=subprocess.PIPE,
                           stderr=subprocess.STDOUT, text=True)
     (folder / "sby.log").write_text(done.stdout)

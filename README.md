@@ -54,7 +54,7 @@ routing, sign-off and views are not built yet, and it is not signed off.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Bench on RTL, both levels | every run passes; coverage 90%; mutants 26 of 30 and 14 of 20 | 12 of 12 runs; `forcepipe_dual` 99.17% of lines, 98.33% of branches, mutants 28 of 30 and 20 of 20; `tile_dual` 99.65% and 99.18%, 30 of 30 and 19 of 20 | bench sign-off | 8fc8647 |
+| Bench on RTL, both levels | every run passes; coverage 90%; mutants 26 of 30 and 14 of 20 | 12 of 12 runs; `forcepipe_dual` 99.17% of lines, 98.33% of branches, mutants 28 of 30 and 20 of 20; `tile_dual` 99.65% and 99.18%, 30 of 30 and 19 of 20; the three survivors proved equivalent under the interface | bench sign-off, `equivalence-2` | 8fc8647 |
 | Kernel rate | at most 48 cycles per lane, at least 16 interactions per 48 cycles | 48.000 and 16.000; sustained 249.1 million interactions per second, 142.3 cycles of overhead per pass | bench workload run in the bench sign-off | 8fc8647 |
 | Tile size | 56,000 cells at most | 38,649 cells, 5,280.8 um2 after synthesis | `dual-synth-1` | e3cbac2, a701c72 |
 | Top size | 32,000 cells of its own | 32,802 cells after synthesis (30,316 logic cells by sign-off's count, which passes) | `dual-synth-1` | e3cbac2, a701c72 |
@@ -151,7 +151,10 @@ release 1.1's, since the ECO leaves the tile unchanged.
   clean checkout of commit 09cd2ef (run `rebuild-3`) it built both levels, signed them off (SIGNOFF
   PASS each) and passed every own check in 240 minutes, with the flows on 8 threads, the tile's
   sign-off on 4 beside the top's flow, the top's sign-off on 13 and the own checks on 2 x 4.
-  `make equivalence` runs the mutant proofs (20 minutes), outside CI.
+  `make equivalence` runs the mutant proofs outside CI: the six one-lane survivors, the
+  derivative's three, and ten changes that must differ, 19 of 19 passing in about 4 minutes on
+  three cores (record `equivalence-2`). The two-lane proofs run signal correspondence before PDR,
+  since plain PDR had not finished them within 900 s.
 - Own checks on the database of run `eco-2`: xcheck 6 of 6 on the patched RTL, scan shift 18 of
   18, Vt shares 4 of 4, layout figures 7 of 7 (and 6 reported), flat timing 4 of 4, IR 6 of 6 and
   port paths 2 of 2 (record `eco-1.2`).
@@ -223,7 +226,10 @@ release 1.1's, since the ECO leaves the tile unchanged.
 - The derivative's bench leaves three mutants alive, each a lost reset of a pipeline register
   that only changes the register file or accumulators after a reset, which the Interface
   leaves undefined: `forcepipe_dual` mutants 26 and 28, `tile_dual` mutant 90 (runs of the bench
-  sign-off at commit 8fc8647).
+  sign-off at commit 8fc8647). They are proved unobservable on `tile_dual` under the same
+  assumptions as the one-lane survivors (record `equivalence-2`): the register-file,
+  accumulator and nearest-neighbour content after `rst_n` is shared between both copies, and
+  the eight quiet cycles are assumed at the tile's ports, not proved on the top.
 - The released one-lane cases never set bit 12 of the accumulators' sticky flags, which the
   two-lane cases now do after a tile mutant holding it at 0 survived there. The one-lane case
   files stay as released, so the one-lane bench still has that gap.
