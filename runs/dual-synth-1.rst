@@ -8,17 +8,17 @@ was synthesized by ``make tile_dual-synth`` in run ``tile_dual-place-1`` and the
 forcepipe_dual-synth`` in run ``forcepipe_dual-floorplan-1``. The counts are Yosys's
 ``synth_stat.txt`` with the macros left out.
 
-==========================  =====================  =====================  ======================
-level                       one-lane block         derivative             reference
-==========================  =====================  =====================  ======================
-tile cells                  20,514 (``tile``)      38,649 (``tile_dual``) 38,649 at two lanes,
-                                                                          run ``tile-synth-lanes``
-tile cell area              2,820.0 um2            5,280.8 um2            5,281 um2
+==========================  =====================  =======================  ========================
+level                       one-lane block         derivative               reference
+==========================  =====================  =======================  ========================
+tile cells                  20,514 (``tile``)      38,649 (``tile_dual``)   38,649 at two lanes,
+                                                                            run ``tile-synth-lanes``
+tile cell area              2,820.0 um2            5,280.8 um2              5,281 um2
 tile flops                  3,939                  6,937
-top cells of its own        32,765 (patched RTL)   32,802                 planned 16,000
+top cells of its own        32,765 (patched RTL)   32,802                   planned 16,000
 top cell area of its own    4,323.8 um2            4,316.8 um2
-all levels, eight tiles     196,877 cells          341,994 cells          planned about 240,000
-==========================  =====================  =====================  ======================
+all levels, eight tiles     196,877 cells          341,994 cells            planned about 240,000
+==========================  =====================  =======================  ========================
 
 The two-lane tile synthesizes to exactly the cells and area of run ``tile-synth-lanes``, so the
 wrapper adds nothing and the RTL patch changes nothing inside the tile. Its 6,937 flops are 941

@@ -31,29 +31,29 @@ Since only proved equalities are merged, the proof result is that of the full mo
 counterexample is replayed by SymbiYosys on the unreduced model (``Assert failed in
 equivalence_harness``).
 
-=====================================  ==================================================  ====================  ======
-proof                                  change                                              result                time
-=====================================  ==================================================  ====================  ======
-``tile_90``                            ``write_enable_pipe`` stage 0 keeps value           PASS                  85 s
-``tile_94``                            ``write_enable_pipe`` stage 1 keeps value           PASS                  76 s
-``tile_95``                            ``write_enable_pipe`` stage 4 keeps value           PASS                  81 s
-``tile_105``                           ``nn_pipe`` stage 0 keeps value                     PASS                  79 s
-``tile_107``                           ``drain_pipe`` keeps value                          PASS                  71 s
-``top_92``                             ``frontend_load`` stuck at 1                        PASS                  93 s
-``tile_90_short_quiet``                mutant 90 compared from the fourth cycle            FAIL, as it must      9 s
-``lane_product_writes_lost``           product write-backs dropped                         FAIL, as it must      16 s
-``tile_sum_drains_lost``               sum drains load no ``psum``                         FAIL, as it must      22 s
-``front_end_seed_not_loaded``          a seed op reads a stale operand                     FAIL, as it must      37 s
-``forcepipe_dual_26``                  lane 0 ``write_enable_pipe`` stage 3 keeps value    PASS                  4 s
-``forcepipe_dual_28``                  lane 1 ``write_enable_pipe`` stage 1 keeps value    PASS                  5 s
-``tile_dual_90``                       lane 0 ``clear_pipe`` keeps value                   PASS                  4 s
-``forcepipe_dual_26_short_quiet``      mutant 26 compared from the first cycle             FAIL, as it must      6 s
-``forcepipe_dual_28_short_quiet``      mutant 28 compared from the third cycle             FAIL, as it must      6 s
-``tile_dual_90_accumulators_compared`` mutant 90, accumulator inputs compared              FAIL, as it must      6 s
-``lane_0_stage_3_writes_lost``         lane 0 write-backs dropped at stage 3               FAIL, as it must      7 s
-``lane_1_stage_1_writes_lost``         lane 1 write-backs dropped at stage 1               FAIL, as it must      7 s
-``lane_0_clear_lost``                  lane 0 accumulators never cleared                   FAIL, as it must      6 s
-=====================================  ==================================================  ====================  ======
+=========================================  ==================================================  ====================  ======
+proof                                      change                                              result                time
+=========================================  ==================================================  ====================  ======
+``tile_90``                                ``write_enable_pipe`` stage 0 keeps value           PASS                  85 s
+``tile_94``                                ``write_enable_pipe`` stage 1 keeps value           PASS                  76 s
+``tile_95``                                ``write_enable_pipe`` stage 4 keeps value           PASS                  81 s
+``tile_105``                               ``nn_pipe`` stage 0 keeps value                     PASS                  79 s
+``tile_107``                               ``drain_pipe`` keeps value                          PASS                  71 s
+``top_92``                                 ``frontend_load`` stuck at 1                        PASS                  93 s
+``tile_90_short_quiet``                    mutant 90 compared from the fourth cycle            FAIL, as it must      9 s
+``lane_product_writes_lost``               product write-backs dropped                         FAIL, as it must      16 s
+``tile_sum_drains_lost``                   sum drains load no ``psum``                         FAIL, as it must      22 s
+``front_end_seed_not_loaded``              a seed op reads a stale operand                     FAIL, as it must      37 s
+``forcepipe_dual_26``                      lane 0 ``write_enable_pipe`` stage 3 keeps value    PASS                  4 s
+``forcepipe_dual_28``                      lane 1 ``write_enable_pipe`` stage 1 keeps value    PASS                  5 s
+``tile_dual_90``                           lane 0 ``clear_pipe`` keeps value                   PASS                  4 s
+``forcepipe_dual_26_short_quiet``          mutant 26 compared from the first cycle             FAIL, as it must      6 s
+``forcepipe_dual_28_short_quiet``          mutant 28 compared from the third cycle             FAIL, as it must      6 s
+``tile_dual_90_accumulators_compared``     mutant 90, accumulator inputs compared              FAIL, as it must      6 s
+``lane_0_stage_3_writes_lost``             lane 0 write-backs dropped at stage 3               FAIL, as it must      7 s
+``lane_1_stage_1_writes_lost``             lane 1 write-backs dropped at stage 1               FAIL, as it must      7 s
+``lane_0_clear_lost``                      lane 0 accumulators never cleared                   FAIL, as it must      6 s
+=========================================  ==================================================  ====================  ======
 
 The times are SymbiYosys's own. The three invocations reported::
 
