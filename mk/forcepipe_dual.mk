@@ -6,10 +6,14 @@ FORCEPIPE_DUAL_RESULTS := $(FORCEPIPE_DUAL_BUILD)/results/asap7/forcepipe_dual/b
 FORCEPIPE_DUAL_NETLIST := $(FORCEPIPE_DUAL_RESULTS)/1_2_yosys.v
 FORCEPIPE_DUAL_PLAN    := $(FORCEPIPE_DUAL_RESULTS)/2_floorplan.odb
 
-# The top's own targets with the derivative's names, sources and build folder. Its flow takes six
-# threads, since the two-lane tile's flow runs beside it on eight.
-FORCEPIPE_DUAL_MAKE = $(MAKE) --no-print-directory FORCEPIPE_TOP=forcepipe_dual FORCEPIPE_TILE=tile_dual \
-  FORCEPIPE_RTL=$(CURDIR)/$(DUAL_SOURCE)/rtl FORCEPIPE_BUILD=$(FORCEPIPE_DUAL_BUILD) FORCEPIPE_CORES=6
+# The top's own targets with the derivative's names, sources and build folder. Its flow takes
+# FORCEPIPE_DUAL_CORES threads: six through the floorplan, where the two-lane tile's flow runs
+# beside it on eight in CI, and eight from placement on, where the tile's sign-off runs beside it.
+FORCEPIPE_DUAL_CORES ?= 6
+FORCEPIPE_DUAL_NAMES = FORCEPIPE_TOP=forcepipe_dual FORCEPIPE_TILE=tile_dual \
+  FORCEPIPE_RTL=$(CURDIR)/$(DUAL_SOURCE)/rtl FORCEPIPE_BUILD=$(FORCEPIPE_DUAL_BUILD)
+FORCEPIPE_DUAL_MAKE = $(MAKE) --no-print-directory $(FORCEPIPE_DUAL_NAMES) FORCEPIPE_CORES=$(FORCEPIPE_DUAL_CORES)
+FORCEPIPE_DUAL_LAYOUT = $(MAKE) --no-print-directory $(FORCEPIPE_DUAL_NAMES) FORCEPIPE_CORES=8 CLOCK_TILE_BUFFER_AT_TAP=1
 
 .PHONY: forcepipe_dual-tile-views forcepipe_dual-synth forcepipe_dual-floorplan
 .PHONY: forcepipe_dual-check-floorplan forcepipe_dual-early forcepipe_dual-picture
@@ -37,3 +41,40 @@ forcepipe_dual-early: forcepipe_dual-synth
 # Floorplan picture, build/forcepipe_dual/floorplan.png
 forcepipe_dual-picture: forcepipe_dual-floorplan
 	$(FORCEPIPE_DUAL_MAKE) top-floorplan-picture
+
+# Stages from placement to the hand-off views, by the one-lane top's targets. The derivative's RTL
+# already holds the ECO's patch, so its own timing ECO (top-eco) is its last routed stage and no
+# round on a released database follows. Each stage starts from the database of the stage before.
+.PHONY: forcepipe_dual-place forcepipe_dual-cts forcepipe_dual-grt forcepipe_dual-route
+.PHONY: forcepipe_dual-eco forcepipe_dual-final forcepipe_dual-views
+
+forcepipe_dual-place: dual-source
+	$(FORCEPIPE_DUAL_LAYOUT) top-place
+
+forcepipe_dual-cts:
+	$(FORCEPIPE_DUAL_LAYOUT) top-cts
+
+forcepipe_dual-grt:
+	$(FORCEPIPE_DUAL_LAYOUT) top-grt
+
+forcepipe_dual-route:
+	$(FORCEPIPE_DUAL_LAYOUT) top-route
+
+forcepipe_dual-eco:
+	$(FORCEPIPE_DUAL_LAYOUT) top-eco
+
+forcepipe_dual-final:
+	$(FORCEPIPE_DUAL_LAYOUT) top-final
+
+forcepipe_dual-views:
+	$(FORCEPIPE_DUAL_LAYOUT) top-views
+
+# Slack of the control word, the j-stream and the reset into each tile on the placed top, in
+# build/forcepipe_dual/reports/asap7/forcepipe_dual/base/forcepipe_control.txt
+.PHONY: forcepipe_dual-control-report
+forcepipe_dual-control-report: FORCEPIPE_TOP = forcepipe_dual
+forcepipe_dual-control-report: FORCEPIPE_TILE = tile_dual
+forcepipe_dual-control-report: FORCEPIPE_RTL = $(CURDIR)/$(DUAL_SOURCE)/rtl
+forcepipe_dual-control-report: FORCEPIPE_BUILD = $(FORCEPIPE_DUAL_BUILD)
+forcepipe_dual-control-report:
+	$(FORCEPIPE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/forcepipe/report_control.tcl RUN_LOG_NAME_STEM=forcepipe_control_report run

@@ -37,3 +37,40 @@ tile_dual-picture: tile_dual-place
 	  openroad -exit -no_init -no_splash $(FLOW_HOME)/scripts/write_def.tcl
 	klayout -zz -r flow/tile/place_picture.py -rd placement=$(TILE_DUAL_BUILD)/place.def \
 	  -rd lefs='$(TILE_DUAL_LEFS)' -rd picture=$(TILE_DUAL_BUILD)/place.png
+
+# Stages after placement, as the one-lane tile's: each starts from the database that the stage
+# before it saved
+.PHONY: tile_dual-cts tile_dual-grt tile_dual-route tile_dual-eco tile_dual-final tile_dual-views
+
+tile_dual-cts: tile_dual-place
+	+$(TILE_DUAL_FLOW) cts
+
+tile_dual-grt: tile_dual-cts
+	+$(TILE_DUAL_FLOW) grt
+
+# Detailed route, the Vt return and fill
+tile_dual-route: tile_dual-grt
+	+$(TILE_DUAL_FLOW) route
+
+# Hold ECO on the filled route, as a stage of its own: run tile_dual-final-1 read +4.3 ps of hold at
+# FF in sign-off, where the tile must keep 5 ps. Its database is the route that the final stage
+# reads. It runs again when the filled route or the script is newer than its database.
+TILE_DUAL_ECO_HOLD_MARGIN := 10
+tile_dual-eco: tile_dual-route
+	if [ ! $(TILE_DUAL_RESULTS)/5_4_eco.odb -nt $(TILE_DUAL_RESULTS)/5_3_fillcell.odb ] || \
+	   [ ! $(TILE_DUAL_RESULTS)/5_4_eco.odb -nt flow/tile/eco.tcl ]; then \
+	  $(TILE_DUAL_FLOW) TILE_ECO_HOLD_MARGIN=$(TILE_DUAL_ECO_HOLD_MARGIN) \
+	    RUN_SCRIPT=$(CURDIR)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run || exit 1; \
+	  test $(TILE_DUAL_RESULTS)/5_4_eco.odb -nt $(TILE_DUAL_RESULTS)/5_3_fillcell.odb || exit 1; \
+	  cp $(TILE_DUAL_RESULTS)/5_4_eco.odb $(TILE_DUAL_RESULTS)/5_route.odb; \
+	fi
+
+# Final database and GDS, the Vt shares and the layout picture
+tile_dual-final: tile_dual-eco
+	+$(TILE_DUAL_FLOW) do-finish do-gds
+	python3 scripts/vt_share.py --odb $(TILE_DUAL_RESULTS)/6_final.odb | tee $(TILE_DUAL_BUILD)/vt_share.txt
+	klayout -zz -r flow/tile/picture.py -rd gds=$(TILE_DUAL_RESULTS)/6_final.gds -rd picture=$(TILE_DUAL_BUILD)/final.png
+
+# Abstract and Liberty views of the routed tile, one corner a session
+tile_dual-views:
+	TILE_MASTER=tile_dual flow/tile/views.sh $(TILE_DUAL_RESULTS)/6_final.odb $(TILE_DUAL_BUILD)/views

@@ -130,6 +130,8 @@ export CLOCK_TILE_LEAD        = 5
 export CLOCK_TILE_TAP_TRIES   = 4
 export CLOCK_TILE_TRIM_BUFFER = BUFx2_ASAP7_75t_R
 export CLOCK_TILE_TRIM_STAGES = 6
+# A tile's clock buffer beside its pin (0) or at its tap (1, the derivative, see post_cts.tcl)
+export CLOCK_TILE_BUFFER_AT_TAP ?= 0
 export CLOCK_DELAY_BUFFER     = BUFx4f_ASAP7_75t_R
 export CLOCK_DELAY_STEP       = 20
 export SCAN_REORDER_TCL       = $(COMMON)/scan_reorder.tcl

@@ -180,6 +180,29 @@ proc tap_choose {candidates goal x y buffer_delay wire_delay reach} {
   return [lindex [tap_ranked $candidates $goal $x $y $buffer_delay $wire_delay $reach] 0]
 }
 
+# With CLOCK_TILE_BUFFER_AT_TAP = 1 a tile's buffer stands at the tap's pin nearest the tile and
+# drives the long wire itself. The derivative's tiles lead the spine by 164 ps at FF, so they hang
+# on the first trunk levels up to 100 um away, and the wires to their buffers slowed the whole
+# tree by 88 ps at FF after the goals were set (run forcepipe_dual-cts-1).
+set buffer_at_tap [expr {[info exists ::env(CLOCK_TILE_BUFFER_AT_TAP)] && $::env(CLOCK_TILE_BUFFER_AT_TAP)}]
+proc tap_point {tap_name x y} {
+  set best ""
+  foreach iterm [[[ord::get_db_block] findNet $tap_name] getITerms] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$found} {
+      set length [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$best eq "" || $length < [lindex $best 0]} {
+        set best [list $length $pin_x $pin_y]
+      }
+    }
+  }
+  return [lrange $best 1 2]
+}
+proc tile_buffer_move {buffer tap_name pin_x pin_y} {
+  lassign [tap_point $tap_name $pin_x $pin_y] x y
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+}
+
 set macros {}
 puts $report "Macro clock taps (ps at FF)"
 foreach entry $::forcepipe_macro_clocks {
@@ -223,7 +246,10 @@ foreach entry $::forcepipe_macro_clocks {
   [$buffer findITerm A] connect [$block findNet $tap_name]
   [$buffer findITerm Y] connect $buffer_net
   [$inst findITerm clk] connect $buffer_net
-  lappend macros [list $name $goal $buffer $candidates $pin_x $pin_y $distance $reach]
+  if {$buffer_at_tap && $kind eq "tile"} {
+    tile_buffer_move $buffer $tap_name $pin_x $pin_y
+  }
+  lappend macros [list $name $goal $buffer $candidates $pin_x $pin_y $distance $reach $kind $registers]
   puts $report [format "  %-22s %3d registers at %6.1f, pin goal %6.1f, tap %s, expected %6.1f, %5.1f um away" \
     $name [llength $registers] $reference $goal $tap_name $expected $distance]
 }
@@ -231,9 +257,24 @@ foreach entry $::forcepipe_macro_clocks {
 detailed_placement
 estimate_parasitics -placement
 
+# With the buffers at their taps, each goal is taken again from the registers' arrivals as the
+# macros now load the tree
 set moved 0
+set retaken {}
 foreach entry $macros {
-  lassign $entry name goal buffer candidates pin_x pin_y distance reach
+  lassign $entry name goal buffer candidates pin_x pin_y distance reach kind registers
+  if {$buffer_at_tap} {
+    set arrivals [lmap pin $registers {clock_arrival_ps $pin fast}]
+    if {$kind eq "tile"} {
+      set reference [mean $arrivals]
+      set goal [expr {$reference - [dict get $latency fast]}]
+    } else {
+      set reference [tcl::mathfunc::min {*}$arrivals]
+      set goal [expr {$reference - $sram_lead}]
+    }
+    puts $report [format "  %-22s registers again at %6.1f, pin goal %6.1f" $name $reference $goal]
+  }
+  lappend retaken [lreplace $entry 1 1 $goal]
   set input [$buffer findITerm A]
   set delay [expr {[clock_arrival_ps [get_pins $name/clk] fast] - [clock_arrival_ps [get_pins [$buffer getName]/A] fast]
     - $wire_delay * $distance}]
@@ -241,9 +282,13 @@ foreach entry $macros {
   if {[lindex $best 1] ne [[$input getNet] getName]} {
     $input disconnect
     $input connect [$block findNet [lindex $best 1]]
+    if {$buffer_at_tap && $kind eq "tile"} {
+      tile_buffer_move $buffer [lindex $best 1] $pin_x $pin_y
+    }
     incr moved
   }
 }
+set macros $retaken
 if {$moved} {
   detailed_placement
   estimate_parasitics -placement
@@ -295,6 +340,9 @@ foreach entry $macros {
     }
     $input disconnect
     $input connect [$block findNet $tap_name]
+    if {$buffer_at_tap} {
+      tile_buffer_move $buffer $tap_name $pin_x $pin_y
+    }
     set error [tile_pin_error $name $aim]
     if {[tile_tap_score $error] < [tile_tap_score $best_error]} {
       set best_net $tap_name
@@ -304,6 +352,9 @@ foreach entry $macros {
   if {[[$input getNet] getName] ne $best_net} {
     $input disconnect
     $input connect [$block findNet $best_net]
+    if {$buffer_at_tap} {
+      tile_buffer_move $buffer $best_net $pin_x $pin_y
+    }
     set best_error [tile_pin_error $name $aim]
   }
   set tap [$block findNet $best_net]
