@@ -13,7 +13,12 @@ FORCEPIPE_DUAL_CORES ?= 6
 FORCEPIPE_DUAL_NAMES = FORCEPIPE_TOP=forcepipe_dual FORCEPIPE_TILE=tile_dual \
   FORCEPIPE_RTL=$(CURDIR)/$(DUAL_SOURCE)/rtl FORCEPIPE_BUILD=$(FORCEPIPE_DUAL_BUILD)
 FORCEPIPE_DUAL_MAKE = $(MAKE) --no-print-directory $(FORCEPIPE_DUAL_NAMES) FORCEPIPE_CORES=$(FORCEPIPE_DUAL_CORES)
-FORCEPIPE_DUAL_LAYOUT = $(MAKE) --no-print-directory $(FORCEPIPE_DUAL_NAMES) FORCEPIPE_CORES=8 CLOCK_TILE_BUFFER_AT_TAP=1
+# The derivative's tiles hang their clock buffers at their taps, and reach 250 um for them: within
+# 120 um the west column's tiles found only taps that clocked them 62 to 99 ps after their goals at
+# FF (run forcepipe_dual-cts-2), and the timing ECO then put 349 delay buffers on their control
+# inputs, which the router could not clear (382 violations).
+FORCEPIPE_DUAL_LAYOUT = $(MAKE) --no-print-directory $(FORCEPIPE_DUAL_NAMES) FORCEPIPE_CORES=8 \
+  CLOCK_TILE_BUFFER_AT_TAP=1 CLOCK_TILE_TAP_REACH=250
 
 .PHONY: forcepipe_dual-tile-views forcepipe_dual-synth forcepipe_dual-floorplan
 .PHONY: forcepipe_dual-check-floorplan forcepipe_dual-early forcepipe_dual-picture

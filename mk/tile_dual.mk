@@ -53,13 +53,15 @@ tile_dual-route: tile_dual-grt
 	+$(TILE_DUAL_FLOW) route
 
 # Hold ECO on the filled route, as a stage of its own: run tile_dual-final-1 read +4.3 ps of hold at
-# FF in sign-off, where the tile must keep 5 ps. Its database is the route that the final stage
-# reads. It runs again when the filled route or the script is newer than its database.
-TILE_DUAL_ECO_HOLD_MARGIN := 10
+# FF in sign-off, where the tile must keep 5 ps. The ECO's extraction read the same 4.3 ps, so its
+# margin is the requirement with a picosecond to spare. Its database is the route that the final
+# stage reads. It runs again when the filled route or the script is newer than its database.
+TILE_DUAL_ECO_HOLD_MARGIN := 6
+TILE_DUAL_ECO_PADDING     := 3
 tile_dual-eco: tile_dual-route
 	if [ ! $(TILE_DUAL_RESULTS)/5_4_eco.odb -nt $(TILE_DUAL_RESULTS)/5_3_fillcell.odb ] || \
 	   [ ! $(TILE_DUAL_RESULTS)/5_4_eco.odb -nt flow/tile/eco.tcl ]; then \
-	  $(TILE_DUAL_FLOW) TILE_ECO_HOLD_MARGIN=$(TILE_DUAL_ECO_HOLD_MARGIN) \
+	  $(TILE_DUAL_FLOW) TILE_ECO_HOLD_MARGIN=$(TILE_DUAL_ECO_HOLD_MARGIN) TILE_ECO_PADDING=$(TILE_DUAL_ECO_PADDING) \
 	    RUN_SCRIPT=$(CURDIR)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run || exit 1; \
 	  test $(TILE_DUAL_RESULTS)/5_4_eco.odb -nt $(TILE_DUAL_RESULTS)/5_3_fillcell.odb || exit 1; \
 	  cp $(TILE_DUAL_RESULTS)/5_4_eco.odb $(TILE_DUAL_RESULTS)/5_route.odb; \

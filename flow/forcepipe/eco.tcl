@@ -315,8 +315,31 @@ dict for {name net} $touched {
 }
 puts $report "[dict size $touched] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# The router can stop with DRT-1231 (a pin without access point) on a net that the ECO did not
+# touch, as on a scan enable of the derivative's top. That net loses its wires too and the router
+# starts again, up to three times.
+set log $::env(LOG_DIR)/5_4_eco.log
+for {set attempt 1} {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {incr attempt} {
+  set lines [lsearch -all -inline [split [exec cat $log] \n] {*DRT-1231*}]
+  if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} [lindex $lines end] -> pin]} {
+    error "eco: detailed route failed: $message"
+  }
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: no net on $pin, which the router found without access point"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts $report "pin without access point: $pin, net [$net getName] routed again"
+  flush $report
+}
 set left [llength [lsearch -all [split [exec cat $::env(REPORTS_DIR)/5_4_eco_drc.rpt] \n] "violation type:*"]]
 puts $report "detailed route after the ECO: $left violations"
 

@@ -41,9 +41,10 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $::env(TILE_ECO_HOLD_MARGIN) -setup_margin 0
 eco_slack $report "hold repaired, wires of the routed cells"
 
-# Only new and resized cells move while the rest stay locked. A new cell keeps a site free on
-# each side: in run tile_dual-eco-1 a hold buffer placed against its neighbours left the router
-# five violations that 60 iterations did not clear, and a flop's scan enable without access.
+# Only new and resized cells move while the rest stay locked. A new cell keeps TILE_ECO_PADDING
+# sites free on each side: in runs tile_dual-eco-1 and -2 a hold buffer in the adder's crowded rows
+# left the router five or six M2 violations that 60 iterations did not clear, with one site of
+# padding too.
 set kept {}
 set added {}
 foreach inst [$block getInsts] {
@@ -58,7 +59,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $added]} {
-  set_placement_padding -instances [get_cells $added] -left 1 -right 1
+  set_placement_padding -instances [get_cells $added] -left $::env(TILE_ECO_PADDING) -right $::env(TILE_ECO_PADDING)
 }
 detailed_placement
 puts $report "[llength $added] cells added: $added"
