@@ -67,3 +67,4 @@ tile-signoff:
 -include mk/dual.mk
 -include mk/tile_dual.mk
 -include mk/forcepipe_dual.mk
+-include mk/dual_checks.mk

@@ -305,7 +305,8 @@ def is_repeater(inst):
 def chain_loads(net, depth=0):
     """Scan inputs and output ports that a chain net reaches, through repeaters."""
     found = []
-    if net is None or depth > 6:
+    # The final top's hold repair puts up to eight buffers in series behind a scan input
+    if net is None or depth > 64:
         return found
     for bterm in net.getBTerms():
         if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out["):

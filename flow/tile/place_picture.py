@@ -52,6 +52,9 @@ for instance in top.each_inst():
     # the grid's vias are instances too, but without a name
     if instance.property("name") is None:
         continue
+    # fill and decap cells of a routed tile would hide the tile's own edge cells
+    if instance.cell.name.startswith(("FILLER", "DECAP")):
+        continue
     name = instance.property("name").replace("\\", "")
     box = instance.bbox()
     lane = lane_name.search(name)

@@ -17,16 +17,16 @@ import liberty_models  # noqa: E402
 
 BENCH = os.path.join(ROOT, "tests", "scan", "scan_shift_tb.sv")
 BUILD = os.path.join(ROOT, "build")
+# Placed database and chain list of each level, by default
 LEVELS = {
-    "tile": {
-        "odb": os.path.join(BUILD, "tile", "results", "asap7", "tile", "base", "3_3_place_gp.odb"),
-        "chains": os.path.join(BUILD, "tile", "scan_chains.txt"),
-    },
-    "forcepipe": {
-        "odb": os.path.join(BUILD, "forcepipe", "results", "asap7", "forcepipe", "base", "3_3_place_gp.odb"),
-        "chains": os.path.join(BUILD, "forcepipe", "scan_chains.txt"),
-    },
+    level: {
+        "odb": os.path.join(BUILD, level, "results", "asap7", level, "base", "3_3_place_gp.odb"),
+        "chains": os.path.join(BUILD, level, "scan_chains.txt"),
+        "kind": "tile" if level.startswith("tile") else "top",
+    }
+    for level in ("tile", "forcepipe", "tile_dual", "forcepipe_dual")
 }
+TILE_OF = {"forcepipe": "tile", "forcepipe_dual": "tile_dual"}
 MAX_CHAINS = 16
 SHIFT_EXTRA = 32
 
@@ -504,16 +504,26 @@ def trace_tile_chains(netlist, tile_chains, flow_home, macros_path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--levels", nargs="*", default=["tile", "forcepipe"], choices=sorted(LEVELS))
-    parser.add_argument("--tile-odb", default=LEVELS["tile"]["odb"])
-    parser.add_argument("--tile-chains", default=LEVELS["tile"]["chains"])
-    parser.add_argument("--top-odb", default=LEVELS["forcepipe"]["odb"])
-    parser.add_argument("--top-chains", default=LEVELS["forcepipe"]["chains"])
+    parser.add_argument("--tile-odb", help="default: the placed database of the tile level in --levels")
+    parser.add_argument("--tile-chains", help="default: the chain list of the tile level in --levels")
+    parser.add_argument("--top-odb", help="default: the placed database of the top level in --levels")
+    parser.add_argument("--top-chains", help="default: the chain list of the top level in --levels")
     parser.add_argument("--work", default=os.path.join(BUILD, "scan"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool run")
     args = parser.parse_args()
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    paths = {"tile": (args.tile_odb, args.tile_chains), "forcepipe": (args.top_odb, args.top_chains)}
+    # The top's chains through the tiles are judged with its own tile's chain list
+    kinds = {LEVELS[level]["kind"]: level for level in args.levels}
+    if len(kinds) != len(args.levels):
+        parser.error("--levels takes one tile level and one top level at most")
+    top = kinds.get("top", "forcepipe")
+    tile = kinds.get("tile", TILE_OF[top])
+    args.tile_odb = args.tile_odb or LEVELS[tile]["odb"]
+    args.tile_chains = args.tile_chains or LEVELS[tile]["chains"]
+    args.top_odb = args.top_odb or LEVELS[top]["odb"]
+    args.top_chains = args.top_chains or LEVELS[top]["chains"]
+    paths = {"tile": (args.tile_odb, args.tile_chains), "top": (args.top_odb, args.top_chains)}
 
     passed = 0
     failed = 0
@@ -551,7 +561,7 @@ def main():
             outcome(bool(problems), f"case, {label}: " + (f"caught ({problems[0]})" if problems else "not caught"))
 
     for level in args.levels:
-        odb, chains_path = paths[level]
+        odb, chains_path = paths[LEVELS[level]["kind"]]
         missing = [path for path in (odb, chains_path) if not os.path.exists(path)]
         if missing:
             outcome(False, f"{level}: {', '.join(missing)} not found")
@@ -573,7 +583,7 @@ def main():
             else:
                 outcome(True, f"{label}: {checked} scan_out bits and every flop as expected")
 
-        if level == "forcepipe":
+        if LEVELS[level]["kind"] == "top":
             try:
                 tile_chains = read_chains(args.tile_chains)
                 if len(tile_chains) != TILE_CHAINS:
@@ -581,14 +591,14 @@ def main():
                 traced = trace_tile_chains(netlist, tile_chains, flow_home,
                                            os.path.join(args.work, level, f"{level}_macros.txt"))
             except (ScanError, liberty_models.LibertyError, OSError) as error:
-                outcome(False, f"forcepipe chains through the tiles: {error}")
+                outcome(False, f"{level} chains through the tiles: {error}")
                 continue
             for chain, summary, problems in traced:
                 if problems:
-                    outcome(False, f"forcepipe chain {chain} through the tiles: {problems[0]}")
+                    outcome(False, f"{level} chain {chain} through the tiles: {problems[0]}")
                 else:
                     flops, inverted = summary
-                    outcome(True, f"forcepipe chain {chain}: port to port through four tiles, {flops} flops, "
+                    outcome(True, f"{level} chain {chain}: port to port through four tiles, {flops} flops, "
                                   f"scan_out {'inverted' if inverted else 'true'} (by connectivity)")
 
     print(f"{passed} passed, {failed} failed")

@@ -18,8 +18,7 @@ import capture_check  # noqa: E402
 
 BENCH = os.path.join(ROOT, "tests", "xcheck", "xcheck_tb.sv")
 CLOCK_GATE_MODEL = os.path.join(ROOT, "tests", "unit", "ICGx1_ASAP7_75t_R.sv")
-KERNEL_HEX = os.path.join(ROOT, "microcode", "kernel.hex")
-KERNEL_PROG = os.path.join(ROOT, "microcode", "kernel.prog")
+KERNEL = os.path.join(ROOT, "microcode", "kernel")
 SRAMS = ("fakeram_256x128", "fakeram_256x64")
 DUT = "xcheck_tb.dut"
 
@@ -29,6 +28,11 @@ class SetupError(Exception):
 
 
 DESIGN = os.path.join(ROOT, "design.json")
+
+
+def design_top():
+    with open(DESIGN) as handle:
+        return json.load(handle)["top"]
 
 
 def rtl_files():
@@ -65,17 +69,17 @@ def sram_models(work):
     return models
 
 
-def kernel_prog():
-    with open(KERNEL_PROG) as handle:
+def kernel_prog(path):
+    with open(path) as handle:
         for line in handle:
             line = line.strip()
             if line and not line.startswith("//"):
                 return line.split()[0]
-    raise SetupError(f"{KERNEL_PROG} holds no PROG value")
+    raise SetupError(f"{path} holds no PROG value")
 
 
-def compile_bench(work, sources, output, capture):
-    command = ["iverilog", "-g2012", "-o", output, "-s", "xcheck_tb"]
+def compile_bench(work, sources, output, capture, top):
+    command = ["iverilog", "-g2012", "-o", output, "-s", "xcheck_tb", "-D", f"XCHECK_TOP={top}"]
     if capture:
         command += ["-D", "XCHECK_CAPTURE", "-I", work]
     completed = subprocess.run(command + sources, capture_output=True, text=True, timeout=600)
@@ -235,12 +239,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "xcheck"))
     parser.add_argument("--design", default=DESIGN, help="design file that names the RTL")
+    parser.add_argument("--kernel", default=KERNEL, help="kernel image, as the path of its .hex and .prog without "
+                        "the suffix (microcode/kernel_dual for the derivative)")
+    parser.add_argument("--id", default="46500100",
+                        help="value of the ID register in hex (46500101 for the derivative)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each simulation")
     parser.add_argument("--capture-cycles", type=int, nargs="+", default=[330, 520],
                         help="clk cycles from power-on at which the capture cycle is taken")
     args = parser.parse_args()
     DESIGN = os.path.abspath(args.design)
+    kernel_hex = os.path.abspath(args.kernel + ".hex")
+    kernel_prog_path = os.path.abspath(args.kernel + ".prog")
 
     passed = 0
     failed = 0
@@ -257,26 +267,27 @@ def main():
         for tool in ("iverilog", "vvp"):
             if shutil.which(tool) is None:
                 raise SetupError(f"{tool} not found")
-        for path in (BENCH, CLOCK_GATE_MODEL, KERNEL_HEX, KERNEL_PROG):
+        for path in (BENCH, CLOCK_GATE_MODEL, kernel_hex, kernel_prog_path):
             if not os.path.exists(path):
                 raise SetupError(f"{path} not found")
         os.makedirs(args.work, exist_ok=True)
+        top = design_top()
         sources = rtl_files() + [CLOCK_GATE_MODEL] + sram_models(args.work) + [BENCH]
-        prog = kernel_prog()
+        prog = kernel_prog(kernel_prog_path)
         plain = os.path.join(args.work, "xcheck_tb.vvp")
-        compile_bench(args.work, sources, plain, capture=False)
+        compile_bench(args.work, sources, plain, capture=False, top=top)
         scopes, arrays, variables = read_hierarchy(plain)
         synchronizers, models, dumps = write_capture_include(args.work, scopes, arrays, variables)
         print(f"reset synchronizers: {', '.join(synchronizers)}")
         print(f"SRAM models left out of the capture check: {len(models)}; array dumps: {dumps}")
         captured_build = os.path.join(args.work, "xcheck_capture_tb.vvp")
-        compile_bench(args.work, sources, captured_build, capture=True)
-    except (SetupError, OSError, subprocess.TimeoutExpired) as error:
+        compile_bench(args.work, sources, captured_build, capture=True, top=top)
+    except (SetupError, OSError, subprocess.TimeoutExpired, KeyError, ValueError) as error:
         print(f"FAIL setup: {error}")
         print("0 passed, 1 failed")
         return 1
 
-    common = [f"+prog={prog}", f"+ucode={KERNEL_HEX}", f"+seed={args.seed}"]
+    common = [f"+prog={prog}", f"+ucode={kernel_hex}", f"+id={args.id}", f"+seed={args.seed}"]
 
     # Control outputs after reset, both resets, two passes, each reset alone in mid-traffic
     code, output, seconds = simulate(plain, common, os.path.join(args.work, "run.log"), args.timeout)

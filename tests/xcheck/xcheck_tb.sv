@@ -49,7 +49,11 @@ module xcheck_tb;
   // a single slave on the bus
   assign ahb_hready = ahb_hreadyout;
 
-  forcepipe dut (
+  // The derivative's top (forcepipe_dual) has the same ports
+`ifndef XCHECK_TOP
+  `define XCHECK_TOP forcepipe
+`endif
+  `XCHECK_TOP dut (
     .clk           (clk),
     .hclk          (hclk),
     .rst_n         (rst_n),
@@ -81,6 +85,7 @@ module xcheck_tb;
   string  ucode_path = "microcode/kernel.hex";
   string  vcd_path = "build/xcheck/capture.vcd";
   logic [31:0] prog_value = 32'h0;
+  logic [31:0] id_value = 32'h4650_0100;
   int     seed = 1;
   int     cycle_limit = 6000;
   int     capture = 0;
@@ -479,6 +484,7 @@ module xcheck_tb;
     void'($value$plusargs("ucode=%s", ucode_path));
     void'($value$plusargs("vcd=%s", vcd_path));
     void'($value$plusargs("prog=%h", prog_value));
+    void'($value$plusargs("id=%h", id_value));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
     void'($value$plusargs("capture=%d", capture));
@@ -526,7 +532,7 @@ module xcheck_tb;
 
     // Registers, one microcode word and an error response
     ahb_read(AddrId, resp, data);
-    if (resp !== 1'b0 || data !== 32'h4650_0100) begin
+    if (resp !== 1'b0 || data !== id_value) begin
       report($sformatf("ID read gave %0b %08h", resp, data));
     end
     read_status(status);
