@@ -1062,12 +1062,39 @@ image stays a known weakness of both blocks. The model tests and the tile's
 unit bench run each image on tiles of the other lane count and check the words
 that they drain. The FIFO overrun at the top is not simulated.
 
+Sizes
+-----
+
+The plan's sizes were estimates made before the first synthesis. The
+derivative keeps the planned function, neither padded nor cut, so its measured
+sizes replace them:
+
+=====================================  ==============  ========================  ==============================
+Item                                   Planned         Measured                  Run
+=====================================  ==============  ========================  ==============================
+``tile_dual`` after synthesis          28,000 cells    38,649 cells, 5,281 um²   ``dual-synth-1``
+``forcepipe_dual``'s own cells after   16,000 cells    32,802 cells              ``dual-synth-1``
+synthesis
+all levels as placed (eight tiles      about 240,000   331,814 cells             ``tile_dual-place-1``,
+and the top, taps left out)                                                      ``forcepipe_dual-layout-1``
+=====================================  ==============  ========================  ==============================
+
+Most of the tile's cells serve its registers and its adders. Each lane holds
+2,998 flops, mostly the register file, the accumulators and the pipeline
+stages of the multiplier and adder, and every flop is a scan flop. The adders
+are mapped without the kit's full-adder cells, which the 1.25 ns stage needs
+(section Stage budget), and that gives more and smaller cells. The top's own
+logic is mostly the exact reduction adders, the result FIFO and the descriptor
+registers, which the one-lane top has too (32,765 cells, run ``eco-2``), so
+the second lane adds only 37 cells there. The placed count is 8 x 37,349 tile
+cells and 33,022 top cells. Both levels pass sign-off's size check, which
+compares the synthesized cells with the limits' ceilings.
+
 Outline and status
 ------------------
 
 The tile outline (125.982 x 83.970 um) and the top's outline and spine
 (539.46 x 269.73 um, spine 101.79 um) are derived in section Floorplan from the
 synthesized tile. The tree goals, port budgets and IR shares are the one-lane
-block's. The derivative has been synthesized, its tile placed and its top
-floorplanned (runs ``tile_dual-place-1`` and ``forcepipe_dual-floorplan-1``).
-Its clock trees, routing and sign-off are later work.
+block's. The layout of both levels and its sign-off are described in the run
+records ``tile_dual-final-1`` and ``forcepipe_dual-layout-1``.

@@ -46,3 +46,19 @@ tile,setup_slack_ns,0.017242
 tile,synth_cells,20514
 tile,timed_endpoints,19987
 tile,wire_length_um,116152
+tile_dual,bench_block_interactions_per_48_cycles,16
+tile_dual,bench_lane_cycles_per_interaction,48
+tile_dual,bench_pass_overhead_cycles,142.3
+tile_dual,bench_sustained_interactions_per_second,2.49081e+08
+tile_dual,cell_area_um2,5959.12
+tile_dual,core_area_um2,10129.9
+tile_dual,die_area_um2,10578.7
+tile_dual,excepted_endpoints,0
+tile_dual,exceptions,3
+tile_dual,hold_slack_ns,0.006311
+tile_dual,period_ns,1.25
+tile_dual,power_mw,7.21775
+tile_dual,setup_slack_ns,0.015244
+tile_dual,synth_cells,38649
+tile_dual,timed_endpoints,35112
+tile_dual,wire_length_um,244178

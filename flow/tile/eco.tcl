@@ -42,9 +42,8 @@ repair_timing -hold -hold_margin $::env(TILE_ECO_HOLD_MARGIN) -setup_margin 0
 eco_slack $report "hold repaired, wires of the routed cells"
 
 # Only new and resized cells move while the rest stay locked. A new cell keeps TILE_ECO_PADDING
-# sites free on each side: in runs tile_dual-eco-1 and -2 a hold buffer in the adder's crowded rows
-# left the router five or six M2 violations that 60 iterations did not clear, with one site of
-# padding too.
+# sites free on each side: with none or one, two hold buffers in the adder's crowded rows of
+# tile_dual left the router five or six M2 violations that 60 iterations did not clear.
 set kept {}
 set added {}
 foreach inst [$block getInsts] {
