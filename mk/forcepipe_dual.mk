@@ -17,8 +17,11 @@ FORCEPIPE_DUAL_MAKE = $(MAKE) --no-print-directory $(FORCEPIPE_DUAL_NAMES) FORCE
 # 120 um the west column's tiles found only taps that clocked them 62 to 99 ps after their goals at
 # FF (run forcepipe_dual-cts-2), and the timing ECO then put 349 delay buffers on their control
 # inputs, which the router could not clear (382 violations).
+# Tiles that still come late get their control inputs delayed by the timing ECO in HB4xp67 stages
+# (about 35 ps at FF each), because BUFx2 stages left 203 pins short after four rounds.
 FORCEPIPE_DUAL_LAYOUT = $(MAKE) --no-print-directory $(FORCEPIPE_DUAL_NAMES) FORCEPIPE_CORES=8 \
-  CLOCK_TILE_BUFFER_AT_TAP=1 CLOCK_TILE_TAP_REACH=250
+  CLOCK_TILE_BUFFER_AT_TAP=1 CLOCK_TILE_TAP_REACH=250 \
+  ECO_TILE_INPUT_BUFFER=HB4xp67_ASAP7_75t_R ECO_TILE_INPUT_ROUNDS=6
 
 .PHONY: forcepipe_dual-tile-views forcepipe_dual-synth forcepipe_dual-floorplan
 .PHONY: forcepipe_dual-check-floorplan forcepipe_dual-early forcepipe_dual-picture
@@ -83,3 +86,18 @@ forcepipe_dual-control-report: FORCEPIPE_RTL = $(CURDIR)/$(DUAL_SOURCE)/rtl
 forcepipe_dual-control-report: FORCEPIPE_BUILD = $(FORCEPIPE_DUAL_BUILD)
 forcepipe_dual-control-report:
 	$(FORCEPIPE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/forcepipe/report_control.tcl RUN_LOG_NAME_STEM=forcepipe_control_report run
+
+# Second round of the timing ECO on the first round's routed database, for what sign-off still
+# finds: run forcepipe_dual-layout-1 missed hold by 3.4 ps on one scan input after the first round
+.PHONY: forcepipe_dual-eco-2
+forcepipe_dual-eco-2: FORCEPIPE_TOP = forcepipe_dual
+forcepipe_dual-eco-2: FORCEPIPE_TILE = tile_dual
+forcepipe_dual-eco-2: FORCEPIPE_RTL = $(CURDIR)/$(DUAL_SOURCE)/rtl
+forcepipe_dual-eco-2: FORCEPIPE_BUILD = $(FORCEPIPE_DUAL_BUILD)
+forcepipe_dual-eco-2:
+	cp $(FORCEPIPE_RESULTS)/5_4_eco.odb $(FORCEPIPE_RESULTS)/5_5_eco_start.odb
+	cp $(FORCEPIPE_REPORTS)/forcepipe_eco.txt $(FORCEPIPE_REPORTS)/forcepipe_eco_round_1.txt
+	$(FORCEPIPE_ORFS) CLOCK_TILE_BUFFER_AT_TAP=1 CLOCK_TILE_TAP_REACH=250 ECO_TILE_INPUT_BUFFER=HB4xp67_ASAP7_75t_R \
+	  ECO_TILE_INPUT_ROUNDS=6 ECO_START=5_5_eco_start RUN_SCRIPT=$(CURDIR)/flow/forcepipe/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test $(FORCEPIPE_RESULTS)/5_4_eco.odb -nt $(FORCEPIPE_RESULTS)/5_5_eco_start.odb
+	cp $(FORCEPIPE_RESULTS)/5_4_eco.odb $(FORCEPIPE_RESULTS)/5_route.odb

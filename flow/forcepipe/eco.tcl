@@ -1,14 +1,16 @@
 # Timing ECO on the routed top, against its extracted wires
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+# A second round starts from the first round's database (ECO_START)
+set start [expr {[info exists ::env(ECO_START)] && $::env(ECO_START) ne "" ? $::env(ECO_START) : "5_3_fillcell"}]
+load_design $start.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Extraction runs in a session of its own, because it drops the detailed router's patches from the
 # database that a session writes, and the timer takes its result only from a SPEF
-set spef $::env(RESULTS_DIR)/5_3_fillcell.spef
-set ::env(EXTRACT_DB) $::env(RESULTS_DIR)/5_3_fillcell.odb
+set spef $::env(RESULTS_DIR)/$start.spef
+set ::env(EXTRACT_DB) $::env(RESULTS_DIR)/$start.odb
 set ::env(EXTRACT_SPEF) $spef
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $::env(EXTRACT_TCL) >@ stdout 2>@ stderr
 foreach corner [sta::scenes] {
@@ -194,6 +196,7 @@ for {set round 1} {$round <= $::env(ECO_TILE_INPUT_ROUNDS)} {incr round} {
   if {![llength $short]} {
     break
   }
+  flush $report
   if {$round == $::env(ECO_TILE_INPUT_ROUNDS)} {
     error "eco: [llength $short] tile control pins still under $::env(ECO_TILE_INPUT_MIN) ps after $round rounds"
   }
