@@ -373,8 +373,12 @@ the 135 um column hop at 1.25 ns and the 25 ps hold budget at the tile inputs.
        floorplan: the tile 125.982 x 83.970 um at 56.50% with taps before its
        growth (run ``tile_dual-place-1``), the top 539.46 x 269.73 um with a
        spine of 101.79 um and no west section (run
-       ``forcepipe_dual-floorplan-1``). The tile's final 58% within a point is
-       judged on its routed database, later work.
+       ``forcepipe_dual-floorplan-1``). On the final database of run
+       ``tile_dual-final-1`` the cells fill 59.18% of the core with the
+       tap cells and 58.83% without them. The layout-figures check counts
+       the taps and fails on 59.2%, 0.2 points outside the band, because
+       the tile grew 5.6% after placement where the outline allowed 4%.
+       This stays open.
    * - D2
      - A wrapper cannot change the tile master. ``forcepipe`` instantiates
        ``tile`` by name, so a ``forcepipe_dual`` around it links the one-lane
@@ -388,8 +392,13 @@ the 135 um column hop at 1.25 ns and the 25 ps hold budget at the tile inputs.
      - The synthesized ``forcepipe_dual`` links eight ``tile_dual``
        instances with the two-lane tile's views, and the floorplan check finds
        them by that master (run ``forcepipe_dual-floorplan-1``). The bench on
-       the derivative's RTL checks 17 words in every pass. The bench on its
-       final netlist is later work.
+       the derivative's RTL checks 17 words in every pass. On the final
+       layout of run ``forcepipe_dual-layout-1`` the routed database and
+       sign-off's netlist hold ``tile_dual`` at ``u_tile_0`` to ``u_tile_7``
+       and no ``tile`` (``make dual-own-tile-instances``, seen to fail on a
+       netlist with one one-lane tile), and sign-off's gate-level simulation
+       of the bench passes on the synthesized and the final netlists of both
+       levels.
    * - D3
      - Folding the ECO into ``rtl/`` breaks the released block's rebuild. The
        ECO's source script applies its patches without fuzz or offset, so a

@@ -111,7 +111,7 @@ dual-check-views:
 # steps, each of which runs even when one before it failed
 DUAL_SIGNOFF_LOG := build/signoff/make_dual_signoff.log
 DUAL_BUILD_TILE  := tile_dual-final tile_dual-views
-DUAL_BUILD_TOP   := forcepipe_dual-place forcepipe_dual-cts forcepipe_dual-grt forcepipe_dual-route forcepipe_dual-eco \
+DUAL_BUILD_TOP   := forcepipe_dual-place forcepipe_dual-cts forcepipe_dual-grt forcepipe_dual-route forcepipe_dual-eco forcepipe_dual-eco-2 \
   forcepipe_dual-final forcepipe_dual-views
 DUAL_TOP_CORES    = $(patsubst FORCEPIPE_CORES=%,%,$(filter FORCEPIPE_CORES=%,$(FORCEPIPE_DUAL_LAYOUT)))
 

@@ -287,3 +287,21 @@ before the clock tree are with ideal clocks.
      -
      -
      -
+   * - ``tile_dual-final-1``
+     - tile_dual
+     - GDS, hold ECO (two buffers), SIGNOFF PASS with ``--record``; layout-figures check fails on 59.2% utilization with taps
+     - +15.2 ps
+     - 0
+     - +6.3 ps
+     - 0
+     - 0
+     - 5,959 um2 cells, 59.18% with taps, 58.83% without
+   * - ``forcepipe_dual-layout-1``
+     - forcepipe_dual
+     - GDS on the routed tile_dual, two timing ECO rounds, SIGNOFF PASS with ``--record`` (round 1 missed hold by 3.4 ps)
+     - +55.1 ps
+     - 0
+     - +2.4 ps
+     - 0
+     - 0
+     - 539.46 x 269.73 um, 36,096 cells

@@ -15,6 +15,23 @@ forcepipe,setup_slack_ns,0.042325
 forcepipe,synth_cells,32839
 forcepipe,timed_endpoints,39556
 forcepipe,wire_length_um,490589
+forcepipe_dual,bench_block_interactions_per_48_cycles,16
+forcepipe_dual,bench_lane_cycles_per_interaction,48
+forcepipe_dual,bench_pass_overhead_cycles,142.3
+forcepipe_dual,bench_sustained_interactions_per_second,2.49081e+08
+forcepipe_dual,cell_area_um2,5253.95
+forcepipe_dual,core_area_um2,145509
+forcepipe_dual,die_area_um2,145509
+forcepipe_dual,excepted_endpoints,27244
+forcepipe_dual,exceptions,11
+forcepipe_dual,hold_slack_ns,0.002402
+forcepipe_dual,max_delays_ns,13.75
+forcepipe_dual,period_ns,1.25
+forcepipe_dual,power_mw,126.793
+forcepipe_dual,setup_slack_ns,0.055112
+forcepipe_dual,synth_cells,32802
+forcepipe_dual,timed_endpoints,39223
+forcepipe_dual,wire_length_um,503036
 forcepipe_eco,bench_lane_cycles_per_interaction,48
 forcepipe_eco,bench_pass_overhead_cycles,131.3
 forcepipe_eco,bench_sustained_interactions_per_second,1.25179e+08

@@ -49,8 +49,14 @@ The derivative is the block at two lanes per tile: eight `tile_dual` tiles (the 
 `rtl/` and `tb/` with the ECO's two patches and its own patches in `dual/` (`make dual-source`),
 so the one-lane block and its flows stay as released. `ID[3:0]` holds the lane count minus one
 (0x4650_0101 on the derivative), and the derivative runs the two-lane kernel image
-`microcode/kernel_dual.hex`. Its sources, bench and first layout steps stand; its clock trees,
-routing, sign-off and views are not built yet, and it is not signed off.
+`microcode/kernel_dual.hex`. Both levels are laid out to GDS by the project's flows (`make
+tile_dual-final tile_dual-views`, then the `forcepipe_dual-*` stages from placement to the final
+stage). `tile_dual` passes its whole sign-off run (SIGNOFF PASS, run `tile_dual-final-1`).
+`forcepipe_dual`, built on the routed tile's views, passes its whole sign-off run after two
+rounds of its timing ECO (SIGNOFF PASS with `levels`, `goals` and the two lane faults, run
+`forcepipe_dual-layout-1`). The derivative's hand-off views and their check, the flat timing
+and IR own checks, `make dual-signoff` as one command from a clean clone, the extended one-lane
+equality and release 1.3 are not done yet.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
@@ -62,6 +68,15 @@ routing, sign-off and views are not built yet, and it is not signed off.
 | Tile placed timing | WNS no worse than -62.5 ps at SS | +116.0 ps at global placement | `tile_dual-place-1` | e3cbac2 |
 | Top outline | 2 : 1, channels at most 12 um; goal at most 150,000 um2 | 539.46 x 269.73 um (145,508 um2), channels 11.826 um, spine 101.79 um | `forcepipe_dual-floorplan-1` | a701c72 |
 | Early sign-off | passes | both levels SIGNOFF PARTIAL with nothing failed | `tile_dual-place-1`, `forcepipe_dual-floorplan-1` | e3cbac2, a701c72 |
+| Tile to GDS | SIGNOFF PASS; hold inside the tile at least 5 ps | SIGNOFF PASS: +15.2 ps setup at SS, +6.3 ps hold at FF in both modes, after a two-buffer hold ECO on the routed tile | `tile_dual-final-1` | 02eda75 |
+| Tile utilization (design review D1) | 58% within one point, own check | 59.18% with taps, 58.83% without; the layout-figures check fails at 59.2% (open) | `tile_dual-final-1` | 02eda75 |
+| Tile Vt, IR, power | SLVT at most 35%, RVT at least 30%; IR at most 0.75% | 3.89% SLVT, 95.27% RVT; IR 0.22% on each rail; 7.22 mW at SS on the workload (plan about 7.5) | `tile_dual-final-1` | 02eda75 |
+| Tile clock tree | against the one-lane tile's 213.2 / 155.9 / 123.0 ps | mean arrival 267.8 / 202.3 / 163.9 ps at SS / TT / FF; port-register skew 28.5 / 23.1 / 20.6 ps; clock slew 58.7 ps at TT (limit 60) | `tile_dual-final-1` | 02eda75 |
+| Top placement | placed WNS within 5% of the period | +77.8 ps at SS; control word's column hop +690.4 ps | `forcepipe_dual-layout-1` | 56340b6 |
+| Top clock tree | tiles at their goals (R12) | 5 of 8 tile pins within 16 ps of their goals at FF, `u_tile_2` 78 ps and `u_tile_3`, `u_tile_7` 49 ps late (open); the timing ECO delays their control inputs | `forcepipe_dual-layout-1` | 5169094 |
+| D2 on the gate level | `tile_dual` at all eight places; gate-level simulation passes | both pass (`make dual-own-tile-instances`, sign-off's gatesim on both levels) | `forcepipe_dual-layout-1` | 5169094 |
+| Top to GDS | SIGNOFF PASS on the routed tile's views | SIGNOFF PASS, 31 checks with `levels` (`tile_dual`'s run PASS), `goals` (145,508 um2, 48 cycles, 16 interactions) and both lane faults caught: +55.1 ps setup at SS, +2.4 ps hold at FF, both modes, tiles by their views; port-register skew of `clk` 13.8 / 14.5 / 14.8 ps at SS / TT / FF (limit 62.5); clock slew 51.9 ps at TT; worst slew 317.1 ps (limit 320); DRC and LVS pass | `forcepipe_dual-layout-1` | 5169094 |
+| Top IR, Vt, power | IR at most 2.25% a rail and 3% with the tile; SLVT at most 35%, RVT at least 30% | IR 0.91% on VDD and 1.45% on VSS, with the tile 1.13% and 1.67% (own check); 19.84% SLVT, 67.97% RVT; power 126.8 mW at SS on the workload: tiles 57.7 mW, SRAMs 63.6 mW, the top's own logic 5.5 mW (plan about 130) | `forcepipe_dual-layout-1` | 5169094 |
 | One-lane block unchanged | equal to release 1.2 | tile to global placement, top to floorplan and clock tree, ECO synthesis: equal by SHA-256; placed tile's views by the changed view script equal the old script's | `one-lane-equality` | b73cba8, 6d6bd7c |
 
 The outlines follow the synthesized tile: its 6,937 flops are fewer than the 7,162 that the
@@ -217,12 +232,19 @@ release 1.1's, since the ECO leaves the tile unchanged.
   (design review D5, Interface section Lane count and kernel image). The overrun at the top is
   not simulated.
 - The derivative's outlines come from its synthesized tile, 125.982 x 83.970 um and
-  539.46 x 269.73 um, not the plan's 126.36 x 84.24 um and 541.08 x 270.54 um. The floorplan
-  script's estimate leaves out the buffers that timing-driven placement adds (96.9 um2 in run
-  `tile_dual-place-1`), so whether the final tile lands at 58% within a point shows only on its
-  routed database.
-- The derivative's top takes `tile_dual`'s views from the tile's global placement, so its timing
-  figures before the tile is routed are estimates.
+  539.46 x 269.73 um, not the plan's 126.36 x 84.24 um and 541.08 x 270.54 um. The outline
+  allows 4% growth after placement, and the routed tile grew 5.6%, so it fills 59.18% of its
+  core with the tap cells (58.83% without) and misses design review D1's 58% within a point by
+  0.2 points (run `tile_dual-final-1`, own layout-figures check). A growth of 5.6% would give
+  about 58.2% on a die of about 10,750 um2; the tile and the top were not rebuilt with it.
+- The derivative's top balances its tiles to their insertion delay only in part. The tiles need
+  a clock tap 164 ps at FF ahead of the spine's registers, and near `u_tile_2`, `u_tile_3` and
+  `u_tile_7` the trunk is later than that, so those pins come 49 to 78 ps after their goals (run
+  `forcepipe_dual-layout-1`). The timing ECO then delays the late tiles' control inputs, with
+  869 HB4xp67 stages, until each arrives 30 ps after its tile's mean clock arrival. A tree with
+  an early branch for the tiles would remove them.
+- The tile's clock slew is 58.7 ps at TT against its limit of 60 ps, and the top's worst data
+  slew 317.1 ps at SS against 320 ps.
 - The derivative's bench leaves three mutants alive, each a lost reset of a pipeline register
   that only changes the register file or accumulators after a reset, which the Interface
   leaves undefined: `forcepipe_dual` mutants 26 and 28, `tile_dual` mutant 90 (runs of the bench
