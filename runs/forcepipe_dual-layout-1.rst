@@ -166,8 +166,15 @@ Not done
 
 - The placed top's picture: the GUI's offscreen picture shows only the macros at this size, and
   the tile's picture script does not serve the top.
-- Flat timing across the hierarchy was started on the sign-off runs' netlists and parasitics
-  but had not finished when this record was written.
+- Flat timing across the hierarchy (``make dual-own-flat-timing``, both netlists and every tile
+  copy's parasitics from the two sign-off runs) finds one miss: hold at FF in ``func`` of
+  -1.3 ps from ``scan_in[6]``, which the top passes straight to ``u_tile_0``'s first scan flop
+  (``jword_q[56]``, scan input). The top's sign-off, which times the tile by its views, reads
+  +2.4 ps on its worst scan-input path. Within the tile and within the top flat timing agrees
+  with the level runs (setup +15.2 and +54.7 ps at SS, hold +6.3 and +3.7 ps at FF in
+  ``func``); across the boundary setup is +60.4 ps. The shift mode at FF had not finished when
+  this record was written. A delay stage on that scan input, by a third ECO round, would
+  remove the miss.
 - The top's hand-off views and the view check, and ``make dual-signoff`` as one command.
 - The tiles' clock pins: ``u_tile_2`` comes 78 ps and ``u_tile_3`` and ``u_tile_7`` 49 ps after
   their goals, and hold at FF is +2.4 ps with the late tiles' inputs delayed by 869 HB4xp67

@@ -54,9 +54,11 @@ tile_dual-final tile_dual-views`, then the `forcepipe_dual-*` stages from placem
 stage). `tile_dual` passes its whole sign-off run (SIGNOFF PASS, run `tile_dual-final-1`).
 `forcepipe_dual`, built on the routed tile's views, passes its whole sign-off run after two
 rounds of its timing ECO (SIGNOFF PASS with `levels`, `goals` and the two lane faults, run
-`forcepipe_dual-layout-1`). The derivative's hand-off views and their check, the flat timing
-and IR own checks, `make dual-signoff` as one command from a clean clone, the extended one-lane
-equality and release 1.3 are not done yet.
+`forcepipe_dual-layout-1`). The own checks pass on both final databases but two: the tile's
+utilization (design review D1) and flat timing, which reads -1.3 ps of hold at FF on one scan
+input of `u_tile_0` (both in `signoff/pending`). The derivative's hand-off views and their check,
+`make dual-signoff` as one command from a clean clone, the extended one-lane equality and
+release 1.3 are not done yet.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
@@ -243,6 +245,10 @@ release 1.1's, since the ECO leaves the tile unchanged.
   `forcepipe_dual-layout-1`). The timing ECO then delays the late tiles' control inputs, with
   869 HB4xp67 stages, until each arrives 30 ps after its tile's mean clock arrival. A tree with
   an early branch for the tiles would remove them.
+- Flat timing of the derivative, with both netlists and every tile copy's extraction, misses
+  hold at FF by 1.3 ps from `scan_in[6]` to `u_tile_0`'s first scan flop, where the top's
+  sign-off with the tile's views reads +2.4 ps (run `forcepipe_dual-layout-1`). The shift mode
+  at FF was not finished in that run.
 - The tile's clock slew is 58.7 ps at TT against its limit of 60 ps, and the top's worst data
   slew 317.1 ps at SS against 320 ps.
 - The derivative's bench leaves three mutants alive, each a lost reset of a pipeline register
