@@ -19,9 +19,14 @@ FORCEPIPE_DUAL_MAKE = $(MAKE) --no-print-directory $(FORCEPIPE_DUAL_NAMES) FORCE
 # inputs, which the router could not clear (382 violations).
 # Tiles that still come late get their control inputs delayed by the timing ECO in HB4xp67 stages
 # (about 35 ps at FF each), because BUFx2 stages left 203 pins short after four rounds.
-FORCEPIPE_DUAL_LAYOUT = $(MAKE) --no-print-directory $(FORCEPIPE_DUAL_NAMES) FORCEPIPE_CORES=8 \
-  CLOCK_TILE_BUFFER_AT_TAP=1 CLOCK_TILE_TAP_REACH=250 \
-  ECO_TILE_INPUT_BUFFER=HB4xp67_ASAP7_75t_R ECO_TILE_INPUT_ROUNDS=6
+# The timing ECO counts the port budgets from the extracted tree's mean (ECO_PORT_SDC), because the
+# routed SDC's register came 13 ps after the mean at FF and the ECO read the scan inputs' hold 13 ps
+# better than sign-off did; and it keeps 20 ps of hold at the tiles' scan inputs on their views
+# (ECO_TILE_SCAN_HOLD), 10 ps of margin and 10 ps for the derate that flat timing puts on the
+# tile's own clock insertion (flow/forcepipe/eco.tcl and eco_ports.tcl).
+FORCEPIPE_DUAL_ECO = CLOCK_TILE_BUFFER_AT_TAP=1 CLOCK_TILE_TAP_REACH=250 \
+  ECO_TILE_INPUT_BUFFER=HB4xp67_ASAP7_75t_R ECO_TILE_INPUT_ROUNDS=6 ECO_PORT_SDC=1 ECO_TILE_SCAN_HOLD=20
+FORCEPIPE_DUAL_LAYOUT = $(MAKE) --no-print-directory $(FORCEPIPE_DUAL_NAMES) FORCEPIPE_CORES=8 $(FORCEPIPE_DUAL_ECO)
 
 .PHONY: forcepipe_dual-tile-views forcepipe_dual-synth forcepipe_dual-floorplan
 .PHONY: forcepipe_dual-check-floorplan forcepipe_dual-early forcepipe_dual-picture
@@ -97,7 +102,7 @@ forcepipe_dual-eco-2: FORCEPIPE_BUILD = $(FORCEPIPE_DUAL_BUILD)
 forcepipe_dual-eco-2:
 	cp $(FORCEPIPE_RESULTS)/5_4_eco.odb $(FORCEPIPE_RESULTS)/5_5_eco_start.odb
 	cp $(FORCEPIPE_REPORTS)/forcepipe_eco.txt $(FORCEPIPE_REPORTS)/forcepipe_eco_round_1.txt
-	$(FORCEPIPE_ORFS) CLOCK_TILE_BUFFER_AT_TAP=1 CLOCK_TILE_TAP_REACH=250 ECO_TILE_INPUT_BUFFER=HB4xp67_ASAP7_75t_R \
-	  ECO_TILE_INPUT_ROUNDS=6 ECO_START=5_5_eco_start RUN_SCRIPT=$(CURDIR)/flow/forcepipe/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(FORCEPIPE_ORFS) $(FORCEPIPE_DUAL_ECO) ECO_START=5_5_eco_start RUN_SCRIPT=$(CURDIR)/flow/forcepipe/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco run
 	test $(FORCEPIPE_RESULTS)/5_4_eco.odb -nt $(FORCEPIPE_RESULTS)/5_5_eco_start.odb
 	cp $(FORCEPIPE_RESULTS)/5_4_eco.odb $(FORCEPIPE_RESULTS)/5_route.odb

@@ -3,7 +3,11 @@
 TILE_DUAL_BUILD   := $(BUILD)/tile_dual
 TILE_DUAL_RESULTS := $(TILE_DUAL_BUILD)/results/asap7/tile_dual/base
 TILE_DUAL_PLACED  := $(TILE_DUAL_RESULTS)/3_3_place_gp.odb
-TILE_DUAL_FLOW     = $(TILE_FLOW) WORK_HOME=$(TILE_DUAL_BUILD) TILE_MASTER=tile_dual
+# The outline allows for the growth after placement that tile_dual showed: in run tile_dual-final-1
+# its cells grew 5.6% after placement where the one-lane tile's outline allows 4%, and the final
+# database filled 59.18% of the core against 58% within one point (design review D1)
+TILE_DUAL_GROWTH   := 5.6
+TILE_DUAL_FLOW     = $(TILE_FLOW) WORK_HOME=$(TILE_DUAL_BUILD) TILE_MASTER=tile_dual TILE_FINAL_GROWTH=$(TILE_DUAL_GROWTH)
 
 .PHONY: tile_dual-synth tile_dual-floorplan tile_dual-place tile_dual-early tile_dual-check-floorplan
 .PHONY: tile_dual-report tile_dual-picture
@@ -27,7 +31,7 @@ tile_dual-early: tile_dual-place
 	signoff run signoff/tile_dual.toml --early $(TILE_DUAL_PLACED) --out build/signoff/early-tile_dual
 
 tile_dual-check-floorplan: tile_dual-place
-	python3 scripts/check_floorplan.py --level tile_dual --odb $(TILE_DUAL_PLACED)
+	python3 scripts/check_floorplan.py --level tile_dual --odb $(TILE_DUAL_PLACED) --growth $(TILE_DUAL_GROWTH)
 
 # Picture of the placed tile, its cells coloured by unit and lane
 TILE_DUAL_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \

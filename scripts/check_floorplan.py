@@ -162,7 +162,7 @@ def is_filler(master):
     return master.getType() == "CORE_SPACER" or name.startswith(("FILLER", "DECAP"))
 
 
-def check_outline(block, target, report):
+def check_outline(block, target, report, growth=None):
     die = block.getDieArea()
     core = block.getCoreArea()
     width = um(block, die.dx())
@@ -182,6 +182,14 @@ def check_outline(block, target, report):
             used += box.getDX() * box.getDY()
     utilization = 100.0 * used / (core.dx() * core.dy())
     goal, points = target["utilization_pct"]
+    if growth is not None:
+        # A placed database holds the cells before the growth that the outline allows for
+        final = goal
+        goal = round(final / (1.0 + growth / 100.0), 2)
+        report.check(abs(utilization - goal) <= points,
+                     f"utilization {utilization:.2f}% of the core, target {goal}% +- {points} points "
+                     f"before {growth}% growth to {final}%")
+        return
     report.check(abs(utilization - goal) <= points,
                  f"utilization {utilization:.2f}% of the core, target {goal}% +- {points} points")
 
@@ -554,6 +562,9 @@ def main():
     parser.add_argument("--level", choices=sorted(TARGETS), required=True)
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", help="ORFS design configuration (default: the level's)")
+    parser.add_argument("--growth", type=float,
+                        help="percent by which the outline lets the cells grow after placement; on a placed "
+                             "database the utilization target is the final one less that growth")
     parser.add_argument("--netlist", help="synthesized netlist that names the synchronizers "
                         "(default: 1_2_yosys.v beside the database)")
     arguments = parser.parse_args()
@@ -578,7 +589,7 @@ def main():
 
     report = Report()
     print(f"check_floorplan: {arguments.level}, {arguments.odb}, {config}")
-    check_outline(block, target, report)
+    check_outline(block, target, report, arguments.growth)
     check_pins(block, tech, target, report)
     check_layers(block, tech, target, settings, report)
     netlist = arguments.netlist or str(Path(arguments.odb).resolve().parent / "1_2_yosys.v")

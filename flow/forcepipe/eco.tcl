@@ -3,16 +3,38 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 # A second round starts from the first round's database (ECO_START)
 set start [expr {[info exists ::env(ECO_START)] && $::env(ECO_START) ne "" ? $::env(ECO_START) : "5_3_fillcell"}]
-load_design $start.odb 5_1_grt.sdc
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
 
 # Extraction runs in a session of its own, because it drops the detailed router's patches from the
 # database that a session writes, and the timer takes its result only from a SPEF
 set spef $::env(RESULTS_DIR)/$start.spef
 set ::env(EXTRACT_DB) $::env(RESULTS_DIR)/$start.odb
 set ::env(EXTRACT_SPEF) $spef
-exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $::env(EXTRACT_TCL) >@ stdout 2>@ stderr
+
+# With ECO_PORT_SDC = 1 the port budgets count from the register at the mean arrival of the
+# extracted tree, as in sign-off (flow/forcepipe/eco_ports.tcl): the extraction runs first, and a
+# session of its own reads the flow's SDC on it and writes the SDC that this session loads.
+# Without it the routed database's SDC is loaded, as release 1.2's top was built.
+set port_sdc [expr {[info exists ::env(ECO_PORT_SDC)] && $::env(ECO_PORT_SDC) eq "1"}]
+if {$port_sdc} {
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $::env(EXTRACT_TCL) >@ stdout 2>@ stderr
+  set empty [open $::env(RESULTS_DIR)/${start}_no_ports.sdc w]
+  puts $empty "# Written by flow/forcepipe/eco.tcl: no constraints, for the session that reads the flow's SDC after the extraction"
+  close $empty
+  set ::env(ECO_PORTS_DB) $start.odb
+  set ::env(ECO_PORTS_EMPTY) ${start}_no_ports.sdc
+  set ::env(ECO_PORTS_SPEF) $spef
+  set ::env(ECO_PORTS_SDC) ${start}_ports.sdc
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) [file join [file dirname [file normalize [info script]]] eco_ports.tcl] \
+    >@ stdout 2>@ stderr
+  load_design $start.odb ${start}_ports.sdc
+} else {
+  load_design $start.odb 5_1_grt.sdc
+}
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+if {!$port_sdc} {
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $::env(EXTRACT_TCL) >@ stdout 2>@ stderr
+}
 foreach corner [sta::scenes] {
   read_spef -corner $corner $spef
 }
@@ -214,6 +236,70 @@ for {set round 1} {$round <= $::env(ECO_TILE_INPUT_ROUNDS)} {incr round} {
     insert_buffer -buffer_cell $::env(ECO_TILE_INPUT_BUFFER) -net [$net getName] -load_pins [list $pin] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_tile_input_${round}_$count -net_name eco_tile_input_${round}_$count
+  }
+}
+
+# Tile scan inputs (ECO_TILE_SCAN_HOLD, ps; unset or empty leaves them to the repair below). The
+# tile's views carry nominal arcs, and the top's derates do not reach a hold check inside them: at
+# FF, flat timing adds 5% of the tile's own clock insertion (164 ps in tile_dual, so 8 ps) to the
+# capture side of every path into a tile's scan flop. In run forcepipe_dual-layout-1, scan_in[6]
+# into u_tile_0 read +8.9 ps at the top on the tile's views and -1.3 ps in flat timing. Each tile
+# scan input whose hold slack at the top stays under ECO_TILE_SCAN_HOLD gets a BUFx2 stage a
+# round, as long as its setup slack keeps room for the stage.
+if {[info exists ::env(ECO_TILE_SCAN_HOLD)] && $::env(ECO_TILE_SCAN_HOLD) ne ""} {
+  set scan_hold $::env(ECO_TILE_SCAN_HOLD)
+  set scan_setup_room 40.0
+  for {set round 1} {$round <= 4} {incr round} {
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set short {}
+    set tight {}
+    set worst ""
+    foreach tile [get_cells -filter "ref_name == $::env(TILE_MASTER)" *] {
+      foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
+        if {![regexp {/scan_in\[\d+\]$} [get_full_name $pin]]} {
+          continue
+        }
+        set slack [get_property $pin slack_min]
+        if {$slack eq "" || $slack eq "INF"} {
+          continue
+        }
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack [get_full_name $pin]]
+        }
+        if {$slack < $scan_hold} {
+          if {[get_property $pin slack_max] > $scan_setup_room} {
+            lappend short [get_full_name $pin]
+          } else {
+            lappend tight [get_full_name $pin]
+          }
+        }
+      }
+    }
+    if {$worst eq ""} {
+      error "eco: no timed scan input on any $::env(TILE_MASTER)"
+    }
+    puts $report [format "tile scan inputs, round %d: worst hold %.1f ps at FF (%s), %d pins under %s ps, %d without setup room" \
+      $round {*}$worst [llength $short] $scan_hold [llength $tight]]
+    flush $report
+    if {![llength $short]} {
+      break
+    }
+    set count 0
+    foreach pin $short {
+      incr count
+      set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+      set net [$iterm getNet]
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+      }
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_tile_scan_${round}_$count -net_name eco_tile_scan_${round}_$count
+    }
   }
 }
 
