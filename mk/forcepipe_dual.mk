@@ -55,6 +55,17 @@ forcepipe_dual-early: forcepipe_dual-synth
 forcepipe_dual-picture: forcepipe_dual-floorplan
 	$(FORCEPIPE_DUAL_MAKE) top-floorplan-picture
 
+# Picture of the placed top, build/forcepipe_dual/place.png: its own cells by unit, the tiles and
+# SRAMs as outlines (flow/forcepipe/place_picture.py)
+FORCEPIPE_DUAL_LEFS = $(TILE_DUAL_LEFS) $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_256x64.lef) \
+  $(FORCEPIPE_DUAL_BUILD)/tile_views/tile_dual.lef
+.PHONY: forcepipe_dual-place-picture
+forcepipe_dual-place-picture:
+	ODB_FILE=$(FORCEPIPE_DUAL_RESULTS)/3_place.odb DEF_FILE=$(FORCEPIPE_DUAL_BUILD)/place.def \
+	  openroad -exit -no_init -no_splash $(FLOW_HOME)/scripts/write_def.tcl
+	klayout -zz -r flow/forcepipe/place_picture.py -rd placement=$(FORCEPIPE_DUAL_BUILD)/place.def \
+	  -rd lefs='$(FORCEPIPE_DUAL_LEFS)' -rd tile=tile_dual -rd picture=$(FORCEPIPE_DUAL_BUILD)/place.png
+
 # Stages from placement to the hand-off views, by the one-lane top's targets. The derivative's RTL
 # already holds the ECO's patch, so its own timing ECO (top-eco) is its last routed stage and no
 # round on a released database follows. Each stage starts from the database of the stage before.
