@@ -7,7 +7,10 @@ TILE_DUAL_PLACED  := $(TILE_DUAL_RESULTS)/3_3_place_gp.odb
 # its cells grew 5.6% after placement where the one-lane tile's outline allows 4%, and the final
 # database filled 59.18% of the core against 58% within one point (design review D1)
 TILE_DUAL_GROWTH   := 5.6
-TILE_DUAL_FLOW     = $(TILE_FLOW) WORK_HOME=$(TILE_DUAL_BUILD) TILE_MASTER=tile_dual TILE_FINAL_GROWTH=$(TILE_DUAL_GROWTH)
+# Drivers that the detailed route overloads go from the Vt return to the hold ECO, which repairs
+# slew and load on the extracted wires (flow/tile/vt_return.tcl, flow/tile/eco.tcl)
+TILE_DUAL_FLOW     = $(TILE_FLOW) WORK_HOME=$(TILE_DUAL_BUILD) TILE_MASTER=tile_dual TILE_FINAL_GROWTH=$(TILE_DUAL_GROWTH) \
+  VT_RETURN_LEAVE_OVERLOADED=1
 
 .PHONY: tile_dual-synth tile_dual-floorplan tile_dual-place tile_dual-early tile_dual-check-floorplan
 .PHONY: tile_dual-report tile_dual-picture
@@ -65,7 +68,7 @@ TILE_DUAL_ECO_PADDING     := 3
 tile_dual-eco: tile_dual-route
 	if [ ! $(TILE_DUAL_RESULTS)/5_4_eco.odb -nt $(TILE_DUAL_RESULTS)/5_3_fillcell.odb ] || \
 	   [ ! $(TILE_DUAL_RESULTS)/5_4_eco.odb -nt flow/tile/eco.tcl ]; then \
-	  $(TILE_DUAL_FLOW) TILE_ECO_HOLD_MARGIN=$(TILE_DUAL_ECO_HOLD_MARGIN) TILE_ECO_PADDING=$(TILE_DUAL_ECO_PADDING) \
+	  $(TILE_DUAL_FLOW) TILE_ECO_HOLD_MARGIN=$(TILE_DUAL_ECO_HOLD_MARGIN) TILE_ECO_PADDING=$(TILE_DUAL_ECO_PADDING) TILE_ECO_REPAIR_DESIGN=1 \
 	    RUN_SCRIPT=$(CURDIR)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run || exit 1; \
 	  test $(TILE_DUAL_RESULTS)/5_4_eco.odb -nt $(TILE_DUAL_RESULTS)/5_3_fillcell.odb || exit 1; \
 	  cp $(TILE_DUAL_RESULTS)/5_4_eco.odb $(TILE_DUAL_RESULTS)/5_route.odb; \

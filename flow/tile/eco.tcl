@@ -36,6 +36,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Slew and load on the extracted wires, with the scan controls free as in the flow, where
+# TILE_ECO_REPAIR_DESIGN = 1: the Vt return leaves to this stage the drivers that the detailed
+# route overloaded (flow/tile/vt_return.tcl). A net that this ECO adds has no extracted wire and is
+# taken by its wire load until it is routed (EST-0027).
+if {[info exists ::env(TILE_ECO_REPAIR_DESIGN)] && $::env(TILE_ECO_REPAIR_DESIGN) eq "1"} {
+  repair_design -slew_margin 10 -cap_margin 10
+  eco_slack $report "slew and load repaired, wires of the routed cells"
+}
+
 # Hold to the ECO's margin, with the scan controls free as in the flow. The margin covers the
 # 4 to 6 ps by which flat timing at the top reads hold inside a block worse than the block alone.
 repair_timing -hold -hold_margin $::env(TILE_ECO_HOLD_MARGIN) -setup_margin 0

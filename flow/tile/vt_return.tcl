@@ -119,6 +119,18 @@ set hold [vt_worst min]
 puts [format "Vt return: %d LVT and SLVT cells, worst setup slack %.1f ps, worst hold slack %.1f ps" \
   [dict size $twins] [vt_worst max] [vt_worst min]]
 
+# Drivers over a limit before any swap. With VT_RETURN_LEAVE_OVERLOADED = 1 they are left to the
+# ECO stage after fill, which repairs slew and load on the extracted wires and routes its buffers;
+# the check at the end then fails only on a driver that this stage overloaded. In run
+# dual-release-1 the routed tile_dual came to this stage with 46 scan-enable pins of lane 1's
+# accumulators and psum registers at 323 to 360 ps of slew at SS against the kit's 320 ps: the
+# repair at global route had read that net on its global route, and the detailed route lengthened it.
+set overloaded_before [vt_overloaded]
+set leave_overloaded [expr {[info exists ::env(VT_RETURN_LEAVE_OVERLOADED)] && $::env(VT_RETURN_LEAVE_OVERLOADED) eq "1"}]
+if {$leave_overloaded} {
+  puts "Vt return: [llength $overloaded_before] drivers over their slew or load limit before the return, left to the ECO stage"
+}
+
 foreach threshold $::env(VT_RETURN_ROUNDS) {
   set round {}
   dict for {inst entry} $twins {
@@ -171,6 +183,16 @@ foreach threshold $::env(VT_RETURN_ROUNDS) {
 
 puts [format "Vt return: worst setup slack %.1f ps, worst hold slack %.1f ps, flavours after %s" \
   [vt_worst max] [vt_worst min] [vt_counts]]
-if {[vt_worst max] < $margin || [vt_worst min] < min($hold, 0) || [llength [vt_overloaded]]} {
+set overloaded_after [vt_overloaded]
+if {$leave_overloaded} {
+  set new_overloaded {}
+  foreach inst $overloaded_after {
+    if {$inst ni $overloaded_before} {
+      lappend new_overloaded $inst
+    }
+  }
+  set overloaded_after $new_overloaded
+}
+if {[vt_worst max] < $margin || [vt_worst min] < min($hold, 0) || [llength $overloaded_after]} {
   error "Vt return left setup slack below the margin, a hold violation or an overloaded driver"
 }
