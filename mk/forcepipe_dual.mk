@@ -117,3 +117,12 @@ forcepipe_dual-eco-2:
 	  RUN_LOG_NAME_STEM=5_4_eco run
 	test $(FORCEPIPE_RESULTS)/5_4_eco.odb -nt $(FORCEPIPE_RESULTS)/5_5_eco_start.odb
 	cp $(FORCEPIPE_RESULTS)/5_4_eco.odb $(FORCEPIPE_RESULTS)/5_route.odb
+
+# Third round on the second round's routed database, for the one marker that sign-off's DRC found
+# in run dual-release-1: V1.S.2 (corner-to-corner spacing of two V1 cuts) at (522.24, 124.57) um.
+# The round routes again the nets of the cells under the marker (ECO_DRC_MARKERS). Markers belong
+# to one build, so this round serves that build only.
+FORCEPIPE_DUAL_ECO_3_MARKERS := 522.24 124.57
+.PHONY: forcepipe_dual-eco-3
+forcepipe_dual-eco-3:
+	$(MAKE) --no-print-directory forcepipe_dual-eco-2 ECO_DRC_MARKERS='$(FORCEPIPE_DUAL_ECO_3_MARKERS)'
