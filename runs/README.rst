@@ -305,3 +305,30 @@ before the clock tree are with ideal clocks.
      - 0
      - 0
      - 539.46 x 269.73 um, 36,096 cells
+   * - ``rebuild-5``
+     - tile, forcepipe_eco
+     - ``make signoff`` from a clean clone with release 1.3's scripts: both levels SIGNOFF PASS, ``runs/signoff.csv`` unchanged, 18 of 18 files equal to release 1.2's
+     - +17.2 and +44.2 ps
+     - 0
+     - +15.2 and +9.6 ps
+     - 0
+     - 0
+     - as release 1.2
+   * - ``dual-release-1``
+     - tile_dual
+     - ``make dual-signoff`` from a clean clone (three parts): GDS, slew ECO (5 buffers), SIGNOFF PASS with ``--record``
+     - +18.8 ps
+     - 0
+     - +8.0 ps
+     - 0
+     - 0
+     - 126.792 x 84.510 um, 5,988 um2 cells, 58.69% with taps
+   * - ``dual-release-1``
+     - forcepipe_dual
+     - ``make dual-signoff`` from a clean clone (three parts): GDS on the routed tile_dual, three timing ECO rounds; sign-off fails DRC on one V1.S.2 marker, every other check passes; own checks 11 of 11, view check 15 of 17
+     - +35.3 ps
+     - 0
+     - +8.9 ps
+     - 0
+     - 0
+     - 543.24 x 271.62 um, 37,106 cells

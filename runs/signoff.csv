@@ -19,19 +19,19 @@ forcepipe_dual,bench_block_interactions_per_48_cycles,16
 forcepipe_dual,bench_lane_cycles_per_interaction,48
 forcepipe_dual,bench_pass_overhead_cycles,142.3
 forcepipe_dual,bench_sustained_interactions_per_second,2.49081e+08
-forcepipe_dual,cell_area_um2,5253.95
-forcepipe_dual,core_area_um2,145509
-forcepipe_dual,die_area_um2,145509
-forcepipe_dual,excepted_endpoints,27244
+forcepipe_dual,cell_area_um2,5355.37
+forcepipe_dual,core_area_um2,147438
+forcepipe_dual,die_area_um2,147555
+forcepipe_dual,excepted_endpoints,27314
 forcepipe_dual,exceptions,11
-forcepipe_dual,hold_slack_ns,0.002402
+forcepipe_dual,hold_slack_ns,0.008875
 forcepipe_dual,max_delays_ns,13.75
 forcepipe_dual,period_ns,1.25
-forcepipe_dual,power_mw,126.793
-forcepipe_dual,setup_slack_ns,0.055112
+forcepipe_dual,power_mw,126.735
+forcepipe_dual,setup_slack_ns,0.035313
 forcepipe_dual,synth_cells,32802
-forcepipe_dual,timed_endpoints,39223
-forcepipe_dual,wire_length_um,503036
+forcepipe_dual,timed_endpoints,39184
+forcepipe_dual,wire_length_um,525242
 forcepipe_eco,bench_lane_cycles_per_interaction,48
 forcepipe_eco,bench_pass_overhead_cycles,131.3
 forcepipe_eco,bench_sustained_interactions_per_second,1.25179e+08
@@ -67,15 +67,15 @@ tile_dual,bench_block_interactions_per_48_cycles,16
 tile_dual,bench_lane_cycles_per_interaction,48
 tile_dual,bench_pass_overhead_cycles,142.3
 tile_dual,bench_sustained_interactions_per_second,2.49081e+08
-tile_dual,cell_area_um2,5959.12
-tile_dual,core_area_um2,10129.9
-tile_dual,die_area_um2,10578.7
+tile_dual,cell_area_um2,5988.41
+tile_dual,core_area_um2,10263.4
+tile_dual,die_area_um2,10715.2
 tile_dual,excepted_endpoints,0
 tile_dual,exceptions,3
-tile_dual,hold_slack_ns,0.006311
+tile_dual,hold_slack_ns,0.007994
 tile_dual,period_ns,1.25
-tile_dual,power_mw,7.21775
-tile_dual,setup_slack_ns,0.015244
+tile_dual,power_mw,7.23743
+tile_dual,setup_slack_ns,0.018847
 tile_dual,synth_cells,38649
 tile_dual,timed_endpoints,35112
-tile_dual,wire_length_um,244178
+tile_dual,wire_length_um,246324
