@@ -335,8 +335,8 @@ The plan of the dual-lane derivative, the block at two lanes per tile beside
 the released one-lane block, was reviewed once in the same way against the
 requirements, its plan, and the one-lane block's Specification, Interface,
 RTL, scripts and records. Each finding was accepted, and the plan carries its
-fix. The derivative's layout to sign-off is later work, so rows that name a
-routed database or a final netlist are still open, as the last column says.
+fix. The last column gives each row's result on the derivative's final
+databases of run ``dual-release-1``.
 
 The review found these parts sound: the plan's outline arithmetic as written,
 268 pins on a 126 um edge, the RTL's readiness for a 17-word drain (item
@@ -374,11 +374,13 @@ the 135 um column hop at 1.25 ns and the 25 ps hold budget at the tile inputs.
        growth (run ``tile_dual-place-1``), the top 539.46 x 269.73 um with a
        spine of 101.79 um and no west section (run
        ``forcepipe_dual-floorplan-1``). On the final database of run
-       ``tile_dual-final-1`` the cells fill 59.18% of the core with the
-       tap cells and 58.83% without them. The layout-figures check counts
-       the taps and fails on 59.2%, 0.2 points outside the band, because
-       the tile grew 5.6% after placement where the outline allowed 4%.
-       This stays open.
+       ``tile_dual-final-1`` the cells filled 59.18% of the core with the
+       tap cells, because the tile grew 5.6% after placement where the
+       outline allowed 4%. The derivative's outline now allows 5.6%
+       (126.792 x 84.510 um), and on the final database of run
+       ``dual-release-1`` the cells fill 58.69% of the core with the tap
+       cells and {UTIL_NO_TAPS} without them: the layout-figures check
+       passes within its one point.
    * - D2
      - A wrapper cannot change the tile master. ``forcepipe`` instantiates
        ``tile`` by name, so a ``forcepipe_dual`` around it links the one-lane
@@ -393,12 +395,12 @@ the 135 um column hop at 1.25 ns and the 25 ps hold budget at the tile inputs.
        instances with the two-lane tile's views, and the floorplan check finds
        them by that master (run ``forcepipe_dual-floorplan-1``). The bench on
        the derivative's RTL checks 17 words in every pass. On the final
-       layout of run ``forcepipe_dual-layout-1`` the routed database and
-       sign-off's netlist hold ``tile_dual`` at ``u_tile_0`` to ``u_tile_7``
-       and no ``tile`` (``make dual-own-tile-instances``, seen to fail on a
-       netlist with one one-lane tile), and sign-off's gate-level simulation
-       of the bench passes on the synthesized and the final netlists of both
-       levels.
+       layouts of runs ``forcepipe_dual-layout-1`` and ``dual-release-1``
+       the routed database and sign-off's netlist hold ``tile_dual`` at
+       ``u_tile_0`` to ``u_tile_7`` and no ``tile`` (``make
+       dual-own-tile-instances``, seen to fail on a netlist with one
+       one-lane tile), and sign-off's gate-level simulation of the bench
+       passes on the synthesized and the final netlists of both levels.
    * - D3
      - Folding the ECO into ``rtl/`` breaks the released block's rebuild. The
        ECO's source script applies its patches without fuzz or offset, so a

@@ -44,46 +44,47 @@ remain are listed below.
 
 ## Dual-lane derivative
 
-The derivative is the block at two lanes per tile: eight `tile_dual` tiles (the tile at `LANES` =
-2) under the top `forcepipe_dual`, 16 interactions per 48 cycles. Its sources are a copy of
-`rtl/` and `tb/` with the ECO's two patches and its own patches in `dual/` (`make dual-source`),
-so the one-lane block and its flows stay as released. `ID[3:0]` holds the lane count minus one
-(0x4650_0101 on the derivative), and the derivative runs the two-lane kernel image
-`microcode/kernel_dual.hex`. Both levels are laid out to GDS by the project's flows (`make
-tile_dual-final tile_dual-views`, then the `forcepipe_dual-*` stages from placement to the final
-stage). `tile_dual` passes its whole sign-off run (SIGNOFF PASS, run `tile_dual-final-1`).
-`forcepipe_dual`, built on the routed tile's views, passes its whole sign-off run after two
-rounds of its timing ECO (SIGNOFF PASS with `levels`, `goals` and the two lane faults, run
-`forcepipe_dual-layout-1`). The own checks pass on both final databases but two: the tile's
-utilization (design review D1) and flat timing, which reads -1.3 ps of hold at FF on one scan
-input of `u_tile_0` (both in `signoff/pending`). The derivative's hand-off views and their check,
-`make dual-signoff` as one command from a clean clone, the extended one-lane equality and
-release 1.3 are not done yet.
+The dual-lane derivative is the block at two lanes per tile:
+eight `tile_dual` tiles (the tile at `LANES` = 2) under the top `forcepipe_dual`, 16 interactions
+per 48 cycles. Its sources are a copy of `rtl/` and `tb/` with the ECO's two patches and its own
+patches in `dual/` (`make dual-source`), so the one-lane block and its flows stay as released.
+`ID[3:0]` holds the lane count minus one (0x4650_0101 on the derivative), and the derivative runs
+the two-lane kernel image `microcode/kernel_dual.hex`. `make dual-signoff` builds both levels to
+GDS from a clean checkout, signs both off with `--record`, runs every own check, collects the
+hand-off (`make dual-handoff`) and checks its views (`make dual-check-views`), and logs its wall
+time and thread counts. Run `dual-release-1` ran it from a clean clone, in three parts at three
+commits, because the tile's Vt return and then the top's DRC each needed a fix on the way (record
+`dual-release-1`). The one-lane block rebuilt from a clean clone by `make signoff` passes sign-off
+with every recorded figure equal to release 1.2's (run `rebuild-5`). Release 1.3 is not made:
+`forcepipe_dual` fails sign-off's DRC on one marker (V1.S.2, corner-to-corner spacing of two V1 cuts, at 522.24, 124.57 um, where a clock trunk net reaches a result-port clock gate), which a third timing-ECO round did not remove, so `signoff run --release` has not passed on it (listed in `signoff/pending`). The top's views miss the view check's 5 ps at SS on two inputs. The figures below are those of run `dual-release-1` at commit 173efa3 and the
+commits it names.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Bench on RTL, both levels | every run passes; coverage 90%; mutants 26 of 30 and 14 of 20 | 12 of 12 runs; `forcepipe_dual` 99.17% of lines, 98.33% of branches, mutants 28 of 30 and 20 of 20; `tile_dual` 99.65% and 99.18%, 30 of 30 and 19 of 20; the three survivors proved equivalent under the interface | bench sign-off, `equivalence-2` | 8fc8647 |
-| Kernel rate | at most 48 cycles per lane, at least 16 interactions per 48 cycles | 48.000 and 16.000; sustained 249.1 million interactions per second, 142.3 cycles of overhead per pass | bench workload run in the bench sign-off | 8fc8647 |
-| Tile size | 56,000 cells at most | 38,649 cells, 5,280.8 um2 after synthesis | `dual-synth-1` | e3cbac2, a701c72 |
-| Top size | 32,000 cells of its own | 32,802 cells after synthesis (30,316 logic cells by sign-off's count, which passes) | `dual-synth-1` | e3cbac2, a701c72 |
-| Tile outline | 1.5 : 1, pins on the north edge; goal at most 10,900 um2 | 125.982 x 83.970 um (10,579 um2), all 268 pins north | `tile_dual-place-1` | e3cbac2 |
-| Tile placed timing | WNS no worse than -62.5 ps at SS | +116.0 ps at global placement | `tile_dual-place-1` | e3cbac2 |
-| Top outline | 2 : 1, channels at most 12 um; goal at most 150,000 um2 | 539.46 x 269.73 um (145,508 um2), channels 11.826 um, spine 101.79 um | `forcepipe_dual-floorplan-1` | a701c72 |
-| Early sign-off | passes | both levels SIGNOFF PARTIAL with nothing failed | `tile_dual-place-1`, `forcepipe_dual-floorplan-1` | e3cbac2, a701c72 |
-| Tile to GDS | SIGNOFF PASS; hold inside the tile at least 5 ps | SIGNOFF PASS: +15.2 ps setup at SS, +6.3 ps hold at FF in both modes, after a two-buffer hold ECO on the routed tile | `tile_dual-final-1` | 02eda75 |
-| Tile utilization (design review D1) | 58% within one point, own check | 59.18% with taps, 58.83% without; the layout-figures check fails at 59.2% (open) | `tile_dual-final-1` | 02eda75 |
-| Tile Vt, IR, power | SLVT at most 35%, RVT at least 30%; IR at most 0.75% | 3.89% SLVT, 95.27% RVT; IR 0.22% on each rail; 7.22 mW at SS on the workload (plan about 7.5) | `tile_dual-final-1` | 02eda75 |
-| Tile clock tree | against the one-lane tile's 213.2 / 155.9 / 123.0 ps | mean arrival 267.8 / 202.3 / 163.9 ps at SS / TT / FF; port-register skew 28.5 / 23.1 / 20.6 ps; clock slew 58.7 ps at TT (limit 60) | `tile_dual-final-1` | 02eda75 |
-| Top placement | placed WNS within 5% of the period | +77.8 ps at SS; control word's column hop +690.4 ps | `forcepipe_dual-layout-1` | 56340b6 |
-| Top clock tree | tiles at their goals (R12) | 5 of 8 tile pins within 16 ps of their goals at FF, `u_tile_2` 78 ps and `u_tile_3`, `u_tile_7` 49 ps late (open); the timing ECO delays their control inputs | `forcepipe_dual-layout-1` | 5169094 |
-| D2 on the gate level | `tile_dual` at all eight places; gate-level simulation passes | both pass (`make dual-own-tile-instances`, sign-off's gatesim on both levels) | `forcepipe_dual-layout-1` | 5169094 |
-| Top to GDS | SIGNOFF PASS on the routed tile's views | SIGNOFF PASS, 31 checks with `levels` (`tile_dual`'s run PASS), `goals` (145,508 um2, 48 cycles, 16 interactions) and both lane faults caught: +55.1 ps setup at SS, +2.4 ps hold at FF, both modes, tiles by their views; port-register skew of `clk` 13.8 / 14.5 / 14.8 ps at SS / TT / FF (limit 62.5); clock slew 51.9 ps at TT; worst slew 317.1 ps (limit 320); DRC and LVS pass | `forcepipe_dual-layout-1` | 5169094 |
-| Top IR, Vt, power | IR at most 2.25% a rail and 3% with the tile; SLVT at most 35%, RVT at least 30% | IR 0.91% on VDD and 1.45% on VSS, with the tile 1.13% and 1.67% (own check); 19.84% SLVT, 67.97% RVT; power 126.8 mW at SS on the workload: tiles 57.7 mW, SRAMs 63.6 mW, the top's own logic 5.5 mW (plan about 130) | `forcepipe_dual-layout-1` | 5169094 |
-| One-lane block unchanged | equal to release 1.2 | tile to global placement, top to floorplan and clock tree, ECO synthesis: equal by SHA-256; placed tile's views by the changed view script equal the old script's | `one-lane-equality` | b73cba8, 6d6bd7c |
+| Bench on RTL, both levels | every run passes; coverage 90%; mutants 26 of 30 and 14 of 20 | 12 of 12 runs; `forcepipe_dual` 99.16% of lines, 98.33% of branches, mutants 28 of 30 and 20 of 20; `tile_dual` 99.65% and 99.18%, 30 of 30 and 19 of 20; the three survivors proved equivalent under the interface | bench sign-off, `equivalence-2` | 8fc8647, 173efa3 |
+| Kernel rate | at most 48 cycles per lane, at least 16 interactions per 48 cycles | 48.000 and 16.000; sustained 249.1 million interactions per second, 142.3 cycles of overhead per pass | bench workload run in sign-off | 173efa3 |
+| Tile size | 56,000 cells at most | 38,649 cells, 5,280.8 um2 after synthesis | `dual-synth-1`, `dual-release-1` | e3cbac2, 173efa3 |
+| Top size | 32,000 cells of its own | 32,802 cells after synthesis (30,316 logic cells by sign-off's count, which passes); area recovery of the top's own logic was not tried (5,355 um2 of cells in the final database) | `dual-release-1` | 173efa3 |
+| Tile to GDS | SIGNOFF PASS; hold inside the tile at least 5 ps | SIGNOFF PASS: +18.8 ps setup at SS, +8.0 ps hold at FF in both modes; DRC and LVS pass | `dual-release-1` | 633edcd |
+| Tile outline | 1.5 : 1, all pins on the north edge; goal at most 10,900 um2 | 126.792 x 84.510 um (10,715 um2), all 268 pins north | `dual-release-1` | 633edcd |
+| Tile utilization (design review D1) | 58% within one point, own check | 58.69% with taps, 58.69% by sign-off's count without them without (`make dual-own-layout-figures`) | `dual-release-1` | 633edcd |
+| Tile control inputs | at least 25 ps after the tile's mean clock arrival at FF | flat timing on the final databases: `ucode` 30.4 ps, `jword` 27.6 ps, `rst_n` 44.7 ps after the tile's mean clock arrival at the tile's first cell; hold there +47.0 ps or more | `dual-release-1` | 173efa3 |
+| Tile Vt, IR, slew, power | SLVT at most 35%, RVT at least 30%; IR at most 0.75%; kit's limits | 3.42% SLVT, 95.40% RVT; IR 0.15% on VDD, 0.20% on VSS; worst slew 283.2 ps; 7.24 mW at SS on the workload (plan about 7.5) | `dual-release-1` | 633edcd |
+| Tile clock tree | against the one-lane tile's 213.2 / 155.9 / 123.0 ps | mean arrival 278.7 / 211.0 / 170.9 ps at SS / TT / FF; port-register skew 39.4 / 31.5 / 27.2 ps; clock slew 47.8 ps at TT (limit 60) | `dual-release-1` | 633edcd |
+| Top placement | placed WNS within 5% of the period | +97.4 ps at SS, port paths worst; no floorplan or RTL change | `dual-release-1` | 633edcd |
+| Top clock tree | tiles balanced to their final views (R12); SRAMs on the register tree (R13); `clk` port-register skew at most 62.5 ps | tile clock pins -7.1 to +18.6 ps from their goals at FF; SRAM clock pins on the register tree's trunk nets; `clk` port-register skew 23.7 / 16.9 / 13.5 ps at SS / TT / FF; clock slew 43.3 ps at TT | `dual-release-1` | 173efa3 |
+| Top to GDS | SIGNOFF PASS on the routed tile's views, with `levels`, `goals` and both lane faults | SIGNOFF FAIL on one DRC marker (V1.S.2 at 522.24, 124.57 um, open); every other check passes: +35.3 ps setup at SS, +8.9 ps hold at FF in both modes, tiles by their routed views, `levels` (`tile_dual` PASS), `goals` (147,555 um2, 48 cycles, 16 interactions), both lane faults caught, LVS passes | `dual-release-1` | 173efa3 |
+| Top IR, Vt, slew, power | IR at most 2.25% a rail and 3% with the tile; SLVT at most 35%, RVT at least 30%; slew at most 320 ps | IR 0.90% on VDD and 1.34% on VSS, with the tile 1.05% and 1.54% (own check, 6 of 6); 19.33% SLVT, 68.37% RVT; worst slew 307.0 ps; 126.7 mW at SS on the workload: tiles 57.9 mW (8 x 7.24, each by its own run), SRAMs 63.6 mW, the top's own logic 5.3 mW (plan about 130) | `dual-release-1` | 173efa3 |
+| Top outline | 2 : 1, channels at most 12 um; goal at most 150,000 um2 | 543.24 x 271.62 um (147,555 um2) | `dual-release-1` | 173efa3 |
+| D2 on the gate level | `tile_dual` at all eight places; gate-level simulation passes at both levels | both pass: `tile_dual` at `u_tile_0` to `u_tile_7` in the routed database and sign-off's netlist, no `tile` (`make dual-own-tile-instances`, 3 of 3); sign-off's gate-level simulation passes on both levels | `dual-release-1` | 173efa3 |
+| Own checks | the one-lane block's own checks on both final databases | 11 of 11 pass (`make dual-own-checks`): xcheck 6 of 6 on the two-lane RTL, scan shift 18 of 18 chains through both levels, Vt shares 2 and 2, layout figures 7 of 7 (6 reported), flat timing 4 of 4, IR 6 of 6, port paths 0 on both levels, floorplan checks on both final databases, D2 3 of 3 | `dual-release-1` | 173efa3 |
+| Hand-off views | arcs within 5 ps of the netlist at each corner; read with the kit's libraries alone; damaged views caught | 15 of 17 (`make dual-check-views`, open): every view read with the kit's libraries alone, `tile_dual` within 5 ps at all three corners and `forcepipe_dual` at TT and FF, but at SS `res_ready` is off by -5.3 ps (hold, fall) and +5.4 ps (setup, fall) and `scan_in[11]` by +5.0 ps (setup, fall), so the damaged late view is caught together with that arc; the damaged early view is caught | `dual-release-1` | 173efa3 |
+| Release bars | `signoff run --release` passes on both levels | `tile_dual`: SIGNOFF PASS with `--release` (28 passed, `record` 18 of 18); `forcepipe_dual`: not run to the end, since its sign-off fails DRC (open) | `release-1.3` | 173efa3 |
+| One-lane block unchanged | builds as released | `make signoff` from a clean clone: both levels SIGNOFF PASS, `runs/signoff.csv` unchanged, every own check passes, 18 of 18 files through placement equal to release 1.2's by SHA-256 (177 minutes) | `rebuild-5` | 5f35c8c |
 
-The outlines follow the synthesized tile: its 6,937 flops are fewer than the 7,162 that the
-derivative's plan assumed, so the tile is 0.4 um narrower and 0.3 um lower than the plan's
-126.36 x 84.24 um, and the top 1.6 um narrower than its 541.08 x 270.54 um.
+The outlines follow the synthesized tile and the tile's growth after placement: the tile is
+126.792 x 84.510 um where the plan had 126.36 x 84.24 um, and the top 543.24 x 271.62 um where it
+had 541.08 x 270.54 um.
 
 ## Targets and results
 
@@ -132,7 +133,9 @@ release 1.1's, since the ECO leaves the tile unchanged.
   `tile_dual` through global placement and `forcepipe_dual` through its floorplan, and runs
   `signoff run --early` and the floorplan check on both. The flows and the bench sign-offs run
   side by side. `.ci/run` on a clean clone of commit 6d6bd7c, with an empty `HOME`, passed in
-  17 min 49 s on the 15-core build machine (7 SIGNOFF PARTIAL with nothing failed).
+  17 min 49 s on the 15-core build machine (7 SIGNOFF PARTIAL with nothing failed), and on a
+  clean clone of commit 56fda9e in 32 min 18 s beside two layout runs. The commits after
+  56fda9e were not run through CI here.
 - The derivative's bench is the released bench with the ECO's bench patch and
   `dual/lanes_bench.patch`, on two-lane cases in `tests/cases/dual`. Every scenario runs at two
   lanes with lanes that differ in i-particle, skipped record, flags and nearest neighbour, and
@@ -140,6 +143,12 @@ release 1.1's, since the ECO leaves the tile unchanged.
   both tiles of a column and runs back-to-back passes into a held result port (design review D4).
   Two faults in `signoff/forcepipe_dual.toml`, swapped lane drains and lane 1 on lane 0's
   i-particle, fail it (`signoff run --only faults`).
+- `make dual-signoff` builds and signs off the derivative from a clean checkout: `tile_dual` to
+  GDS and views, then the top's stages with the tile's sign-off beside them, the top's sign-off,
+  `make dual-own-checks` (xcheck on the two-lane RTL, scan shift through both levels, Vt shares,
+  layout figures, flat timing, IR budget, port paths, floorplan checks and the gate-level tile
+  check of design review D2), `make dual-handoff` and `make dual-check-views`, and logs its
+  wall time and thread counts (record `dual-release-1`).
 - `make one-lane-equality` builds the one-lane tile through global placement, the released top
   through its floorplan and the ECO's synthesis again with the changed scripts and checks them
   against release 1.2's hashes (`tests/cases/one_lane_release_1.2.sha256`).
@@ -233,24 +242,30 @@ release 1.1's, since the ECO leaves the tile unchanged.
   result port, and a one-lane image on the derivative leaves lane 1 on a stale i-particle
   (design review D5, Interface section Lane count and kernel image). The overrun at the top is
   not simulated.
-- The derivative's outlines come from its synthesized tile, 125.982 x 83.970 um and
-  539.46 x 269.73 um, not the plan's 126.36 x 84.24 um and 541.08 x 270.54 um. The outline
-  allows 4% growth after placement, and the routed tile grew 5.6%, so it fills 59.18% of its
-  core with the tap cells (58.83% without) and misses design review D1's 58% within a point by
-  0.2 points (run `tile_dual-final-1`, own layout-figures check). A growth of 5.6% would give
-  about 58.2% on a die of about 10,750 um2; the tile and the top were not rebuilt with it.
-- The derivative's top balances its tiles to their insertion delay only in part. The tiles need
-  a clock tap 164 ps at FF ahead of the spine's registers, and near `u_tile_2`, `u_tile_3` and
-  `u_tile_7` the trunk is later than that, so those pins come 49 to 78 ps after their goals (run
-  `forcepipe_dual-layout-1`). The timing ECO then delays the late tiles' control inputs, with
-  869 HB4xp67 stages, until each arrives 30 ps after its tile's mean clock arrival. A tree with
-  an early branch for the tiles would remove them.
-- Flat timing of the derivative, with both netlists and every tile copy's extraction, misses
-  hold at FF by 1.3 ps from `scan_in[6]` to `u_tile_0`'s first scan flop, where the top's
-  sign-off with the tile's views reads +2.4 ps (run `forcepipe_dual-layout-1`). The shift mode
-  at FF was not finished in that run.
-- The tile's clock slew is 58.7 ps at TT against its limit of 60 ps, and the top's worst data
-  slew 317.1 ps at SS against 320 ps.
+- The derivative's tile outline allows 5.6% growth after placement (`TILE_DUAL_GROWTH`), what
+  run `tile_dual-final-1` showed, where the one-lane tile's 4% left 59.18% of the core filled.
+  Run `dual-release-1` grew a little more and ends at 58.69% with taps, 0.31 points inside
+  design review D1's band. The placed floorplan check aims at 58% less that growth (54.92% +- 2
+  points), so a placed tile at 58% would now fail it.
+- The derivative's top lands its tiles' clock pins within -7.1 to +18.6 ps of their goals at FF,
+  but its spine's registers clock before the tiles' own insertion, so the tiles' control inputs
+  arrive too early. The timing ECO delays them with HB4xp67 stages until each arrives 30 ps
+  after its tile's mean clock arrival: 1,573 stages in run `dual-release-1` (869 in run
+  `forcepipe_dual-layout-1`), about 2,473 nets routed again. A tree with an early branch for the
+  spine's control registers would remove them.
+- Flat timing of the derivative passes 4 of 4 on the final databases (both netlists, every tile copy's extraction): +18.8 ps setup at SS and +8.0 ps hold at FF, the same as the tile alone; between tile and top +13.8 ps of hold at FF (`scan_in[9]` into `u_tile_4`), where run `forcepipe_dual-layout-1` missed by 1.3 ps. The margin of `jword` over its 25 ps budget is 2.6 ps.
+- The top's worst data slew is 307.0 ps at SS against 320 ps (run `dual-release-1`, sign-off
+  before the third ECO round).
+- `make dual-signoff` ran from a clean clone in three parts at three commits, not as one
+  uninterrupted command: the tile's Vt return refused a driver that the detailed route had
+  overloaded, and the top's sign-off found one DRC marker. The fixes are scripted stages
+  (the tile's ECO repairs slew and load; `make forcepipe_dual-eco-3` routes the marker's nets
+  again), but the marker list of the third round belongs to that one build.
+- The top's second ECO round reads the first route's report, not the first round's; the 32
+  violations that round 1 left were cleared by the whole-die detailed route of round 2, not by
+  name.
+- Area recovery of the derivative's own top logic was not tried: 32,802 cells after synthesis
+  and 5,355 um2 of standard cells in the final database, against the plan's 16,000 cells.
 - The derivative's bench leaves three mutants alive, each a lost reset of a pipeline register
   that only changes the register file or accumulators after a reset, which the Interface
   leaves undefined: `forcepipe_dual` mutants 26 and 28, `tile_dual` mutant 90 (runs of the bench
