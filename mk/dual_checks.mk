@@ -108,31 +108,33 @@ dual-check-views:
 
 # The derivative from a clean checkout, in the order of make signoff: the tile to GDS and views,
 # then the top's stages with the tile's sign-off beside them, the top's sign-off, and the judging
-# steps, each of which runs even when one before it failed
+# steps, each of which runs even when one before it failed. With DUAL_RELEASE = 1 each level's
+# release run (signoff run --release) follows its recorded run: the tile's beside the top's build,
+# and the top's beside the judging steps.
+DUAL_RELEASE     ?= 0
 DUAL_SIGNOFF_LOG := build/signoff/make_dual_signoff.log
 DUAL_BUILD_TILE  := tile_dual-final tile_dual-views
 DUAL_BUILD_TOP   := forcepipe_dual-place forcepipe_dual-cts forcepipe_dual-grt forcepipe_dual-route forcepipe_dual-eco forcepipe_dual-eco-2 \
-  forcepipe_dual-final forcepipe_dual-views
+  forcepipe_dual-eco-3 forcepipe_dual-final forcepipe_dual-views
 DUAL_TOP_CORES    = $(patsubst FORCEPIPE_CORES=%,%,$(filter FORCEPIPE_CORES=%,$(FORCEPIPE_DUAL_LAYOUT)))
 
 .PHONY: dual-signoff dual-build-tile dual-build-top dual-signoff-tile dual-signoff-forcepipe
+.PHONY: dual-tile-runs dual-top-runs dual-judge dual-release-tile dual-release-forcepipe
 
 dual-signoff:
 	@mkdir -p build/signoff
-	@echo "make dual-signoff: start $$(date -u +%FT%TZ), flow threads tile $(NUM_CORES), top $(DUAL_TOP_CORES), sign-off jobs tile $(SIGNOFF_JOBS), top $(SIGNOFF_TOP_JOBS), flat timing $(DUAL_FLAT_JOBS) x 4, view check $(DUAL_VIEWS_JOBS) x 4" | tee $(DUAL_SIGNOFF_LOG)
+	@echo "make dual-signoff: start $$(date -u +%FT%TZ), flow threads tile $(NUM_CORES), top $(DUAL_TOP_CORES), sign-off jobs tile $(SIGNOFF_JOBS), top $(SIGNOFF_TOP_JOBS), flat timing $(DUAL_FLAT_JOBS) x 4, view check $(DUAL_VIEWS_JOBS) x 4, release runs $(DUAL_RELEASE)" | tee $(DUAL_SIGNOFF_LOG)
 	@start=$$(date +%s); failed=""; \
 	$(MAKE) --no-print-directory dual-build-tile || failed="$$failed dual-build-tile"; \
 	if [ -z "$$failed" ]; then \
-	  $(MAKE) --no-print-directory -j 2 dual-signoff-tile dual-build-top || failed="$$failed tile-run-or-top-build"; \
+	  $(MAKE) --no-print-directory -j 2 dual-tile-runs dual-build-top || failed="$$failed tile-runs-or-top-build"; \
 	else \
-	  $(MAKE) --no-print-directory dual-signoff-tile || true; \
+	  $(MAKE) --no-print-directory dual-tile-runs || true; \
 	fi; \
-	for step in dual-signoff-forcepipe dual-own-checks dual-handoff dual-check-views; do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	for level in tile_dual forcepipe_dual; do \
-	  report=build/signoff/$$level/report.json; \
-	  if [ -f $$report ]; then echo "$$level: $$(grep -o '"verdict": *"[A-Z]*"' $$report)"; else echo "$$level: no sign-off report"; fi; \
+	$(MAKE) --no-print-directory dual-top-runs || failed="$$failed top-runs-or-judging"; \
+	for run in tile_dual forcepipe_dual $(if $(filter 1,$(DUAL_RELEASE)),release-tile_dual release-forcepipe_dual); do \
+	  report=build/signoff/$$run/report.json; \
+	  if [ -f $$report ]; then echo "$$run: $$(grep -o '"verdict": *"[A-Z]*"' $$report)"; else echo "$$run: no sign-off report"; fi; \
 	done | tee -a $(DUAL_SIGNOFF_LOG); \
 	echo "make dual-signoff: end $$(date -u +%FT%TZ), $$(( ($$(date +%s) - start) / 60 )) minutes" | tee -a $(DUAL_SIGNOFF_LOG); \
 	if [ -n "$$failed" ]; then echo "make dual-signoff: failed:$$failed" | tee -a $(DUAL_SIGNOFF_LOG); exit 1; fi; \
@@ -149,3 +151,26 @@ dual-signoff-tile:
 
 dual-signoff-forcepipe:
 	signoff run signoff/forcepipe_dual.toml --record -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS)
+
+dual-release-tile:
+	signoff run signoff/tile_dual.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release-tile_dual
+
+dual-release-forcepipe:
+	signoff run signoff/forcepipe_dual.toml --release -j $(SIGNOFF_TOP_JOBS) --out build/signoff/release-forcepipe_dual
+
+dual-tile-runs:
+	$(MAKE) --no-print-directory dual-signoff-tile
+	$(if $(filter 1,$(DUAL_RELEASE)),$(MAKE) --no-print-directory dual-release-tile)
+
+# The judging steps each run even when one before them failed
+dual-judge:
+	@failed=""; \
+	for step in dual-own-checks dual-handoff dual-check-views; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "dual judging steps failed:$$failed"; exit 1; fi
+
+dual-top-runs:
+	$(MAKE) --no-print-directory dual-signoff-forcepipe; status=$$?; \
+	$(MAKE) --no-print-directory -j 2 dual-judge $(if $(filter 1,$(DUAL_RELEASE)),dual-release-forcepipe) || status=1; \
+	exit $$status

@@ -119,10 +119,15 @@ forcepipe_dual-eco-2:
 	cp $(FORCEPIPE_RESULTS)/5_4_eco.odb $(FORCEPIPE_RESULTS)/5_route.odb
 
 # Third round on the second round's routed database, for the one marker that sign-off's DRC found
-# in run dual-release-1: V1.S.2 (corner-to-corner spacing of two V1 cuts) at (522.24, 124.57) um.
-# The round routes again the nets of the cells under the marker (ECO_DRC_MARKERS). Markers belong
-# to one build, so this round serves that build only.
+# in run dual-release-1: V1.S.2 (corner-to-corner spacing of two V1 cuts) at (522.24, 124.57) um,
+# where the clock trunk reaches the CLK pin of entry 7's clock gate in the result port. Routing
+# that gate's nets again put the same via back, so the round moves the gate to the free gap of
+# 2.75 um 17 rows (4.6 um) up (ECO_CELL_MOVES), 5 um from the middle of the four leaf buffers that it drives,
+# and routes its nets again. Markers and gaps belong to one build, so this round serves that build
+# only; with the flow threads pinned, a rebuild from the same commit repeats it.
 FORCEPIPE_DUAL_ECO_3_MARKERS := 522.24 124.57
+FORCEPIPE_DUAL_ECO_3_MOVES   := u_result_port/g_entry[7].u_gate/u_icg 520.884 129.06
 .PHONY: forcepipe_dual-eco-3
 forcepipe_dual-eco-3:
-	$(MAKE) --no-print-directory forcepipe_dual-eco-2 ECO_DRC_MARKERS='$(FORCEPIPE_DUAL_ECO_3_MARKERS)'
+	$(MAKE) --no-print-directory forcepipe_dual-eco-2 ECO_DRC_MARKERS='$(FORCEPIPE_DUAL_ECO_3_MARKERS)' \
+	  ECO_CELL_MOVES='$(FORCEPIPE_DUAL_ECO_3_MOVES)'

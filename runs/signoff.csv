@@ -24,14 +24,14 @@ forcepipe_dual,core_area_um2,147438
 forcepipe_dual,die_area_um2,147555
 forcepipe_dual,excepted_endpoints,27314
 forcepipe_dual,exceptions,11
-forcepipe_dual,hold_slack_ns,0.008875
+forcepipe_dual,hold_slack_ns,0.009712
 forcepipe_dual,max_delays_ns,13.75
 forcepipe_dual,period_ns,1.25
-forcepipe_dual,power_mw,126.735
-forcepipe_dual,setup_slack_ns,0.035313
+forcepipe_dual,power_mw,126.736
+forcepipe_dual,setup_slack_ns,0.032005
 forcepipe_dual,synth_cells,32802
 forcepipe_dual,timed_endpoints,39184
-forcepipe_dual,wire_length_um,525242
+forcepipe_dual,wire_length_um,525247
 forcepipe_eco,bench_lane_cycles_per_interaction,48
 forcepipe_eco,bench_pass_overhead_cycles,131.3
 forcepipe_eco,bench_sustained_interactions_per_second,1.25179e+08

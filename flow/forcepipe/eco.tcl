@@ -327,10 +327,34 @@ foreach corner [sta::scenes] {
 }
 eco_slack $report "slew and load repaired"
 
+# Cells that move to a free place near a point (ECO_CELL_MOVES, cell and x y in um), where the
+# router keeps putting back a via that sign-off's DRC rejects. The legaliser takes each to the
+# nearest gap, and its nets are routed again.
+set moving [dict create]
+set cell_moves [expr {[info exists ::env(ECO_CELL_MOVES)] ? $::env(ECO_CELL_MOVES) : ""}]
+foreach {name x y} $cell_moves {
+  set inst NULL
+  foreach candidate [$block getInsts] {
+    if {[string map {\\ {}} [$candidate getName]] eq $name} {
+      set inst $candidate
+      break
+    }
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name to move"
+  }
+  set from [$inst getLocation]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  dict set moving [$inst getName] $from
+}
+
 # Only new and resized cells move while the rest stay locked
 set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[dict exists $moving $name]} {
+    continue
+  }
   if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -341,6 +365,16 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $kept {
   $inst setPlacementStatus PLACED
+}
+dict for {name from} $moving {
+  set inst [$block findInst $name]
+  set to [$inst getLocation]
+  if {$to eq $from} {
+    error "eco: $name did not move from its place at $from"
+  }
+  puts $report [format "moved %s from (%.3f, %.3f) to (%.3f, %.3f) um, %s" $name \
+    [expr {[lindex $from 0] / double($dbu)}] [expr {[lindex $from 1] / double($dbu)}] \
+    [expr {[lindex $to 0] / double($dbu)}] [expr {[lindex $to 1] / double($dbu)}] [$inst getOrient]]
 }
 
 # Nets whose pins changed or moved are routed again, and so are the nets that the detailed
