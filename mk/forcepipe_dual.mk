@@ -90,8 +90,11 @@ forcepipe_dual-eco:
 forcepipe_dual-final:
 	$(FORCEPIPE_DUAL_LAYOUT) top-final
 
+# The views take BUFx2's delay into each input net from the input's slack (VIEW_DRIVE_BY_SLACK),
+# because the routed res_ready runs 3.5 kohm to its port buffer, and the delay at the net's loads
+# left its setup arcs 5.4 ps high and its hold arcs 5.3 ps low at SS (flow/forcepipe/views_model.tcl)
 forcepipe_dual-views:
-	$(FORCEPIPE_DUAL_LAYOUT) top-views
+	$(FORCEPIPE_DUAL_LAYOUT) VIEW_DRIVE_BY_SLACK=1 top-views
 
 # Slack of the control word, the j-stream and the reset into each tile on the placed top, in
 # build/forcepipe_dual/reports/asap7/forcepipe_dual/base/forcepipe_control.txt

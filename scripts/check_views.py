@@ -37,10 +37,14 @@ DRIVING_CELL = "BUFx2_ASAP7_75t_R"
 OUTPUT_LOAD_FF = 5.0
 
 # The view and its reference come from the same routed database and cell libraries, so they differ
-# by the view's table interpolation (under 2 ps) and by the two extractions, the views' own and
-# sign-off's. Those differ most on the long input nets of scan_in[8] to [11] (4.9 ps at SS in run
-# views-1.1). 5 ps is an eighth of the 40 ps setup uncertainty. A view from another database,
-# corner or SDC moves these arcs by tens of ps.
+# by the view's table interpolation (under 2 ps) and by how the view counts the driving cell's
+# delay into a long input net. Counted at the net's loads, that delay misses the slower edge's cost
+# in the first cell: 5.4 ps on res_ready of forcepipe_dual at SS, whose views now count it from the
+# input's slack. The 4.9 ps on scan_in[8] to [11] of the one-lane top (run views-1.1) was put down
+# to the two extractions, but the derivative's views' extraction equals sign-off's, so it is likely
+# the same cost; the one-lane views were not written again to show it. 5 ps is an eighth of the
+# 40 ps setup uncertainty. A view from another database, corner or SDC moves these arcs by tens of
+# ps.
 TOLERANCE_PS = 5.0
 
 # Warnings that the kit's own files give in any session

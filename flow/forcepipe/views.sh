@@ -18,7 +18,7 @@ top=${TOP_NAME:-forcepipe}
 for corner in ${VIEW_CORNERS:-slow typical fast}; do
   settings=(VIEW_CORNER=$corner VIEW_TOP=$top VIEW_TILE_MASTER=${TILE_MASTER:-tile} VIEW_DB=$database VIEW_DIR=$output VIEW_TILE_VIEWS=$tile_views
     VIEW_SDC=$project/flow/constraints/forcepipe.sdc VIEW_SCAN_SDC=$project/flow/constraints/forcepipe_scan.sdc
-    PLATFORM_DIR=$flow_home/platforms/asap7)
+    VIEW_DRIVE_BY_SLACK=${VIEW_DRIVE_BY_SLACK:-0} PLATFORM_DIR=$flow_home/platforms/asap7)
   for step in database model boundary; do
     if [[ $step == database ]]; then
       command=(openroad -exit -no_init -no_splash -threads "${NUM_CORES:-4}" flow/forcepipe/views.tcl)
