@@ -379,8 +379,9 @@ the 135 um column hop at 1.25 ns and the 25 ps hold budget at the tile inputs.
        outline allowed 4%. The derivative's outline now allows 5.6%
        (126.792 x 84.510 um), and on the final database of run
        ``dual-release-1`` the cells fill 58.69% of the core with the tap
-       cells and {UTIL_NO_TAPS} without them: the layout-figures check
-       passes within its one point.
+       cells (6,024 of 10,263 um2) and 58.35% without them (sign-off's cell
+       area of 5,988 um2): the layout-figures check passes within its one
+       point.
    * - D2
      - A wrapper cannot change the tile master. ``forcepipe`` instantiates
        ``tile`` by name, so a ``forcepipe_dual`` around it links the one-lane
@@ -395,8 +396,8 @@ the 135 um column hop at 1.25 ns and the 25 ps hold budget at the tile inputs.
        instances with the two-lane tile's views, and the floorplan check finds
        them by that master (run ``forcepipe_dual-floorplan-1``). The bench on
        the derivative's RTL checks 17 words in every pass. On the final
-       layouts of runs ``forcepipe_dual-layout-1`` and ``dual-release-1``
-       the routed database and sign-off's netlist hold ``tile_dual`` at
+       layouts of runs ``forcepipe_dual-layout-1``, ``dual-release-1`` and
+       ``forcepipe_dual-eco-3`` the routed database and sign-off's netlist hold ``tile_dual`` at
        ``u_tile_0`` to ``u_tile_7`` and no ``tile`` (``make
        dual-own-tile-instances``, seen to fail on a netlist with one
        one-lane tile), and sign-off's gate-level simulation of the bench

@@ -332,3 +332,12 @@ before the clock tree are with ideal clocks.
      - 0
      - 0
      - 543.24 x 271.62 um, 37,106 cells
+   * - ``forcepipe_dual-eco-3``
+     - forcepipe_dual
+     - third timing-ECO round again on ``dual-release-1``'s second-round database, with the clock gate under the DRC marker moved 4.6 um: SIGNOFF PASS with ``--record``; own checks 11 of 11; view check 17 of 17 with the views' input delay read from slack
+     - +32.0 ps
+     - 0
+     - +9.7 ps
+     - 0
+     - 0
+     - 543.24 x 271.62 um, 37,106 cells

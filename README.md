@@ -52,12 +52,18 @@ patches in `dual/` (`make dual-source`), so the one-lane block and its flows sta
 the two-lane kernel image `microcode/kernel_dual.hex`. `make dual-signoff` builds both levels to
 GDS from a clean checkout, signs both off with `--record`, runs every own check, collects the
 hand-off (`make dual-handoff`) and checks its views (`make dual-check-views`), and logs its wall
-time and thread counts. Run `dual-release-1` ran it from a clean clone, in three parts at three
-commits, because the tile's Vt return and then the top's DRC each needed a fix on the way (record
-`dual-release-1`). The one-lane block rebuilt from a clean clone by `make signoff` passes sign-off
-with every recorded figure equal to release 1.2's (run `rebuild-5`). Release 1.3 is not made:
-`forcepipe_dual` fails sign-off's DRC on one marker (V1.S.2, corner-to-corner spacing of two V1 cuts, at 522.24, 124.57 um, where a clock trunk net reaches a result-port clock gate), which a third timing-ECO round did not remove, so `signoff run --release` has not passed on it (listed in `signoff/pending`). The top's views miss the view check's 5 ps at SS on two inputs. The figures below are those of run `dual-release-1` at commit 173efa3 and the
-commits it names.
+time and thread counts; with `DUAL_RELEASE=1` it also runs `signoff run --release` on each
+level. Run `dual-release-1` ran it from a clean clone, in three parts at three commits, because
+the tile's Vt return and then the top's DRC each needed a fix on the way (record
+`dual-release-1`). That run left one DRC marker on `forcepipe_dual` (V1.S.2 at 522.24, 124.57 um,
+where a clock trunk reaches a result-port clock gate). Run `forcepipe_dual-eco-3` redid the top's
+third ECO round on that run's database with the clock gate moved 4.6 um (commit d58b161), and the
+top then passes its whole sign-off, every own check and, with the views' input delay read from
+slack (commit c78227c), the view check 17 of 17. The one-lane block rebuilt from a clean clone by
+`make signoff` passes sign-off with every recorded figure equal to release 1.2's (run
+`rebuild-5`). Release 1.3 is not made yet: `make dual-signoff` has not run in one piece from a
+clean clone of one commit, and both of its fixes have run only on the earlier run's databases.
+The figures below name their run and commit.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
@@ -67,18 +73,18 @@ commits it names.
 | Top size | 32,000 cells of its own | 32,802 cells after synthesis (30,316 logic cells by sign-off's count, which passes); area recovery of the top's own logic was not tried (5,355 um2 of cells in the final database) | `dual-release-1` | 173efa3 |
 | Tile to GDS | SIGNOFF PASS; hold inside the tile at least 5 ps | SIGNOFF PASS: +18.8 ps setup at SS, +8.0 ps hold at FF in both modes; DRC and LVS pass | `dual-release-1` | 633edcd |
 | Tile outline | 1.5 : 1, all pins on the north edge; goal at most 10,900 um2 | 126.792 x 84.510 um (10,715 um2), all 268 pins north | `dual-release-1` | 633edcd |
-| Tile utilization (design review D1) | 58% within one point, own check | 58.69% with taps, 58.69% by sign-off's count without them without (`make dual-own-layout-figures`) | `dual-release-1` | 633edcd |
+| Tile utilization (design review D1) | 58% within one point, own check | 58.69% with taps (6,024 of 10,263 um2, `make dual-own-layout-figures`), 58.35% without them (sign-off's cell area, 5,988 um2) | `dual-release-1` | 633edcd |
 | Tile control inputs | at least 25 ps after the tile's mean clock arrival at FF | flat timing on the final databases: `ucode` 30.4 ps, `jword` 27.6 ps, `rst_n` 44.7 ps after the tile's mean clock arrival at the tile's first cell; hold there +47.0 ps or more | `dual-release-1` | 173efa3 |
 | Tile Vt, IR, slew, power | SLVT at most 35%, RVT at least 30%; IR at most 0.75%; kit's limits | 3.42% SLVT, 95.40% RVT; IR 0.15% on VDD, 0.20% on VSS; worst slew 283.2 ps; 7.24 mW at SS on the workload (plan about 7.5) | `dual-release-1` | 633edcd |
 | Tile clock tree | against the one-lane tile's 213.2 / 155.9 / 123.0 ps | mean arrival 278.7 / 211.0 / 170.9 ps at SS / TT / FF; port-register skew 39.4 / 31.5 / 27.2 ps; clock slew 47.8 ps at TT (limit 60) | `dual-release-1` | 633edcd |
 | Top placement | placed WNS within 5% of the period | +97.4 ps at SS, port paths worst; no floorplan or RTL change | `dual-release-1` | 633edcd |
-| Top clock tree | tiles balanced to their final views (R12); SRAMs on the register tree (R13); `clk` port-register skew at most 62.5 ps | tile clock pins -7.1 to +18.6 ps from their goals at FF; SRAM clock pins on the register tree's trunk nets; `clk` port-register skew 23.7 / 16.9 / 13.5 ps at SS / TT / FF; clock slew 43.3 ps at TT | `dual-release-1` | 173efa3 |
-| Top to GDS | SIGNOFF PASS on the routed tile's views, with `levels`, `goals` and both lane faults | SIGNOFF FAIL on one DRC marker (V1.S.2 at 522.24, 124.57 um, open); every other check passes: +35.3 ps setup at SS, +8.9 ps hold at FF in both modes, tiles by their routed views, `levels` (`tile_dual` PASS), `goals` (147,555 um2, 48 cycles, 16 interactions), both lane faults caught, LVS passes | `dual-release-1` | 173efa3 |
-| Top IR, Vt, slew, power | IR at most 2.25% a rail and 3% with the tile; SLVT at most 35%, RVT at least 30%; slew at most 320 ps | IR 0.90% on VDD and 1.34% on VSS, with the tile 1.05% and 1.54% (own check, 6 of 6); 19.33% SLVT, 68.37% RVT; worst slew 307.0 ps; 126.7 mW at SS on the workload: tiles 57.9 mW (8 x 7.24, each by its own run), SRAMs 63.6 mW, the top's own logic 5.3 mW (plan about 130) | `dual-release-1` | 173efa3 |
-| Top outline | 2 : 1, channels at most 12 um; goal at most 150,000 um2 | 543.24 x 271.62 um (147,555 um2) | `dual-release-1` | 173efa3 |
-| D2 on the gate level | `tile_dual` at all eight places; gate-level simulation passes at both levels | both pass: `tile_dual` at `u_tile_0` to `u_tile_7` in the routed database and sign-off's netlist, no `tile` (`make dual-own-tile-instances`, 3 of 3); sign-off's gate-level simulation passes on both levels | `dual-release-1` | 173efa3 |
-| Own checks | the one-lane block's own checks on both final databases | 11 of 11 pass (`make dual-own-checks`): xcheck 6 of 6 on the two-lane RTL, scan shift 18 of 18 chains through both levels, Vt shares 2 and 2, layout figures 7 of 7 (6 reported), flat timing 4 of 4, IR 6 of 6, port paths 0 on both levels, floorplan checks on both final databases, D2 3 of 3 | `dual-release-1` | 173efa3 |
-| Hand-off views | arcs within 5 ps of the netlist at each corner; read with the kit's libraries alone; damaged views caught | 15 of 17 (`make dual-check-views`, open): every view read with the kit's libraries alone, `tile_dual` within 5 ps at all three corners and `forcepipe_dual` at TT and FF, but at SS `res_ready` is off by -5.3 ps (hold, fall) and +5.4 ps (setup, fall) and `scan_in[11]` by +5.0 ps (setup, fall), so the damaged late view is caught together with that arc; the damaged early view is caught | `dual-release-1` | 173efa3 |
+| Top clock tree | tiles balanced to their final views (R12); SRAMs on the register tree (R13); `clk` port-register skew at most 62.5 ps | tile clock pins -7.1 to +18.6 ps from their goals at FF (`dual-release-1`); SRAM clock pins on the register tree's trunk nets; `clk` port-register skew 23.9 / 17.1 / 13.6 ps at SS / TT / FF; clock slew 43.3 ps at TT | `forcepipe_dual-eco-3` | d58b161 |
+| Top to GDS | SIGNOFF PASS on the routed tile's views, with `levels`, `goals` and both lane faults | SIGNOFF PASS (31 passed): +32.0 ps setup at SS, +9.7 ps hold at FF in both modes, tiles by their routed views, `levels` (`tile_dual` PASS), `goals` (147,555 um2, 48 cycles, 16 interactions), both lane faults caught, DRC (sampled windows) and LVS pass | `forcepipe_dual-eco-3` | d58b161 |
+| Top IR, Vt, slew, power | IR at most 2.25% a rail and 3% with the tile; SLVT at most 35%, RVT at least 30%; slew at most 320 ps | IR 0.90% on VDD and 1.34% on VSS, with the tile 1.05% and 1.54% (own check, 6 of 6); 19.33% SLVT, 68.37% RVT; worst slew 307.0 ps; 126.7 mW at SS on the workload: tiles 57.9 mW (8 x 7.24, each by its own run), SRAMs 63.6 mW, the top's own logic 5.3 mW (plan about 130) | `forcepipe_dual-eco-3` | d58b161 |
+| Top outline | 2 : 1, channels at most 12 um; goal at most 150,000 um2 | 543.24 x 271.62 um (147,555 um2), channels 11.88 um | `forcepipe_dual-eco-3` | d58b161 |
+| D2 on the gate level | `tile_dual` at all eight places; gate-level simulation passes at both levels | both pass: `tile_dual` at `u_tile_0` to `u_tile_7` in the routed database and sign-off's netlist, no `tile` (`make dual-own-tile-instances`, 3 of 3); sign-off's gate-level simulation passes on both levels | `forcepipe_dual-eco-3` | d58b161 |
+| Own checks | the one-lane block's own checks on both final databases | 11 of 11 pass (`make dual-own-checks`): xcheck 6 of 6 on the two-lane RTL, scan shift 18 of 18 chains through both levels, Vt shares 2 and 2, layout figures 7 of 7 (6 reported), flat timing 4 of 4 (+18.8 ps setup at SS, +8.0 ps hold at FF), IR 6 of 6, port paths 0 on both levels, floorplan checks on both final databases, D2 3 of 3 | `forcepipe_dual-eco-3` | d58b161 |
+| Hand-off views | arcs within 5 ps of the netlist at each corner; read with the kit's libraries alone; damaged views caught | 17 of 17 (`make dual-check-views`): every view read with the kit's libraries alone, `tile_dual` within 5 ps at all three corners, `forcepipe_dual` input arcs within 0.05 ps and output arcs within 3.0 ps, both damaged views caught | `forcepipe_dual-eco-3` | c78227c |
 | Release bars | `signoff run --release` passes on both levels | `tile_dual`: SIGNOFF PASS with `--release` (28 passed, `record` 18 of 18); `forcepipe_dual`: not run to the end, since its sign-off fails DRC (open) | `release-1.3` | 173efa3 |
 | One-lane block unchanged | builds as released | `make signoff` from a clean clone: both levels SIGNOFF PASS, `runs/signoff.csv` unchanged, every own check passes, 18 of 18 files through placement equal to release 1.2's by SHA-256 (177 minutes) | `rebuild-5` | 5f35c8c |
 
@@ -254,13 +260,20 @@ release 1.1's, since the ECO leaves the tile unchanged.
   `forcepipe_dual-layout-1`), about 2,473 nets routed again. A tree with an early branch for the
   spine's control registers would remove them.
 - Flat timing of the derivative passes 4 of 4 on the final databases (both netlists, every tile copy's extraction): +18.8 ps setup at SS and +8.0 ps hold at FF, the same as the tile alone; between tile and top +13.8 ps of hold at FF (`scan_in[9]` into `u_tile_4`), where run `forcepipe_dual-layout-1` missed by 1.3 ps. The margin of `jword` over its 25 ps budget is 2.6 ps.
-- The top's worst data slew is 307.0 ps at SS against 320 ps (run `dual-release-1`, sign-off
-  before the third ECO round).
+- The top's worst data slew is 307.0 ps at SS against 320 ps (run `forcepipe_dual-eco-3`).
 - `make dual-signoff` ran from a clean clone in three parts at three commits, not as one
   uninterrupted command: the tile's Vt return refused a driver that the detailed route had
-  overloaded, and the top's sign-off found one DRC marker. The fixes are scripted stages
-  (the tile's ECO repairs slew and load; `make forcepipe_dual-eco-3` routes the marker's nets
-  again), but the marker list of the third round belongs to that one build.
+  overloaded, and the top's sign-off found one DRC marker. The fixes are scripted stages (the
+  tile's ECO repairs slew and load; `make forcepipe_dual-eco-3` moves the clock gate under the
+  marker), but the marker and the free gap of the third round belong to that one build. A rebuild
+  with the flow threads pinned should repeat it, as the one-lane rebuild repeated release 1.2
+  byte for byte (run `rebuild-5`), but that is not yet shown for the derivative. The third round
+  and the views' new input delay have run only on run `dual-release-1`'s databases.
+- The DRC deck runs on 308 of the top's 1,540 windows, drawn by sign-off, so a marker outside
+  them is not seen. Run `forcepipe_dual-eco-3`'s windows covered the moved clock gate's old and
+  new places.
+- `res_ready` reaches its port buffer over 3.5 kohm of wire at the top; the chip's driver sees
+  that net as 13.8 fF, and the views count its extra edge delay from slack.
 - The top's second ECO round reads the first route's report, not the first round's; the 32
   violations that round 1 left were cleared by the whole-die detailed route of round 2, not by
   name.
