@@ -85,7 +85,7 @@ The figures below name their run and commit.
 | D2 on the gate level | `tile_dual` at all eight places; gate-level simulation passes at both levels | both pass: `tile_dual` at `u_tile_0` to `u_tile_7` in the routed database and sign-off's netlist, no `tile` (`make dual-own-tile-instances`, 3 of 3); sign-off's gate-level simulation passes on both levels | `forcepipe_dual-eco-3` | d58b161 |
 | Own checks | the one-lane block's own checks on both final databases | 11 of 11 pass (`make dual-own-checks`): xcheck 6 of 6 on the two-lane RTL, scan shift 18 of 18 chains through both levels, Vt shares 2 and 2, layout figures 7 of 7 (6 reported), flat timing 4 of 4 (+18.8 ps setup at SS, +8.0 ps hold at FF), IR 6 of 6, port paths 0 on both levels, floorplan checks on both final databases, D2 3 of 3 | `forcepipe_dual-eco-3` | d58b161 |
 | Hand-off views | arcs within 5 ps of the netlist at each corner; read with the kit's libraries alone; damaged views caught | 17 of 17 (`make dual-check-views`): every view read with the kit's libraries alone, `tile_dual` within 5 ps at all three corners, `forcepipe_dual` input arcs within 0.05 ps and output arcs within 3.0 ps, both damaged views caught | `forcepipe_dual-eco-3` | c78227c |
-| Release bars | `signoff run --release` passes on both levels | `tile_dual`: SIGNOFF PASS with `--release` (28 passed, `record` 18 of 18); `forcepipe_dual`: not run to the end, since its sign-off fails DRC (open) | `release-1.3` | 173efa3 |
+| Release bars | `signoff run --release` passes on both levels | both SIGNOFF PASS with `--release`: `tile_dual` 28 passed, `record` 18 of 18; `forcepipe_dual` 32 passed, `record` 19 of 19, on the databases of runs `dual-release-1` and `forcepipe_dual-eco-3` | `release-1.3` | 844da9a |
 | One-lane block unchanged | builds as released | `make signoff` from a clean clone: both levels SIGNOFF PASS, `runs/signoff.csv` unchanged, every own check passes, 18 of 18 files through placement equal to release 1.2's by SHA-256 (177 minutes) | `rebuild-5` | 5f35c8c |
 
 The outlines follow the synthesized tile and the tile's growth after placement: the tile is
