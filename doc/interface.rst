@@ -24,8 +24,9 @@ A pass looks like this from the ports:
 2. The master writes ``PROG``, ``COUNT``, ``EPS2``, ``SCALE`` and ``I0`` (and
    ``I1`` on the derivative) and then ``CTRL`` with ``START`` set. The transfer
    completes when the pass is queued.
-3. ``host_ready`` rises, and the host sends 3 x ``COUNT`` words, the records of
-   that pass in order.
+3. ``host_ready`` can rise as soon as the clk domain has queued the pass,
+   before the ``START`` transfer completes, and the host sends 3 x ``COUNT``
+   words, the records of that pass in order.
 4. The block sends 9 result words (17 on the derivative), the last with
    ``res_last`` set, and ``PASSES_DONE`` in ``STATUS`` counts up.
 
@@ -270,8 +271,9 @@ states. ``ahb_hrdata`` is defined only in the last cycle of a read with an OKAY
 response.
 
 An ERROR response takes two cycles, with ``ahb_hresp`` high in both and
-``ahb_hreadyout`` low in the first. An access that gets ERROR changes nothing.
-The slave answers ERROR to:
+``ahb_hreadyout`` low in the first. An access that gets ERROR changes nothing,
+except one that ``rst_n`` cuts (section Where requests meet). The slave
+answers ERROR to:
 
 * a transfer with ``ahb_hsize`` other than 2 or with ``ahb_haddr[1:0]`` other
   than 0,
@@ -351,7 +353,8 @@ Bits      STATUS field  Access  Reset  Meaning
 [2:1]     QUEUED        RO      0      passes in the queue, the running one included
 [3]       RESET_SEEN    W1C     1      set by every reset of the clk domain, cleared by
                                        writing 1
-[15:8]    FIFO_LEVEL    RO      0      words in the result FIFO, 0 to 32
+[15:8]    FIFO_LEVEL    RO      0      result words not yet taken, the one at the result
+                                       port included, 0 to 32
 [31:16]   PASSES_DONE   RO      0      passes completed, modulo 2^16
 ========  ============  ======  =====  ====================================================
 
@@ -428,7 +431,10 @@ Port                While the reset is low            After the reset
                     it falls
 ``res_valid``       ``rst_n``: low from the moment    low until a pass has results
                     it falls
-``res_last``        ``rst_n``: low                    high only with a flag word
+``res_last``        ``rst_n``: low from the first     high only with a flag word
+                    clk edge after the fall (the
+                    second if the fall meets the
+                    first)
 ``ahb_hreadyout``   ``hresetn``: high from the first  as for any transfer
                     hclk edge, with the bus idle
 ``ahb_hresp``       ``hresetn``: low (OKAY)           as for any transfer
@@ -547,9 +553,10 @@ Where requests meet
    * - ``rst_n`` during a crossing request
      - The hclk side ends the request with ERROR once it sees the reset, at the
        edges given in section Resets at the ports, unless the clk domain had
-       already answered it. A microcode write writes its whole word or nothing.
-       A read gets ERROR, or OKAY with the data that the clk domain had already
-       sent. A ``START`` is lost with the queue. Scenarios ``reset_clk`` and ``reset_clk_ahb_abort``.
+       already answered it. A microcode write writes its whole word or nothing,
+       whether it gets ERROR or OKAY. A read gets ERROR, or OKAY with the data
+       that the clk domain had already sent. A ``START`` may have queued its
+       pass and taken host words before the reset drops them. Scenarios ``reset_clk`` and ``reset_clk_ahb_abort``.
    * - ``rst_n`` during a host transfer or a result
      - The word at the port is not taken. Words taken before are lost, and so are
        results not yet taken. The host starts again with record 0 of a new pass. Scenario ``reset_clk``.

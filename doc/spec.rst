@@ -67,8 +67,9 @@ Clock      Period in ``func``  Period in ``shift``  Logic
 ``hclk``   2.5 ns (400 MHz)    10 ns                AHB-Lite slave and its registers
 =========  ==================  ===================  ==================================
 
-The two clocks are asynchronous. Everything that passes between them goes
-through the handshake of the AHB slave (section AHB-Lite slave).
+The block is specified at these periods, with any phase and drift between the
+two clocks. The two clocks are asynchronous. Everything that passes between
+them goes through the handshake of the AHB slave (section AHB-Lite slave).
 
 There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0 and the
 clocks run at full rate. In ``shift``, ``test_mode`` is 1 and both clocks run at
