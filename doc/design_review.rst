@@ -150,7 +150,8 @@ and the pin counts on the tile edge and on the top's west and east edges.
        nor observe the reset terms.
      - moderate
      - ``test_mode`` stays 1 for the whole scan test. The ``shift`` mode leaves
-       ``scan_en`` free, so its 100 MHz timing covers shift and capture.
+       ``scan_en`` free, so its 100 MHz timing covers shift, and a capture of
+       one clock at a time with ``rst_n`` and ``hresetn`` held still.
      - A four-state Icarus run of one capture cycle with the synchronizer flops
        at X, in which no top register captures X: ``tests/xcheck``, on the
        RTL.
@@ -327,6 +328,20 @@ and the pin counts on the tile edge and on the top's west and east edges.
        bubbles forced from the host port), the tile's unit bench with 1, 2, 3
        and 7 bubbles at every loop head, and an assembler test that rejects a
        read whose source changes with exactly one bubble.
+   * - R25
+     - An address phase sampled at the first hclk edge after ``hresetn`` rises
+       was dropped at the second edge, while the slave's reset still lasted,
+       and the transfer ended with OKAY and nothing done. A master whose reset
+       is released with ``hresetn`` can start at that edge.
+     - serious
+     - The slave keeps a held address phase once the first flop of its reset
+       synchronizer has seen ``hresetn`` high, and serves it when its reset
+       ends. An ECO of the routed tops of both blocks.
+     - Scenario ``ahb_first_edge_after_release`` of the ECO's and the
+       derivative's testbenches: a master whose first address phase is at the
+       first edge after a synchronous release writes a staging register and
+       reads it back, and reads ``ID``, each with ``ahb_hready`` from the
+       interconnect and from this slave. It fails on release 1.2's RTL.
 
 Dual-lane derivative
 ====================

@@ -443,33 +443,33 @@ Port                While the reset is low            After the reset
 The testbench checks that ``host_ready`` and ``res_valid`` are low whenever
 ``rst_n`` is asserted, in every scenario. Scenarios ``reset_clk`` and
 ``reset_ahb`` apply each reset in mid-traffic and at its minimum length, and
-``ahb_first_cycle_after_reset`` checks ``ahb_hreadyout`` and the wait states
-after ``hresetn``.
+``ahb_first_cycle_after_reset`` and ``ahb_first_edge_after_release`` check
+``ahb_hreadyout`` and the wait states after ``hresetn``.
 
 During ``hresetn`` the master must keep the bus idle, as AHB-Lite requires, and
 the slave ignores it. ``ahb_hreadyout`` comes from an hclk register, so it
 changes only at a rising edge of hclk, never with ``hresetn`` alone. The slave's
 reset asserts as soon as ``hresetn`` falls, and ``ahb_hreadyout`` is high from
 the first hclk edge after the fall, or from the second if the fall meets the
-first. Until that edge it keeps the value it had, which is low if the reset
-came during a wait state.
+first, whatever state the slave powered up in. Until that edge it keeps the
+value it had, which is low if the reset came during a wait state.
 
-The slave cannot tell an edge of its reset from the edge that ends it, because
-it reads only the synchronizer's output. An address phase offered while
-``hresetn`` is low, which AHB-Lite forbids, is therefore answered as one at
-that last edge would be: ``ahb_hreadyout`` is low in the next cycle and high
-again at the edge after it, and the transfer is dropped while the reset goes
-on. With the bus idle, ``ahb_hreadyout`` stays high through the whole reset.
+The slave learns that ``hresetn`` has risen from the first flop of its reset
+synchronizer. While ``hresetn`` is low, each hclk edge drops what the slave
+held. An address phase offered then, which AHB-Lite forbids, still gets
+``ahb_hreadyout`` low for one cycle and is dropped. With the bus idle,
+``ahb_hreadyout`` stays high through the whole reset.
 
-The slave's own reset ends at the second hclk edge after ``hresetn`` rises, and
-``ahb_hreadyout`` stays high until that edge. A master may start in the first
-cycle after ``hresetn`` rises, so that its address phase is at the second edge.
-It is served the same way whether ``ahb_hready`` comes from this slave or from
-another slave or the interconnect. The slave takes the address phase at the
-second edge although it is still in reset, ``ahb_hreadyout`` is low in the
-cycle after that edge (one wait state), and the transfer is served as usual
-from the third edge on. If ``ahb_hready`` is low at the second edge, the
-address phase is taken at a later edge as any other transfer.
+Below, E1 is the first rising hclk edge at which ``hresetn`` is high, and E2,
+E3 and E4 are the edges after it. The slave's own reset ends at E2. An address
+phase sampled at E1 or E2 with ``ahb_hready`` high is kept. ``ahb_hreadyout``
+is low in the cycles after it until the reset has ended, and the transfer is
+served from E3 as usual. A phase at E1 therefore gets two wait states
+(``ahb_hreadyout`` low at E2 and E3) and a phase at E2 gets one (low at E3),
+and a transfer to a register on the hclk side completes at E4 in both cases.
+This holds whether ``ahb_hready`` comes from this slave or from another slave
+or the interconnect. If ``ahb_hready`` is low at E1 and E2, the address phase
+is taken at a later edge as any other transfer.
 
 Release 1.1 differs here. Its ``ahb_hreadyout`` passed through a gate from the
 ``hresetn`` pin, so it rose the moment ``hresetn`` fell and fell the moment it
@@ -477,11 +477,9 @@ rose, and stayed low until the second edge. With ``ahb_hready`` from this slave,
 the first address phase after the reset was then held at the second edge and
 taken at the third without a wait state (Design review, R18).
 
-An address phase sampled while ``hresetn`` is low, or at the first edge after it
-rises, is ignored. If a request was crossing to the clk domain when ``hresetn``
-fell, the slave stays in reset after the second edge until that request is
-finished (section Where requests meet) and holds a transfer offered meanwhile
-with wait states.
+If a request was crossing to the clk domain when ``hresetn`` fell, the slave
+stays in reset after E2 until that request is finished (section Where requests
+meet) and holds a transfer offered meanwhile with wait states.
 
 When ``rst_n`` falls, the hclk side sees it at the second hclk edge, or the
 third if the fall meets the first edge. A ``START``, ``STATUS`` or ``UCODE``

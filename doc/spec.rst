@@ -75,7 +75,8 @@ There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0 and the
 clocks run at full rate. In ``shift``, ``test_mode`` is 1 and both clocks run at
 100 MHz. ``test_mode`` stays at 1 for the whole scan test and only ``scan_en``
 changes between shift and capture, so the ``shift`` mode leaves ``scan_en`` free
-and its timing covers capture as well (Design review, R11).
+and its timing covers a capture of one clock at a time, with ``rst_n`` and
+``hresetn`` held still (Design review, R11).
 
 
 Resets
@@ -135,16 +136,20 @@ crossing is idle, and the slave stays in reset until the clear is done
 (Design review, R17). The clk domain keeps running, and queued passes, the host
 stream and the result port go on undisturbed.
 
-No port accepts a transfer while the logic behind it is in reset. The one
-address phase that the AHB slave keeps is the one it samples at the last edge
-of its own reset, and it holds that transfer's data phase with a wait state
-until the reset has ended, then serves it. A master can therefore start in the
-first cycle after ``hresetn`` rises, whichever slave drives its ``ahb_hready``
-(Design review, R23). ``ahb_hreadyout`` comes from the slave's register alone,
-which is set at every hclk edge of the reset, so the port changes only at a
-rising edge of hclk and no path runs from ``hresetn`` to it. The port values
-during and after each reset, and the outcome of an access in the first cycles
-after one, are given in the Interface, section Resets at the ports.
+No port accepts a transfer while the logic behind it is in reset. The AHB
+slave learns from the first flop of its reset synchronizer that ``hresetn`` has
+risen. It keeps an address phase sampled at any hclk edge from the first after
+that rise to the one that ends its own reset (normally the second), holds the
+transfer's data phase with wait states until the reset has ended, and then
+serves it. While ``hresetn`` is low, each hclk edge drops what the slave held.
+A master can therefore put its first address phase at the first hclk edge
+after ``hresetn`` rises, whichever slave drives its ``ahb_hready`` (Design
+review, R23 and R25). ``ahb_hreadyout`` comes from the slave's register alone,
+which each hclk edge sets while ``hresetn`` is low and the bus is idle, so the
+port changes only at a rising edge of hclk and no path runs from ``hresetn`` to
+it. The port values during and after each reset, and the outcome of an access
+in the first cycles after one, are given in the Interface, section Resets at
+the ports.
 
 Release 1.2 brought the register in as an ECO of the routed top (Design review,
 R18). In release 1.1 a gate drove ``ahb_hreadyout`` high from the ``hresetn``
