@@ -246,11 +246,10 @@ and the pin counts on the tile edge and on the top's west and east edges.
      - minor
      - Fixed in release 1.2 by an ECO of the routed top. ``ahb_hreadyout``
        comes from its register alone, which every hclk edge of the slave's
-       reset sets. The register needs no view of the synchronizer's first
-       flop: it stays high until the edge that ends the reset, and the slave
-       takes an address phase at that edge into its held state with one wait
-       state, whichever slave drives ``ahb_hready``. Release 1.1 kept the
-       gate, bounded by the reset's ``set_max_delay``.
+       reset sets while the bus is idle. An address phase that the slave holds
+       over the end of its reset gets wait states from that register until
+       the reset has ended (R23, R25), whichever slave drives ``ahb_hready``.
+       Release 1.1 kept the gate, bounded by the reset's ``set_max_delay``.
      - Scenarios ``ahb_first_cycle_after_reset``, ``reset_ahb`` and
        ``hresetn_start_sweep`` of the ECO's testbench, whose assertion that
        ``ahb_hreadyout`` changes only at a rising hclk edge fails on release
@@ -309,8 +308,9 @@ and the pin counts on the tile edge and on the top's west and east edges.
        OKAY and nothing written.
      - serious
      - The slave keeps the address phase sampled at the last edge of its reset
-       and serves it after one wait state. Phases sampled while ``hresetn`` is
-       low or at the first edge after it are still ignored.
+       and serves it after one wait state. R25 extends this to the first edge
+       after ``hresetn`` rises. Phases sampled while ``hresetn`` is low are
+       dropped.
      - Scenario ``ahb_first_cycle_after_reset`` of the top-level
        testbench.
    * - R24

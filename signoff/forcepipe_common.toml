@@ -53,7 +53,7 @@ reason = "hresetn asserts asynchronously and is released through its synchronize
 scheme = "other"
 modes = ["shift"]
 from = ["rst_n", "hresetn", "u_clk_crossing.command_op"]
-reason = "in test mode the reset synchronizers pass the ports through, so the tester drives both resets as synchronous inputs, and both clocks run from one tester clock at 100 MHz"
+reason = "in test mode the reset synchronizers pass the ports through; the scan test changes both resets only while the clocks are stopped, and a capture pulses one clock at a time, so no register captures a change of the other clock or of a reset at its own edge"
 
 [[crossing]]
 scheme = "qualified"

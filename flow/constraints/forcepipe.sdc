@@ -38,9 +38,11 @@ set crossing_bound [expr {min($clk_period, $hclk_period)}]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks hclk]
 # hclk to clk: request, address, data and descriptor, bounded as above
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks hclk] -to [get_clocks clk]
-# no hold between asynchronous clocks: the synchronizers and the held data stand in for it
+# No hold between the clocks. In func they are asynchronous, and the synchronizers and the held
+# data stand in for it. In shift no chain mixes them, and a capture pulses one clock at a time, so
+# no register of one clock captures at an edge of the other.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-# no hold between asynchronous clocks, as above
+# no hold between the clocks, as above
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # test controls (scan_en free in the flow, see mode)
@@ -111,9 +113,10 @@ set_input_delay {*}$clk_reference 0 [get_ports rst_n]
 set_input_delay {*}$hclk_reference 0 [get_ports hresetn]
 # rst_n: bounded by the clk period, as above
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
-# rst_n: no hold check on an asynchronous input
+# rst_n: no hold check. It is asynchronous in func, and the scan test changes it only while both
+# clocks are stopped.
 set_false_path -hold -from [get_ports rst_n]
 # hresetn: bounded by the hclk period, as above
 set_max_delay -ignore_clock_latency $hclk_period -from [get_ports hresetn]
-# hresetn: no hold check on an asynchronous input
+# hresetn: no hold check, as for rst_n
 set_false_path -hold -from [get_ports hresetn]
