@@ -68,3 +68,4 @@ tile-signoff:
 -include mk/tile_dual.mk
 -include mk/forcepipe_dual.mk
 -include mk/dual_checks.mk
+-include mk/held.mk

@@ -53,9 +53,30 @@ class Netlist:
 
         def net(name):
             name = plain(name)
-            if name in ports:
+            if name in ports and isinstance(ports[name], str):
                 return ports[name]
+            bit = re.match(r"^(.+)\[(\d+)\]$", name)
+            if bit and bit.group(1) in ports:
+                # a bit of a bus port: a bus net of the parent, or one member of a concatenation
+                outer = ports[bit.group(1)]
+                index = int(bit.group(2))
+                if isinstance(outer, list):
+                    if index >= len(outer):
+                        sys.exit(f"cone_patch: {prefix}{name} lies beyond its port's concatenation")
+                    return outer[index]
+                return f"{outer}[{index}]"
             return prefix + name
+
+        def connection(value):
+            value = value.strip()
+            if value.startswith("{"):
+                members = [member.strip() for member in value.strip("{}").split(",")]
+                return [net(member) for member in reversed(members)]
+            span = re.match(r"^(\\?\S+?)\[(\d+):(\d+)\]$", value)
+            if span:
+                high, low = int(span.group(2)), int(span.group(3))
+                return [net(f"{plain(span.group(1))}[{index}]") for index in range(low, high + 1)]
+            return net(value)
 
         for target, source in ASSIGN.findall(body):
             if source.startswith(("1'", "0'")) or re.match(r"^\d+'", source):
@@ -64,10 +85,11 @@ class Netlist:
         for master, name, pins in CELL.findall(body):
             if master in ("module", "input", "output", "wire", "inout", "assign"):
                 continue
-            connections = {pin: net(value) for pin, value in PIN.findall(pins) if value}
             if master in self.modules or plain(master) in self.modules:
+                connections = {pin: connection(value) for pin, value in PIN.findall(pins) if value}
                 self.flatten(plain(master), prefix + plain(name) + "/", connections)
             else:
+                connections = {pin: net(value) for pin, value in PIN.findall(pins) if value}
                 self.cells[prefix + plain(name)] = (master, connections)
 
     def drivers(self):
@@ -88,6 +110,7 @@ def main():
     parser.add_argument("--rename", action="append", default=[],
                         help="NEW=OLD: a register that the new synthesis names otherwise")
     parser.add_argument("--out", required=True, help="Tcl file to write")
+    parser.add_argument("--prefix", default="eco", help="start of the new cells' and nets' names")
     arguments = parser.parse_args()
 
     netlist = Netlist(arguments.synth, arguments.top)
@@ -119,14 +142,14 @@ def main():
             lines.append(f"eco_leaf {{{register}}} {pin}")
             return copied[value]
         count += 1
-        new_net = f"eco_net_{count}"
+        new_net = f"{arguments.prefix}_net_{count}"
         copied[value] = f"net:{new_net}"
         inputs = []
         for input_pin, input_net in sorted(connections.items()):
             if input_pin in OUTPUT_PINS:
                 continue
             inputs += [input_pin, walk(input_net)]
-        lines.append(f"eco_cell {master} eco_cell_{count} {{{pin} net:{new_net} {' '.join(inputs)}}}")
+        lines.append(f"eco_cell {master} {arguments.prefix}_cell_{count} {{{pin} net:{new_net} {' '.join(inputs)}}}")
         return copied[value]
 
     for endpoint in arguments.endpoint:

@@ -44,6 +44,15 @@ proc eco_net {reference} {
     }
     port {
       set net [[$block findBTerm $name] getNet]
+      # With ECO_PORT_BUFFERED set, a new load joins the net behind the port's input buffer, as
+      # the old cone's loads do, so that the port keeps its one load
+      if {[info exists ::env(ECO_PORT_BUFFERED)] && $::env(ECO_PORT_BUFFERED) ne ""} {
+        set loads [$net getITerms]
+        if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+          error "eco: port $name has no single input buffer"
+        }
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      }
     }
   }
   return $net

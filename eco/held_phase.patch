@@ -16,7 +16,20 @@ diff -ru a/rtl/ahb_slave.sv b/rtl/ahb_slave.sv
    input  logic         scan_en,
  
    input  logic         ahb_hsel,
-@@ -253,16 +254,16 @@
+@@ -238,9 +239,9 @@
+     end
+   end
+ 
+-  // HREADYOUT is the register alone. It is set at each hclk edge of our reset, so it stays high
+-  // until the edge that ends the reset, and an address phase at that edge is held with one wait
+-  // state whichever slave drives HREADY.
++  // HREADYOUT is the register alone. Each hclk edge of our reset sets it while the bus is idle, and
++  // an address phase held over the end of the reset keeps it low until the phase is served,
++  // whichever slave drives HREADY.
+   assign ahb_hreadyout = hreadyout_q;
+   assign write_staging = write_pending && slave_state == SLAVE_IDLE;
+ 
+@@ -253,16 +254,19 @@
  
    always_ff @(posedge hclk) begin
      if (!slave_ready) begin
@@ -26,6 +39,9 @@ diff -ru a/rtl/ahb_slave.sv b/rtl/ahb_slave.sv
 +      // While hresetn is low each edge takes a new sample and drops what it held. Once the first
 +      // synchronizer stage has seen hresetn high, a kept phase stays until the reset has ended
 +      // and it is served, because the master may start at the first edge after the release.
++      // That flop is read here before the second stage has settled it. It matters only in the
++      // cycle after a phase held at the first edge, and a release that a master can time is
++      // synchronous to hclk, so the flop has nearly a whole cycle to resolve.
        write_pending <= 1'b0;
        ahb_hresp <= 1'b0;
        ahb_hrdata <= 32'd0;
@@ -103,7 +119,7 @@ diff -ru a/rtl/reset_sync.sv b/rtl/reset_sync.sv
  
    assign reset_out_n = test_mode ? reset_in_n : stage2_n;
  
-+  // The port has been high at a clock edge since it last fell
-+  assign released = stage1_n;
++  // The port has been high at a clock edge since it last fell; in test mode, the port itself
++  assign released = test_mode ? reset_in_n : stage1_n;
 +
  endmodule

@@ -22,9 +22,10 @@ ci-units:
 	python3 tests/unit/run_fpu.py
 	python3 tests/unit/run_tile.py
 
-# Sign-off of the sources and the bench, with coverage and mutants
-ci-bench:
-	signoff run signoff/forcepipe.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-bench
+# Sign-off of the sources and the bench, with coverage and mutants, on the copy that both ECO
+# rounds patch
+ci-bench: held-source
+	signoff run signoff/forcepipe_held.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-bench
 
 # The tile through global placement
 ci-tile: tile-place
@@ -37,16 +38,16 @@ ci-early: tile-place top-synth
 # Floorplan and scan targets of the placed tile
 ci-floorplan: check-floorplan
 
-# The ECO's patch applies to the frozen RTL and bench without fuzz. Its bench runs in make signoff.
-ci-eco: eco-source
+# The ECO rounds' patches apply to the frozen RTL and bench without fuzz
+ci-eco: eco-source held-source
 
 # Dual-lane derivative: its patches apply without fuzz or offset, the sign-off of its sources and
 # bench at both levels, its tile through global placement, the early sign-off of both levels and
 # the floorplan checks of its placed tile and its top's floorplan
-ci-dual-source: dual-source
+ci-dual-source: dual-source forcepipe_dual-held-source
 
-ci-dual-bench: dual-source
-	signoff run signoff/forcepipe_dual.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-dual-bench-forcepipe_dual
+ci-dual-bench: dual-source forcepipe_dual-held-source
+	signoff run signoff/forcepipe_dual_held.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-dual-bench-forcepipe_dual
 	signoff run signoff/tile_dual.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-dual-bench-tile_dual
 
 ci-dual-tile: tile_dual-place

@@ -3,8 +3,8 @@
 
 DUAL_OWN                 := build/signoff/own-dual
 TILE_DUAL_FINAL_ODB      := $(TILE_DUAL_RESULTS)/6_final.odb
-FORCEPIPE_DUAL_FINAL_ODB := $(FORCEPIPE_DUAL_RESULTS)/6_final.odb
-FORCEPIPE_DUAL_RUN       := build/signoff/forcepipe_dual
+FORCEPIPE_DUAL_FINAL_ODB := $(DUAL_HELD_RESULTS)/6_final.odb
+FORCEPIPE_DUAL_RUN       := build/signoff/forcepipe_dual_held
 TILE_DUAL_RUN            := build/signoff/tile_dual
 DUAL_TILE_VIEWS          := $(FORCEPIPE_DUAL_BUILD)/tile_views
 
@@ -28,9 +28,9 @@ dual-own-checks:
 
 DUAL_LOGGED = mkdir -p $(DUAL_OWN) && set -o pipefail &&
 
-# The derivative's RTL with its two-lane kernel image; ID reads 0x4650_0101
-dual-own-xcheck: dual-source
-	$(DUAL_LOGGED) python3 tests/xcheck/run_xcheck.py --design designs/forcepipe_dual.json --kernel microcode/kernel_dual \
+# The derivative's RTL after its functional ECO, with its two-lane kernel image; ID reads 0x4650_0101
+dual-own-xcheck: forcepipe_dual-held-source
+	$(DUAL_LOGGED) python3 tests/xcheck/run_xcheck.py --design $(DUAL_HELD_DESIGN) --kernel microcode/kernel_dual \
 	  --id 46500101 --work $(DUAL_OWN)/xcheck 2>&1 | tee $(DUAL_OWN)/xcheck.log
 
 # Every chain of both levels; the top's eight chains through the tiles by connectivity
@@ -65,7 +65,8 @@ dual-own-ir-budget:
 # Both levels run even when the first fails
 dual-own-port-paths:
 	$(DUAL_LOGGED) { status=0; for level in tile_dual forcepipe_dual; do \
-	  python3 scripts/port_paths.py --level $$level --tile-master tile_dual --netlist build/signoff/$$level/layout/final.v \
+	  netlist=$(TILE_DUAL_RUN)/layout/final.v; [ $$level = tile_dual ] || netlist=$(FORCEPIPE_DUAL_RUN)/layout/final.v; \
+	  python3 scripts/port_paths.py --level $$level --tile-master tile_dual --netlist $$netlist \
 	    --tile-lib $(DUAL_TILE_VIEWS)/tile_dual_slow.lib --out $(DUAL_OWN)/port_paths/$$level || status=1; \
 	done; exit $$status; } 2>&1 | tee $(DUAL_OWN)/port-paths.log
 
@@ -97,9 +98,9 @@ DUAL_VIEWS_JOBS   ?= 3
 .PHONY: dual-handoff dual-check-views
 
 dual-handoff:
-	$(MAKE) --no-print-directory handoff SIGNOFF_TILE=tile_dual SIGNOFF_TOP=forcepipe_dual SIGNOFF_TOP_CONFIG=forcepipe_dual \
-	  SIGNOFF_OWN=$(DUAL_OWN) TILE_RESULTS=$(TILE_DUAL_RESULTS) ECO_RESULTS=$(FORCEPIPE_DUAL_RESULTS) \
-	  TOP_VIEWS_DIR=$(FORCEPIPE_DUAL_BUILD)/views HANDOFF=$(DUAL_HANDOFF) HANDOFF_WORK=$(DUAL_HANDOFF_WORK)
+	$(MAKE) --no-print-directory handoff SIGNOFF_TILE=tile_dual SIGNOFF_TOP=forcepipe_dual SIGNOFF_TOP_CONFIG=forcepipe_dual_held \
+	  SIGNOFF_OWN=$(DUAL_OWN) TILE_RESULTS=$(TILE_DUAL_RESULTS) TOP_RESULTS=$(DUAL_HELD_RESULTS) \
+	  TOP_VIEWS_DIR=$(FORCEPIPE_DUAL_BUILD)/views_held HANDOFF=$(DUAL_HANDOFF) HANDOFF_WORK=$(DUAL_HANDOFF_WORK)
 
 dual-check-views:
 	mkdir -p $(DUAL_CHECK_VIEWS) && set -o pipefail && \
@@ -115,7 +116,8 @@ DUAL_RELEASE     ?= 0
 DUAL_SIGNOFF_LOG := build/signoff/make_dual_signoff.log
 DUAL_BUILD_TILE  := tile_dual-final tile_dual-views
 DUAL_BUILD_TOP   := forcepipe_dual-place forcepipe_dual-cts forcepipe_dual-grt forcepipe_dual-route forcepipe_dual-eco forcepipe_dual-eco-2 \
-  forcepipe_dual-eco-3 forcepipe_dual-final forcepipe_dual-views
+  forcepipe_dual-eco-3 forcepipe_dual-final forcepipe_dual-held-synth forcepipe_dual-held-route forcepipe_dual-held-final \
+  forcepipe_dual-held-views
 DUAL_TOP_CORES    = $(patsubst FORCEPIPE_CORES=%,%,$(filter FORCEPIPE_CORES=%,$(FORCEPIPE_DUAL_LAYOUT)))
 
 .PHONY: dual-signoff dual-build-tile dual-build-top dual-signoff-tile dual-signoff-forcepipe
@@ -132,7 +134,7 @@ dual-signoff:
 	  $(MAKE) --no-print-directory dual-tile-runs || true; \
 	fi; \
 	$(MAKE) --no-print-directory dual-top-runs || failed="$$failed top-runs-or-judging"; \
-	for run in tile_dual forcepipe_dual $(if $(filter 1,$(DUAL_RELEASE)),release-tile_dual release-forcepipe_dual); do \
+	for run in tile_dual forcepipe_dual_held $(if $(filter 1,$(DUAL_RELEASE)),release-tile_dual release-forcepipe_dual_held); do \
 	  report=build/signoff/$$run/report.json; \
 	  if [ -f $$report ]; then echo "$$run: $$(grep -o '"verdict": *"[A-Z]*"' $$report)"; else echo "$$run: no sign-off report"; fi; \
 	done | tee -a $(DUAL_SIGNOFF_LOG); \
@@ -150,13 +152,13 @@ dual-signoff-tile:
 	signoff run signoff/tile_dual.toml --record -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 dual-signoff-forcepipe:
-	signoff run signoff/forcepipe_dual.toml --record -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/forcepipe_dual_held.toml --record -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS)
 
 dual-release-tile:
 	signoff run signoff/tile_dual.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release-tile_dual
 
 dual-release-forcepipe:
-	signoff run signoff/forcepipe_dual.toml --release -j $(SIGNOFF_TOP_JOBS) --out build/signoff/release-forcepipe_dual
+	signoff run signoff/forcepipe_dual_held.toml --release -j $(SIGNOFF_TOP_JOBS) --out build/signoff/release-forcepipe_dual_held
 
 dual-tile-runs:
 	$(MAKE) --no-print-directory dual-signoff-tile

@@ -4,7 +4,7 @@ HANDOFF          := build/handoff
 HANDOFF_TILE_RUN := build/signoff/$(SIGNOFF_TILE)
 HANDOFF_TOP_RUN  := $(TOP_SIGNOFF_RUN)
 TILE_VIEWS_DIR   := build/$(SIGNOFF_TILE)/views
-TOP_VIEWS_DIR    := build/$(SIGNOFF_TOP)/views_eco
+TOP_VIEWS_DIR    := build/$(SIGNOFF_TOP)/views_held
 
 HANDOFF_WORK     := build/handoff_work
 
@@ -26,7 +26,7 @@ HANDOFF_FILES = \
   $(foreach corner,SS TT FF,$(SIGNOFF_TILE):$(SIGNOFF_TILE)/$(SIGNOFF_TILE)_$(corner).spef:$(HANDOFF_TILE_RUN)/parasitics/$(corner).spef) \
   $(foreach mode,func shift,$(SIGNOFF_TILE):$(SIGNOFF_TILE)/$(SIGNOFF_TILE)_$(mode).sdc:$(HANDOFF_TILE_RUN)/timing/$(mode)/SS/effective.sdc) \
   $(SIGNOFF_TILE):$(SIGNOFF_TILE)/$(SIGNOFF_TILE)_vt_share.txt:$(SIGNOFF_OWN)/vt-share-tile.log \
-  $(SIGNOFF_TOP):$(SIGNOFF_TOP)/$(SIGNOFF_TOP).gds:$(ECO_RESULTS)/6_final.gds \
+  $(SIGNOFF_TOP):$(SIGNOFF_TOP)/$(SIGNOFF_TOP).gds:$(TOP_RESULTS)/6_final.gds \
   $(SIGNOFF_TOP):$(SIGNOFF_TOP)/$(SIGNOFF_TOP).lef:$(TOP_VIEWS_DIR)/$(SIGNOFF_TOP).lef \
   $(foreach side,late early,$(foreach corner,SS:slow TT:typical FF:fast,\
     $(SIGNOFF_TOP):$(SIGNOFF_TOP)/$(SIGNOFF_TOP)_$(firstword $(subst :, ,$(corner)))_$(side).lib:$(TOP_VIEWS_DIR)/$(SIGNOFF_TOP)_$(lastword $(subst :, ,$(corner)))_$(side).lib)) \

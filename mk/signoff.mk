@@ -1,15 +1,16 @@
-# Sign-off of the tile and of the top's ECO from a clean checkout, and the project's own checks on
-# the final databases
+# Sign-off of the tile and of the top after its second functional ECO from a clean checkout, and
+# the project's own checks on the final databases
 
 SIGNOFF_OWN    := build/signoff/own
 SIGNOFF_ARGS   ?=
 TILE_FINAL_ODB  = $(TILE_RESULTS)/6_final.odb
-TOP_FINAL_ODB   = $(ECO_RESULTS)/6_final.odb
+TOP_RESULTS     = $(HELD_RESULTS)
+TOP_FINAL_ODB   = $(TOP_RESULTS)/6_final.odb
 
 # Modules of the two levels, and the top's sign-off configuration
 SIGNOFF_TILE       ?= tile
 SIGNOFF_TOP        ?= forcepipe
-SIGNOFF_TOP_CONFIG ?= forcepipe_eco
+SIGNOFF_TOP_CONFIG ?= forcepipe_held
 TOP_SIGNOFF_RUN     = build/signoff/$(SIGNOFF_TOP_CONFIG)
 
 OWN_CHECKS := xcheck scan-shift vt-share-tile vt-share-forcepipe layout-figures flat-timing ir-budget port-paths
@@ -25,18 +26,18 @@ SIGNOFF_LOG  := build/signoff/make_signoff.log
 
 signoff:
 	@mkdir -p build/signoff
-	@echo "make signoff: start $$(date -u +%FT%TZ), flow threads tile $(NUM_CORES), top $(FORCEPIPE_CORES), sign-off jobs $(SIGNOFF_JOBS)" | tee $(SIGNOFF_LOG)
+	@echo "make signoff: start $$(date -u +%FT%TZ), flow threads tile $(NUM_CORES), top $(FORCEPIPE_CORES), sign-off jobs $(SIGNOFF_JOBS), release runs $(SIGNOFF_RELEASE)" | tee $(SIGNOFF_LOG)
 	@start=$$(date +%s); failed=""; \
 	$(MAKE) --no-print-directory signoff-build-tile || failed="$$failed signoff-build-tile"; \
 	if [ -z "$$failed" ]; then \
-	  $(MAKE) --no-print-directory -j 2 signoff-tile signoff-build-top || failed="$$failed tile-run-or-top-build"; \
+	  $(MAKE) --no-print-directory -j 2 signoff-tile-runs signoff-build-top || failed="$$failed tile-run-or-top-build"; \
 	else \
-	  $(MAKE) --no-print-directory signoff-tile || true; \
+	  $(MAKE) --no-print-directory signoff-tile-runs || true; \
 	fi; \
-	for step in signoff-forcepipe own-checks; do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	for level in $(SIGNOFF_TILE) $(SIGNOFF_TOP_CONFIG); do \
+	$(MAKE) --no-print-directory signoff-forcepipe || failed="$$failed signoff-forcepipe"; \
+	$(MAKE) --no-print-directory -j 2 own-checks $(if $(filter 1,$(SIGNOFF_RELEASE)),signoff-release-forcepipe) \
+	  || failed="$$failed own-checks-or-release"; \
+	for level in $(SIGNOFF_TILE) $(SIGNOFF_TOP_CONFIG) $(if $(filter 1,$(SIGNOFF_RELEASE)),release-$(SIGNOFF_TILE) release-$(SIGNOFF_TOP_CONFIG)); do \
 	  report=build/signoff/$$level/report.json; \
 	  if [ -f $$report ]; then echo "$$level: $$(grep -o '"verdict": *"[A-Z]*"' $$report)"; else echo "$$level: no sign-off report"; fi; \
 	done | tee -a $(SIGNOFF_LOG); \
@@ -45,10 +46,11 @@ signoff:
 	echo "make signoff: every step passed" | tee -a $(SIGNOFF_LOG)
 
 # Layouts to GDS. The top's stages after placement each start from the database of the stage
-# before, so they are called in flow order. The released top is built as release 1.1 built it, and
-# its ECO round and views follow.
+# before, so they are called in flow order. The top is built as release 1.1 built it, and the ECO
+# rounds of release 1.2 and of the held address phase follow, with the views of the last.
 SIGNOFF_BUILD_TILE := tile-final tile-views
-SIGNOFF_BUILD_TOP  := top-tile-views top-place top-cts top-grt top-route top-eco top-final eco-route eco-final eco-views
+SIGNOFF_BUILD_TOP  := top-tile-views top-place top-cts top-grt top-route top-eco top-final eco-route eco-final \
+  held-synth held-route held-final held-views
 
 .PHONY: signoff-build signoff-build-tile signoff-build-top
 
@@ -67,6 +69,22 @@ signoff-tile:
 signoff-forcepipe:
 	signoff run signoff/$(SIGNOFF_TOP_CONFIG).toml --record -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS)
 
+# With SIGNOFF_RELEASE = 1 each level's release run follows its recorded run: the tile's beside
+# the top's build, and the top's beside the own checks
+SIGNOFF_RELEASE ?= 0
+
+.PHONY: signoff-tile-runs signoff-release-tile signoff-release-forcepipe
+
+signoff-tile-runs:
+	$(MAKE) --no-print-directory signoff-tile
+	$(if $(filter 1,$(SIGNOFF_RELEASE)),$(MAKE) --no-print-directory signoff-release-tile)
+
+signoff-release-tile:
+	signoff run signoff/$(SIGNOFF_TILE).toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release-$(SIGNOFF_TILE)
+
+signoff-release-forcepipe:
+	signoff run signoff/$(SIGNOFF_TOP_CONFIG).toml --release -j $(SIGNOFF_TOP_JOBS) --out build/signoff/release-$(SIGNOFF_TOP_CONFIG)
+
 # The top's run is most of the time of make signoff, and nothing else runs beside it
 SIGNOFF_TOP_JOBS ?= 13
 
@@ -82,7 +100,7 @@ own-checks:
 OWN_LOGGED = mkdir -p $(SIGNOFF_OWN) && set -o pipefail &&
 
 own-xcheck:
-	$(OWN_LOGGED) python3 tests/xcheck/run_xcheck.py --design $(ECO_DESIGN) 2>&1 | tee $(SIGNOFF_OWN)/xcheck.log
+	$(OWN_LOGGED) python3 tests/xcheck/run_xcheck.py --design $(HELD_DESIGN) 2>&1 | tee $(SIGNOFF_OWN)/xcheck.log
 
 own-scan-shift:
 	$(OWN_LOGGED) python3 tests/scan/run_scan_shift.py --levels tile forcepipe \

@@ -5,6 +5,7 @@ that names it."""
 import argparse
 import filecmp
 import json
+import re
 import shutil
 import subprocess
 import sys
@@ -18,7 +19,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patches", nargs="+", required=True, help="unified diffs for patch -p1, applied in order")
     parser.add_argument("--out", required=True, help="folder of the copy, under the project's root")
-    parser.add_argument("--design", help="design file to write from design.json, if any")
+    parser.add_argument("--design", help="design file to write, if any")
+    parser.add_argument("--base-design", default="design.json", help="design file that the written one copies")
+    parser.add_argument("--base-source", help="folder of the base design's sources, if not the root's rtl/ and tb/")
+    parser.add_argument("--bench-join", action="append", default=[], metavar="SCENARIO:NEW:SEED:PHASE",
+                        help="the bench run that holds SCENARIO also runs NEW with its seed and hclk phase (ps)")
     arguments = parser.parse_args()
 
     # The build folder may be a link, so the copy is named by its path under the root
@@ -62,9 +67,12 @@ def main():
     if arguments.design is None:
         print(f"eco_source: {len(arguments.patches)} patch(es) applied to a copy in {relative}")
         return
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / arguments.base_design).read_text())
 
     def moved(path):
+        if arguments.base_source:
+            base = Path(arguments.base_source)
+            return str(relative / Path(path).relative_to(base)) if Path(path).is_relative_to(base) else path
         head = Path(path).parts[0]
         return str(relative / path) if head in COPIED else path
 
@@ -72,6 +80,18 @@ def main():
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
     design["inc"] = [moved(path) for path in design["inc"]]
+    for join in arguments.bench_join:
+        scenario, new, seed, phase = join.split(":")
+        runs = design["bench"]["plusargs"]
+        found = [index for index, run in enumerate(runs) if scenario in re.search(r"\+test=(\S+)", run).group(1).split(",")]
+        if len(found) != 1:
+            sys.exit(f"eco_source: {len(found)} bench runs hold {scenario}, expected 1")
+        run = runs[found[0]]
+        for key, value in (("test", new), ("seed", seed), ("hclk_phase_ps", phase)):
+            if not re.search(rf"\+{key}=\S+", run):
+                sys.exit(f"eco_source: the bench run of {scenario} has no +{key}")
+            run = re.sub(rf"(\+{key}=\S+)", rf"\g<1>,{value}", run)
+        runs[found[0]] = run
     Path(arguments.design).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.design).write_text(json.dumps(design, indent=2) + "\n")
     print(f"eco_source: {len(arguments.patches)} patch(es) applied to a copy in {relative}, design file {arguments.design}")
