@@ -471,12 +471,6 @@ This holds whether ``ahb_hready`` comes from this slave or from another slave
 or the interconnect. If ``ahb_hready`` is low at E1 and E2, the address phase
 is taken at a later edge as any other transfer.
 
-Release 1.1 differs here. Its ``ahb_hreadyout`` passed through a gate from the
-``hresetn`` pin, so it rose the moment ``hresetn`` fell and fell the moment it
-rose, and stayed low until the second edge. With ``ahb_hready`` from this slave,
-the first address phase after the reset was then held at the second edge and
-taken at the third without a wait state (Design review, R18).
-
 If a request was crossing to the clk domain when ``hresetn`` fell, the slave
 stays in reset after E2 until that request is finished (section Where requests
 meet) and holds a transfer offered meanwhile with wait states.

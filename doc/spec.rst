@@ -151,12 +151,6 @@ it. The port values during and after each reset, and the outcome of an access
 in the first cycles after one, are given in the Interface, section Resets at
 the ports.
 
-Release 1.2 brought the register in as an ECO of the routed top (Design review,
-R18). In release 1.1 a gate drove ``ahb_hreadyout`` high from the ``hresetn``
-pin during the reset and low until the slave's reset ended, so a transfer whose
-``ahb_hready`` came from this slave was taken one edge later, without the wait
-state.
-
 
 Units
 =====

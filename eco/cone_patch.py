@@ -142,14 +142,15 @@ def main():
             lines.append(f"eco_leaf {{{register}}} {pin}")
             return copied[value]
         count += 1
-        new_net = f"{arguments.prefix}_net_{count}"
+        number = count
+        new_net = f"{arguments.prefix}_net_{number}"
         copied[value] = f"net:{new_net}"
         inputs = []
         for input_pin, input_net in sorted(connections.items()):
             if input_pin in OUTPUT_PINS:
                 continue
             inputs += [input_pin, walk(input_net)]
-        lines.append(f"eco_cell {master} {arguments.prefix}_cell_{count} {{{pin} net:{new_net} {' '.join(inputs)}}}")
+        lines.append(f"eco_cell {master} {arguments.prefix}_cell_{number} {{{pin} net:{new_net} {' '.join(inputs)}}}")
         return copied[value]
 
     for endpoint in arguments.endpoint:

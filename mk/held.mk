@@ -14,9 +14,9 @@ HELD_BENCH_JOIN := reset_ahb:ahb_first_edge_after_release:20:1129
 HELD_ENDPOINTS := $(foreach bit,0 1 2 3 4 5 6,u_ahb_slave/slave_state[$(bit)]$$_DFF_P_/D) u_ahb_slave/hreadyout_q$$_DFFE_PP_/D
 HELD_RENAMES   := u_ahb_slave/ahb_hreadyout$$_DFFE_PP_=u_ahb_slave/hreadyout_q$$_DFFE_PP_
 
-# Cells of the released database are not moved, the round adds no pin buffer, and the cones take
-# the ports behind their input buffers
-HELD_ECO_ARGS = RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_PIN_BUFFER=$(ECO_PIN_BUFFER) ECO_PORT_BUFFERED=1 \
+# Cells of the released database are not moved, the round adds no pin buffer, its fill has names
+# of its own, and the cones take the ports behind their input buffers
+HELD_ECO_ARGS = RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_PIN_BUFFER=$(ECO_PIN_BUFFER) ECO_PORT_BUFFERED=1 ECO_FILL_PREFIX=HELD_FILL_ \
   ECO_PIN_BUFFER_PORTS=
 
 # One-lane top, on the database of release 1.2's ECO
@@ -109,5 +109,5 @@ forcepipe_dual-held-views:
 	  flow/forcepipe/views.sh $(DUAL_HELD_RESULTS)/6_final.odb $(FORCEPIPE_DUAL_BUILD)/tile_views $(FORCEPIPE_DUAL_BUILD)/views_held
 
 .PHONY: dual-held-orfs
-dual-held-orfs:
+dual-held-orfs: $(FORCEPIPE_BUILD)/forcepipe_flow.sdc
 	$(FORCEPIPE_ORFS) FLOW_VARIANT=held $(DUAL_HELD_STEP)

@@ -26,3 +26,20 @@ reason = "the old cones' gates, which drive nothing after the patch (eco/frozen_
 [[rebuilt]]
 committed = "signoff/forcepipe_held_frozen.toml"
 built = "build/forcepipe/held_frozen.toml"
+
+# Goals of the round, from the patch. Sign-off counts logic cells, not fill, in these figures.
+# - added: the 154 cells of the cones of the slave's seven state flops and its HREADYOUT register
+# - removed: the 36 gates of the old cones, which drive nothing after the patch
+# - rerouted: the 245 nets whose pins the round changes, and up to two neighbours of each that the
+#   router may move to clear a violation
+[[goal]]
+figure = "cells_added"
+max = 154
+
+[[goal]]
+figure = "cells_removed"
+max = 36
+
+[[goal]]
+figure = "nets_rerouted"
+max = 735
