@@ -1,6 +1,6 @@
 # Top of the force pipeline: sign-off configuration of the implementation
 # The bump list is written by the power-grid script from the die size
-include = ["signoff/forcepipe.limits.toml", "signoff/forcepipe_bumps.toml", "signoff/forcepipe_common.toml",
+include = ["signoff/forcepipe.limits.toml", "signoff/forcepipe_bumps.toml", "signoff/forcepipe_common.toml", "signoff/forcepipe_hresetn.toml",
            "signoff/forcepipe_one_lane.toml"]
 design = "design.json"
 

@@ -43,13 +43,6 @@ to = ["u_clk_reset_sync.stage1_n", "u_clk_reset_sync.stage2_n", "u_clk_crossing.
 reason = "rst_n asserts asynchronously and is released through its synchronizer in clk, and again in hclk so that the AHB side sees the clk domain in reset"
 
 [[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["hresetn"]
-to = ["u_hclk_reset_sync.stage1_n", "u_hclk_reset_sync.stage2_n"]
-reason = "hresetn asserts asynchronously and is released through its synchronizer in hclk"
-
-[[crossing]]
 scheme = "other"
 modes = ["shift"]
 from = ["rst_n", "hresetn", "u_clk_crossing.command_op"]

@@ -2,7 +2,7 @@
 # The modes, SRAMs, port budgets and crossings are the one-lane top's; the sources are the
 # derivative's patched copy (make dual-source)
 # The bump list is written by the power-grid script from the die size
-include = ["signoff/forcepipe_dual.limits.toml", "signoff/forcepipe_dual_bumps.toml", "signoff/forcepipe_common.toml"]
+include = ["signoff/forcepipe_dual.limits.toml", "signoff/forcepipe_dual_bumps.toml", "signoff/forcepipe_common.toml", "signoff/forcepipe_hresetn.toml"]
 design = "designs/forcepipe_dual.json"
 
 # About 345,000 cells flat with the tiles, so every tool gets more time

@@ -2,7 +2,8 @@
 # the first hclk edge after hresetn rises. The limits, modes, SRAMs, port budgets, crossings, tile
 # and faults are those of the derivative's implementation; the files, the start and the round's
 # goals are its own.
-include = ["signoff/forcepipe_dual.limits.toml", "signoff/forcepipe_dual_bumps.toml", "signoff/forcepipe_common.toml",
+include = ["signoff/forcepipe_dual.limits.toml", "signoff/forcepipe_dual_bumps.toml", "signoff/forcepipe_held_hresetn.toml",
+           "signoff/forcepipe_common.toml",
            "signoff/forcepipe_dual_held_frozen.toml"]
 design = "build/dual_held/design.json"
 

@@ -1,7 +1,7 @@
 # Top of the force pipeline after the functional ECO of release 1.2: sign-off configuration
 # The limits, modes, crossings and macros are the released top's; the files, the start and the
 # ECO's goals are its own
-include = ["signoff/forcepipe.limits.toml", "signoff/forcepipe_bumps.toml", "signoff/forcepipe_common.toml",
+include = ["signoff/forcepipe.limits.toml", "signoff/forcepipe_bumps.toml", "signoff/forcepipe_common.toml", "signoff/forcepipe_hresetn.toml",
            "signoff/forcepipe_one_lane.toml",
            "signoff/forcepipe_eco_frozen.toml"]
 design = "build/eco/design.json"

@@ -1,7 +1,8 @@
 # Top of the force pipeline after its second functional ECO, which keeps an address phase sampled at
 # the first hclk edge after hresetn rises. The limits, modes, crossings and macros are the released
 # top's; the files, the start and the round's goals are its own.
-include = ["signoff/forcepipe.limits.toml", "signoff/forcepipe_bumps.toml", "signoff/forcepipe_common.toml",
+include = ["signoff/forcepipe.limits.toml", "signoff/forcepipe_bumps.toml", "signoff/forcepipe_held_hresetn.toml",
+           "signoff/forcepipe_common.toml",
            "signoff/forcepipe_one_lane.toml",
            "signoff/forcepipe_held_frozen.toml"]
 design = "build/held/design.json"
