@@ -14,6 +14,10 @@ HELD_BENCH_JOIN := reset_ahb:ahb_first_edge_after_release:20:1129
 HELD_ENDPOINTS := $(foreach bit,0 1 2 3 4 5 6,u_ahb_slave/slave_state[$(bit)]$$_DFF_P_/D) u_ahb_slave/hreadyout_q$$_DFFE_PP_/D
 HELD_RENAMES   := u_ahb_slave/ahb_hreadyout$$_DFFE_PP_=u_ahb_slave/hreadyout_q$$_DFFE_PP_
 
+# The derivative was synthesised from the patched RTL of release 1.2, so its database names the
+# HREADYOUT register as the new synthesis does
+DUAL_HELD_ENDPOINTS := $(foreach bit,0 1 2 3 4 5 6,u_ahb_slave/slave_state[$(bit)]$$_DFF_P_/D) u_ahb_slave/ahb_hreadyout$$_DFFE_PP_/D
+
 # Cells of the released database are not moved, the round adds no pin buffer, its fill has names
 # of its own, and the cones take the ports behind their input buffers
 HELD_ECO_ARGS = RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_PIN_BUFFER=$(ECO_PIN_BUFFER) ECO_PORT_BUFFERED=1 ECO_FILL_PREFIX=HELD_FILL_ \
@@ -87,11 +91,10 @@ forcepipe_dual-held-synth: $(DUAL_HELD_DESIGN)
 
 forcepipe_dual-held-route:
 	python3 eco/cone_patch.py --synth $(DUAL_HELD_RESULTS)/1_2_yosys.v --top forcepipe_dual --prefix held \
-	  $(foreach endpoint,$(HELD_ENDPOINTS),--endpoint '$(endpoint)') $(foreach rename,$(HELD_RENAMES),--rename '$(rename)') \
-	  --out $(DUAL_HELD_RESULTS)/cones.tcl
+	  $(foreach endpoint,$(DUAL_HELD_ENDPOINTS),--endpoint '$(endpoint)') --out $(DUAL_HELD_RESULTS)/cones.tcl
 	cp $(FORCEPIPE_DUAL_RESULTS)/6_final.odb $(DUAL_HELD_RESULTS)/6_0_start.odb
 	cp $(FORCEPIPE_DUAL_RESULTS)/6_final.sdc $(DUAL_HELD_RESULTS)/6_0_start.sdc
-	$(MAKE) --no-print-directory $(DUAL_HELD_NAMES) dual-held-orfs DUAL_HELD_STEP='$(HELD_ECO_ARGS) ECO_CONES=$(CURDIR)/$(DUAL_HELD_RESULTS)/cones.tcl run'
+	$(MAKE) --no-print-directory $(DUAL_HELD_NAMES) dual-held-orfs DUAL_HELD_STEP='$(HELD_ECO_ARGS) ECO_CONES=$(DUAL_HELD_RESULTS)/cones.tcl run'
 	test $(DUAL_HELD_RESULTS)/6_1_fill.odb -nt $(DUAL_HELD_RESULTS)/6_0_start.odb
 	cp $(DUAL_HELD_RESULTS)/6_0_start.sdc $(DUAL_HELD_RESULTS)/6_1_fill.sdc
 	cp $(DUAL_HELD_RESULTS)/6_0_start.sdc $(DUAL_HELD_RESULTS)/6_final.sdc

@@ -48,6 +48,22 @@ forcepipe_eco,setup_slack_ns,0.044154
 forcepipe_eco,synth_cells,32765
 forcepipe_eco,timed_endpoints,39556
 forcepipe_eco,wire_length_um,490594
+forcepipe_held,bench_lane_cycles_per_interaction,48
+forcepipe_held,bench_pass_overhead_cycles,131.3
+forcepipe_held,bench_sustained_interactions_per_second,1.25179e+08
+forcepipe_held,cell_area_um2,5403.39
+forcepipe_held,core_area_um2,94482
+forcepipe_held,die_area_um2,94482
+forcepipe_held,excepted_endpoints,27296
+forcepipe_held,exceptions,11
+forcepipe_held,hold_slack_ns,0.009615
+forcepipe_held,max_delays_ns,13.75
+forcepipe_held,period_ns,1.25
+forcepipe_held,power_mw,99.8672
+forcepipe_held,setup_slack_ns,0.043361
+forcepipe_held,synth_cells,32839
+forcepipe_held,timed_endpoints,39558
+forcepipe_held,wire_length_um,491496
 tile,bench_lane_cycles_per_interaction,48
 tile,bench_pass_overhead_cycles,131.3
 tile,bench_sustained_interactions_per_second,1.25179e+08
