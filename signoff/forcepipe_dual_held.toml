@@ -44,3 +44,20 @@ reason = "the old cones' gates, which drive nothing after the patch (eco/frozen_
 [[rebuilt]]
 committed = "signoff/forcepipe_dual_held_frozen.toml"
 built = "build/forcepipe_dual/held_frozen.toml"
+
+# Goals of the round, from the patch. Sign-off counts logic cells, not fill, in these figures.
+# - added: the 158 cells of the cones of the slave's seven state flops and its HREADYOUT register
+# - removed: the 33 gates of the old cones, which drive nothing after the patch
+# - rerouted: the 250 nets whose pins the round changes, and up to two neighbours of each that the
+#   router may move to clear a violation
+[[goal]]
+figure = "cells_added"
+max = 158
+
+[[goal]]
+figure = "cells_removed"
+max = 33
+
+[[goal]]
+figure = "nets_rerouted"
+max = 750
