@@ -6,6 +6,44 @@ The forcepipe block holds eight one-lane FP32 tiles, hardened once as ``tile`` a
 times, and the top ``forcepipe`` with its spine, nine SRAMs and two clocks (``clk`` at 800 MHz,
 ``hclk`` at 400 MHz), in ASAP7. The RTL is frozen at commit b018a4b.
 
+Release 1.2.1
+=============
+
+Release 1.2.1 is commit 272603b. It is a second functional ECO of the top, on the routed
+database of release 1.2, made by the same rules: ``rtl/``, ``tb/``, the tile and the released
+flows stay as they are, and the change is a patch applied to a copy and to the routed database.
+
+* The AHB slave keeps an address phase sampled at the first hclk edge after ``hresetn`` rises,
+  one edge before its own reset ends, and serves it from the third edge with two wait states.
+  Release 1.2 took that phase into its held state and dropped it at the second edge, so the
+  transfer ended OKAY with nothing done (Design review, R25). The slave learns that ``hresetn``
+  has risen from the first flop of its reset synchronizer. Every other cycle of the reset
+  behaves as in release 1.2.
+* ``eco/held_phase.patch`` changes the RTL, and ``eco/hreadyout_bench.patch`` adds scenario
+  ``ahb_first_edge_after_release``: a staging write read back and a read of ``ID``, each with
+  ``ahb_hready`` from the interconnect and from this slave. It fails on release 1.2's RTL.
+* ``make held-route`` copies the cones of the slave's seven state flops and its HREADYOUT
+  register from the patched synthesis into the routed database, sweeps the old gates, places
+  the new cells with every other cell locked and routes the changed nets again.
+  ``signoff/forcepipe_held.toml`` signs the result off with the released limits and a
+  ``[frozen]`` table that keeps the ports, pins, pin order, outline, placement and clock tree.
+* The synchronizer's first flop now feeds logic besides the second flop, which sign-off's reset
+  scheme does not allow. Sign-off therefore takes the ``hresetn`` crossing on its written reason
+  (scheme other) and does not verify it.
+* The scan test captures one clock at a time and moves the resets only while both clocks are
+  stopped (integration notes, section Scan). The constraints' hold exceptions between the clocks
+  and from the reset pins give that reason for ``shift``.
+
+The round on release 1.2's database (rebuilt byte for byte, run ``rebuild-7``) added 154 cells,
+removed 36 and routed 245 nets again with no violation. The top then passes sign-off as
+``forcepipe_held`` with +43.4 ps of setup at SS and +9.6 ps of hold at FF (run ``held-1``).
+``signoff run --release`` passes on ``tile`` and on ``forcepipe_held`` at commit 272603b (record
+``release-1.2.1``). The commits after it change only the derivative's configuration, documents
+and records. ``make signoff`` has not run in one piece from a clean checkout of 272603b: the
+databases come from run ``rebuild-7`` at commit 7712fc2, and the held round was run on them with
+the release's own scripts. The ECO script ``eco/eco.tcl`` changed after 7712fc2, so it is not yet
+shown that release 1.2's round repeats with it, as ``make signoff`` now runs it.
+
 Release 1.2
 ===========
 
@@ -133,6 +171,11 @@ paths from input to output ports    none (``hresetn`` to ``ahb_hreadyout`` befor
 cells of the ECO                    5 added, 2 removed, 14 nets routed again
 ==================================  ====================================================
 
+Release 1.2.1 changes these figures of the top (run ``held-1``): setup +43.4 ps at SS, hold
++9.6 ps at FF, 20.47% SLVT and 67.72% RVT, 99.9 mW at SS on the workload, and its own round adds
+154 cells, removes 36 and routes 245 nets again. The tile and every other figure are release
+1.2's.
+
 
 Release 1.0
 ===========
@@ -156,9 +199,16 @@ Known weaknesses
   is in no view.
 * Sign-off's DRC ran on a sample of windows (the top's 194 of 968, the tile's 36 of 70).
 * ``ahb_hreadyout`` was combinational from ``hresetn`` during the reset in releases 1.0 and 1.1
-  (Design review, R18). In release 1.2 it is high from the first hclk edge of the reset, or the
-  second if the fall of ``hresetn`` meets the first, and an address phase that a master offers
-  during the reset, which AHB-Lite forbids, pulls it low for one cycle.
+  (Design review, R18). Since release 1.2 it is high from the first hclk edge of the reset, or
+  the second if the fall of ``hresetn`` meets the first, and an address phase that a master
+  offers during the reset, which AHB-Lite forbids, pulls it low for one cycle.
+* Release 1.2 dropped an address phase sampled at the first hclk edge after ``hresetn`` rises
+  and ended it OKAY (Design review, R25). Release 1.2.1 keeps it by reading the first flop of
+  the ``hresetn`` synchronizer. After an asynchronous release that flop can be metastable for
+  part of the cycle in which the slave reads it, and sign-off takes this crossing on its reason
+  without verifying it.
+* The ``shift`` mode times no hold between ``clk`` and ``hclk`` or from the reset pins, so ATPG
+  must capture one clock at a time with the resets still (integration notes, section Scan).
 * The SRAMs are timed from their typical views with 10% of derate. Sign-off adds each SRAM's
   ``macro_mw`` (the specification's 5 or 3 mW) to its Liberty power, as the key is documented
   (``signoff help layout``, section power), and the static IR analysis runs at that same power

@@ -341,3 +341,50 @@ before the clock tree are with ideal clocks.
      - 0
      - 0
      - 543.24 x 271.62 um, 37,106 cells
+   * - ``rebuild-6``
+     - tile, forcepipe_eco
+     - ``make signoff`` from a clean clone of 844da9a: both levels SIGNOFF PASS, ``runs/signoff.csv`` unchanged, own checks pass
+     - +44.2 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0
+     - 434.70 x 217.35 um
+   * - ``dual-repeat-1``
+     - tile_dual
+     - rebuild probe from a clean clone of 50d2e72, stopped in the tile's final stage: the tile's stages through ``6_final.odb`` equal run ``dual-release-1``'s by SHA-256
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``rebuild-7``
+     - tile, forcepipe_eco
+     - the steps of ``make signoff`` from a clean clone of 7712fc2 without the sign-off runs: tile, released top and release 1.2's ECO equal release 1.2's databases by SHA-256; tile SIGNOFF PASS
+     - +17.2 ps (tile)
+     - 0
+     - +15.2 ps (tile)
+     - 0
+     - 0
+     - 93.15 x 62.10 um
+   * - ``held-1``
+     - forcepipe_held
+     - held-phase ECO on release 1.2's routed top: 154 cells added, 36 removed, 245 nets routed again; SIGNOFF PASS with ``--record`` (31 passed) and with ``--release`` (32 passed)
+     - +43.4 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0
+     - 434.70 x 217.35 um
+   * - ``dual-rebuild-1``
+     - tile_dual, forcepipe_dual
+     - from a clean clone of 7712fc2 to the top's third timing-ECO round: ``tile_dual`` SIGNOFF PASS with ``runs/signoff.csv`` unchanged; the third round moved the clock gate as scripted
+     - +18.8 ps (tile)
+     - 0
+     - +8.0 ps (tile)
+     - 0
+     - 0
+     - 543.24 x 271.62 um
+   * - ``forcepipe_dual-held-1``
+     - DUAL_HELD_ROW

@@ -8,7 +8,22 @@ the top (module `forcepipe`) feeds them from eight j-buffers, sums their partial
 fixed point and sends the results out on a 64-bit stream. Configuration, the i-particle and the
 microcode arrive over a 32-bit AHB-Lite port on its own clock.
 
-![The routed top after the ECO of release 1.2 (run eco-2), M4 to M7: tiles in two rows, the spine with the j-buffers between them](runs/forcepipe-final.png)
+![The routed top after the held-phase ECO of release 1.2.1 (run held-1), M4 to M7: tiles in two rows, the spine with the j-buffers between them](runs/forcepipe-final.png)
+
+Release 1.2.1 is commit 272603b, a second functional ECO of the top on release 1.2's routed
+database. The AHB slave now keeps an address phase sampled at the first hclk edge after
+`hresetn` rises and serves it with two wait states, where release 1.2 ended it OKAY with nothing
+done (design review R25). The change is `eco/held_phase.patch`, which make applies to a copy,
+and `make held-route` copies the cones of the slave's state and HREADYOUT registers into the
+routed database: 154 cells added, 36 removed, 245 nets routed again, with every other cell, the
+pins, the outline and the clock tree unchanged. The top passes sign-off as `forcepipe_held` (run
+`held-1`), and `signoff run --release` passes on `tile` and on `forcepipe_held` at the release
+commit (record `release-1.2.1`). Release 1.2's databases were rebuilt byte for byte from a clean
+clone for the round (run `rebuild-7`). Not done for this release: `make signoff` in one piece
+from a clean checkout of the release commit, and the own checks and the view check on the new
+top. The scan test captures one clock at a time with the resets still (integration notes,
+section Scan); the known weaknesses below say what that and the slave's read of its reset
+synchronizer leave open.
 
 Release 1.2 is commit eecc626, a functional ECO of the top on the routed database of release 1.1.
 `ahb_hreadyout` now comes from its hclk register alone, so the top has no path from an input to
@@ -98,13 +113,15 @@ Each row names the run that made its figure and the commit that the run was buil
 `runs/` describes the runs. Run `rebuild-3` is `make signoff` from a clean checkout: both levels
 built to GDS, signed off with `--record` and checked by the project's own scripts, in one command
 (record `rebuild-3`). Run `eco-2` is the top's ECO of release 1.2 on that database, signed off
-as `forcepipe_eco` and checked by the same scripts (record `eco-1.2`). The tile's rows are
-release 1.1's, since the ECO leaves the tile unchanged.
+as `forcepipe_eco` and checked by the same scripts (record `eco-1.2`). Run `held-1` is the held
+round of release 1.2.1 on release 1.2's database, signed off as `forcepipe_held`; rows that still
+name `eco-2` were not measured again on it. The tile's rows are release 1.1's, since neither ECO
+changes the tile.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
 | Clock `clk` | 800 MHz (1.25 ns) | tile: +17.2 ps setup at SS, +15.2 ps hold at FF, both modes, extracted parasitics | rebuild-3 | 09cd2ef |
-| | | top: +44.2 ps setup at SS, +9.6 ps hold at FF, both modes, extracted parasitics, tiles by their views | eco-2 | eecc626 |
+| | | top: +43.4 ps setup at SS, +9.6 ps hold at FF, both modes, extracted parasitics, tiles by their views (release 1.2: +44.2 ps and +9.6 ps, run eco-2) | held-1 | 272603b |
 | | | flat, both netlists and every tile copy's parasitics: +17.2 ps setup at SS, +9.6 ps hold at FF, both modes; between tile and top +14.8 ps hold at FF | eco-2 | eecc626 |
 | Tile control inputs | at least 25 ps after the tile's mean clock arrival at FF (tile SDC) | `ucode` 27.6 ps (`u_tile_2`), `jword` 40.4 ps, `rst_n` 70.0 ps; hold there +56.5 ps or more | eco-2 | eecc626 |
 | Kernel rate | at most 48 cycles per interaction per lane | 48.000 | bench workload run in sign-off | 09cd2ef |
@@ -241,8 +258,22 @@ release 1.1's, since the ECO leaves the tile unchanged.
   so the port is high from the second edge at the latest. Release 1.1 drove it high at once,
   through the gate that R18 removed.
 - An address phase offered while `hresetn` is low, which AHB-Lite forbids, pulls
-  `ahb_hreadyout` low for one cycle, since the slave cannot tell an edge of its reset from the
-  one that ends it. The transfer is dropped. With the bus idle the port stays high.
+  `ahb_hreadyout` low for one cycle and is dropped. With the bus idle the port stays high.
+- To keep an address phase sampled at the first hclk edge after `hresetn` rises (design review
+  R25), the slave reads the first flop of the `hresetn` synchronizer. Sign-off's reset scheme
+  allows that flop to feed only the second, so both held configurations take the `hresetn`
+  crossing as scheme other, on its written reason, and it is not verified. After an asynchronous
+  release the flop can still be settling during the cycle in which the slave reads it. A mend
+  that keeps any phase over one more edge of the reset, without that flop, fails the locked bench
+  in `reset_ahb`, which expects one cycle of low `ahb_hreadyout` after a phase offered during
+  `hresetn`.
+- The `shift` mode times no hold between `clk` and `hclk` or from `rst_n` and `hresetn`, so ATPG
+  must capture one clock at a time and move the resets only with both clocks stopped
+  (integration notes, section Scan). A pattern that pulses both clocks in one capture is not
+  covered by any timing check.
+- The held round copies the whole next-state logic of the slave's seven state flops and its
+  HREADYOUT register (154 cells on the one-lane top, 158 on the derivative) where the change is
+  one term, because no tool here computes a minimal functional patch.
 - The derivative's kernel image must match its lane count, and the block does not check it. A
   two-lane image on the one-lane block overruns the result FIFO when a second pass meets a held
   result port, and a one-lane image on the derivative leaves lane 1 on a stale i-particle
