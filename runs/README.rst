@@ -387,4 +387,11 @@ before the clock tree are with ideal clocks.
      - 0
      - 543.24 x 271.62 um
    * - ``forcepipe_dual-held-1``
-     - DUAL_HELD_ROW
+     - forcepipe_dual_held
+     - held-phase ECO on ``dual-rebuild-1``'s routed top: 158 cells added, 33 removed, 250 nets routed again; SIGNOFF PASS with ``--record`` (32 passed)
+     - +31.5 ps
+     - 0
+     - +3.5 ps
+     - 0
+     - 0
+     - 543.24 x 271.62 um

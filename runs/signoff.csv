@@ -32,6 +32,23 @@ forcepipe_dual,setup_slack_ns,0.032005
 forcepipe_dual,synth_cells,32802
 forcepipe_dual,timed_endpoints,39184
 forcepipe_dual,wire_length_um,525247
+forcepipe_dual_held,bench_block_interactions_per_48_cycles,16
+forcepipe_dual_held,bench_lane_cycles_per_interaction,48
+forcepipe_dual_held,bench_pass_overhead_cycles,142.3
+forcepipe_dual_held,bench_sustained_interactions_per_second,2.49081e+08
+forcepipe_dual_held,cell_area_um2,5366.8
+forcepipe_dual_held,core_area_um2,147438
+forcepipe_dual_held,die_area_um2,147555
+forcepipe_dual_held,excepted_endpoints,27318
+forcepipe_dual_held,exceptions,11
+forcepipe_dual_held,hold_slack_ns,0.003488
+forcepipe_dual_held,max_delays_ns,13.75
+forcepipe_dual_held,period_ns,1.25
+forcepipe_dual_held,power_mw,126.742
+forcepipe_dual_held,setup_slack_ns,0.031478
+forcepipe_dual_held,synth_cells,32782
+forcepipe_dual_held,timed_endpoints,39186
+forcepipe_dual_held,wire_length_um,526337
 forcepipe_eco,bench_lane_cycles_per_interaction,48
 forcepipe_eco,bench_pass_overhead_cycles,131.3
 forcepipe_eco,bench_sustained_interactions_per_second,1.25179e+08

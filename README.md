@@ -78,7 +78,14 @@ slack (commit c78227c), the view check 17 of 17. The one-lane block rebuilt from
 `make signoff` passes sign-off with every recorded figure equal to release 1.2's (run
 `rebuild-5`). Release 1.3 is not made yet: `make dual-signoff` has not run in one piece from a
 clean clone of one commit, and both of its fixes have run only on the earlier run's databases.
-The figures below name their run and commit.
+The derivative takes the held-phase ECO of release 1.2.1 too (`dual/held_phase.patch`, `make
+forcepipe_dual-held-*`): run `dual-rebuild-1` rebuilt both levels from a clean clone, with
+`tile_dual` passing sign-off with every recorded figure unchanged and the third round moving its
+clock gate as scripted, and the held round on that top (158 cells added, 33 removed, 250 nets)
+passes sign-off as `forcepipe_dual_held` with +31.5 ps of setup at SS and +3.5 ps of hold at FF,
+the worst hold now on the copied cone from `ahb_hwdata[0]` (run `forcepipe_dual-held-1`, commit
+577ad52). The derivative's own checks, views and view check have not run on the held top. The
+figures below name their run and commit, and are those of the top before its held round.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
