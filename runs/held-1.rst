@@ -84,3 +84,15 @@ Among the checks: crossings 11 of 11 with ``hresetn`` listed as other and not ve
 7 of 7, bench 16 of 16, gatesim 24 of 24, equivalence 6 of 6 and goals 5 of 5.
 ``levels`` read the tile's whole run of ``rebuild-7``'s tile (PASS). DRC ran on sign-off's
 sampled windows only, as for every release.
+
+Own checks
+----------
+
+``make own-checks`` on these databases and runs passed all eight: xcheck, scan shift, both Vt
+shares, layout figures, flat timing (func and shift, +17.2 ps setup at SS and +9.6 ps hold at
+FF, tile control inputs ``ucode`` 27.6 ps, ``jword`` 40.4 ps and ``rst_n`` 70.0 ps after the
+tile's mean clock arrival), summed IR and port paths.
+
+``make handoff`` (34 files) and ``make check-views`` on these databases passed 17 of 17, with
+every port arc of ``tile`` and ``forcepipe`` within 5 ps of its netlist at SS, TT and FF and both
+damaged views caught.

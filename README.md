@@ -19,9 +19,11 @@ routed database: 154 cells added, 36 removed, 245 nets routed again, with every 
 pins, the outline and the clock tree unchanged. The top passes sign-off as `forcepipe_held` (run
 `held-1`), and `signoff run --release` passes on `tile` and on `forcepipe_held` at the release
 commit (record `release-1.2.1`). Release 1.2's databases were rebuilt byte for byte from a clean
-clone for the round (run `rebuild-7`). Not done for this release: `make signoff` in one piece
-from a clean checkout of the release commit, and the own checks and the view check on the new
-top. The scan test captures one clock at a time with the resets still (integration notes,
+clone for the round (run `rebuild-7`). Every own check passes on the new top (`make own-checks`; flat
+timing +17.2 ps setup at SS and +9.6 ps hold at FF in both modes). The hand-off of `make handoff`
+on these databases passes `make check-views`, 17 of 17, every port arc of both levels within 5 ps
+of its netlist at SS, TT and FF (run `held-1`). Not done for this
+release: `make signoff` in one piece from a clean checkout of the release commit. The scan test captures one clock at a time with the resets still (integration notes,
 section Scan); the known weaknesses below say what that and the slave's read of its reset
 synchronizer leave open.
 
@@ -278,6 +280,8 @@ changes the tile.
   must capture one clock at a time and move the resets only with both clocks stopped
   (integration notes, section Scan). A pattern that pulses both clocks in one capture is not
   covered by any timing check.
+- The derivative's held round left +3.5 ps of hold at FF on the copied cone from `ahb_hwdata[0]`
+  to the slave's state flop, which had hold buffers before (run `forcepipe_dual-held-1`).
 - The held round copies the whole next-state logic of the slave's seven state flops and its
   HREADYOUT register (154 cells on the one-lane top, 158 on the derivative) where the change is
   one term, because no tool here computes a minimal functional patch.
