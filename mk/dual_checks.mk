@@ -2,11 +2,11 @@
 # and its hand-off views
 
 DUAL_OWN                 := build/signoff/own-dual
-TILE_DUAL_FINAL_ODB      := $(TILE_DUAL_RESULTS)/6_final.odb
-FORCEPIPE_DUAL_FINAL_ODB := $(DUAL_HELD_RESULTS)/6_final.odb
-FORCEPIPE_DUAL_RUN       := build/signoff/forcepipe_dual_held
-TILE_DUAL_RUN            := build/signoff/tile_dual
-DUAL_TILE_VIEWS          := $(FORCEPIPE_DUAL_BUILD)/tile_views
+TILE_DUAL_FINAL_ODB      = $(TILE_DUAL_RESULTS)/6_final.odb
+FORCEPIPE_DUAL_FINAL_ODB = $(DUAL_HELD_RESULTS)/6_final.odb
+FORCEPIPE_DUAL_RUN       = build/signoff/forcepipe_dual_held
+TILE_DUAL_RUN            = build/signoff/tile_dual
+DUAL_TILE_VIEWS          = $(FORCEPIPE_DUAL_BUILD)/tile_views
 
 # Flat timing takes DUAL_FLAT_JOBS sessions of four threads
 DUAL_FLAT_JOBS ?= 2
