@@ -24,16 +24,6 @@ proc touch {net} {
   }
 }
 
-# An instance by its netlist name. The database escapes the brackets of a bused register's name.
-proc find_inst {name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  return $inst
-}
-
 # Cones of the changed endpoints (eco/cone_patch.py)
 proc eco_net {reference} {
   set block [ord::get_db_block]
@@ -46,7 +36,7 @@ proc eco_net {reference} {
       }
     }
     leaf {
-      set inst [find_inst $name]
+      set inst [$block findInst $name]
       if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
         error "eco: no register pin $name/$pin in the database"
       }
@@ -54,18 +44,6 @@ proc eco_net {reference} {
     }
     port {
       set net [[$block findBTerm $name] getNet]
-      # With ECO_PORT_BUFFERED set, a new load joins the net behind the port's chain of input and
-      # hold buffers, as the old cone's loads do. A port without one, such as the static
-      # test_mode, takes the load itself.
-      if {[info exists ::env(ECO_PORT_BUFFERED)] && $::env(ECO_PORT_BUFFERED) ne ""} {
-        while {1} {
-          set loads [$net getITerms]
-          if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-            break
-          }
-          set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
-        }
-      }
     }
   }
   return $net
@@ -100,11 +78,7 @@ proc endpoint_net {endpoint} {
   if {$bterm ne "NULL"} {
     set net [$bterm getNet]
   } else {
-    set inst [find_inst [file dirname $endpoint]]
-    if {$inst eq "NULL"} {
-      error "eco: no register [file dirname $endpoint] in the database"
-    }
-    set net [[$inst findITerm [file tail $endpoint]] getNet]
+    set net [[[$block findInst [file dirname $endpoint]] findITerm [file tail $endpoint]] getNet]
   }
   while {1} {
     set driver [$net getFirstOutput]
@@ -162,17 +136,12 @@ proc dead {inst} {
   return 1
 }
 
-# Candidates go by name, because one cell can be reached twice and a destroyed cell's handle
-# must not be read again.
 set removed {}
-set candidates {}
-foreach inst $old_drivers {
-  lappend candidates [$inst getName]
-}
+set candidates $old_drivers
 while {[llength $candidates]} {
-  set inst [$block findInst [lindex $candidates 0]]
+  set inst [lindex $candidates 0]
   set candidates [lrange $candidates 1 end]
-  if {$inst eq "NULL" || ![dead $inst]} {
+  if {[lsearch -exact $removed [$inst getName]] >= 0 || ![dead $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -184,7 +153,7 @@ while {[llength $candidates]} {
     if {![$iterm isOutputSignal]} {
       set driver [$net getFirstOutput]
       if {$driver ne "NULL"} {
-        lappend candidates [[$driver getInst] getName]
+        lappend candidates [$driver getInst]
       }
     }
   }
@@ -229,74 +198,39 @@ foreach port $::env(ECO_PIN_BUFFER_PORTS) {
   puts $report "$port: [$inst getName] added beside the pin"
 }
 
-# Starting places: a pin buffer at its pin (above), a cone cell at the mean of the placed cells
-# that it joins. A cell that joins only ports stands at their pins, and one that joins only new
-# cells at the mean of those already given a place.
+# Starting places: a pin buffer at its pin (above), a cone cell at the mean of the cells it joins
 set die [$block getDieArea]
-set unplaced {}
 foreach inst $new_cells {
-  if {[lsearch -exact $pin_buffers $inst] < 0} {
-    lappend unplaced $inst
+  if {[lsearch -exact $pin_buffers $inst] >= 0} {
+    continue
   }
-}
-set placed_new {}
-while {[llength $unplaced]} {
-  set waiting {}
-  foreach inst $unplaced {
-    set xs {}
-    set ys {}
-    set pins {}
-    set neighbours {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      foreach bterm [$net getBTerms] {
-        lassign [$bterm getFirstPinLocation] found x y
-        lappend pins [list $x $y]
-      }
-      foreach other [$net getITerms] {
-        set owner [$other getInst]
-        if {$owner eq $inst} {
-          continue
-        }
-        if {[lsearch -exact $new_cells $owner] < 0} {
-          lassign [$owner getLocation] x y
-          lappend xs $x
-          lappend ys $y
-        } elseif {[lsearch -exact $placed_new $owner] >= 0} {
-          lappend neighbours $owner
-        }
-      }
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
     }
-    if {![llength $xs] && [llength $pins]} {
-      foreach pin $pins {
-        lappend xs [lindex $pin 0]
-        lappend ys [lindex $pin 1]
-      }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      lappend xs $x
+      lappend ys $y
     }
-    if {![llength $xs]} {
-      foreach owner $neighbours {
-        lassign [$owner getLocation] x y
+    if {[llength $xs]} {
+      break
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst && [lsearch -exact $new_cells [$other getInst]] < 0} {
+        lassign [[$other getInst] getLocation] x y
         lappend xs $x
         lappend ys $y
       }
     }
-    if {![llength $xs]} {
-      lappend waiting $inst
-      continue
-    }
-    set x [expr {max([$die xMin], round([tcl::mathop::+ {*}$xs] / double([llength $xs])))}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    lappend placed_new $inst
   }
-  if {[llength $waiting] == [llength $unplaced]} {
-    error "eco: [llength $waiting] new cells join no placed cell"
-  }
-  set unplaced $waiting
+  set x [expr {max([$die xMin], round([tcl::mathop::+ {*}$xs] / double([llength $xs])))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
 }
 
 # Room for the new cells: the fill cells in a window around each start are taken out, and only
@@ -342,13 +276,7 @@ foreach inst $new_cells {
   lassign [$inst getLocation] x y
   puts $report [format "%s (%s) at %.3f %.3f um" [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
-# Each round's fill takes its own prefix, so that no name of an earlier round's fill comes back
-# at another place
-set fill_prefix ECO_FILL_
-if {[info exists ::env(ECO_FILL_PREFIX)] && $::env(ECO_FILL_PREFIX) ne ""} {
-  set fill_prefix $::env(ECO_FILL_PREFIX)
-}
-filler_placement -prefix $fill_prefix $::env(FILL_CELLS)
+filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
 global_connect
 check_placement
 

@@ -19,8 +19,9 @@ HELD_RENAMES   := u_ahb_slave/ahb_hreadyout$$_DFFE_PP_=u_ahb_slave/hreadyout_q$$
 DUAL_HELD_ENDPOINTS := $(foreach bit,0 1 2 3 4 5 6,u_ahb_slave/slave_state[$(bit)]$$_DFF_P_/D) u_ahb_slave/ahb_hreadyout$$_DFFE_PP_/D
 
 # Cells of the released database are not moved, the round adds no pin buffer, its fill has names
-# of its own, and the cones take the ports behind their input buffers
-HELD_ECO_ARGS = RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_PIN_BUFFER=$(ECO_PIN_BUFFER) ECO_PORT_BUFFERED=1 ECO_FILL_PREFIX=HELD_FILL_ \
+# of its own, and the cones take the ports behind their input buffers. The round's script is
+# eco/held_eco.tcl; release 1.2's round keeps eco/eco.tcl as released.
+HELD_ECO_ARGS = RUN_SCRIPT=$(CURDIR)/eco/held_eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_PIN_BUFFER=$(ECO_PIN_BUFFER) ECO_PORT_BUFFERED=1 ECO_FILL_PREFIX=HELD_FILL_ \
   ECO_PIN_BUFFER_PORTS=
 
 # One-lane top, on the database of release 1.2's ECO
