@@ -388,7 +388,7 @@ before the clock tree are with ideal clocks.
      - 543.24 x 271.62 um
    * - ``forcepipe_dual-held-1``
      - forcepipe_dual_held
-     - held-phase ECO on ``dual-rebuild-1``'s routed top: 158 cells added, 33 removed, 250 nets routed again; SIGNOFF PASS with ``--record`` (32 passed)
+     - held-phase ECO on ``dual-rebuild-1``'s routed top: 158 cells added, 33 removed, 250 nets routed again; SIGNOFF PASS with ``--record`` (32 passed) and with ``--release`` (33 passed); own checks 11 of 11, view check 17 of 17
      - +31.5 ps
      - 0
      - +3.5 ps

@@ -79,15 +79,17 @@ top then passes its whole sign-off, every own check and, with the views' input d
 slack (commit c78227c), the view check 17 of 17. The one-lane block rebuilt from a clean clone by
 `make signoff` passes sign-off with every recorded figure equal to release 1.2's (run
 `rebuild-5`). Release 1.3 is not made yet: `make dual-signoff` has not run in one piece from a
-clean clone of one commit, and both of its fixes have run only on the earlier run's databases.
+clean clone of one commit.
 The derivative takes the held-phase ECO of release 1.2.1 too (`dual/held_phase.patch`, `make
 forcepipe_dual-held-*`): run `dual-rebuild-1` rebuilt both levels from a clean clone, with
 `tile_dual` passing sign-off with every recorded figure unchanged and the third round moving its
 clock gate as scripted, and the held round on that top (158 cells added, 33 removed, 250 nets)
 passes sign-off as `forcepipe_dual_held` with +31.5 ps of setup at SS and +3.5 ps of hold at FF,
 the worst hold now on the copied cone from `ahb_hwdata[0]` (run `forcepipe_dual-held-1`, commit
-577ad52). The derivative's own checks, views and view check have not run on the held top. The
-figures below name their run and commit, and are those of the top before its held round.
+577ad52). On the held top every own check passes (`make dual-own-checks`, 11 of 11), its views
+pass the view check 17 of 17, and `signoff run --release` passes on `tile_dual` (28 passed) and
+on `forcepipe_dual_held` (33 passed) at commit d805b89 (record `forcepipe_dual-held-1`). The
+figures below name their run and commit; rows that name `forcepipe_dual-eco-3` are those of the top before its held round.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
@@ -103,13 +105,13 @@ figures below name their run and commit, and are those of the top before its hel
 | Tile clock tree | against the one-lane tile's 213.2 / 155.9 / 123.0 ps | mean arrival 278.7 / 211.0 / 170.9 ps at SS / TT / FF; port-register skew 39.4 / 31.5 / 27.2 ps; clock slew 47.8 ps at TT (limit 60) | `dual-release-1` | 633edcd |
 | Top placement | placed WNS within 5% of the period | +97.4 ps at SS, port paths worst; no floorplan or RTL change | `dual-release-1` | 633edcd |
 | Top clock tree | tiles balanced to their final views (R12); SRAMs on the register tree (R13); `clk` port-register skew at most 62.5 ps | tile clock pins -7.1 to +18.6 ps from their goals at FF (`dual-release-1`); SRAM clock pins on the register tree's trunk nets; `clk` port-register skew 23.9 / 17.1 / 13.6 ps at SS / TT / FF; clock slew 43.3 ps at TT | `forcepipe_dual-eco-3` | d58b161 |
-| Top to GDS | SIGNOFF PASS on the routed tile's views, with `levels`, `goals` and both lane faults | SIGNOFF PASS (31 passed): +32.0 ps setup at SS, +9.7 ps hold at FF in both modes, tiles by their routed views, `levels` (`tile_dual` PASS), `goals` (147,555 um2, 48 cycles, 16 interactions), both lane faults caught, DRC (sampled windows) and LVS pass | `forcepipe_dual-eco-3` | d58b161 |
+| Top to GDS | SIGNOFF PASS on the routed tile's views, with `levels`, `goals` and both lane faults | SIGNOFF PASS as `forcepipe_dual_held` (32 passed): +31.5 ps setup at SS, +3.5 ps hold at FF in both modes, tiles by their routed views, `levels` (`tile_dual` PASS), `goals` (147,555 um2, 48 cycles, 16 interactions), both lane faults caught, DRC (sampled windows) and LVS pass; before the held round +32.0 and +9.7 ps (`forcepipe_dual-eco-3`, d58b161) | `forcepipe_dual-held-1` | 577ad52 |
 | Top IR, Vt, slew, power | IR at most 2.25% a rail and 3% with the tile; SLVT at most 35%, RVT at least 30%; slew at most 320 ps | IR 0.90% on VDD and 1.34% on VSS, with the tile 1.05% and 1.54% (own check, 6 of 6); 19.33% SLVT, 68.37% RVT; worst slew 307.0 ps; 126.7 mW at SS on the workload: tiles 57.9 mW (8 x 7.24, each by its own run), SRAMs 63.6 mW, the top's own logic 5.3 mW (plan about 130) | `forcepipe_dual-eco-3` | d58b161 |
 | Top outline | 2 : 1, channels at most 12 um; goal at most 150,000 um2 | 543.24 x 271.62 um (147,555 um2), channels 11.88 um | `forcepipe_dual-eco-3` | d58b161 |
 | D2 on the gate level | `tile_dual` at all eight places; gate-level simulation passes at both levels | both pass: `tile_dual` at `u_tile_0` to `u_tile_7` in the routed database and sign-off's netlist, no `tile` (`make dual-own-tile-instances`, 3 of 3); sign-off's gate-level simulation passes on both levels | `forcepipe_dual-eco-3` | d58b161 |
-| Own checks | the one-lane block's own checks on both final databases | 11 of 11 pass (`make dual-own-checks`): xcheck 6 of 6 on the two-lane RTL, scan shift 18 of 18 chains through both levels, Vt shares 2 and 2, layout figures 7 of 7 (6 reported), flat timing 4 of 4 (+18.8 ps setup at SS, +8.0 ps hold at FF), IR 6 of 6, port paths 0 on both levels, floorplan checks on both final databases, D2 3 of 3 | `forcepipe_dual-eco-3` | d58b161 |
-| Hand-off views | arcs within 5 ps of the netlist at each corner; read with the kit's libraries alone; damaged views caught | 17 of 17 (`make dual-check-views`): every view read with the kit's libraries alone, `tile_dual` within 5 ps at all three corners, `forcepipe_dual` input arcs within 0.05 ps and output arcs within 3.0 ps, both damaged views caught | `forcepipe_dual-eco-3` | c78227c |
-| Release bars | `signoff run --release` passes on both levels | both SIGNOFF PASS with `--release`: `tile_dual` 28 passed, `record` 18 of 18; `forcepipe_dual` 32 passed, `record` 19 of 19, on the databases of runs `dual-release-1` and `forcepipe_dual-eco-3` | `release-1.3` | 844da9a |
+| Own checks | the one-lane block's own checks on both final databases | 11 of 11 pass on the held top (`make dual-own-checks`, scan shift passing once its chain list was linked): xcheck 6 of 6 on the two-lane RTL with the held-phase patch, scan shift 18 of 18 chains through both levels, Vt shares 2 and 2, layout figures 7 of 7 (6 reported), flat timing 4 of 4 (+18.8 ps setup at SS, +3.5 ps hold at FF), IR 6 of 6, port paths 0 on both levels, floorplan checks on both final databases, D2 3 of 3 | `forcepipe_dual-held-1` | d805b89 |
+| Hand-off views | arcs within 5 ps of the netlist at each corner; read with the kit's libraries alone; damaged views caught | 17 of 17 on the held top (`make dual-check-views`): every view read with the kit's libraries alone, `tile_dual` within 3.7 ps at all three corners, `forcepipe_dual` input arcs within 0.05 ps and output arcs within 3.0 ps, both damaged views caught | `forcepipe_dual-held-1` | d805b89 |
+| Release bars | `signoff run --release` passes on both levels | `forcepipe_dual_held` SIGNOFF PASS with `--release` (33 passed, `record` 19 of 19) on the held top; `tile_dual` SIGNOFF PASS with `--release` (28 passed, `record` 18 of 18) on run `dual-rebuild-1`'s tile | `forcepipe_dual-held-1` | d805b89 |
 | One-lane block unchanged | builds as released | `make signoff` from a clean clone: both levels SIGNOFF PASS, `runs/signoff.csv` unchanged, every own check passes, 18 of 18 files through placement equal to release 1.2's by SHA-256 (177 minutes) | `rebuild-5` | 5f35c8c |
 
 The outlines follow the synthesized tile and the tile's growth after placement: the tile is
@@ -281,7 +283,8 @@ changes the tile.
   (integration notes, section Scan). A pattern that pulses both clocks in one capture is not
   covered by any timing check.
 - The derivative's held round left +3.5 ps of hold at FF on the copied cone from `ahb_hwdata[0]`
-  to the slave's state flop, which had hold buffers before (run `forcepipe_dual-held-1`).
+  to the slave's state flop, which had hold buffers before (run `forcepipe_dual-held-1`, the same
+  in sign-off and in flat timing). It passes; no hold repair was run on it.
 - The held round copies the whole next-state logic of the slave's seven state flops and its
   HREADYOUT register (154 cells on the one-lane top, 158 on the derivative) where the change is
   one term, because no tool here computes a minimal functional patch.
@@ -301,7 +304,7 @@ changes the tile.
   after its tile's mean clock arrival: 1,573 stages in run `dual-release-1` (869 in run
   `forcepipe_dual-layout-1`), about 2,473 nets routed again. A tree with an early branch for the
   spine's control registers would remove them.
-- Flat timing of the derivative passes 4 of 4 on the final databases (both netlists, every tile copy's extraction): +18.8 ps setup at SS and +8.0 ps hold at FF, the same as the tile alone; between tile and top +13.8 ps of hold at FF (`scan_in[9]` into `u_tile_4`), where run `forcepipe_dual-layout-1` missed by 1.3 ps. The margin of `jword` over its 25 ps budget is 2.6 ps.
+- Flat timing of the derivative passes 4 of 4 on the held top's databases (both netlists, every tile copy's extraction): +18.8 ps setup at SS, and +3.5 ps hold at FF on the held round's cone; inside the tiles +8.0 ps, the same as the tile alone, and between tile and top +14.0 ps (`scan_in[9]` into `u_tile_4`), where run `forcepipe_dual-layout-1` missed by 1.3 ps. The margin of `jword` over its 25 ps budget is 2.6 ps.
 - The top's worst data slew is 307.0 ps at SS against 320 ps (run `forcepipe_dual-eco-3`).
 - `make dual-signoff` ran from a clean clone in three parts at three commits, not as one
   uninterrupted command: the tile's Vt return refused a driver that the detailed route had
@@ -309,8 +312,12 @@ changes the tile.
   tile's ECO repairs slew and load; `make forcepipe_dual-eco-3` moves the clock gate under the
   marker), but the marker and the free gap of the third round belong to that one build. A rebuild
   with the flow threads pinned should repeat it, as the one-lane rebuild repeated release 1.2
-  byte for byte (run `rebuild-5`), but that is not yet shown for the derivative. The third round
-  and the views' new input delay have run only on run `dual-release-1`'s databases.
+  byte for byte (run `rebuild-5`). Run `dual-rebuild-1` rebuilt the derivative from a clean
+  clone, by its build steps rather than `make dual-signoff` in one piece: `tile_dual` signed off
+  with every recorded figure unchanged, and the third round found the clock gate where run
+  `dual-release-1` had it and moved it as scripted. That run's databases had no recorded SHA-256,
+  so byte equality is not shown. The views' input delay has since run on the held top too (run
+  `forcepipe_dual-held-1`).
 - The DRC deck runs on 308 of the top's 1,540 windows, drawn by sign-off, so a marker outside
   them is not seen. Run `forcepipe_dual-eco-3`'s windows covered the moved clock gate's old and
   new places.
