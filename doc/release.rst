@@ -9,7 +9,7 @@ times, and the top ``forcepipe`` with its spine, nine SRAMs and two clocks (``cl
 Release 1.2.1
 =============
 
-Release 1.2.1 is commit 272603b. It is a second functional ECO of the top, on the routed
+Release 1.2.1 is commit c1499f7. It is a second functional ECO of the top, on the routed
 database of release 1.2, made by the same rules: ``rtl/``, ``tb/``, the tile and the released
 flows stay as they are, and the change is a patch applied to a copy and to the routed database.
 
@@ -37,12 +37,13 @@ flows stay as they are, and the change is a patch applied to a copy and to the r
 The round on release 1.2's database (rebuilt byte for byte, run ``rebuild-7``) added 154 cells,
 removed 36 and routed 245 nets again with no violation. The top then passes sign-off as
 ``forcepipe_held`` with +43.4 ps of setup at SS and +9.6 ps of hold at FF (run ``held-1``).
-``signoff run --release`` passes on ``tile`` and on ``forcepipe_held`` at commit 272603b (record
-``release-1.2.1``). The commits after it change only the derivative's configuration, documents
-and records. ``make signoff`` has not run in one piece from a clean checkout of 272603b: the
-databases come from run ``rebuild-7`` at commit 7712fc2, and the held round was run on them with
-the release's own scripts. The ECO script ``eco/eco.tcl`` changed after 7712fc2, so it is not yet
-shown that release 1.2's round repeats with it, as ``make signoff`` now runs it.
+``make signoff`` rebuilt the release from a clean clone, in two parts: the tile and the released
+top at commit 1966396, and from release 1.2's ECO round on at c1499f7, which changes no file that
+the first part reads (run ``rebuild-8``). Every database and view came out equal byte for byte to
+release 1.2's and to run ``held-1``'s; both levels pass sign-off, every own check passes, and
+``signoff run --release`` passes on ``tile`` and on ``forcepipe_held`` at c1499f7 (record
+``release-1.2.1``). Release 1.2's round keeps its script, ``eco/eco.tcl``, as released; the held
+rounds run ``eco/held_eco.tcl``.
 
 Release 1.2
 ===========

@@ -377,6 +377,15 @@ before the clock tree are with ideal clocks.
      - 0
      - 0
      - 434.70 x 217.35 um
+   * - ``rebuild-8``
+     - tile, forcepipe_held
+     - ``make signoff SIGNOFF_RELEASE=1`` from a clean clone, in two parts at 1966396 and c1499f7: every database and view equal to release 1.2's and ``held-1``'s by SHA-256; both levels SIGNOFF PASS with ``--record`` and ``--release``, own checks 8 of 8
+     - +43.4 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0
+     - 434.70 x 217.35 um
    * - ``dual-rebuild-1``
      - tile_dual, forcepipe_dual
      - from a clean clone of 7712fc2 to the top's third timing-ECO round: ``tile_dual`` SIGNOFF PASS with ``runs/signoff.csv`` unchanged; the third round moved the clock gate as scripted

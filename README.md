@@ -10,20 +10,23 @@ microcode arrive over a 32-bit AHB-Lite port on its own clock.
 
 ![The routed top after the held-phase ECO of release 1.2.1 (run held-1), M4 to M7: tiles in two rows, the spine with the j-buffers between them](runs/forcepipe-final.png)
 
-Release 1.2.1 is commit 272603b, a second functional ECO of the top on release 1.2's routed
+Release 1.2.1 is commit c1499f7, a second functional ECO of the top on release 1.2's routed
 database. The AHB slave now keeps an address phase sampled at the first hclk edge after
 `hresetn` rises and serves it with two wait states, where release 1.2 ended it OKAY with nothing
 done (design review R25). The change is `eco/held_phase.patch`, which make applies to a copy,
 and `make held-route` copies the cones of the slave's state and HREADYOUT registers into the
-routed database: 154 cells added, 36 removed, 245 nets routed again, with every other cell, the
-pins, the outline and the clock tree unchanged. The top passes sign-off as `forcepipe_held` (run
-`held-1`), and `signoff run --release` passes on `tile` and on `forcepipe_held` at the release
-commit (record `release-1.2.1`). Release 1.2's databases were rebuilt byte for byte from a clean
-clone for the round (run `rebuild-7`). Every own check passes on the new top (`make own-checks`; flat
-timing +17.2 ps setup at SS and +9.6 ps hold at FF in both modes). The hand-off of `make handoff`
-on these databases passes `make check-views`, 17 of 17, every port arc of both levels within 5 ps
-of its netlist at SS, TT and FF (run `held-1`). Not done for this
-release: `make signoff` in one piece from a clean checkout of the release commit. The scan test captures one clock at a time with the resets still (integration notes,
+routed database with `eco/held_eco.tcl`: 154 cells added, 36 removed, 245 nets routed again, with
+every other cell, the pins, the outline and the clock tree unchanged. Release 1.2's own round
+keeps its script, `eco/eco.tcl`, as released. The top passes sign-off as `forcepipe_held` (run
+`held-1`). `make signoff` rebuilt the release from a clean clone in two parts, the tile and the
+released top at commit 1966396 and the rest at c1499f7, which changes no file that the first part
+reads: every database and view came out equal byte for byte to release 1.2's and run `held-1`'s,
+both levels passed sign-off, every own check passed (flat timing +17.2 ps setup at SS and +9.6 ps
+hold at FF in both modes), and `signoff run --release` passed on `tile` and on `forcepipe_held`
+at c1499f7 (run `rebuild-8`, record `release-1.2.1`). The hand-off of these databases passes
+`make check-views`, 17 of 17, every port arc of both levels within 5 ps of its netlist at SS, TT
+and FF (run `held-1`). Not done for this release: `make signoff` as one uninterrupted command at
+c1499f7. The scan test captures one clock at a time with the resets still (integration notes,
 section Scan); the known weaknesses below say what that and the slave's read of its reset
 synchronizer leave open.
 
@@ -132,8 +135,8 @@ changes the tile.
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
 | Clock `clk` | 800 MHz (1.25 ns) | tile: +17.2 ps setup at SS, +15.2 ps hold at FF, both modes, extracted parasitics | rebuild-3 | 09cd2ef |
-| | | top: +43.4 ps setup at SS, +9.6 ps hold at FF, both modes, extracted parasitics, tiles by their views (release 1.2: +44.2 ps and +9.6 ps, run eco-2) | held-1 | 272603b |
-| | | flat, both netlists and every tile copy's parasitics: +17.2 ps setup at SS, +9.6 ps hold at FF, both modes; between tile and top +14.8 ps hold at FF | eco-2 | eecc626 |
+| | | top: +43.4 ps setup at SS, +9.6 ps hold at FF, both modes, extracted parasitics, tiles by their views (release 1.2: +44.2 ps and +9.6 ps, run eco-2) | held-1, rebuild-8 | 272603b, c1499f7 |
+| | | flat, both netlists and every tile copy's parasitics: +17.2 ps setup at SS, +9.6 ps hold at FF, both modes; between tile and top +14.8 ps hold at FF | rebuild-8 | c1499f7 |
 | Tile control inputs | at least 25 ps after the tile's mean clock arrival at FF (tile SDC) | `ucode` 27.6 ps (`u_tile_2`), `jword` 40.4 ps, `rst_n` 70.0 ps; hold there +56.5 ps or more | eco-2 | eecc626 |
 | Kernel rate | at most 48 cycles per interaction per lane | 48.000 | bench workload run in sign-off | 09cd2ef |
 | Sustained rate over 336-record passes | (reported) | 125.2 million interactions per second, 131.3 cycles of overhead per pass | bench workload run in sign-off | 09cd2ef |
@@ -154,6 +157,7 @@ changes the tile.
 | Hand-off views | late and early arcs of every port of both levels within 5 ps of their netlists at SS, TT and FF | tile: 1,052 arcs a corner within 1.2 ps; top: 1,246 a corner within 1.6 ps, `scan_in[8]` to `scan_in[11]` too; every view read with the kit's libraries alone; both damaged views caught (`make check-views`, 17 of 17) | views-1.2 | eecc626 |
 | Paths from input to output ports | none (AHB outputs from registers) | none on either level's netlist (`make own-port-paths`); release 1.1's top had `hresetn` to `ahb_hreadyout` | eco-2 | eecc626 |
 | ECO of release 1.2 | only the patch's cells change; goals 5 cells added, 2 removed, 39 nets rerouted at most | frozen passes (ports, pins, pin order, outline, placement, clock tree); 5 added, 2 removed, 14 nets rerouted | eco-2 | eecc626 |
+| ECO of release 1.2.1 | only the patch's cells change; goals 154 cells added, 36 removed, 735 nets rerouted at most | frozen passes (ports, pins, pin order, outline, placement, clock tree); 154 added, 36 removed, 245 nets rerouted; rebuilt from a clean clone byte for byte | held-1, rebuild-8 | 272603b, c1499f7 |
 
 ## Verification
 
@@ -202,10 +206,14 @@ changes the tile.
   chains and the top's twelve: the top's own four are simulated flop by flop, and the eight that
   run through the tiles are checked by connectivity from port to port, each tile's part being the
   tile's simulated chains.
-- `make signoff` rebuilds both levels to GDS and the top's ECO on its database, runs `signoff run
-  --record` on the tile (beside the top's build) and on `forcepipe_eco`, and then the own checks
-  on the ECO'd database, and logs its wall time and thread counts. Until release 1.1 it signed
-  off the released top as `forcepipe`. Run `rebuild-4` ran its steps from a clean clone in
+- `make signoff` rebuilds both levels to GDS and the top's two ECO rounds on its database, runs
+  `signoff run --record` on the tile (beside the top's build) and on `forcepipe_held`, and then
+  the own checks on the held top, and logs its wall time and thread counts; with
+  `SIGNOFF_RELEASE=1` it also runs `signoff run --release` on both. Until release 1.2 it signed
+  off the top as `forcepipe_eco`, and until release 1.1 as `forcepipe`. Run `rebuild-8` ran it
+  from a clean clone in two parts at 1966396 and c1499f7: every database and view came out equal
+  to release 1.2.1's, both levels passed with `--record` and `--release`, and every own check
+  passed (record `rebuild-8`). Run `rebuild-4` ran its steps from a clean clone in
   two parts (record `rebuild-4`): every database came out equal to release 1.2's, both levels
   passed sign-off and every own check and the view check passed. From a
   clean checkout of commit 09cd2ef (run `rebuild-3`) it built both levels, signed them off (SIGNOFF
