@@ -361,6 +361,7 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, and Python 3 with NumPy a
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
+| `eco/` | the functional ECOs of the top: patches, release 1.2's round script `eco.tcl` as released, the held rounds' `held_eco.tcl`, and the cone and except-list generators |
 | `dual/` | the dual-lane derivative's patches on the released RTL and bench |
 | `model/`, `microcode/` | reference model, kernel scheduler and assembler, kernel image |
 | `tb/`, `tests/` | top-level bench, vectors and generators, unit benches, own checks |
