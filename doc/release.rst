@@ -57,9 +57,8 @@ databases, and the change is applied to a copy and to the released database.
   output buffer as ``ahb_hresp`` does. In release 1.1 a gate drove it from the ``hresetn`` pin,
   so the top had a path from an asynchronous input to an output (Design review, R18). The port
   now changes only at a rising hclk edge. It is high from the first hclk edge of an
-  ``hresetn`` reset, and an access that a master starts in the first cycle after the reset is
-  held with one wait state and served, whichever slave drives ``ahb_hready``. The Interface,
-  section Resets at the ports, gives the cycles and how release 1.1 differed.
+  ``hresetn`` reset, and an address phase sampled at the second hclk edge after ``hresetn``
+  rises is held with one wait state and served, whichever slave drives ``ahb_hready``.
 * ``scan_in[8]`` to ``scan_in[11]`` have a BUFx4f beside their pins. Their nets ran 110 um to
   the first buffer, so the views' lumped pins and the extraction differed by up to 4.9 ps.
 * ``eco/hreadyout_register.patch`` and ``eco/hreadyout_bench.patch`` change the RTL and the
@@ -203,11 +202,9 @@ Known weaknesses
   (Design review, R18). Since release 1.2 it is high from the first hclk edge of the reset, or
   the second if the fall of ``hresetn`` meets the first, and an address phase that a master
   offers during the reset, which AHB-Lite forbids, pulls it low for one cycle.
-* Release 1.2 dropped an address phase sampled at the first hclk edge after ``hresetn`` rises
-  and ended it OKAY (Design review, R25). Release 1.2.1 keeps it by reading the first flop of
-  the ``hresetn`` synchronizer. After an asynchronous release that flop can be metastable for
-  part of the cycle in which the slave reads it, and sign-off takes this crossing on its reason
-  without verifying it.
+* The AHB slave reads the first flop of the ``hresetn`` synchronizer (Design review, R25).
+  After an asynchronous release that flop can be metastable for part of the cycle in which the
+  slave reads it, and sign-off takes this crossing on its reason without verifying it.
 * The ``shift`` mode times no hold between ``clk`` and ``hclk`` or from the reset pins, so ATPG
   must capture one clock at a time with the resets still (integration notes, section Scan).
 * The SRAMs are timed from their typical views with 10% of derate. Sign-off adds each SRAM's

@@ -164,16 +164,15 @@ changes the tile.
 - `make ci` is the test command: model, assembler and kernel tests, the bit-exact unit benches of the
   arithmetic and of the tile, `signoff run` on the sources and bench with coverage and mutants, the tile flow
   through global placement, `signoff run --early` on both levels, the floorplan check and a check
-  that the ECO's patches apply without fuzz. Its bench runs are those of `signoff/forcepipe.toml`,
-  the released RTL and bench; the ECO's patched bench runs in `make signoff` and in the ECO's
-  sign-off runs. For the derivative it applies the patches of `dual/` without fuzz or offset,
-  runs the bench sign-off with coverage and mutants on `forcepipe_dual` and `tile_dual`, takes
-  `tile_dual` through global placement and `forcepipe_dual` through its floorplan, and runs
-  `signoff run --early` and the floorplan check on both. The flows and the bench sign-offs run
-  side by side. `.ci/run` on a clean clone of commit 6d6bd7c, with an empty `HOME`, passed in
-  17 min 49 s on the 15-core build machine (7 SIGNOFF PARTIAL with nothing failed), and on a
-  clean clone of commit 56fda9e in 32 min 18 s beside two layout runs. The commits after
-  56fda9e were not run through CI here.
+  that the ECO's patches apply without fuzz. Its bench runs are those of
+  `signoff/forcepipe_held.toml`, on the RTL and bench as both ECO rounds patch them. For the
+  derivative it applies the patches of `dual/` without fuzz or offset, runs the bench sign-off
+  with coverage and mutants on `forcepipe_dual_held` and `tile_dual`, takes `tile_dual` through
+  global placement and `forcepipe_dual` through its floorplan, and runs `signoff run --early`
+  and the floorplan check on both. The flows and the bench sign-offs run
+  side by side. The last commit on which `.ci/run` passed from a clean clone, with an empty
+  `HOME`, is fa32712: 17 min 52 s on the 15-core build machine (7 SIGNOFF PARTIAL with nothing
+  failed).
 - The derivative's bench is the released bench with the ECO's bench patch and
   `dual/lanes_bench.patch`, on two-lane cases in `tests/cases/dual`. Every scenario runs at two
   lanes with lanes that differ in i-particle, skipped record, flags and nearest neighbour, and
@@ -196,8 +195,9 @@ changes the tile.
   and queue cases of the design review (R17, R20 to R24) and a custom kernel that reaches operand
   sources and register-file rows the shipped kernel leaves unused. The ECO's bench patch brings
   it to the registered `ahb_hreadyout` and asserts in every scenario that the port changes only
-  at a rising hclk edge. Release 1.1's RTL fails that assertion in `reset_ahb` and
-  `hresetn_start_sweep` (record `eco-1.2`).
+  at a rising hclk edge. It also adds scenario `ahb_first_edge_after_release` (design review
+  R25), which release 1.2's RTL fails. Release 1.1's RTL fails the edge assertion in
+  `reset_ahb` and `hresetn_start_sweep` (record `eco-1.2`).
 - Own checks beside the sign-off command: `tests/xcheck` (four-state Icarus run with the R11 capture
   cycle, 6 of 6 pass), `tests/scan` (scan shift through every chain), `scripts/vt_share.py`,
   `scripts/layout_figures.py`, `scripts/flat_timing.py`, `scripts/ir_budget.py`,
@@ -274,18 +274,14 @@ changes the tile.
   assume eight quiet cycles after `rst_n` from the top's interface (record `equivalence-1`).
 - `ahb_hreadyout` is set by the slave's reset, which asserts the moment `hresetn` falls, at the
   next hclk edge. A fall that meets that edge can leave the register undecided for that cycle,
-  so the port is high from the second edge at the latest. Release 1.1 drove it high at once,
-  through the gate that R18 removed.
+  so the port is high from the second edge at the latest.
 - An address phase offered while `hresetn` is low, which AHB-Lite forbids, pulls
   `ahb_hreadyout` low for one cycle and is dropped. With the bus idle the port stays high.
 - To keep an address phase sampled at the first hclk edge after `hresetn` rises (design review
   R25), the slave reads the first flop of the `hresetn` synchronizer. Sign-off's reset scheme
   allows that flop to feed only the second, so both held configurations take the `hresetn`
   crossing as scheme other, on its written reason, and it is not verified. After an asynchronous
-  release the flop can still be settling during the cycle in which the slave reads it. A mend
-  that keeps any phase over one more edge of the reset, without that flop, fails the locked bench
-  in `reset_ahb`, which expects one cycle of low `ahb_hreadyout` after a phase offered during
-  `hresetn`.
+  release the flop can still be settling during the cycle in which the slave reads it.
 - The `shift` mode times no hold between `clk` and `hclk` or from `rst_n` and `hresetn`, so ATPG
   must capture one clock at a time and move the resets only with both clocks stopped
   (integration notes, section Scan). A pattern that pulses both clocks in one capture is not
