@@ -446,6 +446,12 @@ The testbench checks that ``host_ready`` and ``res_valid`` are low whenever
 ``ahb_first_cycle_after_reset`` and ``ahb_first_edge_after_release`` check
 ``ahb_hreadyout`` and the wait states after ``hresetn``.
 
+A second bench, the reset sweep, cuts a running pass with ``rst_n`` at each clk
+cycle of a window of two loop bodies after the pass's last host word, and after
+each cut runs the same pass whole and checks that it takes all its records and
+gives the model's result words. A reset in that window thus meets every event
+that the block raises once a round.
+
 During ``hresetn`` the master must keep the bus idle, as AHB-Lite requires, and
 the slave ignores it. ``ahb_hreadyout`` comes from an hclk register, so it
 changes only at a rising edge of hclk, never with ``hresetn`` alone. The slave's

@@ -61,3 +61,10 @@ max = 33
 [[goal]]
 figure = "nets_rerouted"
 max = 750
+
+# Second bench: rst_n at each clk cycle of a window of two loop bodies in a running pass, each cut
+# followed by the same pass whole and checked against the model. It counts for coverage and mutants.
+[[extra_bench]]
+top = "forcepipe_dual_reset_tb"
+files = ["tb/forcepipe_dual_reset_tb.sv"]
+plusargs = ["+hclk_phase_ps=370"]

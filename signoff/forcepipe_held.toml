@@ -44,3 +44,10 @@ max = 36
 [[goal]]
 figure = "nets_rerouted"
 max = 735
+
+# Second bench: rst_n at each clk cycle of a window of two loop bodies in a running pass, each cut
+# followed by the same pass whole and checked against the model. It counts for coverage and mutants.
+[[extra_bench]]
+top = "forcepipe_reset_tb"
+files = ["tb/forcepipe_reset_tb.sv"]
+plusargs = ["+hclk_phase_ps=370"]

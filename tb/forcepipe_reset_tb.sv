@@ -1,0 +1,44 @@
+// Reset-sweep bench of forcepipe: rst_n at every clk cycle of a window of two loop bodies in a running
+// pass, each cut followed by the same pass whole, checked against the model (body in tb/reset_sweep.svh).
+module forcepipe_reset_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int LANES = 1;
+  localparam string CASES = "tests/cases";
+  localparam string KERNEL = "microcode/kernel";
+  localparam logic [31:0] ID_VALUE = 32'h4650_0100;
+
+`include "tb/reset_sweep.svh"
+
+  // The slave is alone on its bus, so HREADY is its own HREADYOUT
+  forcepipe dut (
+    .clk(clk),
+    .hclk(hclk),
+    .rst_n(rst_n),
+    .hresetn(hresetn),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(12'h000),
+    .scan_out(scan_out),
+    .host_valid(host_valid),
+    .host_data(host_data),
+    .host_ready(host_ready),
+    .res_valid(res_valid),
+    .res_last(res_last),
+    .res_data(res_data),
+    .res_ready(1'b1),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(3'b010),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hreadyout),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata)
+  );
+
+endmodule

@@ -198,6 +198,18 @@ changes the tile.
   at a rising hclk edge. It also adds scenario `ahb_first_edge_after_release` (design review
   R25), which release 1.2's RTL fails. Release 1.1's RTL fails the edge assertion in
   `reset_ahb` and `hresetn_start_sweep` (record `eco-1.2`).
+- The reset-sweep benches (`tb/forcepipe_reset_tb.sv` and `tb/forcepipe_dual_reset_tb.sv`, one
+  body in `tb/reset_sweep.svh`) are written from the specification (section Resets). Each cuts
+  pass 5 of its lane count's `reset_clk` case file (24 records) with `rst_n` at each of the 96 clk
+  cycles that follow the pass's last host word, two loop bodies of the kernel, and after each cut
+  runs the same pass whole and compares its result words with the model's. Sign-off runs them as
+  the `[[extra_bench]]` of `forcepipe_held` and `forcepipe_dual_held`, so they count for coverage
+  and mutants in `make ci`, but not at a release. A `fetch_release` register in the sequencer
+  that keeps its value through `rst_n` fails both: a cut 46 or 94 cycles after the last host
+  word leaves a round release in flight, and the next pass stops after two host words, while the
+  main bench passes (run `reset-sweep-1`, with `tests/faults/release_reset_lost_held.patch` and
+  `release_reset_lost_dual_held.patch`). Sign-off's faults check does not take a failing second
+  bench as a catch, so the fault is not planted by `[[fault]]`, and CI does not repeat it.
 - Own checks beside the sign-off command: `tests/xcheck` (four-state Icarus run with the R11 capture
   cycle, 6 of 6 pass), `tests/scan` (scan shift through every chain), `scripts/vt_share.py`,
   `scripts/layout_figures.py`, `scripts/flat_timing.py`, `scripts/ir_budget.py`,
@@ -344,6 +356,10 @@ changes the tile.
   files stay as released, so the one-lane bench still has that gap.
 - The derivative's fault patches match the current lines of its copy and must follow any later
   change of `dual/lanes_rtl.patch`.
+- The main bench of both blocks does not catch a lost reset of the sequencer's `fetch_release`
+  register; only the reset-sweep bench does, and sign-off counts a second bench for mutants only
+  outside a release. The sweep covers one pass, one hclk phase and a window of two loop bodies,
+  so a reset in the prologue, the null rounds or the epilogue of a pass is not swept.
 
 ## Tools
 
