@@ -404,3 +404,12 @@ before the clock tree are with ideal clocks.
      - 0
      - 0
      - 543.24 x 271.62 um
+   * - ``reset-sweep-1``
+     - forcepipe_held, forcepipe_dual_held
+     - reset-sweep bench as the extra bench of both held tops in ``.ci/run``: BENCH PASS on both; with ``fetch_release``'s reset removed, the main bench passes and the reset-sweep bench fails on both
+     -
+     -
+     -
+     -
+     -
+     -
