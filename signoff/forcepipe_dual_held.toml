@@ -62,8 +62,9 @@ max = 33
 figure = "nets_rerouted"
 max = 750
 
-# Second bench: rst_n at each clk cycle of a window of two loop bodies in a running pass, each cut
-# followed by the same pass whole and checked against the model. It counts for coverage and mutants.
+# Second bench: rst_n at each clk edge of a running pass, from the edge that takes its first host word
+# to eight edges after the one that takes its last result word, each cut followed by STATUS and the
+# same pass whole, checked against the model. It counts for coverage and mutants.
 [[extra_bench]]
 top = "forcepipe_dual_reset_tb"
 files = ["tb/forcepipe_dual_reset_tb.sv"]

@@ -1,5 +1,6 @@
-// Reset-sweep bench of forcepipe: rst_n at every clk cycle of a window of two loop bodies in a running
-// pass, each cut followed by the same pass whole, checked against the model (body in tb/reset_sweep.svh).
+// Reset-sweep bench of forcepipe: rst_n at every clk edge of a running pass, from the edge that takes its
+// first host word to eight edges after the one that takes its last result word, each cut followed by
+// STATUS and the same pass whole, checked against the model (body in tb/reset_sweep.svh).
 module forcepipe_reset_tb;
 
   timeunit 1ns;

@@ -6,11 +6,15 @@
 // The Specification, section Resets, says that a reset of the clk domain loses the running pass and
 // empties the pass queue, the host FIFO, the record ring, the reduction and the result FIFO. A pass
 // started after the reset must therefore take all its records and give the model's result words,
-// whatever the pass before it was doing when rst_n fell. The bench cuts one pass with rst_n at each
-// clk cycle of a window of two loop bodies of the kernel after the pass's last host word (so every
-// event that the sequencer raises once a round falls inside it), then runs the same pass whole and
-// compares its result words with the model's. The pass is pass 5 of the case file of scenario
-// reset_clk (24 records, three rounds), which carries the model's results; the bench only reads it.
+// whatever the pass before it was doing when rst_n fell, and STATUS must read 0x0000_0008 after the
+// reset. The bench runs one pass whole and takes its span: the clk edges from the edge that takes
+// its first host word to the edge that takes its last result word. It then cuts the same pass with
+// rst_n falling 0.3 ns after each clk edge of that span and of the eight edges after it, so every
+// event of the pass (its host words, real rounds, null rounds, epilogue, pass end, queue pop and
+// result drain) meets a reset. After each cut it reads STATUS and runs the pass whole, comparing
+// its result words and res_last with the model's. The pass is pass 6 of the case file of scenario
+// reset_clk (16 records, two real rounds), which carries the model's results; the bench only reads
+// it.
 //
 // Plusargs: +period_ns gives the clk period (1.25 ns by default), +hclk_phase_ps the first hclk edge
 // (hclk runs at twice the clk period), +offsets=N limits the sweep to its first N offsets.
@@ -18,7 +22,8 @@
   localparam int RESULT_WORDS = 8 * LANES + 1;
   localparam int PASS_WORDS = 24;
   localparam int DEPTH = 4096;
-  localparam int PASS = 5;
+  localparam int PASS = 6;
+  localparam int AFTER_LAST = 8;
   localparam logic [31:0] CASE_MAGIC = 32'h4650_4331;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -57,6 +62,7 @@
   real hclk_phase = 0.37;
   int errors = 0;
   longint cycle = 0;
+  longint step_edge = 0;
   string step = "power-on";
 
   logic [127:0] vectors [0:DEPTH-1];
@@ -91,10 +97,11 @@
     end
   end
 
+  // The watchdog allows 50,000 clk cycles a step; the longest, set-up, needs fewer than 10,000
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (cycle > 400000) begin
-      $display("watchdog: %0d clk cycles in step %s", cycle, step);
+    if (cycle - step_edge > 50000) begin
+      $display("watchdog: %0d clk cycles in step %s", cycle - step_edge, step);
       $display("BENCH FAIL");
       $finish;
     end
@@ -105,6 +112,7 @@
   // neither the block's registers nor this bench change them.
   logic [127:0] host_queue [$];
   int host_taken = 0;
+  longint first_host_edge = 0;
 
   always @(negedge clk) begin
     bit taken;
@@ -113,6 +121,8 @@
     #0.1;
     if (taken && host_queue.size() > 0) begin
       void'(host_queue.pop_front());
+      if (host_taken == 0)
+        first_host_edge = cycle;
       host_taken = host_taken + 1;
     end
     host_valid = host_queue.size() > 0;
@@ -122,9 +132,11 @@
   // Consumer: res_ready is always high, so every valid word is taken at the next rising edge
   logic [63:0] result_queue [$];
   bit last_queue [$];
+  longint last_result_edge = 0;
 
   always @(negedge clk) begin
     if (rst_n && res_valid === 1'b1) begin
+      last_result_edge = cycle + 1;
       result_queue.push_back(res_data);
       last_queue.push_back(res_last === 1'b1);
     end else if (rst_n && res_valid !== 1'b0) begin
@@ -190,10 +202,18 @@
       fail("STATUS still answers ERROR 50 reads after rst_n rose");
   endtask
 
-  // rst_n low for four hclk cycles and a little more, starting 0.3 ns after a rising clk edge
-  task automatic pulse_rst_n();
-    @(posedge clk);
-    #0.3;
+  // rst_n low for four hclk cycles and a little more, from 0.3 ns after the rising clk edge that is
+  // k edges after the edge that took the running pass's first host word (k = 0: that edge). The
+  // host driver notes that edge 0.1 ns after it; cycle then holds its number.
+  task automatic pulse_rst_n(input int k);
+    wait (host_taken > 0);
+    if (cycle > first_host_edge + k)
+      fail($sformatf("offset %0d passed before the cut", k));
+    while (cycle < first_host_edge + k) begin
+      @(posedge clk);
+      #0.1;
+    end
+    #0.2;
     rst_n = 1'b0;
     host_queue.delete();
     #(8.0 * clk_period + 0.5);
@@ -214,10 +234,11 @@
         host_queue.push_back(vectors[base + 3 * ((offset + n) % pool) + w]);
   endtask
 
+  // START, then the pass's host words, so the first host word is taken after the write has ended
   task automatic start();
     host_taken = 0;
-    post_records();
     write_reg(ADDR_CTRL, 32'h1);
+    post_records();
   endtask
 
   task automatic wait_stream();
@@ -295,7 +316,8 @@
   initial begin
     logic [31:0] value;
     int offsets;
-    int body;
+    int done;
+    int span;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 1.25;
     begin
@@ -336,28 +358,37 @@
     end
 
     step = "pass before the sweep";
+    step_edge = cycle;
     whole_pass(step);
+    span = int'(last_result_edge - first_host_edge);
+    if (errors != 0 || span <= 3 * count) begin
+      fail($sformatf("the pass before the sweep failed or is too short to sweep (span %0d clk edges)", span));
+      $display("BENCH FAIL");
+      $finish;
+    end
 
-    // The window spans two loop bodies of the kernel (loop_end - loop_start + 1 words, one a cycle)
-    // after the pass's last host word, so an event that comes once a round lands in it while the
-    // pass is still in its loop
-    body = int'(prog[0][15:8]) - int'(prog[0][7:0]) + 1;
-    offsets = 2 * body;
+    // The window: the edge that takes the first host word (offset 0) to the edge that takes the
+    // last result word (offset span), and AFTER_LAST edges more
+    offsets = span + 1 + AFTER_LAST;
     void'($value$plusargs("offsets=%d", offsets));
+    done = 0;
     for (int k = 0; k < offsets; k++) begin
-      step = $sformatf("rst_n %0d clk cycles after the last host word", k);
+      done = k + 1;
+      step = $sformatf("rst_n %0d clk edges after the first host word", k);
+      step_edge = cycle;
       start();
-      wait_stream();
-      clk_cycles(k);
-      pulse_rst_n();
+      pulse_rst_n(k);
       status_after_reset(value);
       if (value !== 32'h0000_0008)
         fail($sformatf("STATUS after rst_n is %08h, expected 00000008", value));
       write_reg(ADDR_STATUS, 32'h0000_0008);
       whole_pass($sformatf("pass after rst_n at offset %0d", k));
+      // the block's state after a failed cut is unknown, so the sweep ends there
+      if (errors != 0)
+        break;
     end
-    $display("rst_n cut pass %0d of %s/reset_clk.hex at %0d offsets after its last host word; %0d clk cycles", PASS,
-             CASES, offsets, cycle);
+    $display("rst_n cut pass %0d of %s/reset_clk.hex at %0d of %0d offsets from its first host word (span %0d clk edges to its last result word); %0d clk cycles",
+             PASS, CASES, done, offsets, span, cycle);
     if (errors == 0)
       $display("BENCH PASS");
     else
