@@ -11,10 +11,11 @@
 // its first host word to the edge that takes its last result word. It then cuts the same pass with
 // rst_n falling 0.3 ns after each clk edge of that span and of the eight edges after it, so every
 // event of the pass (its host words, real rounds, null rounds, epilogue, pass end, queue pop and
-// result drain) meets a reset. After each cut it reads STATUS and runs the pass whole, comparing
-// its result words and res_last with the model's. The pass is pass 6 of the case file of scenario
-// reset_clk (16 records, two real rounds), which carries the model's results; the bench only reads
-// it.
+// result drain) meets a reset. It checks host_ready, res_valid and res_last during and after each
+// reset, as the block's Interface, section Resets at the ports, gives them. After each cut it reads STATUS
+// and runs the pass whole, comparing its result words and res_last with the model's. The pass is
+// pass 6 of the case file of scenario reset_clk (16 records, two real rounds), which carries the
+// model's results; the bench only reads it.
 //
 // Plusargs: +period_ns gives the clk period (1.25 ns by default), +hclk_phase_ps the first hclk edge
 // (hclk runs at twice the clk period), +offsets=N limits the sweep to its first N offsets.
@@ -144,6 +145,36 @@
     end
   end
 
+  // Ports around each cut (the Interface, section Resets at the ports): while rst_n is low, host_ready
+  // and res_valid are low, and res_last is low from the first clk edge after the fall; after the
+  // reset, until the bench writes START again, no pass is queued and no result word is owed, so all
+  // three stay low. Looked at in the second half of each clk cycle, from the first cut on.
+  bit watch_ports = 1'b0;
+  bit quiet = 1'b0;
+  int edges_in_reset = 0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      edges_in_reset <= edges_in_reset + 1;
+
+  always @(negedge clk) begin
+    if (watch_ports && !rst_n) begin
+      if (host_ready !== 1'b0)
+        fail($sformatf("host_ready is %b while rst_n is low", host_ready));
+      if (res_valid !== 1'b0)
+        fail($sformatf("res_valid is %b while rst_n is low", res_valid));
+      if (edges_in_reset > 0 && res_last !== 1'b0)
+        fail($sformatf("res_last is %b after the first clk edge with rst_n low", res_last));
+    end else if (watch_ports && quiet) begin
+      if (host_ready !== 1'b0)
+        fail($sformatf("host_ready is %b after rst_n, before START", host_ready));
+      if (res_valid !== 1'b0)
+        fail($sformatf("res_valid is %b after rst_n, before START", res_valid));
+      if (res_last !== 1'b0)
+        fail($sformatf("res_last is %b after rst_n, before a result word", res_last));
+    end
+  end
+
   // AHB-Lite master, one transfer at a time. HREADYOUT and the response change only at rising hclk
   // edges, so they are read at the falling edge before the edge that ends a phase.
   task automatic ahb(input logic [15:0] addr, input bit write, input logic [31:0] wdata, output bit error,
@@ -214,11 +245,14 @@
       #0.1;
     end
     #0.2;
+    edges_in_reset = 0;
+    watch_ports = 1'b1;
     rst_n = 1'b0;
     host_queue.delete();
     #(8.0 * clk_period + 0.5);
     result_queue.delete();
     last_queue.delete();
+    quiet = 1'b1;
     rst_n = 1'b1;
   endtask
 
@@ -237,6 +271,7 @@
   // START, then the pass's host words, so the first host word is taken after the write has ended
   task automatic start();
     host_taken = 0;
+    quiet = 1'b0;
     write_reg(ADDR_CTRL, 32'h1);
     post_records();
   endtask
