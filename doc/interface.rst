@@ -446,11 +446,14 @@ The testbench checks that ``host_ready`` and ``res_valid`` are low whenever
 ``ahb_first_cycle_after_reset`` and ``ahb_first_edge_after_release`` check
 ``ahb_hreadyout`` and the wait states after ``hresetn``.
 
-A second bench, the reset sweep, cuts a running pass with ``rst_n`` at each clk
-cycle of a window of two loop bodies after the pass's last host word, and after
-each cut runs the same pass whole and checks that it takes all its records and
-gives the model's result words. A reset in that window thus meets every event
-that the block raises once a round.
+A second bench, the reset sweep, cuts a running pass with ``rst_n`` after each
+clk edge from the one that takes the pass's first host word to eight edges after
+the one that takes its last result word, so a reset meets every event of the
+pass: its host words, real and null rounds, epilogue, pass end and result drain.
+Around each cut it checks ``host_ready``, ``res_valid`` and ``res_last`` as the
+table above gives them. After each cut it checks that STATUS reads 0x0000_0008
+and runs the same pass whole, checking that it takes all its records and gives
+the model's result words.
 
 During ``hresetn`` the master must keep the bus idle, as AHB-Lite requires, and
 the slave ignores it. ``ahb_hreadyout`` comes from an hclk register, so it

@@ -413,3 +413,12 @@ before the clock tree are with ideal clocks.
      -
      -
      -
+   * - ``reset-sweep-2``
+     - forcepipe_held, forcepipe_dual_held
+     - reset-sweep bench over the whole pass (257 and 268 cuts) with port checks: BENCH PASS on both; with ``fetch_end``'s or ``fetch_release``'s reset removed, the main bench passes and the reset-sweep bench fails on both; lost-reset probe 36 and 38 of 88 caught
+     -
+     -
+     -
+     -
+     -
+     -

@@ -12,10 +12,10 @@
 // rst_n falling 0.3 ns after each clk edge of that span and of the eight edges after it, so every
 // event of the pass (its host words, real rounds, null rounds, epilogue, pass end, queue pop and
 // result drain) meets a reset. It checks host_ready, res_valid and res_last during and after each
-// reset, as the block's Interface, section Resets at the ports, gives them. After each cut it reads STATUS
-// and runs the pass whole, comparing its result words and res_last with the model's. The pass is
-// pass 6 of the case file of scenario reset_clk (16 records, two real rounds), which carries the
-// model's results; the bench only reads it.
+// reset, as the block's Interface, section Resets at the ports, gives them. After each cut it reads
+// STATUS and runs the pass whole, comparing its result words and res_last with the model's. The
+// pass is pass 6 of the case file of scenario reset_clk (16 records, two real rounds), which
+// carries the model's results; the bench only reads it.
 //
 // Plusargs: +period_ns gives the clk period (1.25 ns by default), +hclk_phase_ps the first hclk edge
 // (hclk runs at twice the clk period), +offsets=N limits the sweep to its first N offsets.

@@ -199,17 +199,21 @@ changes the tile.
   R25), which release 1.2's RTL fails. Release 1.1's RTL fails the edge assertion in
   `reset_ahb` and `hresetn_start_sweep` (record `eco-1.2`).
 - The reset-sweep benches (`tb/forcepipe_reset_tb.sv` and `tb/forcepipe_dual_reset_tb.sv`, one
-  body in `tb/reset_sweep.svh`) are written from the specification (section Resets). Each cuts
-  pass 5 of its lane count's `reset_clk` case file (24 records) with `rst_n` at each of the 96 clk
-  cycles that follow the pass's last host word, two loop bodies of the kernel, and after each cut
-  runs the same pass whole and compares its result words with the model's. Sign-off runs them as
-  the `[[extra_bench]]` of `forcepipe_held` and `forcepipe_dual_held`, so they count for coverage
-  and mutants in `make ci`, but not at a release. A `fetch_release` register in the sequencer
-  that keeps its value through `rst_n` fails both: a cut 46 or 94 cycles after the last host
-  word leaves a round release in flight, and the next pass stops after two host words, while the
-  main bench passes (run `reset-sweep-1`, with `tests/faults/release_reset_lost_held.patch` and
-  `release_reset_lost_dual_held.patch`). Sign-off's faults check does not take a failing second
-  bench as a catch, so the fault is not planted by `[[fault]]`, and CI does not repeat it.
+  body in `tb/reset_sweep.svh`) are written from the specification (section Resets) and the
+  Interface (section Resets at the ports). Each runs pass 6 of its lane count's `reset_clk` case
+  file (16 records: two real rounds, then null rounds and the epilogue) whole to take its span,
+  then cuts the same pass with `rst_n` after every clk edge from the one that takes its first host
+  word to eight after the one that takes its last result word: 257 cuts on the one-lane block and
+  268 on the derivative. Around each cut it checks `host_ready`, `res_valid` and `res_last`; after
+  it, that STATUS reads 0x0000_0008 and that the same pass run whole gives the model's result words
+  and `res_last`. It stops at the first failing cut. Sign-off runs them as the `[[extra_bench]]`
+  of `forcepipe_held` and `forcepipe_dual_held`, so they count for coverage and mutants in
+  `make ci`, but not at a release. The sequencer's `fetch_release` or `fetch_end` register kept
+  through `rst_n` fails both, while the main bench passes (run `reset-sweep-2`, with the patches
+  in `tests/faults`). Sign-off's faults check does not take a failing second bench as a catch, so
+  these faults are not planted by `[[fault]]`, and CI does not repeat them.
+  `tests/faults/probe_lost_resets.py` removes each reset assignment of the clk domain in turn and
+  runs the reset-sweep bench on each copy (run `reset-sweep-2`).
 - Own checks beside the sign-off command: `tests/xcheck` (four-state Icarus run with the R11 capture
   cycle, 6 of 6 pass), `tests/scan` (scan shift through every chain), `scripts/vt_share.py`,
   `scripts/layout_figures.py`, `scripts/flat_timing.py`, `scripts/ir_budget.py`,
@@ -356,10 +360,16 @@ changes the tile.
   files stay as released, so the one-lane bench still has that gap.
 - The derivative's fault patches match the current lines of its copy and must follow any later
   change of `dual/lanes_rtl.patch`.
-- The main bench of both blocks does not catch a lost reset of the sequencer's `fetch_release`
-  register; only the reset-sweep bench does, and sign-off counts a second bench for mutants only
-  outside a release. The sweep covers one pass, one hclk phase and a window of two loop bodies,
-  so a reset in the prologue, the null rounds or the epilogue of a pass is not swept.
+- The main bench of both blocks does not catch a lost reset of the sequencer's `fetch_release` or
+  `fetch_end` register; only the reset-sweep bench does, and sign-off counts a second bench for
+  mutants only outside a release. The sweep runs one pass of 16 records at one hclk phase with
+  `res_ready` always high. A reset before the pass's first host word (while START crosses or the
+  pass waits in the queue), during a microcode load or while the result port is held is not
+  swept.
+- Of the 88 reset assignments of the clk domain, 52 on the one-lane copy and 50 on the
+  derivative's can be removed one at a time and the reset-sweep bench still passes (run
+  `reset-sweep-2`). Which of them no test at the ports can see and which the bench misses is not
+  sorted out, and the main bench was not run on those copies.
 
 ## Tools
 
