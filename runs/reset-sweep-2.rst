@@ -31,9 +31,12 @@ What was run
   its run ends without a BENCH line, and when its inputs are missing (seen with a
   ``--signoff-out`` that does not exist).
 
-Not run here: mutants (CI runs them), ``.ci/run`` (see the README's CI sentence for the last run),
-the main bench on the probe's copies, and ``tile_dual``'s bench sign-off, which the reset-sweep
-bench does not touch.
+* ``.ci/run`` from a clean clone of 0670445 (this record's commit, on top of d69bb52, with docs and
+  the probe only) with an empty ``HOME``: exit 0 after 38 min 26 s, 7 SIGNOFF PARTIAL with nothing
+  failed. Its bench sign-offs run the reset-sweep bench in coverage and in every mutant.
+
+Not run: the main bench on the probe's copies, and ``tile_dual``'s bench sign-off outside
+``.ci/run``; the reset-sweep bench does not touch ``tile_dual``.
 
 Results
 -------
@@ -76,7 +79,10 @@ Clean sources:
      - 98.2%
      - coverage check
 
-Coverage is unchanged from ``reset-sweep-1`` and equals the main bench's alone (sign-off's notes).
+In ``.ci/run`` the reset-sweep runs pass with the same figures, and the mutant counts are those of
+``reset-sweep-1``: one-lane 30 of 30 and 19 of 20 control, derivative 28 of 30 and 20 of 20
+control; the mutants checks took 486 s and 719 s (451 s and 619 s in ``reset-sweep-1``). Coverage
+is unchanged from ``reset-sweep-1`` and equals the main bench's alone (sign-off's notes).
 
 With the faults, every main bench passes 16 of 16 items, and every reset-sweep run ends BENCH
 FAIL (coverage: ERROR, 1 of 2 items):

@@ -171,8 +171,8 @@ changes the tile.
   global placement and `forcepipe_dual` through its floorplan, and runs `signoff run --early`
   and the floorplan check on both. The flows and the bench sign-offs run
   side by side. The last commit on which `.ci/run` passed from a clean clone, with an empty
-  `HOME`, is 158b01b: 35 min 10 s on the 15-core build machine, 7 SIGNOFF PARTIAL with nothing
-  failed (run `reset-sweep-1`).
+  `HOME`, is 0670445: 38 min 26 s on the 15-core build machine, 7 SIGNOFF PARTIAL with nothing
+  failed (run `reset-sweep-2`).
 - The derivative's bench is the released bench with the ECO's bench patch and
   `dual/lanes_bench.patch`, on two-lane cases in `tests/cases/dual`. Every scenario runs at two
   lanes with lanes that differ in i-particle, skipped record, flags and nearest neighbour, and
